@@ -1,0 +1,718 @@
+Interface specification
+=======================
+
+Kilgore-TQE is seen from outside at the ports of ``tqe_top``. The partition ``tqe_port`` is placed four
+times inside it, and its ports are specified here as well, because the partition is hardened and
+verified at its own level. This page gives every port, every beat format and every register, and the
+outcome wherever two requests can meet on one address or resource. Numbers that verification needs are
+given once, here.
+
+Conventions
+-----------
+
+A stream word carries its bytes in wire order from the low lanes up: byte *i* of a word is
+``data[8*i+7:8*i]``. Fibre Channel header and IU fields are big-endian, so their first byte is the most
+significant. NVMe structures (submission and completion entries) are little-endian, as in the NVMe
+specification. A transfer takes place in every cycle in which ``valid`` and ``ready`` are both 1.
+Once ``valid`` is 1 it stays 1, with the word unchanged, until the transfer. ``ready`` may change at any
+time. Every port is sampled on the rising edge of its clock.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Level
+     - Function period
+     - Notes
+   * - ``clk_core``
+     - both
+     - 1.111 ns
+     - chip PLL
+   * - ``clk_p0`` to ``clk_p3``
+     - top
+     - 2.222 ns
+     - one per MAC, asynchronous to every other clock
+   * - ``clk_mac``
+     - partition
+     - 2.222 ns
+     - the port's ``clk_pN``
+   * - ``clk_reg``
+     - top
+     - 10 ns
+     - board management, asynchronous
+   * - ``rst_core_n``, ``rst_p0_n`` to ``rst_p3_n``, ``rst_reg_n``
+     - top
+     - 
+     - active low, asynchronous to every clock
+   * - ``rst_core_n``, ``rst_mac_n``
+     - partition
+     - 
+     - active low, asynchronous to every clock
+
+In scan shift mode every clock runs at 10 ns and ``scan_en`` is 1.
+
+Each reset is synchronized into its own domain by two flip-flops and then acts as a synchronous reset.
+The minimum assertion length of every reset is 160 ns at the top and 36 ns in a partition. This covers
+16 cycles of the slowest clock that the reset must reach through a synchronizer (``clk_reg`` at the top,
+``clk_mac`` in the partition), which is enough for the two-flop synchronizers on both sides of every
+crossing, the flush of each crossing FIFO and the return of every handshake to idle.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``pN_rx_data``
+     - in
+     - 128
+     - ``clk_pN``
+     - receive word from MAC N
+   * - ``pN_rx_sop``, ``pN_rx_eop``
+     - in
+     - 1
+     - ``clk_pN``
+     - first and last word of a frame
+   * - ``pN_rx_empty``
+     - in
+     - 4
+     - ``clk_pN``
+     - unused bytes at the top of the last word (0 on other words)
+   * - ``pN_rx_valid``
+     - in
+     - 1
+     - ``clk_pN``
+     - word valid
+   * - ``pN_rx_ready``
+     - out
+     - 1
+     - ``clk_pN``
+     - word accepted
+   * - ``pN_tx_data``, ``pN_tx_sop``, ``pN_tx_eop``, ``pN_tx_empty``, ``pN_tx_valid``
+     - out
+     - 128, 1, 1, 4, 1
+     - ``clk_pN``
+     - transmit word to MAC N, same format as receive
+   * - ``pN_tx_ready``
+     - in
+     - 1
+     - ``clk_pN``
+     - transmit word accepted
+   * - ``be_sq_data``
+     - out
+     - 512
+     - ``clk_core``
+     - submission entry to the back-end
+   * - ``be_sq_valid``, ``be_sq_ready``
+     - out, in
+     - 1
+     - ``clk_core``
+     - handshake
+   * - ``be_cq_data``
+     - in
+     - 128
+     - ``clk_core``
+     - completion from the back-end
+   * - ``be_cq_valid``, ``be_cq_ready``
+     - in, out
+     - 1
+     - ``clk_core``
+     - handshake
+   * - ``dma_tdata``
+     - out
+     - 256
+     - ``clk_core``
+     - write data to the DMA engine
+   * - ``dma_tkeep``
+     - out
+     - 32
+     - ``clk_core``
+     - byte enables
+   * - ``dma_tlast``
+     - out
+     - 1
+     - ``clk_core``
+     - last beat of a frame
+   * - ``dma_tid``
+     - out
+     - 8
+     - ``clk_core``
+     - command tag
+   * - ``dma_tuser``
+     - out
+     - 33
+     - ``clk_core``
+     - ``[31:0]`` relative offset of the beat's byte 0, ``[32]`` error (meaningful with ``dma_tlast``)
+   * - ``dma_tvalid``, ``dma_tready``
+     - out, in
+     - 1
+     - ``clk_core``
+     - handshake
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1
+     - ``clk_reg``
+     - register request and write enable
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``clk_reg``
+     - byte address, bits ``[1:0]`` ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - read data, valid while ``reg_ack`` is 1
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10
+     - per chain
+     - chains 2N and 2N+1 are partition N's ``clk_core`` and ``clk_mac`` chains, chain 8 is the top's
+       ``clk_core`` chain and chain 9 its ``clk_reg`` chain
+
+``N`` is 0 to 3.
+
+Partition ports
+---------------
+
+The MAC streams have the same format as at the top, with the prefixes ``mac_rx_`` and ``mac_tx_`` and
+the clock ``clk_mac``. All other partition ports are on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``cmd_data``
+     - out
+     - 128
+     - command IU beat
+   * - ``cmd_last``
+     - out
+     - 1
+     - last of the five beats
+   * - ``cmd_error``
+     - out
+     - 1
+     - with ``cmd_last``: the frame failed its CRC or was cut by a reset
+   * - ``cmd_valid``, ``cmd_ready``
+     - out, in
+     - 1
+     - handshake
+   * - ``wrd_data``
+     - out
+     - 128
+     - write data, realigned to byte 0
+   * - ``wrd_empty``
+     - out
+     - 4
+     - unused bytes at the top of the last beat
+   * - ``wrd_first``, ``wrd_last``
+     - out
+     - 1
+     - first and last beat of a frame
+   * - ``wrd_error``
+     - out
+     - 1
+     - with ``wrd_last``: the frame failed its CRC, was too long or was cut by a reset
+   * - ``wrd_tag``
+     - out
+     - 8
+     - RX_ID ``[7:0]`` of the frame
+   * - ``wrd_oxid``
+     - out
+     - 16
+     - OX_ID of the frame
+   * - ``wrd_sid``
+     - out
+     - 24
+     - S_ID of the frame
+   * - ``wrd_offset``
+     - out
+     - 32
+     - relative offset of the beat's byte 0
+   * - ``wrd_valid``, ``wrd_ready``
+     - out, in
+     - 1
+     - handshake
+   * - ``txr_data``
+     - in
+     - 128
+     - transmit request beat
+   * - ``txr_last``
+     - in
+     - 1
+     - second of the two beats
+   * - ``txr_valid``, ``txr_ready``
+     - in, out
+     - 1
+     - handshake
+   * - ``cfg_fcid``
+     - in
+     - 24
+     - the port's own N_Port ID, sent as S_ID
+   * - ``sts_rx_frame``
+     - out
+     - 1
+     - one-cycle pulse for each received frame
+   * - ``sts_crc_error``
+     - out
+     - 1
+     - pulse for each received frame with a bad CRC
+   * - ``sts_drop``
+     - out
+     - 1
+     - pulse for each received frame that the classifier drops
+   * - ``sts_tx_frame``
+     - out
+     - 1
+     - pulse for each transmitted frame
+   * - ``sts_link_up``
+     - out
+     - 1
+     - 1 while both sides of the partition's crossings are out of reset
+   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, in, out
+     - 
+     - chain 0 on ``clk_core``, chain 1 on ``clk_mac``
+
+``wrd_tag``, ``wrd_oxid``, ``wrd_sid`` and ``wrd_offset`` are valid on every beat, and the first three
+hold the same value on every beat of a frame. ``wrd_empty`` is 0 except on the last beat.
+The status pulses are counted by the top.
+
+Frames on the MAC streams
+-------------------------
+
+A frame on a MAC stream runs from the word with ``sop`` to the word with ``eop`` (both on one word for a
+one-word frame). It holds the 24-byte Fibre Channel header, the payload and the 4-byte CRC, without
+start- and end-of-frame delimiters. ``empty`` gives the unused bytes at the top of the last word, 0 to 15.
+
+.. list-table:: Header fields used
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0
+     - R_CTL
+   * - 1 to 3
+     - D_ID
+   * - 4
+     - CS_CTL
+   * - 5 to 7
+     - S_ID
+   * - 8
+     - TYPE
+   * - 9 to 11
+     - F_CTL
+   * - 12, 13, 14 to 15
+     - SEQ_ID, DF_CTL, SEQ_CNT
+   * - 16 to 17
+     - OX_ID
+   * - 18 to 19
+     - RX_ID
+   * - 20 to 23
+     - parameter (relative offset in data frames)
+
+The CRC is the IEEE 802.3 CRC-32 (polynomial 0x04C11DB7, reflected, initial value all ones, final
+complement) over header and payload, and is sent least significant byte first. A received frame is good
+when its CRC field equals the CRC computed over its other bytes.
+
+Receive classification
+^^^^^^^^^^^^^^^^^^^^^^
+
+Words before the first ``sop`` and between ``eop`` and the next ``sop`` are discarded. A frame is
+classified by its header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - R_CTL
+     - TYPE
+     - Length
+     - Class
+   * - 0x06
+     - 0x28
+     - 124 bytes
+     - command IU
+   * - 0x01
+     - 0x28
+     - 28 to 2,140 bytes, RX_ID below 256
+     - write data
+   * - other
+     - 
+     - 
+     - dropped, counted by ``sts_drop``
+
+A frame that has R_CTL 0x06 and TYPE 0x28 with another length, or R_CTL 0x01 and TYPE 0x28 with RX_ID of
+256 or more, is dropped too. Every received frame gives one ``sts_rx_frame`` pulse, and each one with a
+bad CRC one ``sts_crc_error`` pulse. A data frame longer than 2,140 bytes ends on ``wrd_`` at the 2,140th
+byte with ``wrd_error``, and the rest of it is discarded.
+
+Command IU
+^^^^^^^^^^
+
+The command IU payload is 96 bytes: the FC-NVMe command IU header, the 64-byte submission entry at
+payload bytes 24 to 87, and 8 reserved bytes. The partition sends it on ``cmd_`` as five beats.
+
+.. list-table:: Beat 0, header summary
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Source
+   * - ``[23:0]``
+     - S_ID
+     - header bytes 5 to 7
+   * - ``[39:24]``
+     - OX_ID
+     - header bytes 16 to 17
+   * - ``[46:40]``
+     - queue
+     - payload byte 15 (connection identifier, low byte), bits ``[6:0]``
+   * - ``[47]``
+     - 0
+     - 
+   * - ``[63:48]``
+     - command identifier
+     - submission entry bytes 2 to 3
+   * - ``[95:64]``
+     - data length in bytes
+     - payload bytes 20 to 23
+   * - ``[96]``
+     - write
+     - payload byte 5, bit 0
+   * - ``[97]``
+     - read
+     - payload byte 5, bit 1
+   * - ``[105:98]``
+     - opcode
+     - submission entry byte 0
+   * - ``[107:106]``
+     - fuse
+     - submission entry byte 1, bits ``[1:0]``
+   * - ``[127:108]``
+     - 0
+     - 
+
+Beats 1 to 4 carry submission-entry bytes 0 to 15, 16 to 31, 32 to 47 and 48 to 63, byte *i* of each
+quarter in lane *i*. In the frame these are words 3 to 6, so no shift is needed. Beat 4 has ``cmd_last``,
+and ``cmd_error`` is 1 there if the frame's CRC was bad.
+
+Write data
+^^^^^^^^^^
+
+The header and CRC are stripped, and payload byte 0 moves to lane 0 of the first beat. A frame with an
+empty payload gives one beat with ``wrd_first``, ``wrd_last`` and ``wrd_empty`` 15 and byte 0 unused, so
+that its check result still reaches the top. ``wrd_offset`` is the header's parameter field plus 16 for
+each earlier beat of the frame.
+
+Transmit requests
+^^^^^^^^^^^^^^^^^
+
+The top sends a transmit request on ``txr_`` as two beats.
+
+.. list-table:: Beat 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[23:0]``
+     - D_ID (the command's S_ID)
+   * - ``[39:24]``
+     - OX_ID
+   * - ``[55:40]``
+     - RX_ID (the tag, or 0xFFFF for a rejected command)
+   * - ``[56]``
+     - kind: 0 transfer-ready, 1 response
+   * - ``[57]``
+     - extended response
+   * - ``[63:58]``
+     - 0
+   * - ``[95:64]``
+     - transfer-ready: relative offset; response: response sequence number
+   * - ``[127:96]``
+     - transfer-ready: burst length; response: transferred length
+
+Beat 1 carries the 16-byte completion entry of a response, and zero for a transfer-ready.
+
+The partition builds one frame from each request. S_ID is ``cfg_fcid``, TYPE 0x28, CS_CTL, SEQ_ID, DF_CTL,
+SEQ_CNT and the parameter field are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - R_CTL
+     - F_CTL
+     - Payload
+     - Frame bytes
+   * - transfer-ready
+     - 0x05
+     - 0x890000
+     - relative offset (4), burst length (4), 4 zero bytes
+     - 40
+   * - short response
+     - 0x07
+     - 0x990000
+     - 12 zero bytes
+     - 40
+   * - extended response
+     - 0x07
+     - 0x990000
+     - status code 0x0000 (2), IU length 0x0008 (2), response sequence number (4), transferred length
+       (4), 4 zero bytes, completion entry (16)
+     - 60
+
+Frames leave ``mac_tx_`` in request order, each as consecutive words with ``valid`` held until the
+last word is taken.
+
+Back-end interface
+------------------
+
+``be_sq_data`` carries the 64-byte submission entry as the host sent it, byte *i* in lane *i*, except
+that the command identifier (bytes 2 and 3) is replaced by the tag, zero-extended. Entries leave in the
+order in which their command IUs were committed.
+
+``be_cq_data`` carries a completion entry in the NVMe layout, with two fields used differently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:0]``
+     - DW0
+   * - ``[63:32]``
+     - DW1
+   * - ``[95:64]``
+     - transferred length in bytes, for reads and writes (in place of SQ head and SQ identifier)
+   * - ``[103:96]``
+     - tag (the command identifier that the back-end received)
+   * - ``[111:104]``
+     - ignored
+   * - ``[112]``
+     - ignored (phase)
+   * - ``[127:113]``
+     - status field
+
+The top fills in SQ head, SQ identifier, phase and the host's command identifier before it sends the
+completion entry in a response.
+
+DMA stream
+----------
+
+Each admitted write-data frame leaves on ``dma_`` as beats of up to 32 bytes. Beat *k* of a frame holds
+its ``wrd_`` beats 2*k* and 2*k*+1 in lanes 0 to 15 and 16 to 31. ``dma_tkeep`` is all ones except on a
+frame's last beat, where it covers the frame's remaining bytes from lane 0 up. ``dma_tid`` is the tag,
+``dma_tuser[31:0]`` the relative offset of the beat's byte 0 and ``dma_tuser[32]`` on the last beat is 1
+if the frame failed its CRC, was cut, or its command was aborted. Beats of different tags interleave,
+and the beats of one tag keep their order. An abort closing beat has ``dma_tkeep`` 0, ``dma_tlast`` 1 and
+the error bit 1. The DMA engine commits a frame only at a ``dma_tlast`` without the error bit.
+
+Commands and tags
+-----------------
+
+A good command IU (``cmd_error`` 0) is committed in the cycle after its last beat reaches the top's
+staging register. Committing takes the lowest free tag of 256, writes the tracker row (S_ID, OX_ID,
+port, queue, host command identifier, data length, write flag, and an extended-response flag set for a
+Fabrics command, opcode 0x7F, or a fused one, fuse not 0), writes the submission entry, and requests a
+tail update for the queue. A write with a nonzero data length also queues a transfer-ready request for
+its port with offset 0 and burst length equal to the data length. A command IU with ``cmd_error`` 1 is
+dropped without a tag or a response.
+
+With no free tag the command is rejected: it still counts as an arrival and a completion for its queue,
+and an extended response with status Command Interrupted (SCT 0, SC 0x21, DNR 0), DW0 and DW1 zero and
+transferred length zero is sent with RX_ID 0xFFFF. The arbiter never waits for a tag.
+
+A write-data frame is admitted at its first beat if its tag is in use, was committed on the same port
+with the same OX_ID and S_ID, is a write, and is not orphaned. Otherwise the whole frame is dropped and
+counted. An admitted frame with ``wrd_error`` marks its tag failed.
+
+A back-end completion whose tag is not in use is dropped and counted. Otherwise the response builder
+reads the tracker row, updates the queue's head, and sends a response unless the tag is orphaned. The
+status is the back-end's, except that a failed tag with a back-end status of 0 gets Data Transfer Error
+(SCT 0, SC 0x04, DNR 0). The response is extended when any of these holds:
+
+- the queue's ratio count reaches its programmed ratio,
+- the status, apart from the phase bit, is not 0,
+- DW0 or DW1 is not 0,
+- the command is a Fabrics or fused command,
+- the transferred length differs from the command's data length,
+- after the head update the submission queue holds at least ``size - floor(size/10)`` entries.
+
+The tag is freed after the response is queued, and only when no port is forwarding a data frame with
+that tag. The response builder waits for such a frame to end.
+
+Pointer table
+-------------
+
+Each of the 128 queue pairs has a row of tail (10 bits), head (10), phase (1), ratio count (10) and
+response sequence number (32), and a configuration entry of size and ratio. Size 0 means 1,024 and ratio
+0 means 1.
+
+.. list-table:: Updates
+   :header-rows: 1
+
+   * - Request
+     - Source
+     - Effect
+   * - arrival
+     - command commit or reject
+     - tail advances by one, to 0 after ``size - 1``
+   * - completion
+     - response builder
+     - head advances likewise, phase inverts when head wraps to 0; the response carries the phase as read
+       and the new head; if extended, the ratio count clears and the response sequence number advances
+       by one and is carried, otherwise the ratio count advances by one
+   * - register write
+     - register block
+     - replaces tail, head and phase, or the sequence number, and clears the ratio count
+
+One request is granted in each core cycle, with arrivals first, then completions, then register
+accesses. Every update sees the result of every update granted before it, also on the same queue in
+back-to-back cycles. A register read returns the row as left by the updates granted before it. After
+``rst_core_n`` the top clears every row in 128 cycles, during which ``cmd_ready`` of every partition and
+``be_cq_ready`` are 0.
+
+Transmit request order
+----------------------
+
+Each port has one queue of transmit requests, filled in the order in which commits queue transfer-ready
+requests and the response builder queues responses. While a partition's ``sts_link_up`` is 0, requests
+for its port are dropped as they reach the head of the queue.
+
+Registers
+---------
+
+The register port takes an access when ``reg_req`` rises, and raises ``reg_ack`` when the access has
+been performed in the core domain, with ``reg_rdata`` valid for reads. The access ends when ``reg_req``
+falls, and ``reg_ack`` falls after it. Address and data are held while ``reg_req`` is 1. Unmapped
+addresses read as 0, and writes to them are ignored. All counters are 32 bits, wrap, and clear at
+``rst_core_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ID
+     - R
+     - 0x54514531
+   * - 0x0004
+     - TAGS_IN_USE
+     - R
+     - tags in use, 0 to 256
+   * - 0x0008
+     - REJECTS
+     - R
+     - commands rejected for lack of a tag
+   * - 0x000C
+     - DATA_DROPS
+     - R
+     - write-data frames dropped by the admission check
+   * - 0x0010
+     - STRAY_COMPLETIONS
+     - R
+     - back-end completions dropped for a tag not in use
+   * - 0x0100 + 0x20*N
+     - PORT_FCID
+     - RW
+     - ``[23:0]`` port N's N_Port ID, to ``cfg_fcid``; reset 0
+   * - 0x0104 + 0x20*N
+     - RX_FRAMES
+     - R
+     - frames received on port N
+   * - 0x0108 + 0x20*N
+     - CRC_ERRORS
+     - R
+     - frames with a bad CRC on port N
+   * - 0x010C + 0x20*N
+     - RX_DROPS
+     - R
+     - frames dropped by port N's classifier
+   * - 0x0110 + 0x20*N
+     - TX_FRAMES
+     - R
+     - frames sent on port N
+   * - 0x1000 + 4*Q
+     - QUEUE_CFG
+     - RW
+     - ``[9:0]`` size, ``[25:16]`` ratio; reset 0 and 0
+   * - 0x2000 + 8*Q
+     - QUEUE_PTR
+     - RW
+     - ``[9:0]`` tail, ``[19:10]`` head, ``[20]`` phase, ``[30:21]`` ratio count (read only)
+   * - 0x2004 + 8*Q
+     - QUEUE_RSN
+     - RW
+     - response sequence number
+
+``Q`` is 0 to 127. A QUEUE_CFG write takes effect for every update granted after it reaches the core
+domain. A QUEUE_PTR or QUEUE_RSN access is one request of the pointer pipeline, ordered with commands and
+completions as above. When a register access and traffic meet on one queue in the same cycle, the order
+is free within the priority rule, and both outcomes are correct.
+
+Resets of one domain
+--------------------
+
+No port accepts a transfer while the logic behind it is in reset, and a crossing holds ``ready`` low on
+its far side until both of its sides are out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Outcome
+   * - ``rst_pN_n``
+     - Partition N's MAC side resets and its crossings flush. A command IU in flight toward the top ends
+       with ``cmd_error``; a write-data frame ends with ``wrd_last`` and ``wrd_error``; the classifier
+       then drops words until the next ``sop``. ``sts_link_up`` falls. The top marks every tag in use on
+       port N failed and orphaned, sends an abort closing beat to the DMA engine for each such write, and
+       drops port N's transmit requests. Orphaned tags are freed at their back-end completions, whose
+       responses are dropped.
+   * - ``rst_core_n``
+     - Every core-side unit of the top and the partitions resets: tags free, buffers empty, counters and
+       configuration cleared, pointer table cleared after reset. A frame in ``mac_rx_`` is cut and the
+       MAC side drops words to the next ``sop``. A frame in ``mac_tx_`` is ended at once with ``eop`` and
+       an inverted CRC, so the far end discards it. A register access waits until the core is out of
+       reset and then completes.
+   * - ``rst_reg_n``
+     - The register port's own side resets and ``reg_ack`` is 0. An access already passed to the core
+       domain completes there; a write among them may or may not take effect, and either outcome is
+       correct.
+
+Throughput and latency
+----------------------
+
+Each MAC stream can carry a word in every ``clk_pN`` cycle, and the 64GFC line rate is 89% of that.
+With the DMA engine and back-end always ready, every port keeps its ``mac_rx_ready`` high at line rate
+on all four ports at once, at every accepted ``PORT_FIFO_DEPTH`` from 6 to 12. A command IU's last word
+at a MAC pin gives ``be_sq_valid`` within 20 core cycles without contention.
