@@ -219,7 +219,8 @@ the clock ``clk_mac``. All other partition ports are on ``clk_core``.
    * - ``cmd_error``
      - out
      - 1
-     - with ``cmd_last``: the frame failed its CRC or was cut by a reset
+     - with ``cmd_last``: the frame failed its CRC, had another length than 124 bytes, or was cut by a
+       reset or by a ``sop`` before its ``eop``
    * - ``cmd_valid``, ``cmd_ready``
      - out, in
      - 1
@@ -291,7 +292,7 @@ the clock ``clk_mac``. All other partition ports are on ``clk_core``.
    * - ``sts_tx_frame``
      - out
      - 1
-     - pulse for each transmitted frame
+     - pulse for each transmit frame, when its last word enters the transmit crossing
    * - ``sts_link_up``
      - out
      - 1
@@ -303,7 +304,10 @@ the clock ``clk_mac``. All other partition ports are on ``clk_core``.
 
 ``wrd_tag``, ``wrd_oxid``, ``wrd_sid`` and ``wrd_offset`` are valid on every beat, and the first three
 hold the same value on every beat of a frame. ``wrd_empty`` is 0 except on the last beat.
-The status pulses are counted by the top.
+The status pulses are counted by the top. A receive frame is counted when its ``eop`` word is read on
+the core side, so a frame cut by a reset or by a ``sop`` gives no pulse. The partition's own timing,
+crossing word formats and the outcome of each malformed frame are given in Partition receive path and
+Partition transmit path.
 
 Frames on the MAC streams
 -------------------------
@@ -368,8 +372,9 @@ classified by its header.
      - 
      - dropped, counted by ``sts_drop``
 
-A frame that has R_CTL 0x06 and TYPE 0x28 with another length, or R_CTL 0x01 and TYPE 0x28 with RX_ID of
-256 or more, is dropped too. Every received frame gives one ``sts_rx_frame`` pulse, and each one with a
+A frame that has R_CTL 0x01 and TYPE 0x28 with RX_ID of 256 or more is dropped too. A command IU of
+another length is dropped as well, but from 65 bytes on its beats have left before its length is
+known, so it ends on ``cmd_`` with ``cmd_error``. D_ID, CS_CTL and F_CTL are not checked. Every received frame gives one ``sts_rx_frame`` pulse, and each one with a
 bad CRC one ``sts_crc_error`` pulse. A data frame longer than 2,140 bytes ends on ``wrd_`` at the 2,140th
 byte with ``wrd_error``, and the rest of it is discarded.
 

@@ -1,0 +1,121 @@
+Partition transmit path
+=======================
+
+The transmit path of ``tqe_port`` turns each request on ``txr_`` into one frame on ``mac_tx_``. The
+frame builder (``tqe_tx_builder``, ``clk_core``) writes the frame's header and payload into the transmit
+crossing FIFO, and the transmit MAC interface (``tqe_tx_mac``, ``clk_mac``) reads it, appends the CRC and
+drives ``mac_tx_``.
+
+Requests
+--------
+
+A beat with ``txr_last`` 0 starts a request and a beat with ``txr_last`` 1 completes it. A ``txr_last``
+beat that does not follow a first beat, because the first one was dropped by a link loss or a reset, is
+taken and discarded. The extended-response bit is used only when the kind bit is 1, so a transfer-ready
+request with bit 57 set builds an ordinary transfer-ready frame.
+
+``txr_ready`` is 0 in each of these cases:
+
+- while the partition's ``clk_core`` reset is asserted,
+- while the transmit crossing is not running (the ``clk_mac`` side is in reset, or the crossing is
+  flushing after a reset of either side),
+- from the cycle after the second beat until the frame's last word has been written into the crossing,
+  which is 3 cycles for a 40-byte frame and 4 for a 60-byte frame when the crossing has room.
+
+A request whose first beat has been taken is dropped if the link is lost before its second beat, and a
+frame that is being written into the crossing when the link is lost is dropped with it.
+
+``sts_tx_frame`` pulses once for each frame, in the cycle after its last word is written into the
+crossing.
+
+Frames
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Bytes without CRC
+     - Words on ``mac_tx_``
+     - ``mac_tx_empty`` on the last word
+   * - transfer-ready
+     - 36
+     - 3
+     - 8
+   * - short response
+     - 36
+     - 3
+     - 8
+   * - extended response
+     - 56
+     - 4
+     - 4
+
+Bytes past the end of the frame in the last word are unspecified. A frame is started on ``mac_tx_``
+only after its last word has reached the ``clk_mac`` side of the crossing, so its words leave in
+consecutive cycles whenever ``mac_tx_ready`` is 1. Between frames ``mac_tx_valid`` may be 0 for any
+number of cycles. The transmit MAC interface also handles a last word of 13 to 16 bytes, for which the
+CRC continues into one more word. The frames built here never need it.
+
+Crossing word format
+--------------------
+
+Each word of the transmit crossing is 134 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[127:0]``
+     - frame bytes, byte *i* in lane *i*
+   * - ``[131:128]``
+     - unused bytes at the top of the last word, 0 on other words
+   * - ``[132]``
+     - last word of the frame
+   * - ``[133]``
+     - first word of the frame
+
+The words hold header and payload only. The CRC is computed and appended on the ``clk_mac`` side.
+
+Crossing FIFOs
+--------------
+
+Both crossings of the partition use the same flop FIFO. Its pointers are Johnson counters of
+``PORT_FIFO_DEPTH`` bits, so one bit changes per step at every depth from 6 to 12, and the read side has
+an output register, so the FIFO holds up to ``PORT_FIFO_DEPTH`` + 1 words. Each side takes one word per
+cycle of its own clock. With the ``clk_core`` side at twice the ``clk_mac`` rate no side waits on the
+pointer round trip at depth 6.
+
+A reset of either side alone flushes the FIFO by a handshake through two-flop synchronizers:
+
+1. The write side stops taking words and requests a flush, either because of its own reset or because
+   the read side has reported a reset.
+2. The read side drops its output word, acknowledges and clears its pointer.
+3. The write side clears its pointer, and withdraws its request once its own reset has ended.
+4. The read side resumes, empty, once its reset has ended and it sees the request withdrawn and the write
+   pointer at zero. The write side resumes when it sees the acknowledge withdrawn.
+
+Each side's ``peer_down`` output is 1 from the cycle in which that side stops until it resumes. On the
+read side ``rd_valid`` falls in the same cycle as ``rd_peer_down`` rises, and the word it held is lost.
+No word written before the flush is read after it. A side that resets holds its pointer until the other
+side has stopped, so the other side never sees the pointer jump while it is still running.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Transmit outcome
+   * - ``rst_core_n``
+     - The frame builder stops and the crossing flushes. If a frame has started on ``mac_tx_``, it is
+       ended at once with one more word that holds 4 bytes (``mac_tx_eop`` 1, ``mac_tx_empty`` 12): the
+       CRC state over the bytes already sent, without the final complement. This is the inverse of the
+       correct CRC field, so the far end discards the frame. Frames that were waiting in the crossing are
+       lost.
+   * - ``rst_mac_n``
+     - ``mac_tx_valid`` falls, and the frame in progress on ``mac_tx_`` is lost with the MAC. The crossing
+       flushes, ``txr_ready`` stays 0 until both sides run again, and the request being built is dropped.
+       The next frame after the reset starts with ``mac_tx_sop``.

@@ -1,0 +1,270 @@
+Kilgore-TQE plan
+================
+
+Kilgore-TQE is the FC-NVMe target queue engine of an all-flash array front-end controller, in ASAP7 at a
+900 MHz core clock. Four port partitions each terminate one 64GFC MAC, check and generate the frame
+CRC-32, cross into the core clock and classify frames. The top turns command IUs into NVMe submission
+entries for the back-end, keeps the queue pointers and the outstanding-command state, turns back-end
+completions into responses, and merges the four write-data streams onto one 256-bit AXI4-Stream for the
+DMA engine. The ports, beats and registers are specified in the interface specification, and this page
+gives the structure, the floorplan, the clocking and the budgets behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``tqe_port``
+     - ``u_port0`` to ``u_port3``, port 0 southmost
+     - receive input register and CRC-32 check, receive FIFO into ``clk_core``, classifier, command IU
+       path, write-data realigner, transmit builder, transmit FIFO into ``clk_mac``, CRC-32 generator
+   * - ``tqe_top``
+     - the die
+     - boundary register slices, command arbiter and tag free list, tracker, submission buffer,
+       pointer table and update pipeline, completion buffer and response builder, transmit request
+       queues, merge, register block
+
+The partition is hardened once and placed four times without a parameter override. Its size parameter
+``PORT_FIFO_DEPTH`` is 8, within the accepted 6 to 12, and line rate holds over that range.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Count
+     - Macro
+     - Size (um)
+     - Column
+   * - submission buffer, 256 entries of 512 bits
+     - 4
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 0 and 1 west (MY), 2 and 3 east (R0)
+   * - completion buffer, 256 entries
+     - 1
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - east (R0)
+   * - command tracker
+     - 2
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - west (MY)
+   * - queue pointer table, 128 rows
+     - 1
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - north strip
+
+Every macro sits behind a wrapper. The kit's register-file model has other ports, so the project keeps
+its own model of it, in which a read at the edge that writes the same row returns the old data. The
+macro views are typical only, so timing derates them by 10%, and every figure that rests on them is an
+estimate.
+
+Data flow
+---------
+
+Receive frames enter a partition on ``mac_rx_``, pass an input register and the CRC-32 checker, and are
+written with their check result into a flop FIFO of ``PORT_FIFO_DEPTH`` words, whose Gray pointers cross
+through two-flop synchronizers. On the core side the classifier parses the header and sends command IUs
+to the top on ``cmd_`` as five beats, and write data, stripped and realigned, on ``wrd_``.
+
+The top registers each partition interface in a slice at the partition's east edge, and the write-data
+streams of ports 0 and 3 pass one more slice on their way to the merge. The arbiter grants one command
+IU at a time, round robin, into a 512-bit staging register. A good IU is committed in one cycle: a tag
+is taken from the free list, the four submission-buffer macros and the two tracker macros are written,
+and the pointer table gets an arrival. The submission buffer is read in order to the back-end through a
+512-bit output register.
+
+Completions enter the completion buffer. The response builder reads each one, reads the tracker, asks
+the pointer pipeline for a completion update, and queues a transfer request on the port's transmit
+queue. Each partition builds the frame, passes it through its transmit FIFO and appends the CRC.
+
+The merge packs each port's 128-bit words into a 256-bit beat register and arbitrates per beat among
+the ports that hold a full beat or the last beat of a frame. At the MACs' peak the four ports offer
+exactly the stream's 230.4 Gb/s, and at line rate 89% of it, so the merge must not lose a cycle in
+steady state.
+
+Pointer update pipeline
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - U0
+     - grant one request (arrival, completion, register, in that priority), register the queue onto the
+       read address, and look up the queue's size, ratio and full threshold
+   * - U1
+     - read data arrives, forward select, 10-bit increment and wrap select (size compare in parallel),
+       sequence increment, extended-response decision, result register
+   * - U2
+     - the result register drives the write port
+
+Forwarding covers a U1 read of the queue that U2 writes in this cycle, and of the queue that was
+written at the edge that started this cycle, which the macro returns as old data. The loop from read
+data to the result register is one cycle, and so is the loop from the result register through
+forwarding back into it. The macro's clock is taken early by a scheduled offset (see Clocking).
+
+Latency
+-------
+
+The budget is 20 core cycles from the last word of a command IU at a MAC pin to ``be_sq_valid``, without
+contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - input register, CRC check, FIFO write (3 port cycles)
+     - 6
+   * - crossing phase
+     - 1
+   * - write pointer synchronizer
+     - 2
+   * - FIFO read register
+     - 1
+   * - classifier and last command beat out
+     - 2
+   * - boundary register slice
+     - 1
+   * - arbitration, staging
+     - 1
+   * - entry write
+     - 1
+   * - entry read
+     - 1
+   * - output register
+     - 1
+   * - total
+     - 17
+
+The measured figure is given by the bench run ``test=latency`` (see Verification).
+
+Floorplan
+---------
+
+The outline is a rectangle, long side north to south, about 1.4 to 1. The four partitions are stacked
+along the west edge, port 0 to the south, with 4 um channels, beside a 5 um strip for the top's buffers
+on the MAC ports. Above port 3 a north strip of 36 um holds the register block, the pointer table with
+its pipeline, and a 30 x 30 um keep-out for the process monitor and thermal sensor, 60 um from the west
+corner. The keep-out has a placement blockage and routing blockages on M1 to M7. The top's M8 and M9
+power straps may cross it.
+
+East of the partitions lie, from west to east, a 6 um slice strip for the interface register slices,
+the clock trunks and the M4 to M6 transitions, the west macro column (MY), a central channel of about
+13.4 um, the east macro column (R0) and a 5 um strip for the east port buffers. The macro pins face the
+channel. The west column holds submission-buffer macros 0 and 1 and the two tracker macros, and the
+east column holds submission-buffer macros 2 and 3 and the completion buffer, so each column is 252 um
+tall. The staging register and the 512-bit read register sit in the channel opposite the ``be_sq_``
+pins, the merge opposite the ``dma_`` pins, and the completion path opposite the ``be_cq_`` pins.
+
+The macros block M1 to M4, and M5 and M7 run north to south, so signals cross a macro column on M6
+alone. The partitions' top-facing interfaces come to about 490 nets a port, against about 3,900 M6
+tracks along 252 um. The top keeps its own M6 straps off the west column and ties the macros' M5 straps
+up to M8 there, and each partition spreads its top-facing pins over its whole east edge.
+
+Inside a partition the MAC pins are on the west edge, receive in the south half and transmit in the
+north half. The ``clk_mac`` logic lies to the west, the FIFO storage in the middle, and the ``clk_core``
+logic to the east beside the east-edge pins.
+
+Outline derivation
+^^^^^^^^^^^^^^^^^^
+
+A partition's core is its standard-cell area after placement, without tap, fill and decap cells, over
+0.58. The top's own area is the die's core less the partitions and the keep-out, and its utilization is
+the top's standard-cell and macro area over it. At the first estimate (0.17 um2 a partition instance,
+0.15 a top instance, 8,708 um2 of macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - partition, 6,448 um2
+     - 121.7
+     - 53
+   * - partition stack with channels and the north strip
+     - 
+     - 4 x 53 + 3 x 4 + 36 = 260
+   * - east of the partitions: strip, columns, channel, strip
+     - 6 + 16.72 + 13.4 + 16.72 + 5 = 57.8
+     - 252
+   * - die
+     - 5 + 121.7 + 57.8 = 184.5
+     - 262
+
+The ratio is then 1.42, and the top's utilization is 11,258 / (184.5 x 262 - 4 x 6,448 - 900) = 52.0%.
+The outline is recomputed from the first synthesis, keeping the macro columns whole, and fixed at RTL
+freeze (see the run records).
+
+Clocking
+--------
+
+Each partition builds its own trees for ``clk_core`` and ``clk_mac`` from pins on its east edge, with at
+most 350 ps of insertion delay and 80 ps of skew. The top builds its ``clk_core`` tree so that its
+registers match the partitions' registers within 100 ps, with at most 595 ps from the ``clk_core`` pin to
+any register, which leaves about 245 ps from the pin to a partition's clock pin. The clock pins sit on
+the north edge east of the keep-out, near the partitions' east edges, so that the trunks run south
+beside them on M7.
+
+The clock pins of the pointer table and of the four submission-buffer macros are taken off the register
+tree and clocked early by up to 150 ps, as scheduled offsets. The offset table lists each with its path
+and its slack with and without it. Clock gates are ICG cells whose test enable is ``scan_en``. The
+constraints and their derivation are in Constraints.
+
+Modes
+-----
+
+In ``func`` the clocks run at their own periods, and in ``shift`` every clock runs at 10 ns with
+``scan_en`` at 1. Every clock is asynchronous to every other in both modes, since no scan chain crosses
+a clock domain. Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Timing is signed off
+at SS (0.63 V, 100 C) for setup and hold, and at FF for hold.
+
+Scan
+----
+
+Every flip-flop is a mux-D scan flip-flop. Chains are stitched by placement after global placement and
+never mix clock domains. A partition has a ``clk_core`` chain and a ``clk_mac`` chain on ``scan_in[1:0]``
+and ``scan_out[1:0]``, and the top brings them and its own ``clk_core`` and ``clk_reg`` chains to the
+south edge as ten chains. Shift-path hold is repaired with the smallest delay cells and counted in the
+hold-buffer budget, 8% of standard-cell area in a partition and 10% at the top.
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top adds M8 and
+M9 straps over the whole die and reaches the partitions' and its own M6 straps through stacked vias.
+Macros get M5 straps over their M4 supply stripes. The static drop limit of 3% per rail is shared out as
+1% in a partition and 2% at the top, since the drops add. The drop is computed with 3 mW on each
+``fakeram_256x128`` and 2 mW on each other macro, fed at points on the M9 straps under the chip's bumps,
+each rail on a 50 um pitch.
+
+Other limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - SLVT cells
+     - at most 28% of instances per level
+   * - hold-fix buffers
+     - 8% of standard-cell area in a partition, 10% at the top
+   * - channels between partitions
+     - at most 12 um
+   * - utilization
+     - 58% in each partition, 52% at the top
+   * - routing layers
+     - partitions M1 to M6, top M7, M8 and M9 for power
