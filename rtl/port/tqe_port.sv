@@ -1,5 +1,5 @@
 module tqe_port #(
-  parameter int PORT_FIFO_DEPTH = 8
+  parameter int PORT_FIFO_DEPTH = 12
 ) (
   input  logic         clk_core,
   input  logic         clk_mac,
