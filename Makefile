@@ -1,0 +1,29 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+include mk/flow.mk
+-include mk/sim.mk
+-include mk/model.mk
+-include mk/checks.mk
+
+SIGNOFF_LEVELS := tqe_port tqe_top
+
+.PHONY: help lock ci ci-signoff ci-early signoff FORCE
+
+help:
+	@echo "make ci          checks run on every landing"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make sim         the testbench's runs"
+	@echo "make model       the protocol models"
+
+lock:
+	signoff lock
+
+# function checks of both levels, from the sources alone
+ci-signoff: lock
+	@set -e; for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants; \
+	done
+
+ci: ci-signoff ci-flow

@@ -1,0 +1,63 @@
+source flow/common/settings.tcl
+
+set design_name $::env(DESIGN_NAME)
+set build_dir $::env(BUILD_DIR)
+set reports_dir $build_dir/reports
+set sdc_file $::env(SDC_FILE)
+file mkdir $reports_dir
+
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
+proc read_libraries {} {
+  global corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    set upper [string toupper $corner]
+    foreach lib [concat [cell_libraries $corner] [env_list ADDITIONAL_LIBS_$upper]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_physical {} {
+  global tech_lef
+  read_lef $tech_lef
+  foreach lef [concat [cell_lefs] [env_list ADDITIONAL_LEFS]] {
+    read_lef $lef
+  }
+}
+
+proc read_constraints {} {
+  global sdc_file platform_dir dont_use_cells
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  # the platform's clock wire value is twice that of M5, where the trees run
+  set_wire_rc -clock -layer M5
+  set_dont_use $dont_use_cells
+}
+
+proc load_netlist {netlist} {
+  global design_name
+  read_physical
+  read_libraries
+  read_verilog $netlist
+  link_design $design_name
+  read_constraints
+}
+
+proc load_stage {stage} {
+  global build_dir
+  read_libraries
+  read_db $build_dir/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+}

@@ -1,0 +1,112 @@
+# worst and total negative slack of each clock, at one corner
+proc clock_slack_table {corner delay} {
+  set rows {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst ""
+    set total 0.0
+    set failing 0
+    set ends [find_timing_paths -path_delay $delay -corner $corner -path_group $name \
+                -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    lappend rows [list $name $worst $total $failing [llength $ends]]
+  }
+  return $rows
+}
+
+proc report_clock_slacks {file} {
+  set out [open $file w]
+  foreach {corner delay check} {ss max setup ff min hold ss min hold} {
+    puts $out "$check at $corner"
+    puts $out [format "  %-10s %10s %12s %8s %8s" clock wns_ps tns_ps failing ends]
+    foreach row [clock_slack_table $corner $delay] {
+      lassign $row name worst total failing count
+      if {$worst eq ""} {
+        set worst_text "-"
+      } else {
+        set worst_text [format %.1f $worst]
+      }
+      puts $out [format "  %-10s %10s %12.1f %8d %8d" $name $worst_text $total $failing $count]
+    }
+  }
+  close $out
+}
+
+# standard-cell area without taps, fill and decap; macros apart from hardened partitions
+proc cell_area_summary {{partition_masters {}}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  set partition_area 0.0
+  set instances 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set name [$master getName]
+    if {[lsearch -exact $partition_masters $name] >= 0} {
+      set partition_area [expr {$partition_area + $area}]
+    } elseif {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      set tap_area [expr {$tap_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr instances
+      if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  return [dict create cell_area $cell_area tap_area $tap_area macro_area $macro_area \
+            partition_area $partition_area instances $instances slvt $slvt core_area $core_area]
+}
+
+# utilization is the level's own cells and macros over the core less partitions and keep-outs
+proc report_area {file {partition_masters {}} {kept_out_area 0.0}} {
+  global slvt_limit_pct
+  set summary [cell_area_summary $partition_masters]
+  set instances [dict get $summary instances]
+  set slvt_pct [expr {$instances ? 100.0 * [dict get $summary slvt] / $instances : 0.0}]
+  set own [expr {[dict get $summary core_area] - [dict get $summary partition_area] - $kept_out_area}]
+  set used [expr {[dict get $summary cell_area] + [dict get $summary macro_area]}]
+  set out [open $file w]
+  puts $out [format "cells %d" $instances]
+  puts $out [format "cell_area_um2 %.1f" [dict get $summary cell_area]]
+  puts $out [format "tap_fill_area_um2 %.1f" [dict get $summary tap_area]]
+  puts $out [format "macro_area_um2 %.1f" [dict get $summary macro_area]]
+  puts $out [format "partition_area_um2 %.1f" [dict get $summary partition_area]]
+  puts $out [format "core_area_um2 %.1f" [dict get $summary core_area]]
+  puts $out [format "own_area_um2 %.1f" $own]
+  puts $out [format "utilization_pct %.1f" [expr {100.0 * $used / $own}]]
+  puts $out [format "slvt_pct %.1f" $slvt_pct]
+  puts $out [format "slvt_limit_pct %.1f" $slvt_limit_pct]
+  close $out
+  if {$slvt_pct > $slvt_limit_pct} {
+    puts "Warning: SLVT share [format %.1f $slvt_pct]% is over $slvt_limit_pct%"
+  }
+  return $summary
+}
+
+proc report_timing_stage {stage} {
+  global reports_dir
+  report_clock_slacks $reports_dir/$stage.clocks.txt
+  report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout input_pin} \
+    -digits 1 > $reports_dir/$stage.setup.txt
+  report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew capacitance fanout input_pin} \
+    -digits 1 > $reports_dir/$stage.hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/$stage.electrical.txt
+}
