@@ -556,7 +556,13 @@ transferred length zero is sent with RX_ID 0xFFFF. The arbiter never waits for a
 
 A write-data frame is admitted at its first beat if its tag is in use, was committed on the same port
 with the same OX_ID and S_ID, is a write, and is not orphaned. Otherwise the whole frame is dropped and
-counted. An admitted frame with ``wrd_error`` marks its tag failed.
+counted. An admitted frame with ``wrd_error`` marks its tag failed. The back-end may complete a write
+before all of its data has arrived. Its later frames are then dropped by this check, or, if one is in
+flight at the completion, the tag is held until that frame ends.
+
+A command whose port's link is down when it would be committed is dropped without a tag or a response.
+The host reuses an S_ID and OX_ID pair only after the exchange's response or a link reset, and sends
+write data only after a transfer-ready.
 
 A back-end completion whose tag is not in use is dropped and counted. Otherwise the response builder
 reads the tracker row, updates the queue's head, and sends a response unless the tag is orphaned. The
@@ -608,8 +614,10 @@ Transmit request order
 ----------------------
 
 Each port has one queue of transmit requests, filled in the order in which commits queue transfer-ready
-requests and the response builder queues responses. While a partition's ``sts_link_up`` is 0, requests
-for its port are dropped as they reach the head of the queue.
+requests and the response builder queues responses. Responses, those of rejected commands included,
+enter the queue in the order in which their completion updates were granted, so response sequence
+numbers leave each port in increasing order. When a partition's ``sts_link_up`` falls, its queue is
+flushed at once, and while it is 0 every new request for that port is dropped.
 
 Registers
 ---------
@@ -701,8 +709,11 @@ its far side until both of its sides are out of reset.
        with ``cmd_error``; a write-data frame ends with ``wrd_last`` and ``wrd_error``; the classifier
        then drops words until the next ``sop``. ``sts_link_up`` falls. The top marks every tag in use on
        port N failed and orphaned, sends an abort closing beat to the DMA engine for each such write, and
-       drops port N's transmit requests. Orphaned tags are freed at their back-end completions, whose
-       responses are dropped.
+       drops port N's transmit requests. Every tag of port N is orphaned in the cycle in which the top sees
+       ``sts_link_up`` fall, and the closing beats may take up to one cycle per tag. Orphaned tags are
+       freed at their back-end completions, whose responses are dropped. When a frame of an orphaned tag
+       was in flight, the DMA engine sees its cut last beat and the abort closing beat in either order,
+       and both carry the error bit.
    * - ``rst_core_n``
      - Every core-side unit of the top and the partitions resets: tags free, buffers empty, counters and
        configuration cleared, pointer table cleared after reset. A frame in ``mac_rx_`` is cut and the
