@@ -155,19 +155,32 @@ module tqe_tx_mac (
   always_ff @(posedge output_clk) begin
     if (spill) begin
       mac_tx_data <= {96'd0, merged[159:128]};
-      mac_tx_sop <= 1'b0;
-      mac_tx_eop <= 1'b1;
       mac_tx_empty <= 4'(5'd28 - stage_bytes);
     end else if (stage_eop && stage_bytes > 5'd12) begin
       mac_tx_data <= merged[127:0];
-      mac_tx_sop <= stage_sop;
-      mac_tx_eop <= 1'b0;
       mac_tx_empty <= 4'd0;
     end else begin
       mac_tx_data <= stage_eop ? merged[127:0] : stage_data;
-      mac_tx_sop <= stage_sop;
-      mac_tx_eop <= stage_eop;
       mac_tx_empty <= stage_eop ? 4'(5'd12 - stage_bytes) : 4'd0;
+    end
+  end
+
+  // framing flags are control outputs, so they are reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mac_tx_sop <= 1'b0;
+      mac_tx_eop <= 1'b0;
+    end else if (output_load) begin
+      if (spill) begin
+        mac_tx_sop <= 1'b0;
+        mac_tx_eop <= 1'b1;
+      end else if (stage_eop && stage_bytes > 5'd12) begin
+        mac_tx_sop <= stage_sop;
+        mac_tx_eop <= 1'b0;
+      end else begin
+        mac_tx_sop <= stage_sop;
+        mac_tx_eop <= stage_eop;
+      end
     end
   end
 
