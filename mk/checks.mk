@@ -1,0 +1,149 @@
+BUILD ?= build
+CHECKS_BUILD := $(BUILD)/checks
+CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_THREADS ?= 4
+CHECKS_VERILATOR ?= verilator
+CHECKS_OPENROAD ?= openroad
+LEVEL ?= tqe_port
+
+include tools/checks.mk
+
+.PHONY: check-floorplan check-floorplan-selftest check-floorplan-bad scan-shift scan-shift-selftest scan-shift-broken \
+  x-check x-check-port x-check-top x-check-selftest x-check-undriven
+
+# floorplan and scan targets on the placed design
+FLOORPLAN_STAGE ?= place
+CHECKS_LEF_DIR := $(CHECKS_PLATFORM)/lef
+CHECKS_CELL_LEFS := $(CHECKS_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECKS_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+tqe_port_check_lefs := $(CHECKS_CELL_LEFS)
+tqe_top_check_lefs := $(CHECKS_CELL_LEFS) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(CHECKS_LEF_DIR)/$(macro).lef) \
+  $(BUILD)/tqe_port/views/tqe_port.lef
+
+# $(call floorplan_check,level,def,settings,chain report,log)
+define floorplan_check
+	@mkdir -p $(dir $(5))
+	env PLATFORM_DIR=$(CHECKS_PLATFORM) CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_SETTINGS="flow/common/settings.tcl $(3)" CHECK_CHAINS=$(4) \
+	  CHECK_LEFS="$($(1)_check_lefs)" \
+	  $(CHECKS_OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit checks/floorplan.tcl > $(5) 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL) ' $(5); grep -E '^floorplan checks of ' $(5) || tail -5 $(5); \
+	  test $$status = 0 && grep -q ' 0 failed$$' $(5)
+endef
+
+check-floorplan:
+	$(call floorplan_check,$(LEVEL),$(BUILD)/$(LEVEL)/$(FLOORPLAN_STAGE).def,flow/$(LEVEL)/settings.tcl,$(BUILD)/$(LEVEL)/reports/scan.chains.txt,$(CHECKS_BUILD)/floorplan/$(LEVEL).log)
+
+# The checker must fail on a partition with one MAC pin moved to the east edge, and on settings
+# with another utilization, each on its own line.
+CHECKS_BAD := $(CHECKS_BUILD)/floorplan/bad
+check-floorplan-selftest:
+	@mkdir -p $(CHECKS_BAD)
+	python3 checks/move_pin.py $(BUILD)/tqe_port/$(FLOORPLAN_STAGE).def $(CHECKS_BAD)/pin.def mac_rx_valid
+	sed 's/^set utilization .*/set utilization 0.62/' flow/tqe_port/settings.tcl > $(CHECKS_BAD)/settings.tcl
+	@grep -q '^set utilization 0.62$$' $(CHECKS_BAD)/settings.tcl || { echo "selftest FAIL: no utilization to change"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-bad \
+	    BAD_DEF=$(CHECKS_BAD)/pin.def BAD_SETTINGS=flow/tqe_port/settings.tcl BAD_LOG=$(CHECKS_BAD)/pin.log; then \
+	  echo "selftest FAIL: a MAC pin on the east edge passed"; exit 1; fi
+	@grep -q '^FAIL  pin_sides .*mac_rx_valid on east' $(CHECKS_BAD)/pin.log || { echo "selftest FAIL: the moved pin was not named"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-bad \
+	    BAD_DEF=$(BUILD)/tqe_port/$(FLOORPLAN_STAGE).def BAD_SETTINGS=$(CHECKS_BAD)/settings.tcl BAD_LOG=$(CHECKS_BAD)/settings.log; then \
+	  echo "selftest FAIL: a utilization of 0.62 passed"; exit 1; fi
+	@grep -q '^FAIL  settings_utilization ' $(CHECKS_BAD)/settings.log || { echo "selftest FAIL: the utilization was not named"; exit 1; }
+	@echo "floorplan selftest: pass (both bad inputs failed on their own check)"
+
+check-floorplan-bad:
+	$(call floorplan_check,tqe_port,$(BAD_DEF),$(BAD_SETTINGS),$(BUILD)/tqe_port/reports/scan.chains.txt,$(BAD_LOG))
+
+# scan shift through every chain of the stitched netlist, cells from the slow Liberty
+SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
+SCAN_NETLIST ?= $(BUILD)/$(LEVEL)/place.v
+SCAN_PARTITION_NETLIST ?= $(BUILD)/tqe_port/place.v
+SCAN_LIBS := $(sort $(foreach vt,R L SL,$(foreach group,SEQ AO INVBUF OA SIMPLE, \
+  $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))))
+# read_liberty leaves out the clock gate, whose model stands in model/cells
+SCAN_MODELS := $(SCAN_BUILD)/cells.v model/cells/ICGx1_ASAP7_75t_R.sv
+tqe_top_scan_options = --partition-netlist $(SCAN_PARTITION_NETLIST) \
+  --partition-chains $(BUILD)/tqe_port/reports/scan.chains.txt --models $(SCAN_MODELS) $(wildcard model/macros/*.sv)
+tqe_port_scan_options = --models $(SCAN_MODELS)
+SCAN_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
+  --x-assign unique --x-initial unique -j $(CHECKS_THREADS)
+
+$(SCAN_BUILD)/cells.v: mk/checks.mk
+	@test -n "$(SCAN_LIBS)" || { echo "no cell libraries under $(CHECKS_PLATFORM)"; exit 1; }
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func -overwrite $(SCAN_LIBS); write_verilog -noattr $@.new" \
+	  > $(SCAN_BUILD)/cells.log 2>&1 || { tail -20 $(SCAN_BUILD)/cells.log; exit 1; }
+	mv $@.new $@
+
+# $(call scan_shift_run,folder,extra generator options)
+define scan_shift_run
+	rm -rf $(1)
+	python3 checks/scan_shift/generate.py --level $(LEVEL) --netlist $(SCAN_NETLIST) \
+	  --chains $(BUILD)/$(LEVEL)/reports/scan.chains.txt $($(LEVEL)_scan_options) --out $(1) $(2)
+	$(CHECKS_VERILATOR) $(SCAN_FLAGS) --Mdir $(1)/obj -f $(1)/files.f > $(1)/build.log 2>&1 || \
+	  { tail -20 $(1)/build.log; exit 1; }
+	$(1)/obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+3 > $(1)/run.log 2>&1; \
+	  status=$$?; grep -E '^chain [0-9]+:' $(1)/run.log | head -40; \
+	  if [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS$$' $(1)/run.log; then \
+	    echo "scan shift of $(LEVEL): pass"; else echo "scan shift of $(LEVEL): FAIL ($(1)/run.log)"; exit 1; fi
+endef
+
+scan-shift: $(SCAN_BUILD)/cells.v
+	$(call scan_shift_run,$(SCAN_BUILD)/$(LEVEL))
+
+# a copy of the netlist with one scan input tied low must fail
+scan-shift-selftest: $(SCAN_BUILD)/cells.v
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-broken LEVEL=$(LEVEL); then \
+	  echo "selftest FAIL: a broken chain passed"; exit 1; fi
+	@grep -q -E '^chain [0-9]+: [0-9]+ flops, [0-9]+ bits compared, [1-9][0-9]* wrong' $(SCAN_BUILD)/$(LEVEL)_broken/run.log || \
+	  { echo "selftest FAIL: the broken chain did not fail on its bits"; exit 1; }
+	@echo "scan shift selftest: pass (the broken chain failed)"
+
+scan-shift-broken: $(SCAN_BUILD)/cells.v
+	$(call scan_shift_run,$(SCAN_BUILD)/$(LEVEL)_broken,--break-chain)
+
+# four-state simulation of each level's RTL from all X through its resets
+X_BUILD := $(CHECKS_BUILD)/x_check
+X_MODELS := model/cells/ICGx1_ASAP7_75t_R.sv $(wildcard model/macros/*.sv)
+X_WINDOW_NS := 400
+tqe_top_x_design := design.json
+tqe_top_x_reset_ns := 160
+tqe_port_x_design := designs/tqe_port.json
+tqe_port_x_reset_ns := 36
+
+# $(call x_check_run,level,folder,extra generator options)
+define x_check_run
+	rm -rf $(2)
+	python3 checks/x_check/generate.py --design $($(1)_x_design) --reset-ns $($(1)_x_reset_ns) \
+	  --window-ns $(X_WINDOW_NS) --models $(X_MODELS) --out $(2) $(3)
+	$(call four_state_sim,$(2)/files.f,x_check_tb,$(2)/run.log); status=$$?; \
+	  grep -E " is [01xz]+ at |unknown in|sampled|resets released" $(2)/run.log | head -40; \
+	  if [ $$status -eq 0 ] && grep -q '^X CHECK PASS$$' $(2)/run.log; then echo "x check of $(1): pass"; \
+	  else grep -q '^X CHECK FAIL' $(2)/run.log || tail -20 $(2)/run.log; echo "x check of $(1): FAIL ($(2)/run.log)"; exit 1; fi
+endef
+
+x-check:
+	@failed=0; for level in port top; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) x-check-$$level || failed=1; \
+	done; test $$failed = 0
+
+x-check-port:
+	$(call x_check_run,tqe_port,$(X_BUILD)/tqe_port)
+
+x-check-top:
+	$(call x_check_run,tqe_top,$(X_BUILD)/tqe_top)
+
+# a copy of the partition whose scan outputs are left undriven must fail on them
+X_UNDRIVEN := $(X_BUILD)/undriven
+x-check-selftest:
+	@mkdir -p $(X_UNDRIVEN)
+	sed '/assign scan_out = /d' rtl/port/tqe_port.sv > $(X_UNDRIVEN)/tqe_port.sv
+	@! cmp -s rtl/port/tqe_port.sv $(X_UNDRIVEN)/tqe_port.sv || { echo "selftest FAIL: no scan_out driver to remove"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) x-check-undriven; then \
+	  echo "selftest FAIL: an undriven output passed"; exit 1; fi
+	@grep -q -E '^scan_out is [xz]+ ' $(X_UNDRIVEN)/bench/run.log || { echo "selftest FAIL: scan_out was not seen as unknown"; exit 1; }
+	@echo "x check selftest: pass (the undriven scan_out failed)"
+
+x-check-undriven:
+	$(call x_check_run,tqe_port,$(X_UNDRIVEN)/bench,--replace rtl/port/tqe_port.sv $(X_UNDRIVEN)/tqe_port.sv)
