@@ -26,4 +26,15 @@ ci-signoff: lock
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants; \
 	done
 
-ci: ci-signoff ci-flow
+# constraints and taps of the placed partition, before routing
+ci-early: ci-flow
+	signoff run signoff/tqe_port.toml --early build/tqe_port/place.def
+
+# project checks on the placed partition
+ci-checks: ci-flow
+	$(MAKE) check-floorplan LEVEL=tqe_port
+	$(MAKE) check-floorplan-selftest
+	$(MAKE) eqcheck-port
+	$(MAKE) x-check
+
+ci: ci-signoff ci-flow ci-early ci-checks

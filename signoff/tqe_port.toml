@@ -31,3 +31,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# interface budgets derived from the top's floorplan (see Constraints, Partition budgets)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.278]
+output_ns = [0.0, 0.278]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "mac_*"
+input_ns = [0.0, 1.111]
+output_ns = [0.0, 1.111]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.389]
+output_ns = [0.0, 0.389]
+
+[[timing.port]]
+name = "sts_*"
+input_ns = [0.0, 0.389]
+output_ns = [0.0, 0.389]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
