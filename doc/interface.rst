@@ -365,7 +365,7 @@ classified by its header.
      - command IU
    * - 0x01
      - 0x28
-     - 28 to 2,140 bytes, RX_ID below 256
+     - 29 to 2,140 bytes, RX_ID below 256
      - write data
    * - other
      - 
@@ -431,9 +431,8 @@ and ``cmd_error`` is 1 there if the frame's CRC was bad.
 Write data
 ^^^^^^^^^^
 
-The header and CRC are stripped, and payload byte 0 moves to lane 0 of the first beat. A frame with an
-empty payload gives one beat with ``wrd_first``, ``wrd_last`` and ``wrd_empty`` 15 and byte 0 unused, so
-that its check result still reaches the top. ``wrd_offset`` is the header's parameter field plus 16 for
+The header and CRC are stripped, and payload byte 0 moves to lane 0 of the first beat. A data frame
+with an empty payload (28 bytes) carries no data and is dropped by the classifier. ``wrd_offset`` is the header's parameter field plus 16 for
 each earlier beat of the frame.
 
 Transmit requests

@@ -66,7 +66,8 @@ Classification
 
 The classifier reads one word a cycle from the FIFO read register and counts the words of each frame
 from 0. The class is taken from R_CTL and TYPE at word 0. A data frame is refused at word 1 if RX_ID is
-256 or more, or if the frame ends there with fewer than 28 bytes. Refused and unknown frames are read to
+256 or more, or if the frame ends there with 28 bytes or fewer, so that a data frame with an empty
+payload is dropped. Refused and unknown frames are read to
 their ``eop`` and dropped. S_ID is taken at word 0 and OX_ID at word 1. D_ID, CS_CTL and F_CTL are not
 checked. Words 0 and 1 wait while ``wrd_`` holds a beat that has not been taken, because S_ID and OX_ID
 are shown with every ``wrd_`` beat.
@@ -112,9 +113,9 @@ the frame's last word, the last beat is as follows.
    * - Last word
      - Beats from the last word
      - ``wrd_empty`` of the last beat
-   * - word 1 (28 to 32 bytes)
+   * - word 1 (29 to 32 bytes)
      - one, the upper half
-     - *e* + 12, and 15 for an empty payload (*e* = 4)
+     - *e* + 12
    * - word 2 or later, *e* from 4 to 15
      - one, ending the frame
      - *e* - 4
@@ -146,7 +147,7 @@ read from the FIFO. A frame is counted when its ``eop`` word is read. A frame cu
      - those with a bad CRC, of every class
    * - ``sts_drop``
      - unknown R_CTL or TYPE, command IUs of another length than 124 bytes, data frames with RX_ID of
-       256 or more or shorter than 28 bytes, and frames of 16 bytes or fewer
+       256 or more or of 28 bytes or fewer, and frames of 16 bytes or fewer
 
 Cut frames
 ----------

@@ -86,7 +86,7 @@ module tqe_classifier (
   assign data_word = fifo_valid && open && !cut && frame_class == CLASS_DATA;
 
   // data frames need RX_ID below 256 and at least the header and CRC
-  assign data_reject = index == 8'd1 && (fifo_data[23:16] != 8'd0 || (fifo_eop && fifo_empty > 4'd4));
+  assign data_reject = index == 8'd1 && (fifo_data[23:16] != 8'd0 || (fifo_eop && fifo_empty >= 4'd4));
 
   assign cmd_offer = command_word && !(index == 8'd1 && wrd_hold);
   assign cmd_index = index[2:0];
