@@ -410,7 +410,11 @@ module tqe_top (
 
   // command side
   logic         ptr_init_busy;
-  logic         sweep_busy;
+  logic [3:0]   sweep_ports;
+  logic [3:0]   port_open;
+
+  // a port counts as down for transmit until its sweep has orphaned every tag it held
+  assign port_open = port_link_up & ~sweep_ports;
   logic         tag_available;
   logic [7:0]   tag_next;
   logic         tag_take;
@@ -462,8 +466,8 @@ module tqe_top (
     .cmd_last      (cmd_last),
     .cmd_error     (cmd_error),
     .ptr_init_busy (ptr_init_busy),
+    .commit_hold   (|sweep_ports),
     .cmd_open      (cmd_open),
-    .commit_hold   (sweep_busy),
     .tag_available (tag_available),
     .tag_next      (tag_next),
     .tag_take      (tag_take),
@@ -598,7 +602,7 @@ module tqe_top (
     .abort_valid    (abort_valid),
     .abort_ready    (abort_ready),
     .abort_tag      (abort_tag),
-    .sweep_busy     (sweep_busy)
+    .sweep_ports    (sweep_ports)
   );
 
   tqe_merge u_merge (
@@ -805,7 +809,7 @@ module tqe_top (
       .clk          (clk_core),
       .rst          (rst),
       .scan_en      (scan_en),
-      .link_up      (port_link_up[port]),
+      .link_up      (port_open[port]),
       .xrdy_valid   (queue_xrdy_valid[port]),
       .xrdy_ready   (queue_xrdy_ready[port]),
       .xrdy_sid     (xrdy_sid),

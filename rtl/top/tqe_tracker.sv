@@ -54,7 +54,7 @@ module tqe_tracker (
   output logic [7:0]   abort_tag,
 
   // commits wait while a port is swept
-  output logic         sweep_busy
+  output logic [3:0]   sweep_ports
 );
 
   localparam int SOURCES = 6;
@@ -88,7 +88,7 @@ module tqe_tracker (
   assign commit_down = (commit_valid & ~link_up[commit_port]) ? 4'(1) << commit_port : 4'd0;
   assign sweep_start = sweep_active ? 4'd0 : sweep_request & (~sweep_request + 1'b1);
   assign sweep_read = sweep_active & ~sweep_wait & ~sweep_index[8] & ~abort_valid;
-  assign sweep_busy = sweep_active | (|sweep_request);
+  assign sweep_ports = sweep_request | (sweep_active ? 4'(1) << sweep_port : 4'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
