@@ -116,7 +116,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=pointer",
+      "+test=reset_port",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_min",
+      "+test=errors",
+      "+test=tags",
+      "+test=responses",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -66,3 +66,24 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# crossings between clk_mac and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.read_pointer", "u_rx_fifo.write_pointer", "u_tx_fifo.read_pointer", "u_tx_fifo.write_pointer"]
+reason = "FIFO pointers are Johnson counts, one bit changing per step, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.read_state", "u_rx_fifo.write_state", "u_tx_fifo.read_state", "u_tx_fifo.write_state"]
+reason = "flush request and acknowledge of the FIFO reset handshake, levels held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_row[*].entry", "u_tx_fifo.g_row[*].entry"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written, and stay unchanged until the read pointer passes them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mac_n"]
+reason = "asynchronous reset inputs, each synchronized in its own domain and then used synchronously"

@@ -1,0 +1,323 @@
+Verification
+============
+
+The testbench checks ``tqe_top`` at its ports against a reference model written from the interface
+specification. It has no reference into the design, uses no DPI and writes no file, so the same bench
+runs on the RTL, on the synthesized netlist and on the routed netlist. Every run starts with all resets
+asserted and judges no output before the resets have acted.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/tqe_model_pkg.sv``
+     - Reference model: CRC-32, frame builders and parsers, tag allocation, tracker, admission of
+       write data, pointer table, response rules, rejects, orphaning, register contents and counters
+   * - ``tb/tqe_tb.sv``
+     - Top module ``tqe_tb``: clocks, resets, the design as ``dut``, the agents, the watchdog and the
+       verdict
+   * - ``tb/tqe_tests.sv``
+     - The runs, selected by ``+test``
+   * - ``tb/tqe_host.sv``
+     - Host side of the exchanges: sends command IUs, and a write's data frames once its transfer-ready
+       has arrived
+   * - ``tb/tqe_rx_driver.sv``
+     - MAC receive driver, one per port on the port's own clock, paced at a programmable share of the
+       port's cycles
+   * - ``tb/tqe_tx_sink.sv``
+     - MAC transmit sink with programmable back-pressure. Collects frames and passes them to the model
+   * - ``tb/tqe_backend.sv``
+     - Back-end: takes ``be_sq_`` entries and returns completions on ``be_cq_`` with the tag, a delay,
+       status, DW0, DW1 and transferred length set per command
+   * - ``tb/tqe_dma_sink.sv``
+     - DMA engine: takes ``dma_`` beats with programmable back-pressure
+   * - ``tb/tqe_reg_driver.sv``
+     - Four-phase register master on ``clk_reg``
+
+The clocks come from ``+period_ns``, the ``clk_core`` period. The ports run at twice that period,
+with offsets of 0, +1, -1 and +2 ps so that their phases drift against the core and each other, and
+``clk_reg`` at 10 ns for the nominal core period. Inputs change at the falling edge of their clock and
+outputs are sampled at the rising edge, so the bench has no race with a netlist's zero-delay clock tree.
+
+The model follows the exchanges as the ports show them. A command is identified by the bench's serial
+number, which it carries in submission-entry bytes 40 to 43, so the back-end model finds the command of
+every entry and checks every byte but the command identifier, which must hold the tag. Transfer-ready
+and response frames are matched per port by D_ID and OX_ID (and RX_ID for responses). Transfer-readies
+of a port must come in commit order, which is the port's arrival order, and responses in the order in
+which the back-end returned the completions. Write data is checked per tag: every byte with its
+``dma_tkeep`` bit, ``dma_tkeep`` itself, the offset in ``dma_tuser``, ``dma_tlast`` and the error bit.
+Every output handshake is checked to hold its word until it is taken.
+
+Where the specification leaves an order free, the model accepts each allowed outcome:
+
+- A tag is given as the lowest free one. The model counts a tag as certainly free 40 core cycles after
+  both its response and the last data frame forwarded with it have left (300 cycles after its
+  completion for an orphaned tag), and fails a commit that passes over a tag certainly free before the
+  command's last word arrived, or that takes a tag whose data frame is still being forwarded.
+- The 90% rule depends on the tail at the moment of the completion. Where arrivals still in flight could
+  move it across the threshold, the model takes the kind of response that the port shows and goes on
+  from there.
+- A command that arrives as the last tag is being freed may be committed or rejected. Extended
+  responses of one queue on one port must then still leave with rising sequence numbers.
+- A register read of a pointer-table row during traffic must match a state that the queue passed
+  through in the last 2,000 core cycles. A read in quiet traffic must match exactly.
+- After a reset of one domain, exchanges that were in flight may complete or be dropped. Their entries
+  and beats are accepted if correct, and missing ones are not counted. No transfer-ready or response of
+  an exchange that a port reset ended may leave the port after the reset. The run then lets traffic
+  settle, sets the affected pointer rows again, reads the counters as a new base and continues with
+  exact checks.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks and figures
+   * - ``+test=workload``
+     - All four ports offer a word in 89% of their cycles, 8 KB writes as 2,048-byte data frames between
+       command IUs, 4 KB reads and flushes, with the DMA engine, back-end and MAC transmit always ready
+       and register reads throughout
+     - ``FIGURE line_rate_pct`` and one per port, ``FIGURE rx_stall_cycles``. Fails when a port drops
+       ``mac_rx_ready`` at line rate or the bench leaves a slot empty
+   * - ``+test=latency``
+     - Single read commands on each port in turn at varied phases, no other traffic
+     - ``FIGURE latency_cycles``, at most 20
+   * - ``+test=pointer``
+     - Sizes 1, 7, 10, 37, 100, 1,023 and 1,024 (size 0). Sequence number preloaded at 0xFFFFFFFD.
+       Arrivals from four ports and completions in consecutive cycles on one queue, 16 commands of four
+       ports on one queue at once, eight completions of one queue released together. Reads during
+       traffic. The 90% threshold at and one below it, also across the wrap. Ratio counting and its
+       clearing by a register write
+     - Every response's head, phase, sequence number and kind. Exact reads in quiet traffic
+   * - ``+test=reset_port``
+     - ``rst_p0_n`` for 200 ns while port 0 is 40 words into a data frame. A command waits at port 0 in
+       the first cycle after the reset
+     - Receive and transmit ready low during the reset. The data frame ends with ``dma_tlast`` and its
+       error bit. An abort closing beat for every write in use on port 0. No transfer-ready or response
+       for them. A data frame for an orphaned tag is dropped. Their tags are freed at their
+       completions. Ports 1 to 3 are checked throughout. Then port 2's transmit queue is filled with
+       ``p2_tx_ready`` low and ``rst_p2_n`` is pulsed for 160 ns: nothing queued before it leaves after it
+   * - ``+test=reset_core``
+     - ``rst_core_n`` for 200 ns in traffic, with port 0's transmit frame stalled by ``p0_tx_ready``
+       after its first word. Two ports continue their frame and two start a new one in the first cycle
+       after the reset. A completion waits at ``be_cq_`` and a register read is started during the
+       reset
+     - No transfer during the reset or the 128-cycle pointer-table clear. The transmit frame ends with
+       an inverted CRC. No stale entry, beat or frame afterwards. The completion counts as stray. The
+       register read completes after the reset
+   * - ``+test=reset_reg``
+     - ``rst_reg_n`` for 200 ns at four points of a register write, with traffic on all ports. A read
+       in the first cycle after each reset
+     - ``reg_ack`` low during the reset. The cut write has taken effect or not, and nothing else. All
+       traffic checks hold
+   * - ``+test=reset_min``
+     - Every reset alone and all together at exactly 160 ns from the state that traffic left. A port
+       reset at each port cycle of a write command crossing, a core reset at every second core cycle of
+       a command crossing, a port reset at each port cycle of a response crossing, a register reset at
+       each register cycle of an access
+     - After each reset a write on every port completes with every check
+   * - ``+test=errors``
+     - Design-review and protocol-model cases on write data and classification (see the test plan),
+       runt frames, words outside frames, a stray completion
+     - Drops, error bits, status, counters
+   * - ``+test=tags``
+     - Lowest-free allocation after frees out of order. 256 writes held after their transfer-readies,
+       then command 257 followed on its port by the writes' data, and 258 on another port. Then 256
+       tags in use while an extended completion of one queue is released at eight offsets around the
+       arrival of a further command of that queue on the same port
+     - Tags, Command Interrupted responses, TAGS_IN_USE, REJECTS, pointer row, all 256 writes
+       complete, sequence numbers rise by one
+   * - ``+test=responses``
+     - Every extended-response condition alone, a Connect with data, two initiators on one port
+     - Kind and every field of each response
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Random sizes, queues, frame lengths, ratios and pacing. Random back-pressure on every output.
+       Completions out of order
+     - All of the above
+
+Each run ends with the model's outstanding expectations, the counters read against the model, and the
+line ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after 200 us of simulated time.
+
+Line rate and latency
+---------------------
+
+Each receive driver adds 89 to a credit every port cycle and presents a word when the credit reaches
+100, so it offers exactly 89 words in every 100 cycles. While a word waits for ``mac_rx_ready`` the
+credit stops at one word, so a stall loses offered slots instead of being made up later. After 700 port
+cycles of warm-up the drivers count 2,000 port cycles each. ``line_rate_pct`` is the number of words
+taken in the window over 0.89 times the window's cycles, in percent, on the slowest port, and reads
+100.0 exactly when no word waited and no slot was empty.
+
+Latency is counted from the rising ``clk_pN`` edge that takes a command IU's last word to the
+``clk_core`` edge that raises ``be_sq_valid`` for its entry, rounded up to whole core cycles.
+
+FIFO depth
+----------
+
+``make sim-depth`` runs the workload at ``PORT_FIFO_DEPTH`` 6, 8 and 12 and requires ``line_rate_pct``
+of at least 100 at each. The simulator takes a ``defparam`` of one level only, so each depth is built
+from a copy of the partition's source with its default changed, in ``build/sim/depthN``. ``make sim``
+runs every run on the sources as they stand, as the sign-off bench does, and ``make sim-one TEST=name``
+one of them (``TEST=random+seed=1`` for a run with more plusargs). Our own builds start every flop and
+memory from random contents.
+
+Test plan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Source
+     - Run
+   * - Four ports at line rate with 2,048-byte data frames, per-beat merge
+     - DR-1
+     - workload, sim-depth
+   * - Bad CRC in a data frame: error bit on its last beat, Data Transfer Error in the response
+     - DR-2
+     - errors
+   * - Data frame for a free tag, with a wrong OX_ID, with a wrong S_ID and the right OX_ID, on another
+       port, for a read's tag: dropped and counted in DATA_DROPS
+     - DR-2
+     - errors, responses
+   * - Data frame with RX_ID of 256 or more, command IU of wrong length, wrong TYPE, unknown R_CTL:
+       dropped and counted in RX_DROPS
+     - Receive classification
+     - errors
+   * - Data frame over 2,140 bytes: cut with the error bit
+     - Receive classification
+     - errors
+   * - Payloads of 1 to 47 bytes: realignment and ``dma_tkeep``. An empty data frame is dropped and
+       counted in RX_DROPS
+     - Write data
+     - errors, random
+   * - Command IU with a bad CRC: no tag, no response, CRC_ERRORS
+     - Commands and tags
+     - errors
+   * - Words before ``sop`` and between frames are discarded
+     - Receive classification
+     - errors
+   * - Completion for a tag not in use: STRAY_COMPLETIONS
+     - Commands and tags
+     - errors, reset_core
+   * - Lowest free tag first, also after frees out of order
+     - Commands and tags
+     - tags, all runs
+   * - 257 and 258 outstanding commands: Command Interrupted, RX_ID 0xFFFF, arrival and completion counted
+     - DR-3
+     - tags
+   * - Write data still flows with every tag in use
+     - DR-3
+     - tags
+   * - Port reset in mid data frame and mid transmit frame, orphaning, abort beats
+     - DR-5
+     - reset_port, reset_min
+   * - Core reset in mid frame on receive and transmit, inverted CRC, no stale frame
+     - DR-5
+     - reset_core, reset_min
+   * - Register reset in mid access
+     - Resets of one domain
+     - reset_reg, reset_min
+   * - Every reset at its minimum length, alone and together, in each cycle of a crossing
+     - Clocks and resets
+     - reset_min
+   * - Extended response for ratio due, status, DNR alone, DW0, DW1, Fabrics, fused, longer and shorter
+       transfer, 90% full. Short response otherwise
+     - DR-6
+     - responses, pointer
+   * - Two initiators on one port with the same OX_ID: D_ID of transfer-ready and response
+     - DR-7
+     - responses
+   * - Transferred length of every extended response
+     - DR-7
+     - all runs
+   * - Sequence number wrap from 0xFFFFFFFF
+     - DR-8
+     - pointer
+   * - Back-to-back arrivals and completions on one queue, forwarding
+     - Pointer table
+     - pointer
+   * - Sizes 1, 7, 10, 37, 100, 1,023, 1,024. Head wrap and phase
+     - Pointer table
+     - pointer
+   * - Register write of a row clears the ratio count. Reads ordered with traffic
+     - Pointer table, Registers
+     - pointer
+   * - Unmapped register addresses read 0
+     - Registers
+     - pointer
+   * - Latency of at most 20 core cycles
+     - Throughput and latency
+     - latency
+   * - Early completion frees the tag, the late data frame is dropped (tag-in-use check)
+     - Protocol models, exchange
+     - errors
+   * - The freed tag is taken by a write on another port with the same S_ID and OX_ID. The late frame
+       is dropped and the new write's data is committed (port check)
+     - Protocol models, exchange
+     - errors
+   * - As above on one port with another OX_ID, and with another S_ID (OX_ID and S_ID checks)
+     - Protocol models, exchange
+     - errors
+   * - Completion while a data frame of the tag is forwarded, lengthened by ``dma_tready``: no response
+       and no free before the frame's last beat (wait for forwarding)
+     - Protocol models, exchange
+     - errors
+   * - Port reset in each cycle around a write command's arrival in the staging register: no
+       transfer-ready or response for it after the reset (reset drops the staged command)
+     - Protocol models, exchange
+     - reset_min
+   * - Transmit queue longer than the reset, held by ``pN_tx_ready``: nothing queued before the reset
+       leaves after it (reset drops every queued request)
+     - Protocol models, exchange
+     - reset_port
+   * - Reject and an extended completion of one queue on one port at the same time: sequence numbers
+       rise by one in the order sent (response queued in grant order)
+     - Protocol models, exchange
+     - tags
+   * - All tags held by writes, command 257 followed by their data: rejected at once, all writes
+       complete (reject without waiting)
+     - Protocol models, exchange
+     - tags
+   * - Arrivals on one queue in consecutive cycles and one cycle apart (pointer forward from U2 and of
+       the written row)
+     - Protocol models, pointer
+     - pointer
+
+Results
+-------
+
+All runs were made with ``make sim`` and ``make sim-depth`` in the simulator (Verilator 5.046) on the
+RTL as it stood at the time of writing, which was still changing. Together the twelve runs take about
+16 s when they pass. Runs that fail wait out their time-outs and take longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+     - Figures
+   * - workload at depth 6, 8 and 12
+     - pass
+     - ``line_rate_pct`` 100.0 on every port, no stall cycle, 86.1 DMA beats per 100 core cycles
+   * - latency
+     - pass
+     - ``latency_cycles`` 11 or 12, depending on the random start state
+   * - pointer, reset_port, reset_reg, reset_min, tags, responses, random (seeds 1 and 2)
+     - pass
+     -
+   * - reset_core
+     - fail
+     - The transmit frame stalled at the core reset leaves whole with a good CRC instead of ending at
+       once with an inverted CRC
+   * - errors
+     - fail
+     - The response of a write completed while its data frame is still forwarded leaves before the
+       frame's last beat

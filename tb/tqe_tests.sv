@@ -1,0 +1,1223 @@
+module tqe_tests;
+
+  import tqe_model_pkg::*;
+
+  bit generating;
+  int issued[PORT_COUNT];
+  tqe_command open_commands[PORT_COUNT][$];
+
+  task automatic cycles(input int count);
+    repeat (count)
+      @(posedge tqe_tb.clk_core);
+  endtask
+
+  task automatic port_cycles(input int port, input int count);
+    repeat (count)
+      case (port)
+        0: @(posedge tqe_tb.clk_p0);
+        1: @(posedge tqe_tb.clk_p1);
+        2: @(posedge tqe_tb.clk_p2);
+        default: @(posedge tqe_tb.clk_p3);
+      endcase
+  endtask
+
+  task automatic reg_cycles(input int count);
+    repeat (count)
+      @(posedge tqe_tb.clk_reg);
+  endtask
+
+  task automatic prelude(input real reset_ns = 200.0);
+    tqe_tb.start_up(reset_ns);
+    tqe_tb.configure_ports();
+  endtask
+
+  task automatic wait_committed(tqe_command command, input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!command.committed && !command.rejected && !command.dropped) begin
+      @(posedge tqe_tb.clk_core);
+      if (++waited > limit) begin
+        model.fail($sformatf("%s never reached the back-end", command.describe()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_responded(tqe_command command, input int limit = 6000);
+    int waited;
+    waited = 0;
+    while (!command.responded) begin
+      @(posedge tqe_tb.clk_core);
+      if (++waited > limit) begin
+        model.fail($sformatf("%s never got its response", command.describe()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic quiet(input int limit = 40000);
+    tqe_tb.wait_quiet(limit);
+  endtask
+
+  function automatic int open_count(int port);
+    while (open_commands[port].size() != 0 &&
+           (open_commands[port][0].responded || open_commands[port][0].dropped || open_commands[port][0].orphaned ||
+            open_commands[port][0].uncertain))
+      void'(open_commands[port].pop_front());
+    return open_commands[port].size();
+  endfunction
+
+  function automatic void track(tqe_command command);
+    open_commands[command.port].push_back(command);
+    tqe_tb.u_host.issue(command);
+  endfunction
+
+  // mixed traffic of one port: 8 KB writes, 4 KB reads and flushes
+  task automatic traffic_port(input int port, input int limit, input int queue_base, input int queue_count,
+                              input bit random_sizes);
+    tqe_command command;
+    int kind;
+    int length;
+    while (generating) begin
+      if (model.rx_queue[port].size() == 0 && open_count(port) < limit) begin
+        kind = issued[port] % 8;
+        if (random_sizes)
+          kind = model.rng.below(8);
+        length = random_sizes ? model.rng.range(1, 12000) : 8192;
+        if (kind < 6) begin
+          command = tqe_tb.u_host.write_command(port, queue_base + model.rng.below(queue_count), length);
+          if (random_sizes) begin
+            command.frame_payload = 16 * model.rng.range(16, 132);
+            if (model.rng.chance(5))
+              command.bad_frame = model.rng.below(3);
+          end
+          command.frames_planned = (length + command.frame_payload - 1) / command.frame_payload;
+        end
+        else if (kind == 6) begin
+          command = tqe_tb.u_host.read_command(port, queue_base + model.rng.below(queue_count),
+                                               random_sizes ? length : 4096);
+          command.cpl_delay = 20;
+        end
+        else begin
+          command = tqe_tb.u_host.flush_command(port, queue_base + model.rng.below(queue_count));
+          command.opcode = 8'h00;
+        end
+        command.cpl_delay = random_sizes ? model.rng.range(0, 60) : 8;
+        if (random_sizes) begin
+          if (model.rng.chance(8))
+            command.cpl_status = 15'(model.rng.next());
+          if (model.rng.chance(8))
+            command.cpl_dw0 = model.rng.next();
+          if (model.rng.chance(8))
+            command.cpl_dw1 = model.rng.next();
+          if (model.rng.chance(8))
+            command.cpl_xfer = command.length - 32'(model.rng.below(int'(command.length) + 1));
+          if (model.rng.chance(5))
+            command.fuse = 2'(model.rng.range(1, 3));
+        end
+        if (issued[port] % 16 == 5)
+          command.cpl_dw0 = 32'h00000100 + 32'(issued[port]);
+        issued[port]++;
+        track(command);
+      end
+      port_cycles(port, 1);
+    end
+  endtask
+
+  // register reads while traffic runs
+  task automatic register_traffic(input int queue_count);
+    int queue;
+    while (generating) begin
+      tqe_tb.u_reg.check(REG_ID);
+      queue = model.rng.below(queue_count);
+      tqe_tb.u_reg.check(reg_queue_ptr(queue), 1);
+      tqe_tb.u_reg.check(reg_queue_rsn(queue), 1);
+      tqe_tb.u_reg.check(reg_queue_cfg(queue));
+    end
+  endtask
+
+  task automatic start_traffic(input int limit, input int queue_count, input bit random_sizes, input bit registers);
+    generating = 1;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      automatic int index = port;
+      fork
+        traffic_port(index, limit, 0, queue_count, random_sizes);
+      join_none
+    end
+    if (registers)
+      fork
+        register_traffic(queue_count);
+      join_none
+  endtask
+
+  task automatic stop_traffic();
+    generating = 0;
+    cycles(4);
+  endtask
+
+  // workload: every port at line rate, 2 KB data frames between commands
+  task automatic workload();
+    int window;
+    real percent[PORT_COUNT];
+    real lowest;
+    longint stalls;
+    longint starved;
+    prelude();
+    for (int queue = 0; queue < 8; queue++)
+      tqe_tb.configure_queue(queue, 0, 4);
+    for (int port = 0; port < PORT_COUNT; port++)
+      model.rx_rate[port] = 89;
+    start_traffic(6, 8, 0, 1);
+    port_cycles(0, 700);
+
+    window = 2000;
+    $display("FIGURE window_start_ns %0.0f", now_ns());
+    tqe_tb.u_rx0.measure_left = window;
+    tqe_tb.u_rx1.measure_left = window;
+    tqe_tb.u_rx2.measure_left = window;
+    tqe_tb.u_rx3.measure_left = window;
+    tqe_tb.u_dma.measuring = 1;
+    port_cycles(0, window + 20);
+    tqe_tb.u_dma.measuring = 0;
+    $display("FIGURE window_end_ns %0.0f", now_ns());
+    stop_traffic();
+
+    percent[0] = 100.0 * real'(tqe_tb.u_rx0.window_accepted) / (0.89 * real'(tqe_tb.u_rx0.window_cycles));
+    percent[1] = 100.0 * real'(tqe_tb.u_rx1.window_accepted) / (0.89 * real'(tqe_tb.u_rx1.window_cycles));
+    percent[2] = 100.0 * real'(tqe_tb.u_rx2.window_accepted) / (0.89 * real'(tqe_tb.u_rx2.window_cycles));
+    percent[3] = 100.0 * real'(tqe_tb.u_rx3.window_accepted) / (0.89 * real'(tqe_tb.u_rx3.window_cycles));
+    stalls = tqe_tb.u_rx0.window_stalls + tqe_tb.u_rx1.window_stalls + tqe_tb.u_rx2.window_stalls +
+             tqe_tb.u_rx3.window_stalls;
+    starved = tqe_tb.u_rx0.window_starved + tqe_tb.u_rx1.window_starved + tqe_tb.u_rx2.window_starved +
+              tqe_tb.u_rx3.window_starved;
+    lowest = percent[0];
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      if (percent[port] < lowest)
+        lowest = percent[port];
+      $display("FIGURE line_rate_pct_p%0d %0.1f", port, percent[port]);
+    end
+    $display("FIGURE line_rate_pct %0.1f", lowest);
+    $display("FIGURE rx_stall_cycles %0d", stalls);
+    $display("FIGURE dma_beats_per_100_cycles %0.1f",
+             100.0 * real'(tqe_tb.u_dma.window_beats) / real'(tqe_tb.u_dma.window_cycles));
+    if (starved != 0)
+      model.fail($sformatf("the workload left %0d line-rate slots without a word to offer", starved));
+    if (stalls != 0)
+      model.fail($sformatf("mac_rx_ready fell in %0d cycles at line rate", stalls));
+    for (int port = 0; port < PORT_COUNT; port++)
+      if (percent[port] < 99.95)
+        model.fail($sformatf("port %0d accepted %0.1f%% of the line rate", port, percent[port]));
+  endtask
+
+  // latency from a command IU's last word to be_sq_valid
+  task automatic latency();
+    tqe_command command;
+    real cycles_taken;
+    int worst;
+    int value;
+    prelude();
+    tqe_tb.configure_queue(0, 0, 0);
+    // the pointer table clears itself first
+    cycles(300);
+    worst = 0;
+    for (int round = 0; round < 6; round++)
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        port_cycles(port, 3 + model.rng.below(23));
+        command = tqe_tb.u_host.read_command(port, 0, 512);
+        tqe_tb.u_host.issue(command);
+        wait_committed(command);
+        value = $ceil((command.sq_valid_time - command.eop_time) / model.core_period - 0.001);
+        if (value > worst)
+          worst = value;
+        if (value > 20)
+          model.fail($sformatf("%s: %0d core cycles from the last word to be_sq_valid", command.describe(), value));
+        wait_responded(command);
+        cycles(20);
+      end
+    $display("FIGURE latency_cycles %0d", worst);
+  endtask
+
+  // pointer table: wrap, phase, ratio, 90% rule, sequence number wrap, back-to-back updates
+  task automatic boundary_case(input int port, input int queue, input int tail, input int head);
+    tqe_command command;
+    tqe_tb.u_reg.write(reg_queue_ptr(queue), {11'd0, 1'b0, 10'(head), 10'(tail)});
+    tqe_tb.u_reg.check(reg_queue_ptr(queue));
+    command = tqe_tb.u_host.read_command(port, queue, 1024);
+    tqe_tb.u_host.issue(command);
+    wait_responded(command);
+    tqe_tb.u_reg.check(reg_queue_ptr(queue));
+  endtask
+
+  task automatic pointer_reads(input int queue_a, input int queue_b);
+    while (generating) begin
+      tqe_tb.u_reg.check(reg_queue_ptr(queue_a), 1);
+      tqe_tb.u_reg.check(reg_queue_rsn(queue_a), 1);
+      tqe_tb.u_reg.check(reg_queue_ptr(queue_b), 1);
+    end
+  endtask
+
+  task automatic pointer();
+    tqe_command command;
+    tqe_command round[$];
+    tqe_command previous[$];
+    prelude();
+    tqe_tb.configure_queue(0, 0, 1);
+    tqe_tb.configure_queue(1, 7, 3);
+    tqe_tb.configure_queue(2, 1, 0);
+    tqe_tb.configure_queue(3, 37, 5);
+    tqe_tb.configure_queue(4, 10, 2);
+    tqe_tb.configure_queue(5, 100, 4);
+    tqe_tb.configure_queue(6, 1023, 8);
+    tqe_tb.configure_queue(8, 0, 16);
+    for (int queue = 0; queue < 10; queue++)
+      tqe_tb.u_reg.check(reg_queue_cfg(queue));
+    tqe_tb.u_reg.check(reg_queue_cfg(127));
+    tqe_tb.u_reg.check(16'h0014);
+    tqe_tb.u_reg.check(16'h0200);
+    tqe_tb.u_reg.check(16'h3000);
+    tqe_tb.u_reg.check(16'hFFFC);
+    tqe_tb.u_reg.check(16'h0003);
+
+    // sequence number near its wrap
+    tqe_tb.u_reg.write(reg_queue_rsn(3), 32'hFFFFFFFD);
+    tqe_tb.u_reg.write(reg_queue_ptr(3), {11'd0, 1'b1, 10'd34, 10'd34});
+    tqe_tb.u_reg.check(reg_queue_rsn(3));
+    tqe_tb.u_reg.check(reg_queue_ptr(3));
+    for (int index = 0; index < 8; index++) begin
+      command = tqe_tb.u_host.read_command(index % 4, 3, 2048);
+      if (index % 3 != 2)
+        command.cpl_dw0 = 32'hA5A50000 + 32'(index);
+      tqe_tb.u_host.issue(command);
+      wait_responded(command);
+      tqe_tb.u_reg.check(reg_queue_ptr(3));
+      tqe_tb.u_reg.check(reg_queue_rsn(3));
+    end
+
+    // arrivals and completions on one queue in consecutive cycles
+    generating = 1;
+    fork
+      pointer_reads(1, 5);
+    join_none
+    for (int step = 0; step < 8; step++) begin
+      round.delete();
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        command = tqe_tb.u_host.read_command(port, step % 2 ? 1 : 5, 512);
+        command.cpl_hold = 1;
+        command.cpl_delay = 0;
+        tqe_tb.u_host.issue(command);
+        round.push_back(command);
+        command = tqe_tb.u_host.flush_command(port, step % 3 == 0 ? 2 : 0);
+        command.cpl_hold = 1;
+        command.cpl_delay = 0;
+        tqe_tb.u_host.issue(command);
+        round.push_back(command);
+      end
+      // the previous round completes while this one arrives
+      port_cycles(0, 6);
+      foreach (previous[index])
+        previous[index].cpl_hold = 0;
+      foreach (round[index])
+        wait_committed(round[index]);
+      previous = round;
+    end
+    foreach (previous[index])
+      previous[index].cpl_hold = 0;
+
+    // arrivals of four ports on one queue as close as the arbiter allows
+    round.delete();
+    for (int index = 0; index < 16; index++) begin
+      command = tqe_tb.u_host.flush_command(index % 4, 9);
+      command.cpl_hold = 1;
+      tqe_tb.u_host.issue(command);
+      round.push_back(command);
+    end
+    foreach (round[index])
+      wait_committed(round[index]);
+    cycles(20);
+    tqe_tb.u_reg.check(reg_queue_ptr(9));
+    foreach (round[index])
+      round[index].cpl_hold = 0;
+
+    // completions of one queue released together: the same row in consecutive cycles
+    round.delete();
+    for (int index = 0; index < 8; index++) begin
+      command = tqe_tb.u_host.read_command(index % 4, 1, 512);
+      command.cpl_hold = 1;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      round.push_back(command);
+    end
+    foreach (round[index])
+      wait_committed(round[index]);
+    foreach (round[index])
+      round[index].cpl_hold = 0;
+    quiet();
+    generating = 0;
+    cycles(200);
+    for (int queue = 0; queue < 10; queue++) begin
+      tqe_tb.u_reg.check(reg_queue_ptr(queue));
+      tqe_tb.u_reg.check(reg_queue_rsn(queue));
+    end
+
+    // 90% rule at its boundary
+    boundary_case(0, 4, 8, 0);
+    boundary_case(1, 4, 9, 0);
+    boundary_case(2, 4, 3, 4);
+    boundary_case(3, 4, 2, 4);
+    boundary_case(0, 5, 89, 0);
+    boundary_case(0, 5, 90, 0);
+    boundary_case(1, 6, 920, 0);
+    boundary_case(1, 6, 921, 0);
+    boundary_case(2, 8, 921, 0);
+    boundary_case(2, 8, 922, 0);
+    boundary_case(3, 8, 100, 202);
+    boundary_case(3, 8, 100, 203);
+    boundary_case(0, 2, 0, 0);
+
+    // ratio counting, and a register write clears the count
+    tqe_tb.u_reg.write(reg_queue_ptr(5), {11'd0, 1'b0, 10'd98, 10'd98});
+    for (int index = 0; index < 11; index++) begin
+      command = tqe_tb.u_host.read_command(index % 4, 5, 4096);
+      tqe_tb.u_host.issue(command);
+      wait_responded(command);
+      tqe_tb.u_reg.check(reg_queue_ptr(5));
+      if (index == 5) begin
+        tqe_tb.u_reg.write(reg_queue_rsn(5), 32'h12345678);
+        tqe_tb.u_reg.check(reg_queue_ptr(5));
+      end
+    end
+
+    // a tail write followed at once by an arrival
+    tqe_tb.u_reg.write(reg_queue_ptr(1), {11'd0, 1'b1, 10'd5, 10'd6});
+    command = tqe_tb.u_host.read_command(0, 1, 512);
+    tqe_tb.u_host.issue(command);
+    wait_responded(command);
+    tqe_tb.u_reg.check(reg_queue_ptr(1));
+    tqe_tb.u_reg.check(reg_queue_rsn(1));
+  endtask
+
+  // port reset in mid-traffic
+  task automatic reset_port();
+    int aborts_before;
+    tqe_command command;
+    tqe_command victim;
+    tqe_data_frame frame;
+    prelude();
+    for (int queue = 0; queue < 16; queue++)
+      tqe_tb.configure_queue(queue, 0, 2);
+    for (int port = 0; port < PORT_COUNT; port++)
+      model.rx_rate[port] = 89;
+    generating = 1;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      automatic int index = port;
+      fork
+        traffic_port(index, 6, 4 * index, 4, 0);
+      join_none
+    end
+    port_cycles(0, 900);
+
+    // the port's receive side is in a data frame
+    while (tqe_tb.u_rx0.item == null || tqe_tb.u_rx0.item.kind != KIND_DATA || tqe_tb.u_rx0.word_index < 40)
+      port_cycles(0, 1);
+    aborts_before = model.dma_aborts;
+    generating = 0;
+    // one write of the port keeps its tag past the reset
+    victim = null;
+    foreach (open_commands[0][index])
+      if (open_commands[0][index].write && open_commands[0][index].committed && !open_commands[0][index].completed)
+        victim = open_commands[0][index];
+    if (victim != null)
+      victim.cpl_hold = 1;
+    tqe_tb.pulse_resets(6'b000001, 200.0);
+    // a command waits at the port in the first cycle after the reset
+    command = tqe_tb.u_host.write_command(0, 1, 4096);
+    tqe_tb.u_host.issue(command);
+    generating = 1;
+    for (int port = 1; port < PORT_COUNT; port++) begin
+      automatic int index = port;
+      fork
+        traffic_port(index, 6, 4 * index, 4, 0);
+      join_none
+    end
+    // data for the orphaned tag is dropped
+    if (victim == null) begin
+      model.fail("no open write on port 0 at the reset");
+    end
+    else begin
+      frame = model.new_data_frame(victim, 0, 512);
+      frame.offset = 32'h00100000;
+      tqe_tb.u_host.send_data_frame(frame);
+      port_cycles(0, 200);
+      victim.cpl_hold = 0;
+    end
+    port_cycles(0, 1300);
+    generating = 0;
+    wait_responded(command);
+    quiet();
+    if (model.dma_aborts == aborts_before)
+      model.fail("no abort closing beat after the port reset");
+    if (model.dma_cut == 0)
+      model.fail("the data frame in flight at the port reset was not ended with its error bit");
+    model.settle();
+
+    // pointers of the port's queues are set again, then clean traffic
+    for (int queue = 0; queue < 4; queue++) begin
+      tqe_tb.u_reg.write(reg_queue_ptr(queue), 0);
+      tqe_tb.u_reg.write(reg_queue_rsn(queue), 0);
+    end
+    tqe_tb.rebase_counters();
+    generating = 1;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      automatic int index = port;
+      fork
+        traffic_port(index, 4, 4 * index, 4, 0);
+      join_none
+    end
+    port_cycles(0, 800);
+    stop_traffic();
+    quiet();
+
+    // a transmit queue longer than the reset: nothing queued before the reset leaves after it
+    backlog_reset(2, 150);
+  endtask
+
+  task automatic backlog_reset(input int port, input int count);
+    tqe_command command;
+    tqe_command backlog[$];
+    int committed;
+    int idle;
+    model.tx_ready_percent[port] = 0;
+    for (int index = 0; index < count; index++) begin
+      command = tqe_tb.u_host.write_command(port, 8 + port, 4096);
+      command.frames_planned = 0;
+      command.cpl_hold = 1;
+      tqe_tb.u_host.issue(command);
+      backlog.push_back(command);
+    end
+    committed = 0;
+    idle = 0;
+    while (committed < count && idle < 800) begin
+      int now_committed;
+      cycles(1);
+      now_committed = 0;
+      foreach (backlog[index])
+        if (backlog[index].committed)
+          now_committed++;
+      idle = (now_committed == committed) ? idle + 1 : 0;
+      committed = now_committed;
+    end
+    $display("FIGURE backlog_commits %0d", committed);
+    tqe_tb.pulse_resets(6'(1 << port), 160.0);
+    foreach (backlog[index])
+      backlog[index].cpl_hold = 0;
+    port_cycles(port, 20);
+    model.tx_ready_percent[port] = 100;
+    quiet();
+    model.settle();
+    for (int queue = 8; queue < 12; queue++) begin
+      tqe_tb.u_reg.write(reg_queue_ptr(queue), 0);
+      tqe_tb.u_reg.write(reg_queue_rsn(queue), 0);
+    end
+    command = tqe_tb.u_host.write_command(port, 8 + port, 4096);
+    tqe_tb.u_host.issue(command);
+    wait_responded(command);
+    tqe_tb.rebase_counters();
+  endtask
+
+  // core reset in mid-traffic
+  task automatic reset_core();
+    tqe_command command;
+    tqe_cq_entry stray;
+    logic [31:0] value;
+    bit ok;
+    realtime ack_time;
+    prelude();
+    for (int queue = 0; queue < 8; queue++)
+      tqe_tb.configure_queue(queue, 0, 3);
+    for (int port = 0; port < PORT_COUNT; port++)
+      model.rx_rate[port] = 89;
+    model.rx_abandon_on_core_reset[1] = 1;
+    model.rx_abandon_on_core_reset[3] = 1;
+    start_traffic(6, 8, 0, 0);
+    port_cycles(0, 900);
+    // port 0's transmit frame stalls after its first word, and the reset finds it there
+    while (tqe_tb.u_tx0.in_frame == 0)
+      cycles(1);
+    model.tx_ready_percent[0] = 0;
+    generating = 0;
+    port_cycles(0, 2);
+
+    tqe_tb.assert_resets(6'b010000);
+    // a stray completion waits at be_cq for the first cycle after the reset
+    cycles(8);
+    // a register read during the reset waits it out
+    fork
+      begin
+        tqe_tb.u_reg.access(0, REG_ID, 0, value, ok);
+        ack_time = now_ns();
+        if (ok && value != ID_VALUE)
+          model.fail($sformatf("ID read across a core reset gave %h", value));
+      end
+    join_none
+    stray = new();
+    stray.tag = 8'd7;
+    stray.status = 0;
+    stray.stray = 1;
+    model.cq_queue.push_back(stray);
+    port_cycles(0, 12);
+    model.tx_ready_percent[0] = 100;
+    #(200.0 * 1ns);
+    tqe_tb.release_resets(6'b010000);
+    if (model.tx_cut_frames == 0)
+      model.fail("the transmit frame in flight at the core reset did not end with an inverted CRC");
+    if (ack_time != 0)
+      model.fail("register read acknowledged while the core was in reset");
+
+    // commands wait at the ports in the first cycle after the reset
+    tqe_tb.configure_ports();
+    for (int queue = 0; queue < 8; queue++)
+      tqe_tb.configure_queue(queue, 0, 3);
+    cycles(300);
+    quiet();
+    model.settle();
+    tqe_tb.rebase_counters();
+    if (model.count_stray != 1)
+      model.fail($sformatf("STRAY_COMPLETIONS is %0d after the stray completion at reset end", model.count_stray));
+    start_traffic(4, 8, 0, 0);
+    port_cycles(0, 900);
+    stop_traffic();
+  endtask
+
+  // register-side reset in mid-access
+  task automatic reset_reg();
+    logic [31:0] value;
+    bit ok;
+    prelude();
+    for (int queue = 0; queue < 8; queue++)
+      tqe_tb.configure_queue(queue, 0, 2);
+    tqe_tb.configure_queue(100, 5, 5);
+    for (int port = 0; port < PORT_COUNT; port++)
+      model.rx_rate[port] = 89;
+    start_traffic(5, 8, 0, 0);
+    port_cycles(0, 600);
+
+    for (int offset = 0; offset < 4; offset++) begin
+      fork
+        tqe_tb.u_reg.access(1, reg_queue_cfg(100), 32'h00070000 + 32'(offset), value, ok);
+      join_none
+      reg_cycles(1 + offset);
+      tqe_tb.pulse_resets(6'b100000, 200.0);
+      // an access in the first cycle after the reset
+      tqe_tb.u_reg.read(reg_queue_cfg(100), value);
+      model.register_maybe_written(reg_queue_cfg(100), 32'h00070000 + 32'(offset), value);
+      tqe_tb.u_reg.check(REG_ID);
+      port_cycles(0, 100);
+    end
+    tqe_tb.u_reg.check(reg_queue_cfg(3));
+    port_cycles(0, 300);
+    stop_traffic();
+  endtask
+
+  // resets at their minimum length, alone, together and across each cycle of a crossing
+  task automatic reset_min();
+    tqe_command command;
+    logic [31:0] value;
+    bit ok;
+    real minimum;
+    minimum = 160.0;
+    prelude(minimum);
+    tqe_tb.configure_queue(0, 0, 2);
+    tqe_tb.configure_queue(1, 0, 2);
+
+    // each reset alone in light traffic
+    for (int which = 0; which < 6; which++) begin
+      start_traffic(2, 2, 0, 0);
+      port_cycles(0, 150 + model.rng.below(200));
+      stop_traffic();
+      tqe_tb.pulse_resets(6'(1 << which), minimum);
+      recover(which == 4);
+    end
+
+    // all together from the state traffic left
+    start_traffic(2, 2, 0, 0);
+    port_cycles(0, 200);
+    stop_traffic();
+    tqe_tb.pulse_resets(6'b111111, minimum);
+    recover(1);
+
+    // port reset in each port cycle of a command crossing to the top
+    for (int offset = 0; offset < 12; offset++) begin
+      command = tqe_tb.u_host.write_command(0, 0, 2048);
+      tqe_tb.u_host.issue(command);
+      while (command.eop_time == 0)
+        port_cycles(0, 1);
+      port_cycles(0, offset);
+      tqe_tb.pulse_resets(6'b000001, minimum);
+      recover(0);
+    end
+
+    // core reset in each core cycle of the same crossing
+    for (int offset = 0; offset < 24; offset += 2) begin
+      command = tqe_tb.u_host.read_command(1, 0, 512);
+      tqe_tb.u_host.issue(command);
+      while (command.eop_time == 0)
+        cycles(1);
+      cycles(offset);
+      tqe_tb.pulse_resets(6'b010000, minimum);
+      recover(1);
+    end
+
+    // port reset in each port cycle of a response crossing to the MAC
+    for (int offset = 0; offset < 14; offset++) begin
+      command = tqe_tb.u_host.read_command(2, 1, 512);
+      command.cpl_hold = 1;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      wait_committed(command);
+      command.cpl_hold = 0;
+      while (!command.completed)
+        cycles(1);
+      port_cycles(2, offset);
+      tqe_tb.pulse_resets(6'b000100, minimum);
+      recover(0);
+    end
+
+    // register reset in each cycle of a register access
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        tqe_tb.u_reg.access(1, reg_queue_cfg(9), 32'h00030000 + 32'(offset), value, ok);
+      join_none
+      reg_cycles(offset);
+      tqe_tb.pulse_resets(6'b100000, minimum);
+      tqe_tb.u_reg.read(reg_queue_cfg(9), value);
+      model.register_maybe_written(reg_queue_cfg(9), 32'h00030000 + 32'(offset), value);
+      recover(0);
+    end
+  endtask
+
+  // after a reset: traffic settles, and a clean exchange on every port passes every check
+  task automatic recover(input bit core);
+    tqe_command command[PORT_COUNT];
+    if (core) begin
+      tqe_tb.configure_ports();
+      tqe_tb.configure_queue(0, 0, 2);
+      tqe_tb.configure_queue(1, 0, 2);
+    end
+    quiet(20000);
+    model.settle();
+    for (int queue = 0; queue < 2; queue++) begin
+      tqe_tb.u_reg.write(reg_queue_ptr(queue), 0);
+      tqe_tb.u_reg.write(reg_queue_rsn(queue), 0);
+    end
+    tqe_tb.u_reg.check(REG_TAGS_IN_USE);
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      command[port] = tqe_tb.u_host.write_command(port, port % 2, 2048);
+      tqe_tb.u_host.issue(command[port]);
+    end
+    for (int port = 0; port < PORT_COUNT; port++)
+      wait_responded(command[port]);
+    quiet(20000);
+  endtask
+
+  // design-review cases on write data: bad CRC, stray tags, wrong exchange, classification
+  task automatic errors();
+    tqe_command command;
+    tqe_command other;
+    tqe_command first;
+    tqe_command second;
+    tqe_command reader;
+    tqe_data_frame frame;
+    bytes_t bytes;
+    bytes_t header;
+    bytes_t payload;
+    prelude();
+    for (int queue = 0; queue < 4; queue++)
+      tqe_tb.configure_queue(queue, 0, 4);
+
+    // bad CRC in the second of three data frames: error bit, then Data Transfer Error
+    command = tqe_tb.u_host.write_command(0, 0, 6000);
+    command.bad_frame = 1;
+    tqe_tb.u_host.issue(command);
+    wait_responded(command);
+
+    // realignment of every remainder, and an empty frame, which the classifier drops
+    command = tqe_tb.u_host.write_command(1, 1, 1 + 2 + 15 + 16 + 17 + 31 + 32 + 33 + 47);
+    command.frame_payload = 16;
+    command.cpl_wait_data = 0;
+    command.cpl_hold = 1;
+    command.frames_planned = 0;
+    tqe_tb.u_host.issue(command);
+    wait_committed(command);
+    while (!command.xrdy_seen)
+      cycles(1);
+    begin
+      int sizes[10] = '{1, 2, 15, 16, 17, 31, 32, 33, 47, 0};
+      int offset;
+      offset = 0;
+      foreach (sizes[index]) begin
+        frame = model.new_data_frame(command, 0, sizes[index]);
+        frame.offset = 32'(offset);
+        offset += sizes[index];
+        tqe_tb.u_host.send_data_frame(frame);
+      end
+    end
+    cycles(600);
+    command.cpl_hold = 0;
+    wait_responded(command);
+
+    // a long frame is cut at the largest frame size
+    command = tqe_tb.u_host.write_command(2, 2, 2112);
+    command.frames_planned = 0;
+    command.cpl_wait_data = 0;
+    command.cpl_hold = 1;
+    tqe_tb.u_host.issue(command);
+    wait_committed(command);
+    while (!command.xrdy_seen)
+      cycles(1);
+    frame = model.new_data_frame(command, 0, 2200);
+    frame.too_long = 1;
+    tqe_tb.u_host.send_data_frame(frame);
+    while (!frame.done)
+      cycles(1);
+    command.cpl_hold = 0;
+    wait_responded(command);
+
+    // stray frames: free tag, wrong OX_ID, wrong S_ID with the right OX_ID, other port, read's tag
+    command = tqe_tb.u_host.write_command(3, 3, 4096);
+    command.frames_planned = 0;
+    command.cpl_wait_data = 0;
+    command.cpl_hold = 1;
+    tqe_tb.u_host.issue(command);
+    reader = tqe_tb.u_host.read_command(3, 3, 4096);
+    reader.cpl_hold = 1;
+    tqe_tb.u_host.issue(reader);
+    wait_committed(command);
+    wait_committed(reader);
+    while (!command.xrdy_seen)
+      cycles(1);
+
+    frame = model.new_data_frame(command, 0, 512);
+    frame.rxid = 16'(command.tag + 37);
+    tqe_tb.u_host.send_data_frame(frame);
+    frame = model.new_data_frame(command, 0, 512);
+    frame.oxid = command.oxid ^ 16'h0040;
+    tqe_tb.u_host.send_data_frame(frame);
+    frame = model.new_data_frame(command, 0, 512);
+    frame.sid = command.sid ^ 24'h000200;
+    tqe_tb.u_host.send_data_frame(frame);
+    frame = model.new_data_frame(command, 0, 512);
+    frame.port = 2;
+    tqe_tb.u_host.send_data_frame(frame);
+    frame = model.new_data_frame(command, 0, 512);
+    frame.rxid = 16'(reader.tag);
+    frame.oxid = reader.oxid;
+    tqe_tb.u_host.send_data_frame(frame);
+    frame = model.new_data_frame(command, 0, 512);
+    frame.rxid = 16'h0100 + 16'(command.tag);
+    tqe_tb.u_host.send_data_frame(frame);
+    // then the real data, which must still arrive whole
+    frame = model.new_data_frame(command, 0, 4096 - 2048);
+    tqe_tb.u_host.send_data_frame(frame);
+    frame = model.new_data_frame(command, 1, 2048);
+    tqe_tb.u_host.send_data_frame(frame);
+    while (!frame.done)
+      cycles(1);
+    command.cpl_hold = 0;
+    reader.cpl_hold = 0;
+    wait_responded(command);
+    wait_responded(reader);
+
+    // completion while a data frame of its tag is forwarded, the frame held by dma_tready:
+    // no response and no free until the frame's last beat
+    quiet();
+    cycles(100);
+    command = tqe_tb.u_host.write_command(1, 1, 2048);
+    command.cpl_wait_data = 0;
+    command.cpl_hold = 1;
+    command.cpl_delay = 0;
+    tqe_tb.u_host.issue(command);
+    wait_committed(command);
+    while (model.dma_expect[command.tag].size() == 0 || model.dma_expect[command.tag][0].frame.delivered == 0)
+      cycles(1);
+    frame = model.dma_expect[command.tag][0].frame;
+    model.dma_ready_percent = 0;
+    command.cpl_hold = 0;
+    other = tqe_tb.u_host.read_command(2, 1, 512);
+    tqe_tb.u_host.issue(other);
+    cycles(400);
+    tqe_tb.u_reg.check(REG_TAGS_IN_USE);
+    if (command.responded)
+      model.fail($sformatf("%s: response sent while its data frame was held on dma_", command.describe()));
+    model.dma_ready_percent = 100;
+    wait_responded(command);
+    wait_responded(other);
+    if (command.responded_time < frame.done_time)
+      model.fail($sformatf("%s: response before the last beat of its data frame", command.describe()));
+    other = tqe_tb.u_host.read_command(3, 1, 512);
+    tqe_tb.u_host.issue(other);
+    wait_responded(other);
+
+    // data after an early completion: dropped by the tag, port, OX_ID and S_ID checks
+    for (int check = 0; check < 4; check++) begin
+      quiet();
+      cycles(100);
+      first = tqe_tb.u_host.write_command(check == 1 ? 1 : 0, 2, 2048);
+      first.cpl_wait_data = 0;
+      first.cpl_delay = 0;
+      first.cpl_status = 15'h0006;
+      first.frames_planned = 0;
+      tqe_tb.u_host.issue(first);
+      wait_responded(first);
+      cycles(60);
+      second = null;
+      if (check != 0) begin
+        second = tqe_tb.u_host.write_command(0, 2, 2048);
+        second.sid = first.sid;
+        second.oxid = first.oxid;
+        if (check == 2)
+          second.oxid = first.oxid ^ 16'h0001;
+        if (check == 3)
+          second.sid = tqe_tb.u_host.initiator(0, 1);
+        second.cpl_hold = 1;
+        tqe_tb.u_host.issue(second);
+        wait_committed(second);
+        if (second.tag != first.tag)
+          model.fail($sformatf("%s: the freed tag %0d was not taken again", second.describe(), first.tag));
+      end
+      frame = model.new_data_frame(first, 0, 2048);
+      frame.rxid = 16'(first.tag);
+      tqe_tb.u_host.send_data_frame(frame);
+      while (!frame.started)
+        cycles(1);
+      cycles(300);
+      if (second != null) begin
+        second.cpl_hold = 0;
+        wait_responded(second);
+      end
+    end
+
+    // command IU with a bad CRC: no tag, no response
+    command = tqe_tb.u_host.read_command(0, 0, 512);
+    command.bad_crc = 1;
+    tqe_tb.u_host.issue(command);
+    other = tqe_tb.u_host.read_command(0, 0, 512);
+    tqe_tb.u_host.issue(other);
+    wait_responded(other);
+
+    // frames the classifier drops, and words outside frames
+    header = fc_header(8'h06, 24'h010100, 24'h0A0001, 8'h28, 24'h290000, 16'h7777, 16'hFFFF, 0);
+    payload.delete();
+    for (int index = 0; index < 100; index++)
+      payload.push_back(8'(index));
+    tqe_tb.u_host.send_other(0, build_frame(header, payload, 0));
+    header = fc_header(8'h06, 24'h010100, 24'h0A0001, 8'h08, 24'h290000, 16'h7778, 16'hFFFF, 0);
+    payload.delete();
+    for (int index = 0; index < 96; index++)
+      payload.push_back(8'(index));
+    tqe_tb.u_host.send_other(1, build_frame(header, payload, 0));
+    header = fc_header(8'h22, 24'h010100, 24'h0A0001, 8'h28, 24'h290000, 16'h7779, 16'hFFFF, 0);
+    tqe_tb.u_host.send_other(2, build_frame(header, payload, 1));
+    header = fc_header(8'h06, 24'h010100, 24'h0A0001, 8'h28, 24'h290000, 16'h777A, 16'hFFFF, 0);
+    payload.delete();
+    for (int index = 0; index < 80; index++)
+      payload.push_back(8'(index));
+    tqe_tb.u_host.send_other(3, build_frame(header, payload, 0));
+    // runt frames: one word with sop and eop, and a header cut short
+    header = fc_header(8'h06, 24'h010100, 24'h0A0001, 8'h28, 24'h290000, 16'h777B, 16'hFFFF, 0);
+    header = header[0:7];
+    payload.delete();
+    tqe_tb.u_host.send_other(0, build_frame(header, payload, 0));
+    header = fc_header(8'h01, 24'h010100, 24'h0A0001, 8'h28, 24'h080008, 16'h777C, 16'h0000, 0);
+    header = header[0:15];
+    tqe_tb.u_host.send_other(1, build_frame(header, payload, 0));
+    command = tqe_tb.u_host.read_command(2, 1, 512);
+    tqe_tb.u_host.issue(command);
+    model.rx_queue[2][model.rx_queue[2].size() - 1].junk_words = 3;
+    wait_responded(command);
+
+    // a completion for a tag not in use
+    begin
+      tqe_cq_entry stray;
+      stray = new();
+      stray.tag = 8'd200;
+      stray.status = 15'h0002;
+      stray.stray = 1;
+      model.cq_queue.push_back(stray);
+    end
+    cycles(100);
+    tqe_tb.u_reg.check(REG_STRAY_COMPLETIONS);
+    tqe_tb.u_reg.check(REG_DATA_DROPS);
+  endtask
+
+  // tags: lowest free first, 257 outstanding commands, reject with Command Interrupted
+  task automatic send_held_data(ref tqe_command held[$], input int port);
+    tqe_data_frame frame;
+    foreach (held[index])
+      if (held[index].port == port && held[index].write) begin
+        frame = model.new_data_frame(held[index], 0, 1024);
+        held[index].frames_planned = 1;
+        held[index].frames_queued = 1;
+        tqe_tb.u_host.send_data_frame(frame);
+      end
+  endtask
+
+  task automatic tags();
+    tqe_command victims[$];
+    tqe_command held[$];
+    tqe_command command;
+    tqe_command rejected_a;
+    tqe_command rejected_b;
+    int order[$];
+    prelude();
+    tqe_tb.configure_queue(0, 0, 0);
+    tqe_tb.configure_queue(1, 0, 8);
+    for (int port = 0; port < PORT_COUNT; port++)
+      model.rx_rate[port] = 100;
+
+    // sequential: the lowest free tag each time
+    for (int index = 0; index < 12; index++) begin
+      command = tqe_tb.u_host.read_command(index % 4, 0, 512);
+      command.cpl_hold = 1;
+      tqe_tb.u_host.issue(command);
+      wait_committed(command);
+      if (command.tag != index)
+        model.fail($sformatf("%s: tag %0d, expected %0d", command.describe(), command.tag, index));
+      held.push_back(command);
+    end
+    order = '{7, 3, 9, 0};
+    foreach (order[index]) begin
+      held[order[index]].cpl_hold = 0;
+      wait_responded(held[order[index]]);
+    end
+    cycles(100);
+    tqe_tb.u_reg.check(REG_TAGS_IN_USE);
+    for (int index = 0; index < 5; index++) begin
+      command = tqe_tb.u_host.read_command(index % 4, 0, 512);
+      command.cpl_hold = 1;
+      tqe_tb.u_host.issue(command);
+      wait_committed(command);
+      held.push_back(command);
+    end
+    foreach (held[index])
+      held[index].cpl_hold = 0;
+    quiet();
+
+    // every tag held by a write whose transfer-ready has been sent
+    held.delete();
+    for (int index = 0; index < 256; index++) begin
+      command = tqe_tb.u_host.write_command(index % 4, 1, 1024);
+      command.frames_planned = 0;
+      command.cpl_hold = 1;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      held.push_back(command);
+    end
+    foreach (held[index])
+      wait_committed(held[index]);
+    foreach (held[index])
+      while (!held[index].xrdy_seen)
+        cycles(1);
+    tqe_tb.u_reg.check(REG_TAGS_IN_USE);
+
+    // command 257 followed on its port by the writes' data, and 258 on another port: rejected at once
+    rejected_a = tqe_tb.u_host.read_command(1, 1, 512);
+    tqe_tb.u_host.issue(rejected_a);
+    rejected_b = tqe_tb.u_host.write_command(2, 1, 4096);
+    tqe_tb.u_host.issue(rejected_b);
+    send_held_data(held, 1);
+    wait_responded(rejected_a);
+    wait_responded(rejected_b);
+    tqe_tb.u_reg.check(REG_REJECTS);
+    tqe_tb.u_reg.check(REG_TAGS_IN_USE);
+    tqe_tb.u_reg.check(reg_queue_ptr(1));
+    tqe_tb.u_reg.check(reg_queue_rsn(1));
+
+    // the data of every open write still flows, and all 256 complete
+    for (int port = 0; port < PORT_COUNT; port++)
+      if (port != 1)
+        send_held_data(held, port);
+    foreach (held[index])
+      held[index].cpl_hold = 0;
+    quiet();
+    tqe_tb.u_reg.check(REG_TAGS_IN_USE);
+    tqe_tb.u_reg.check(reg_queue_ptr(1));
+
+    // a reject meets an extended completion of its queue on one port: sequence numbers rise by one
+    held.delete();
+    for (int index = 0; index < 248; index++) begin
+      command = tqe_tb.u_host.read_command(index % 4, 3, 512);
+      command.cpl_hold = 1;
+      tqe_tb.u_host.issue(command);
+      held.push_back(command);
+    end
+    for (int index = 0; index < 8; index++) begin
+      command = tqe_tb.u_host.read_command(3, 2, 512);
+      command.cpl_hold = 1;
+      command.cpl_dw0 = 32'h1;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      victims.push_back(command);
+    end
+    foreach (held[index])
+      wait_committed(held[index]);
+    foreach (victims[index])
+      wait_committed(victims[index]);
+    model.reject_race = 1;
+    model.rsn_step_exact = 2;
+    for (int offset = 0; offset < 8; offset++) begin
+      command = tqe_tb.u_host.read_command(3, 2, 512);
+      command.cpl_hold = 1;
+      command.cpl_dw0 = 32'h2;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      while (tqe_tb.u_rx3.item == null || tqe_tb.u_rx3.item.command != command)
+        cycles(1);
+      cycles(4 * offset);
+      victims[offset].cpl_hold = 0;
+      wait_responded(victims[offset]);
+      wait_committed(command);
+      if (command.committed)
+        victims.push_back(command);
+      // keep every tag in use for the next step
+      if (!command.committed) begin
+        command = tqe_tb.u_host.read_command(0, 3, 512);
+        command.cpl_hold = 1;
+        tqe_tb.u_host.issue(command);
+        wait_committed(command);
+        held.push_back(command);
+      end
+    end
+    foreach (held[index])
+      held[index].cpl_hold = 0;
+    foreach (victims[index])
+      victims[index].cpl_hold = 0;
+    quiet();
+    model.reject_race = 0;
+    model.rsn_step_exact = -1;
+    tqe_tb.u_reg.check(REG_TAGS_IN_USE);
+  endtask
+
+  // response rules: each extended condition alone, two initiators on one port
+  task automatic responses();
+    tqe_command command;
+    tqe_command first;
+    tqe_command second;
+    tqe_data_frame frame;
+    prelude();
+    tqe_tb.configure_queue(0, 0, 8);
+    tqe_tb.configure_queue(1, 0, 8);
+
+    // plain reads: short until the ratio is due
+    for (int index = 0; index < 9; index++) begin
+      command = tqe_tb.u_host.read_command(index % 4, 0, 4096);
+      tqe_tb.u_host.issue(command);
+      wait_responded(command);
+    end
+    tqe_tb.u_reg.write(reg_queue_ptr(0), 0);
+
+    // each condition alone, after a count reset
+    for (int condition = 0; condition < 11; condition++) begin
+      command = tqe_tb.u_host.read_command(condition % 4, 0, 4096);
+      case (condition)
+        0: command.cpl_status = 15'h0002;
+        1: command.cpl_status = 15'h4000;
+        2: command.cpl_dw0 = 32'h00000001;
+        3: command.cpl_dw1 = 32'h80000000;
+        4: begin
+          command.opcode = 8'h7F;
+          command.write = 0;
+          command.read = 0;
+          command.length = 0;
+          command.cpl_xfer = 0;
+          command.cpl_dw0 = 32'h00010001;
+          command.cpl_dw1 = 32'h00000020;
+        end
+        5: begin
+          command.opcode = 8'h7F;
+          command.write = 0;
+          command.read = 0;
+          command.length = 0;
+          command.cpl_xfer = 0;
+        end
+        6: command.fuse = 2'b01;
+        7: command.fuse = 2'b10;
+        8: command.cpl_xfer = 32'd3584;
+        9: command.cpl_xfer = 32'd8192;
+        default: command.cpl_status = 15'h0000;
+      endcase
+      tqe_tb.u_host.issue(command);
+      wait_responded(command);
+      tqe_tb.u_reg.write(reg_queue_ptr(0), 0);
+    end
+
+    // a Connect with data and a nonzero DW0
+    command = tqe_tb.u_host.write_command(2, 1, 1024);
+    command.opcode = 8'h7F;
+    command.frame_payload = 1024;
+    command.frames_planned = 1;
+    command.cpl_dw0 = 32'h00000001;
+    tqe_tb.u_host.issue(command);
+    wait_responded(command);
+
+    // a write with a short transfer
+    command = tqe_tb.u_host.write_command(3, 1, 8192);
+    command.cpl_xfer = 4096;
+    tqe_tb.u_host.issue(command);
+    wait_responded(command);
+
+    // two initiators on one port with the same OX_ID
+    first = tqe_tb.u_host.write_command(0, 1, 4096, 0);
+    second = tqe_tb.u_host.write_command(0, 1, 6144, 1);
+    second.oxid = first.oxid;
+    first.cpl_delay = 30;
+    tqe_tb.u_host.issue(first);
+    tqe_tb.u_host.issue(second);
+    wait_responded(first);
+    wait_responded(second);
+    first = tqe_tb.u_host.read_command(0, 1, 4096, 1);
+    second = tqe_tb.u_host.read_command(0, 1, 4096, 0);
+    first.cpl_dw1 = 32'h5;
+    tqe_tb.u_host.issue(first);
+    tqe_tb.u_host.issue(second);
+    wait_responded(first);
+    wait_responded(second);
+
+    // the other initiator's S_ID with this exchange's OX_ID and tag is dropped
+    first = tqe_tb.u_host.write_command(1, 1, 2048, 0);
+    first.frames_planned = 0;
+    first.cpl_wait_data = 0;
+    first.cpl_hold = 1;
+    tqe_tb.u_host.issue(first);
+    wait_committed(first);
+    while (!first.xrdy_seen)
+      cycles(1);
+    frame = model.new_data_frame(first, 0, 2048);
+    frame.sid = tqe_tb.u_host.initiator(1, 1);
+    tqe_tb.u_host.send_data_frame(frame);
+    frame = model.new_data_frame(first, 0, 2048);
+    tqe_tb.u_host.send_data_frame(frame);
+    while (!frame.done)
+      cycles(1);
+    first.cpl_hold = 0;
+    wait_responded(first);
+    tqe_tb.u_reg.check(REG_DATA_DROPS);
+  endtask
+
+  // random mix with random back-pressure on every output
+  task automatic random_mix();
+    prelude();
+    for (int queue = 0; queue < 6; queue++)
+      tqe_tb.configure_queue(queue, model.rng.chance(30) ? 0 : model.rng.range(300, 1023), model.rng.range(0, 9));
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      model.rx_rate[port] = model.rng.range(30, 100);
+      model.tx_ready_percent[port] = model.rng.range(40, 100);
+    end
+    model.dma_ready_percent = model.rng.range(50, 100);
+    model.sq_ready_percent = model.rng.range(50, 100);
+    model.backend_reorder = 1;
+    start_traffic(8, 6, 1, 1);
+    port_cycles(0, 2500);
+    stop_traffic();
+  endtask
+
+endmodule
