@@ -564,19 +564,22 @@ The host reuses an S_ID and OX_ID pair only after the exchange's response or a l
 write data only after a transfer-ready.
 
 A back-end completion whose tag is not in use is dropped and counted. Otherwise the response builder
-reads the tracker row, updates the queue's head, and sends a response unless the tag is orphaned. The
+waits until no port is forwarding a data frame of that tag, so that a failure marked at the frame's end
+counts, then reads the tracker row, updates the queue's head, and sends a response unless the tag is
+orphaned. The completion entry sent to the host carries the queue number as SQ identifier, the new head
+as SQ head, the host's command identifier and the queue's phase. The
 status is the back-end's, except that a failed tag with a back-end status of 0 gets Data Transfer Error
 (SCT 0, SC 0x04, DNR 0). The response is extended when any of these holds:
 
-- the queue's ratio count reaches its programmed ratio,
+- the queue's ratio count plus one reaches its programmed ratio,
 - the status, apart from the phase bit, is not 0,
 - DW0 or DW1 is not 0,
 - the command is a Fabrics or fused command,
 - the transferred length differs from the command's data length,
 - after the head update the submission queue holds at least ``size - floor(size/10)`` entries.
 
-The tag is freed after the response is queued, and only when no port is forwarding a data frame with
-that tag. The response builder waits for such a frame to end.
+The tag is freed after the response is queued. A data frame of the tag admitted between the completion
+and the free is still forwarded, but no longer changes the response.
 
 Pointer table
 -------------
@@ -616,7 +619,10 @@ Each port has one queue of transmit requests, filled in the order in which commi
 requests and the response builder queues responses. Responses, those of rejected commands included,
 enter the queue in the order in which their completion updates were granted, so response sequence
 numbers leave each port in increasing order. When a partition's ``sts_link_up`` falls, its queue is
-flushed at once, and while it is 0 every new request for that port is dropped.
+flushed at once, and while it is 0 every new request for that port is dropped. A port also counts as
+down until the top has orphaned every tag it held. A ``txr_`` beat offered to a partition whose link
+goes down may be withdrawn without a transfer, and the partition discards a request of which it took
+only the first beat.
 
 Registers
 ---------
@@ -687,7 +693,9 @@ addresses read as 0, and writes to them are ignored. All counters are 32 bits, w
      - RW
      - response sequence number
 
-``Q`` is 0 to 127. A QUEUE_CFG write takes effect for every update granted after it reaches the core
+``Q`` is 0 to 127. A QUEUE_PTR write ignores bits ``[31:21]``. Pointers left at or beyond a newly
+written size count on to 1,023 and wrap to 0 without inverting the phase, and the 90% rule is then
+undefined, so software writes QUEUE_PTR after changing a queue's size. A QUEUE_CFG write takes effect for every update granted after it reaches the core
 domain. A QUEUE_PTR or QUEUE_RSN access is one request of the pointer pipeline, ordered with commands and
 completions as above. When a register access and traffic meet on one queue in the same cycle, the order
 is free within the priority rule, and both outcomes are correct.
@@ -708,9 +716,10 @@ its far side until both of its sides are out of reset.
        with ``cmd_error``; a write-data frame ends with ``wrd_last`` and ``wrd_error``; the classifier
        then drops words until the next ``sop``. ``sts_link_up`` falls. The top marks every tag in use on
        port N failed and orphaned, sends an abort closing beat to the DMA engine for each such write, and
-       drops port N's transmit requests. Every tag of port N is orphaned in the cycle in which the top sees
-       ``sts_link_up`` fall, and the closing beats may take up to one cycle per tag. Orphaned tags are
-       freed at their back-end completions, whose responses are dropped. When a frame of an orphaned tag
+       drops port N's transmit requests. Every tag of port N is orphaned by a sweep over the tracker rows that
+       starts when the top sees ``sts_link_up`` fall and takes up to about 1,000 core cycles.
+       While it runs, command commits of every port wait, so the other ports' receive streams can be held
+       for that time; they lose no frame. Orphaned tags are freed at their back-end completions, whose responses are dropped. When a frame of an orphaned tag
        was in flight, the DMA engine sees its cut last beat and the abort closing beat in either order,
        and both carry the error bit.
    * - ``rst_core_n``
@@ -720,7 +729,7 @@ its far side until both of its sides are out of reset.
        an inverted CRC, so the far end discards it. A register access waits until the core is out of
        reset and then completes.
    * - ``rst_reg_n``
-     - The register port's own side resets and ``reg_ack`` is 0. An access already passed to the core
+     - The register port's own side resets and ``reg_ack`` falls within three ``clk_reg`` cycles. An access already passed to the core
        domain completes there; a write among them may or may not take effect, and either outcome is
        correct.
 
