@@ -61,3 +61,13 @@ proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
 }
+
+# The functional constraints hold the scan enable at 0, which hides the slews of its buffer tree.
+# Electrical repair sees the enable free, as shift drives it, and the constraints are read again.
+proc repair_design_with_scan_enable {} {
+  global scan_enable_port slvt_cells
+  catch {unset_case_analysis [get_ports $scan_enable_port]}
+  repair_design -case_ports
+  read_constraints
+  set_dont_use $slvt_cells
+}

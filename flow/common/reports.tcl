@@ -110,3 +110,125 @@ proc report_timing_stage {stage} {
     -digits 1 > $reports_dir/$stage.hold.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/$stage.electrical.txt
 }
+
+# clock tree per clock: registers, earliest and latest late arrival at their clock pins (clock
+# gates, macros and partitions aside), the spread between them, and the slowest edge on any pin of
+# the tree; then the arrival at each macro's and partition's clock pin. With several corners
+# loaded these are the slowest corner's; a session with one corner gives that corner's.
+proc report_clock_tree {file} {
+  set sinks [dict create]
+  set blocks {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+      lappend blocks $pin
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      dict lappend sinks [get_name $clock] $pin
+    }
+  }
+  set slowest [dict create]
+  foreach inst [get_cells *] {
+    foreach pin [get_pins -of_objects $inst] {
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] == 0} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      foreach clock $clocks {
+        set name [get_name $clock]
+        if {![dict exists $slowest $name] || $slew > [lindex [dict get $slowest $name] 0]} {
+          dict set slowest $name [list $slew [get_full_name $pin]]
+        }
+      }
+    }
+  }
+  set out [open $file w]
+  puts $out [format "%-10s %7s %12s %12s %10s %10s  %s" clock registers earliest_ps latest_ps spread_ps slew_ps slowest_pin]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $sinks $name]} {
+      puts $out [format "%-10s %7d" $name 0]
+      continue
+    }
+    set earliest 1e30
+    set latest -1e30
+    foreach pin [dict get $sinks $name] {
+      set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    lassign [dict get $slowest $name] slew slow_pin
+    puts $out [format "%-10s %7d %12.1f %12.1f %10.1f %10.1f  %s" $name [llength [dict get $sinks $name]] \
+      $earliest $latest [expr {$latest - $earliest}] $slew $slow_pin]
+  }
+  puts $out ""
+  if {[llength $blocks] > 0} {
+    puts $out [format "%-48s %12s %10s" block_clock_pin arrival_ps slew_ps]
+    foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $blocks] {
+      puts $out [format "%-48s %12.1f %10.1f" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+    }
+    puts $out ""
+  }
+  close $out
+  foreach corner [sta::corners] {
+    report_clock_skew -corner [$corner name] -digits 1 >> $file
+    report_clock_skew -hold -corner [$corner name] -digits 1 >> $file
+  }
+}
+
+# hold repair's cells, named hold* by the repair, against the standard-cell area
+proc report_hold_buffers {file} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set summary [cell_area_summary]
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      incr count
+    }
+  }
+  set out [open $file w]
+  puts $out [format "hold_buffers %d" $count]
+  puts $out [format "hold_buffer_area_um2 %.1f" $area]
+  puts $out [format "cell_area_um2 %.1f" [dict get $summary cell_area]]
+  puts $out [format "hold_buffer_share_pct %.2f" [expr {100.0 * $area / [dict get $summary cell_area]}]]
+  close $out
+}
+
+# setup and hold of each clock in a session with one corner loaded
+proc report_corner_slacks {file corner} {
+  set out [open $file w]
+  foreach {delay check} {max setup min hold} {
+    puts $out "$check at $corner"
+    puts $out [format "  %-10s %10s %12s %8s %8s" clock wns_ps tns_ps failing ends]
+    foreach row [clock_slack_table $corner $delay] {
+      lassign $row name worst total failing count
+      if {$worst eq ""} {
+        set worst_text "-"
+      } else {
+        set worst_text [format %.1f $worst]
+      }
+      puts $out [format "  %-10s %10s %12.1f %8d %8d" $name $worst_text $total $failing $count]
+    }
+  }
+  close $out
+}
+
+# the router's checker on the wires as they stand; the markers go to the file
+proc count_route_violations {file} {
+  detailed_route -check_only -output_drc $file -verbose 0
+  set count 0
+  if {[file exists $file]} {
+    set handle [open $file r]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+  }
+  return $count
+}

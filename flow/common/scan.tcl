@@ -370,3 +370,104 @@ proc stitch_scan_chains {chains report_file} {
   close $report
   return $chain_index
 }
+
+# the flops of a chain in shift order, followed from its scan input port through any buffers;
+# each with the net on its scan input and whether that net is the previous flop's output
+proc chain_flops {in_name} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $in_name] getNet]
+  set flops {}
+  set direct 0
+  for {set steps 0} {$net ne "NULL" && $steps < 1000000} {incr steps} {
+    set next ""
+    set through ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_scan_flop $inst]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next $inst
+        }
+      } elseif {[clock_through_pin $inst] ne "NULL" && ![[$inst getMaster] isBlock]} {
+        set through $inst
+      }
+    }
+    if {$next ne ""} {
+      lappend flops [list $next $net $direct]
+      set net [[$next findITerm QN] getNet]
+      set direct 1
+    } elseif {$through ne ""} {
+      set net "NULL"
+      foreach iterm [$through getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      set direct 0
+    } else {
+      break
+    }
+  }
+  return $flops
+}
+
+# latest clock arrival first
+proc arrival_order {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list $inst [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
+  }
+  return [lmap entry [lsort -real -decreasing -index 1 $keyed] {lindex $entry 0}]
+}
+
+# Reorders each chain after the clock tree, in groups of up to a window of neighbouring flops, so
+# that within a group each flop shifts into one clocked no later than itself: shift hold then
+# gains the skew instead of losing it. A group keeps the placement order's short wires and its
+# last flop, so that whatever follows it is untouched; groups end where a buffer stands in the
+# chain and where falling-edge flops give way to rising-edge ones.
+proc reorder_chains_by_arrival {chains window report_file} {
+  set report [open $report_file w]
+  puts $report "chain position flop inverted"
+  set chain_index 0
+  foreach chain $chains {
+    lassign $chain clock in_name out_name
+    set groups {}
+    set group {}
+    set group_edge ""
+    foreach entry [chain_flops $in_name] {
+      lassign $entry inst feed direct
+      set edge [string range [[$inst getMaster] getName] 0 3]
+      if {[llength $group] > 0 && (!$direct || [llength $group] == $window || $edge ne $group_edge)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $entry
+      set group_edge $edge
+    }
+    if {[llength $group] > 0} {
+      lappend groups $group
+    }
+
+    set position 0
+    foreach group $groups {
+      set feed [lindex $group 0 1]
+      set members [lmap entry $group {lindex $entry 0}]
+      set ordered [concat [arrival_order [lrange $members 0 end-1]] [lrange $members end end]]
+      set previous $feed
+      foreach inst $ordered {
+        set scan_input [$inst findITerm SI]
+        if {[[$scan_input getNet] getName] ne [$previous getName]} {
+          $scan_input disconnect
+          $scan_input connect $previous
+        }
+        puts $report "$chain_index $position [$inst getName] [expr {$position % 2}]"
+        set previous [[$inst findITerm QN] getNet]
+        incr position
+      }
+    }
+    incr chain_index
+  }
+  close $report
+}

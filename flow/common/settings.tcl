@@ -19,7 +19,7 @@ proc cell_lefs {} {
 
 # corners: setup is closed at ss (0.63 V, 100 C), hold at ss and ff
 set corners {ss ff}
-array set corner_tag {ss SS ff FF}
+array set corner_tag {ss SS tt TT ff FF}
 
 proc cell_libraries {corner} {
   global platform_dir vt_tags corner_tag
@@ -39,8 +39,13 @@ proc cell_libraries {corner} {
 
 # cells kept from repair
 # Plain flops and clock gates are never picked by repair: every flop is a scan flop after the swap,
-# and the gates come from the RTL. The hold buffers (HB*) stay barred with the rest of *xp*.
+# and the gates come from the RTL. The delay cells (HB*) stay barred with the rest of *xp*, and
+# only hold repair is given them.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHL* DLL*}
+
+# hold repair pads with the smallest delay cells; on the partition's scan chains they took
+# 2.5% of the cell area where the smallest buffer took 3.4%
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # SLVT share of instances, per level
 # Synthesis prices SLVT by leakage and stays well under the cap; the layout steps add
@@ -49,4 +54,6 @@ set slvt_limit_pct 28.0
 set slvt_cells {*_ASAP7_75t_SL}
 
 # scan
+# After the clock tree, chains are reordered in windows of this many neighbouring flops.
 set scan_enable_port scan_en
+set scan_window 32

@@ -45,14 +45,17 @@ source $platform_dir/openRoad/make_tracks.tcl
 # pins
 # MAC streams on the west edge, receive in the south half and transmit in the north half.
 # The top-facing buses spread over the whole east edge on M6, with clocks, resets and scan in the middle.
+# Pins keep the core margin from the corners, where their via landings would reach past the die.
 set middle [expr {$die_height / 2.0}]
-spread_pins [ordered_ports mac_rx_*] west M4 0 $middle
-spread_pins [ordered_ports mac_tx_*] west M4 $middle $die_height
+set pin_low $core_margin
+set pin_high [expr {$die_height - $core_margin}]
+spread_pins [ordered_ports mac_rx_*] west M4 $pin_low $middle
+spread_pins [ordered_ports mac_tx_*] west M4 $middle $pin_high
 
 set control_ports [ordered_ports {clk_* rst_* scan_*}]
 set north_ports [ordered_ports {cmd_* wrd_*}]
 set south_ports [ordered_ports {txr_* cfg_* sts_*}]
-spread_pins [concat $south_ports $control_ports $north_ports] east M6 0 $die_height
+spread_pins [concat $south_ports $control_ports $north_ports] east M6 $pin_low $pin_high
 check_pins_placed
 
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master

@@ -7,6 +7,7 @@ source flow/tqe_port/settings.tcl
 load_stage scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_opt_config -default_max_fanout $max_fanout
+set_placement_padding -masters [get_lib_cells $padded_cells] -left $cell_padding -right $cell_padding
 
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
@@ -17,7 +18,7 @@ stitch_scan_chains $scan_chains $reports_dir/scan.chains.txt
 estimate_parasitics -placement
 set_dont_use $slvt_cells
 buffer_ports
-repair_design -case_ports
+repair_design_with_scan_enable
 global_connect
 
 detailed_placement

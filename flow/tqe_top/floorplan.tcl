@@ -32,27 +32,42 @@ foreach inst [$block getInsts] {
 set placed_area [expr {($cell_area + $scan_area) * $placement_growth}]
 
 # outline
-# Heights follow the partition stack; the width gives the top's own area its utilization.
+# The die is aspect_ratio times as tall as wide, and its core holds the partitions, the keep-out and
+# the top's own area at its utilization: (width - 2 margin) (aspect width - 2 margin) = core area.
+# The partitions, the macro columns, the channel and the edge strips have fixed widths, and the
+# width left beyond them widens the interface strip east of the partitions. The partition stack
+# stands on the south strip, and the north strip takes the height above it.
 lassign [master_size $partition_master] partition_width partition_height
 lassign [master_size fakeram_256x128] column_width
 set partitions [instances_of $partition_master]
 set partition_count [llength $partitions]
-set stack_height [expr {$south_strip + $partition_count * $partition_height + ($partition_count - 1) * $partition_channel + $north_strip}]
-set die_height [expr {$row_height * ceil(max($stack_height, $column_height + 2 * ($core_margin + $macro_halo)) / $row_height)}]
-set core_height [expr {$die_height - 2 * $core_margin}]
 set own_area [expr {($placed_area + $macro_area) / $utilization}]
 set keepout_area [expr {$keepout_width * $keepout_height}]
-set core_width [expr {($own_area + $partition_count * $partition_width * $partition_height + $keepout_area) / $core_height}]
-set west_column_x [expr {$west_strip + $partition_width + $slice_strip}]
-set channel [expr {$core_width + 2 * $core_margin - $west_column_x - 2 * $column_width - $east_strip}]
-if {$channel < $least_channel} {
-  set channel $least_channel
-}
-set die_width [expr {$site_width * ceil(($west_column_x + 2 * $column_width + $channel + $east_strip) / $site_width)}]
+set partitions_area [expr {$partition_count * $partition_width * $partition_height}]
+set needed_core [expr {$own_area + $partitions_area + $keepout_area}]
+set a $aspect_ratio
+set b [expr {-2.0 * $core_margin * (1.0 + $a)}]
+set c [expr {4.0 * $core_margin * $core_margin - $needed_core}]
+set die_width [expr {$site_width * round((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) / $site_width)}]
+set die_height [expr {$row_height * round($aspect_ratio * $die_width / $row_height)}]
 set core_width [expr {$die_width - 2 * $core_margin}]
-set channel [expr {$die_width - $west_column_x - 2 * $column_width - $east_strip}]
-set east_column_x [expr {$west_column_x + $column_width + $channel}]
-set own_core [expr {$core_width * $core_height - $partition_count * $partition_width * $partition_height - $keepout_area}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+
+set slice_strip [expr {$die_width - $west_strip - $partition_width - 2 * $column_width - $channel - $east_strip}]
+if {$slice_strip < $least_slice_strip} {
+  error "a die $die_width um wide leaves [format %.2f $slice_strip] um for the interface strip"
+}
+set stack_height [expr {$south_strip + $partition_count * $partition_height + ($partition_count - 1) * $partition_channel}]
+set north_strip [expr {$die_height - $stack_height}]
+if {$north_strip < $least_north_strip} {
+  error "a die $die_height um tall leaves [format %.2f $north_strip] um for the north strip"
+}
+if {$die_height < $column_height + 3 * $macro_gap + 2 * ($core_margin + $macro_halo)} {
+  error "a die $die_height um tall does not hold the $column_height um macro columns"
+}
+set west_column_x [expr {$site_width * round(($west_strip + $partition_width + $slice_strip) / $site_width)}]
+set east_column_x [expr {$site_width * round(($west_column_x + $column_width + $channel) / $site_width)}]
+set own_core [expr {$core_width * $core_height - $partitions_area - $keepout_area}]
 
 set outline [open $reports_dir/floorplan.outline.txt w]
 puts $outline [format "synthesized_cell_area_um2 %.1f" $cell_area]
@@ -62,7 +77,10 @@ puts $outline [format "macro_area_um2 %.1f" $macro_area]
 puts $outline [format "partition_um %.3f x %.3f" $partition_width $partition_height]
 puts $outline [format "die_um %.3f x %.3f" $die_width $die_height]
 puts $outline [format "aspect %.2f" [expr {$die_height / $die_width}]]
+puts $outline [format "core_needed_um2 %.1f" $needed_core]
+puts $outline [format "interface_strip_um %.2f" $slice_strip]
 puts $outline [format "central_channel_um %.2f" $channel]
+puts $outline [format "north_strip_um %.2f" $north_strip]
 puts $outline [format "expected_utilization_pct %.1f" [expr {100.0 * ($placed_area + $macro_area) / $own_core}]]
 close $outline
 
@@ -79,15 +97,26 @@ foreach inst $partitions {
   incr index
 }
 
-# macro columns, pins toward the channel
-set column_bottom [expr {($die_height - $column_height) / 2.0}]
+# The channels between partitions carry the wires that leave the partitions' east edges near their
+# corners; top cells placed there crowded M2, M4 and M6 at global route, so the channels get no rows.
+foreach lower [lrange $partitions 0 end-1] upper [lrange $partitions 1 end] {
+  set low_box [$lower getBBox]
+  set high_box [$upper getBBox]
+  cut_rows [expr {double([$low_box xMin]) / $dbu}] [expr {double([$low_box yMax]) / $dbu}] \
+    [expr {double([$low_box xMax]) / $dbu + $macro_halo}] [expr {double([$high_box yMin]) / $dbu}]
+}
+
+# macro columns, pins toward the channel, with a gap between macros for the wires into their
+# outermost pins
+set column_span [expr {$column_height + ([llength $west_column] - 1) * $macro_gap}]
+set column_bottom [expr {$row_height * round(($die_height - $column_span) / 2.0 / $row_height)}]
 foreach {column x orientation} [list $west_column $west_column_x MY $east_column $east_column_x R0] {
   set y $column_bottom
   foreach entry $column {
     lassign $entry master_name pattern
     set inst [find_macro $master_name $pattern]
     place_fixed $inst $x $y $orientation
-    set y [expr {$y + [lindex [master_size $master_name] 1]}]
+    set y [expr {$y + [lindex [master_size $master_name] 1] + $macro_gap}]
   }
 }
 
@@ -121,11 +150,11 @@ foreach port [ordered_ports {p*_rx_* p*_tx_*}] {
 
 # register port west of the keep-out, clocks and resets east of it near the partitions' east edges
 spread_pins [ordered_ports reg_*] north M5 $core_margin [expr {$keepout_x0 - 1.0}]
-set clock_east [expr {$west_strip + $partition_width + $slice_strip}]
-spread_pins [ordered_ports {clk_* rst_*}] north M7 [expr {$clock_east - 12.0}] $clock_east
+set partition_east [expr {$west_strip + $partition_width}]
+spread_pins [ordered_ports {clk_* rst_*}] north M7 $partition_east [expr {$partition_east + 12.0}]
 
 # scan on the south edge, beside the partitions' east edges
-spread_pins [ordered_ports scan_*] south M5 [expr {$clock_east - 14.0}] $clock_east
+spread_pins [ordered_ports scan_*] south M5 $partition_east [expr {$partition_east + 14.0}]
 
 # back-end and DMA on the east edge: completions opposite the completion buffer, the DMA stream
 # opposite the merge, submissions opposite the submission-buffer read register

@@ -41,7 +41,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
+define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE -halo $partition_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # macros of the east column and the pointer table: M5 straps over their M4 supply stripes

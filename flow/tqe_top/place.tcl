@@ -17,7 +17,7 @@ stitch_scan_chains $scan_chains $reports_dir/scan.chains.txt
 estimate_parasitics -placement
 set_dont_use $slvt_cells
 buffer_ports
-repair_design -case_ports
+repair_design_with_scan_enable
 global_connect
 
 detailed_placement
