@@ -1,0 +1,73 @@
+Runs
+====
+
+Every run that decided something, in order. Setup is the worst negative-or-positive slack at SS, hold
+the worst at FF, both in ps and from the flow's own reports unless the stage is sign-off. Overflow is
+the global router's last figure, in tracks. The area is standard-cell area without tap and fill cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - ``tqe_port``, depth 8
+     - 52c8b67
+     - placement
+     - +162.1 (``clk_mac``)
+     - 0
+     - +9.9
+     - 
+     - 
+     - 2,396
+   * - T1
+     - ``tqe_top``, trial
+     - 52c8b67
+     - placement
+     - +103.5 (``clk_core``)
+     - 0
+     - +8.0
+     - 
+     - 
+     - 
+   * - P2
+     - ``tqe_port``, depth 12
+     - fb07e8a
+     - GDS
+     - +258.7 (``clk_mac``)
+     - 0
+     - +11.7
+     - 15
+     - 0
+     - 3,022
+   * - T2
+     - ``tqe_top``
+     - fb07e8a
+     - GDS
+     - +32.3 (``clk_core``)
+     - 0
+     - +7.6
+     - 136
+     - 0
+     - 11,579
+   * - S1
+     - ``tqe_port``, sign-off of P2
+     - 1dc826d
+     - sign-off
+     - +273.0
+     - 0
+     - +10.4
+     - 
+     - 0
+     - 3,022
+
+Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
+``port_signoff_1.rst``.
