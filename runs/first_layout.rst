@@ -32,7 +32,7 @@ routed without a router violation.
      - 206.5 to 222.4 ps (``clk_core``), 198.5 to 212.7 ps (``clk_mac``)
      - 
    * - die
-     - 99.95 x 53.6 um
+     - 109.9 x 48.9 um
      - 207.1 x 290.0 um, 1.40 to 1
 
 The top's outline was recomputed from the areas: partitions of 109.9 x 48.9 um, a 13.4 um central
