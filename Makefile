@@ -9,7 +9,7 @@ include mk/flow.mk
 
 SIGNOFF_LEVELS := tqe_port tqe_top
 
-.PHONY: help lock ci ci-signoff ci-early signoff FORCE
+.PHONY: help lock ci ci-signoff ci-early ci-checks signoff picture FORCE
 
 help:
 	@echo "make ci          checks run on every landing"
@@ -38,3 +38,19 @@ ci-checks: ci-flow
 	$(MAKE) x-check
 
 ci: ci-signoff ci-flow ci-early ci-checks
+
+# every level from a clean checkout to GDS, then the sign-off command and the project's own checks;
+# a level's run goes on to the next even when it fails, and the target fails at the end
+signoff: signoff-inputs
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml || failed=1; done; \
+	$(MAKE) check-floorplan LEVEL=tqe_port || failed=1; \
+	$(MAKE) check-floorplan LEVEL=tqe_top || failed=1; \
+	$(MAKE) scan-shift LEVEL=tqe_port || failed=1; \
+	$(MAKE) x-check || failed=1; \
+	test $$failed = 0
+
+# layout picture for the README, from the top's GDS
+picture: build/tqe_top/final.gds
+	$${PYTHON_EXE:-python3} doc/pictures/layout_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  doc/pictures/tqe_top.png 420
