@@ -55,6 +55,9 @@ Clocks and resets
 In scan shift mode every clock runs at 10 ns and ``scan_en`` is 1.
 
 Each reset is synchronized into its own domain by two flip-flops and then acts as a synchronous reset.
+The two flip-flops carry the asserted level as 1. Until an asserted reset has passed them, at most two
+cycles of the domain's clock after power-up, the domain runs on its start state and its outputs are
+undefined.
 The minimum assertion length of every reset is 160 ns at the top and 36 ns in a partition. This covers
 16 cycles of the slowest clock that the reset must reach through a synchronizer (``clk_reg`` at the top,
 ``clk_mac`` in the partition), which is enough for the two-flop synchronizers on both sides of every
@@ -578,8 +581,10 @@ status is the back-end's, except that a failed tag with a back-end status of 0 g
 - the transferred length differs from the command's data length,
 - after the head update the submission queue holds at least ``size - floor(size/10)`` entries.
 
-The tag is freed after the response is queued. A data frame of the tag admitted between the completion
-and the free is still forwarded, but no longer changes the response.
+A port forwards a data frame from the cycle in which its first beat enters the top's merge until its
+last beat is taken on ``dma_``. The tag is freed after the response is queued, once no port is
+forwarding a data frame of the tag. A data frame of the tag admitted between the completion and the
+free is still forwarded, but no longer changes the response.
 
 Pointer table
 -------------
@@ -725,8 +730,11 @@ its far side until both of its sides are out of reset.
    * - ``rst_core_n``
      - Every core-side unit of the top and the partitions resets: tags free, buffers empty, counters and
        configuration cleared, pointer table cleared after reset. A frame in ``mac_rx_`` is cut and the
-       MAC side drops words to the next ``sop``. A frame in ``mac_tx_`` is ended at once with ``eop`` and
-       an inverted CRC, so the far end discards it. A register access waits until the core is out of
+       MAC side drops words to the next ``sop``. A frame that has started on ``mac_tx_`` and whose last
+       word has not been offered is ended at once: the word on ``mac_tx_`` is held until it is taken and
+       is followed, without a gap, by one word with ``eop``, ``empty`` 12 and the inverted CRC of the
+       bytes offered, so the far end discards the frame. A frame whose last word has been offered leaves
+       whole, and frames not yet started are lost. A register access waits until the core is out of
        reset and then completes.
    * - ``rst_reg_n``
      - The register port's own side resets and ``reg_ack`` falls within three ``clk_reg`` cycles. An access already passed to the core

@@ -54,8 +54,8 @@ Frames
 Bytes past the end of the frame in the last word are unspecified. A frame is started on ``mac_tx_``
 only after its last word has reached the ``clk_mac`` side of the crossing, so its words leave in
 consecutive cycles whenever ``mac_tx_ready`` is 1. Between frames ``mac_tx_valid`` may be 0 for any
-number of cycles. The transmit MAC interface also handles a last word of 13 to 16 bytes, for which the
-CRC continues into one more word. The frames built here never need it.
+number of cycles. The last word written into the crossing holds 4 or 8 bytes, so the CRC field always
+fits into it, and the transmit MAC interface handles no last word of more than 12 bytes.
 
 Crossing word format
 --------------------
@@ -96,6 +96,9 @@ A reset of either side alone flushes the FIFO by a handshake through two-flop sy
 4. The read side resumes, empty, once its reset has ended and it sees the request withdrawn and the write
    pointer at zero. The write side resumes when it sees the acknowledge withdrawn.
 
+The flush request, the read side's request and its acknowledge are each a flop of their own, which
+feeds its synchronizer directly.
+
 Each side's ``peer_down`` output is 1 from the cycle in which that side stops until it resumes. On the
 read side ``rd_valid`` falls in the same cycle as ``rd_peer_down`` rises, and the word it held is lost.
 No word written before the flush is read after it. A side that resets holds its pointer until the other
@@ -110,11 +113,14 @@ Resets
    * - Reset alone
      - Transmit outcome
    * - ``rst_core_n``
-     - The frame builder stops and the crossing flushes. If a frame has started on ``mac_tx_``, it is
-       ended at once with one more word that holds 4 bytes (``mac_tx_eop`` 1, ``mac_tx_empty`` 12): the
-       CRC state over the bytes already sent, without the final complement. This is the inverse of the
-       correct CRC field, so the far end discards the frame. Frames that were waiting in the crossing are
-       lost.
+     - The frame builder stops and the crossing flushes. From the cycle in which the crossing's read side
+       reports its peer down, the transmit MAC interface offers none of the words that it holds but has
+       not yet offered on ``mac_tx_``, and drops them. If a frame has started on ``mac_tx_`` and its last word has not been
+       offered, the offered word stays until it is taken, and the frame is then ended with one more word
+       that holds 4 bytes (``mac_tx_eop`` 1, ``mac_tx_empty`` 12): the CRC state over the bytes offered,
+       without the final complement. This is the inverse of the correct CRC field, so the far end
+       discards the frame. The closing word follows the last offered word without a gap. A frame whose
+       last word has already been offered leaves whole. Frames that had not started are lost.
    * - ``rst_mac_n``
      - ``mac_tx_valid`` falls, and the frame in progress on ``mac_tx_`` is lost with the MAC. The crossing
        flushes, ``txr_ready`` stays 0 until both sides run again, and the request being built is dropped.

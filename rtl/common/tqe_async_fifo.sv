@@ -25,20 +25,14 @@ module tqe_async_fifo #(
   // exactly one bit changes per step at any depth, and a pointer DEPTH steps
   // ahead of another is its complement.
 
-  typedef enum logic [1:0] {
-    WRITE_RUN     = 2'b00,
-    WRITE_DOWN    = 2'b01,
-    WRITE_RELEASE = 2'b10
-  } write_state_t;
-
-  typedef enum logic [1:0] {
-    READ_RUN  = 2'b00,
-    READ_WAIT = 2'b01,
-    READ_DOWN = 2'b10
-  } read_state_t;
-
-  write_state_t     write_state;
-  read_state_t      read_state;
+  // Each bit of a side's flush state is a flag of its own that crosses as it
+  // is, so no decoded state enters a synchronizer. Both bits 0 is running.
+  logic [1:0]       write_state;
+  logic [1:0]       read_state;
+  logic             flush_request;
+  logic             write_release;
+  logic             read_request;
+  logic             read_down;
 
   logic [DEPTH-1:0] write_pointer;
   logic [DEPTH-1:0] read_pointer;
@@ -47,9 +41,6 @@ module tqe_async_fifo #(
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
 
-  logic             flush_request;
-  logic             read_request;
-  logic             read_down;
   logic             flush_request_sync;
   logic             read_request_sync;
   logic             read_down_sync;
@@ -95,38 +86,33 @@ module tqe_async_fifo #(
   // The write side leads every flush. It raises flush_request until the read
   // side answers read_down, clears its own pointer only then, because the
   // read side has stopped looking at it, and runs again once read_down falls.
+  assign flush_request = write_state[0];
+  assign write_release = write_state[1];
+
   always_ff @(posedge wr_clk) begin
-    if (wr_rst)
-      write_state <= WRITE_DOWN;
-    else begin
-      case (write_state)
-        WRITE_RUN:
-          if (read_request_sync || read_down_sync)
-            write_state <= WRITE_DOWN;
-        WRITE_DOWN:
-          if (read_down_sync && !read_request_sync)
-            write_state <= WRITE_RELEASE;
-        WRITE_RELEASE:
-          if (read_request_sync)
-            write_state <= WRITE_DOWN;
-          else if (!read_down_sync)
-            write_state <= WRITE_RUN;
-        default:
-          write_state <= WRITE_DOWN;
-      endcase
+    if (wr_rst) begin
+      write_state[0] <= 1'b1;
+      write_state[1] <= 1'b0;
+    end else if (flush_request) begin
+      write_state[0] <= !read_down_sync || read_request_sync;
+      write_state[1] <= read_down_sync && !read_request_sync;
+    end else if (write_release) begin
+      write_state[0] <= read_request_sync;
+      write_state[1] <= !read_request_sync && read_down_sync;
+    end else begin
+      write_state[0] <= read_request_sync || read_down_sync;
     end
   end
 
-  assign flush_request = write_state == WRITE_DOWN;
-  assign wr_peer_down = write_state != WRITE_RUN;
+  assign wr_peer_down = flush_request || write_release;
 
   // write side
   assign full = write_pointer == ~read_pointer_sync;
-  assign wr_ready = write_state == WRITE_RUN && !full && !wr_rst;
+  assign wr_ready = !wr_peer_down && !full && !wr_rst;
   assign write_enable = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
-    if (write_state == WRITE_DOWN && read_down_sync)
+    if (flush_request && read_down_sync)
       write_pointer <= '0;
     else if (write_enable)
       write_pointer <= {write_pointer[DEPTH-2:0], ~write_pointer[DEPTH-1]};
@@ -157,36 +143,32 @@ module tqe_async_fifo #(
   end
 
   // read side flush
-  // A read reset waits in READ_WAIT with its pointer held, so that the write
-  // side never sees the pointer jump while it may still be using it.
+  // A read reset waits with read_request and its pointer held, so that the
+  // write side never sees the pointer jump while it may still be using it.
+  assign read_request = read_state[0];
+  assign read_down = read_state[1];
+
   always_ff @(posedge rd_clk) begin
-    case (read_state)
-      READ_RUN:
-        if (flush_request_sync)
-          read_state <= READ_DOWN;
-        else if (rd_rst)
-          read_state <= READ_WAIT;
-      READ_WAIT:
-        if (flush_request_sync)
-          read_state <= READ_DOWN;
-      READ_DOWN:
-        if (!flush_request_sync && !rd_rst && write_pointer_sync == '0)
-          read_state <= READ_RUN;
-      default:
-        read_state <= READ_DOWN;
-    endcase
+    if (read_down) begin
+      read_state[0] <= 1'b0;
+      read_state[1] <= flush_request_sync || rd_rst || write_pointer_sync != '0;
+    end else if (read_request) begin
+      read_state[0] <= !flush_request_sync;
+      read_state[1] <= flush_request_sync;
+    end else begin
+      read_state[0] <= !flush_request_sync && rd_rst;
+      read_state[1] <= flush_request_sync;
+    end
   end
 
-  assign read_request = read_state == READ_WAIT;
-  assign read_down = read_state == READ_DOWN;
-  assign rd_peer_down = read_state != READ_RUN;
+  assign rd_peer_down = read_request || read_down;
 
   // read side
   assign nonempty = read_pointer != write_pointer_sync;
-  assign load = read_state == READ_RUN && !rd_rst && nonempty && (!rd_valid || rd_ready);
+  assign load = !rd_peer_down && !rd_rst && nonempty && (!rd_valid || rd_ready);
 
   always_ff @(posedge rd_clk) begin
-    if (read_state == READ_DOWN)
+    if (read_down)
       read_pointer <= '0;
     else if (load)
       read_pointer <= {read_pointer[DEPTH-2:0], ~read_pointer[DEPTH-1]};
@@ -210,7 +192,7 @@ module tqe_async_fifo #(
 
   // read register
   always_ff @(posedge rd_clk) begin
-    if (rd_rst || flush_request_sync || read_state != READ_RUN)
+    if (rd_rst || flush_request_sync || rd_peer_down)
       rd_valid <= 1'b0;
     else if (load)
       rd_valid <= 1'b1;

@@ -26,29 +26,26 @@ module tqe_tx_mac (
   logic [31:0]  crc_next;
 
   logic         frame_open;
+  logic         frame_sent;
   logic         take;
   logic         accept;
   logic         close;
 
   logic         stage_valid;
   logic [127:0] stage_data;
-  logic [4:0]   stage_bytes;
+  logic [3:0]   stage_bytes;
   logic         stage_sop;
   logic         stage_eop;
-  logic         stage_abort;
   logic [31:0]  crc_state;
   logic         stage_clk;
-  logic         spill;
-  logic         stage_done;
   logic         stage_free;
 
   logic         output_free;
   logic         output_load;
   logic         output_clk;
-  logic [31:0]  crc_field;
-  logic [159:0] kept;
-  logic [159:0] placed;
-  logic [159:0] merged;
+  logic [31:0]  crc_sent;
+  logic [127:0] kept;
+  logic [127:0] placed;
 
   assign in_sop = fifo_data[133];
   assign in_eop = fifo_data[132];
@@ -67,9 +64,14 @@ module tqe_tx_mac (
   );
 
   // stage handshake
+  // When the crossing stops, words not yet offered on mac_tx_ are dropped. A
+  // frame already started there is closed right after its offered words by
+  // one more word that holds the crc of the bytes offered, uncomplemented,
+  // so the far end discards it.
   assign output_free = !mac_tx_valid || mac_tx_ready;
-  assign stage_done = stage_valid && output_free && (spill || !(stage_eop && stage_bytes > 5'd12));
-  assign stage_free = !stage_valid || stage_done;
+  assign output_load = stage_valid && output_free && !fifo_peer_down;
+  assign stage_free = !stage_valid || output_load;
+  assign close = fifo_peer_down && frame_sent && output_free && !rst;
 
   // A frame starts only once its last word has crossed, so that its words
   // leave back to back.
@@ -77,35 +79,34 @@ module tqe_tx_mac (
   assign take = fifo_valid && fifo_ready;
   assign accept = take && (frame_open || in_sop);
 
-  // A frame cut by a flush of the crossing is closed at once with one more
-  // word that holds the CRC uncomplemented, so the far end discards it.
-  assign close = fifo_peer_down && frame_open && stage_free && !rst;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_open <= 1'b0;
+      frame_sent <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
       if (accept)
         frame_open <= !in_eop;
-      else if (close)
+      else if (fifo_peer_down)
         frame_open <= 1'b0;
-      if (accept || close)
+      if (output_load)
+        frame_sent <= !stage_eop;
+      else if (close)
+        frame_sent <= 1'b0;
+      if (accept)
         stage_valid <= 1'b1;
-      else if (stage_done)
+      else if (output_load || fifo_peer_down)
         stage_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept || close) begin
-      stage_bytes <= close ? 5'd0 : in_bytes;
-      stage_sop <= accept && in_sop;
-      stage_eop <= close || in_eop;
-      stage_abort <= close;
-    end
-    if (accept)
+    if (accept) begin
+      stage_bytes <= in_bytes[3:0];
+      stage_sop <= in_sop;
+      stage_eop <= in_eop;
       crc_state <= crc_next;
+    end
   end
 
   tqe_clock_gate u_stage_gate (
@@ -120,49 +121,40 @@ module tqe_tx_mac (
   end
 
   // crc placement
-  // The field goes right after the last data byte. Bytes past lane 15 form
-  // a spill word that is sent one cycle later.
-  assign crc_field = stage_abort ? crc_state : ~crc_state;
-
+  // The field goes right after the last data byte. The transmit frames end
+  // with 4 or 8 bytes in their last word, so the field always fits in it.
   always_comb begin
-    for (int lane = 0; lane < 20; lane++)
-      kept[8*lane +: 8] = (lane < 16 && 5'(lane) < stage_bytes) ? stage_data[8*(lane % 16) +: 8] : 8'd0;
+    for (int lane = 0; lane < 16; lane++)
+      kept[8*lane +: 8] = (4'(lane) < stage_bytes) ? stage_data[8*lane +: 8] : 8'd0;
   end
 
-  assign placed = {128'd0, crc_field} << {stage_bytes, 3'd0};
-  assign merged = kept | placed;
+  assign placed = {96'd0, ~crc_state} << {stage_bytes, 3'd0};
 
   // output register
-  assign output_load = stage_valid && output_free;
-
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       mac_tx_valid <= 1'b0;
-      spill <= 1'b0;
-    end else if (output_free) begin
-      mac_tx_valid <= stage_valid;
-      spill <= stage_valid && !spill && stage_eop && stage_bytes > 5'd12;
-    end
+    else if (output_free)
+      mac_tx_valid <= output_load || close;
   end
 
   tqe_clock_gate u_output_gate (
     .clk     (clk),
-    .enable  (output_load),
+    .enable  (output_load || close),
     .scan_en (scan_en),
     .gclk    (output_clk)
   );
 
+  // crc_sent covers every word up to the one now offered on mac_tx_
   always_ff @(posedge output_clk) begin
-    if (spill) begin
-      mac_tx_data <= {96'd0, merged[159:128]};
-      mac_tx_empty <= 4'(5'd28 - stage_bytes);
-    end else if (stage_eop && stage_bytes > 5'd12) begin
-      mac_tx_data <= merged[127:0];
-      mac_tx_empty <= 4'd0;
+    if (close) begin
+      mac_tx_data <= {96'd0, crc_sent};
+      mac_tx_empty <= 4'd12;
     end else begin
-      mac_tx_data <= stage_eop ? merged[127:0] : stage_data;
-      mac_tx_empty <= stage_eop ? 4'(5'd12 - stage_bytes) : 4'd0;
+      mac_tx_data <= stage_eop ? kept | placed : stage_data;
+      mac_tx_empty <= stage_eop ? 4'd12 - stage_bytes : 4'd0;
     end
+    crc_sent <= crc_state;
   end
 
   // framing flags are control outputs, so they are reset
@@ -170,17 +162,9 @@ module tqe_tx_mac (
     if (rst) begin
       mac_tx_sop <= 1'b0;
       mac_tx_eop <= 1'b0;
-    end else if (output_load) begin
-      if (spill) begin
-        mac_tx_sop <= 1'b0;
-        mac_tx_eop <= 1'b1;
-      end else if (stage_eop && stage_bytes > 5'd12) begin
-        mac_tx_sop <= stage_sop;
-        mac_tx_eop <= 1'b0;
-      end else begin
-        mac_tx_sop <= stage_sop;
-        mac_tx_eop <= stage_eop;
-      end
+    end else if (output_load || close) begin
+      mac_tx_sop <= !close && stage_sop;
+      mac_tx_eop <= close || stage_eop;
     end
   end
 

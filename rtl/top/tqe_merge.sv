@@ -40,6 +40,10 @@ module tqe_merge #(
   input  logic [7:0]   free_tag,
   output logic         free_ready,
 
+  // completion check
+  input  logic [7:0]   cpl_tag,
+  output logic         cpl_clear,
+
   output logic         cnt_data_drop,
 
   // dma stream
@@ -66,6 +70,7 @@ module tqe_merge #(
   logic [3:0]         drop_note;
   logic [3:0]         drop_ack;
   logic [3:0]         free_hit;
+  logic [3:0]         cpl_hit;
   logic [3:0]         abort_hit;
 
   for (genvar port = 0; port < 4; port++) begin : g_lane
@@ -105,6 +110,8 @@ module tqe_merge #(
       .drop_ack    (drop_ack[port]),
       .free_tag    (free_tag),
       .free_hit    (free_hit[port]),
+      .cpl_tag     (cpl_tag),
+      .cpl_hit     (cpl_hit[port]),
       .abort_tag   (abort_tag),
       .abort_hit   (abort_hit[port])
     );
@@ -175,18 +182,21 @@ module tqe_merge #(
   always_ff @(posedge output_clk) begin
     dma_tdata <= next_data;
     dma_tkeep <= next_keep;
-    dma_tlast <= next_last;
     dma_tid <= next_tag;
     dma_tuser <= {next_error & next_last, next_offset};
   end
 
+  // dma_tlast is a framing flag seen by the DMA engine, so it is reset
   always_ff @(posedge clk) begin
     if (rst) begin
       dma_tvalid <= 1'b0;
+      dma_tlast <= 1'b0;
       fail_valid <= 1'b0;
     end else begin
       if (load)
         dma_tvalid <= |request;
+      if (load & |request)
+        dma_tlast <= next_last;
       fail_valid <= |(beat_grant & beat_last & beat_error);
     end
   end
@@ -197,6 +207,9 @@ module tqe_merge #(
 
   // a tag is not freed while a lane or the output register holds its frame
   assign free_ready = ~|free_hit & ~(dma_tvalid & (dma_tid == free_tag));
+
+  // the same for the tag of the completion that waits to be read
+  assign cpl_clear = ~|cpl_hit & ~(dma_tvalid & (dma_tid == cpl_tag));
 
   // drop count, one lane per cycle
   tqe_round_robin #(

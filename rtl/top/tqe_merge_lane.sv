@@ -44,6 +44,8 @@ module tqe_merge_lane #(
   // tags held by frames in the lane
   input  logic [7:0]   free_tag,
   output logic         free_hit,
+  input  logic [7:0]   cpl_tag,
+  output logic         cpl_hit,
   input  logic [7:0]   abort_tag,
   output logic         abort_hit
 );
@@ -254,9 +256,11 @@ module tqe_merge_lane #(
   // held tags
   always_comb begin
     free_hit = 1'b0;
+    cpl_hit = 1'b0;
     abort_hit = 1'b0;
     for (int index = 0; index < DEPTH; index++) begin
       free_hit = free_hit | (record_valid[index] & (record_tag[index] == free_tag));
+      cpl_hit = cpl_hit | (record_valid[index] & (record_tag[index] == cpl_tag));
       abort_hit = abort_hit | (record_valid[index] & (record_tag[index] == abort_tag));
     end
   end

@@ -62,6 +62,9 @@ module tqe_rsp_builder (
   input  logic         free_ready,
   output logic [7:0]   free_tag,
 
+  output logic [7:0]   cpl_tag,
+  input  logic         cpl_clear,
+
   output logic         cnt_stray
 );
 
@@ -76,6 +79,7 @@ module tqe_rsp_builder (
   } lookup_state_t;
 
   lookup_state_t lookup_state;
+  logic          drained;
   logic          tracker_in_use;
   logic          tracker_failed;
   logic          tracker_orphan;
@@ -88,7 +92,11 @@ module tqe_rsp_builder (
   logic [31:0]   tracker_length;
   logic          tracker_clk;
 
-  assign trk_req_valid = (lookup_state == LOOKUP_IDLE) & cq_valid;
+  // The tracker row is read only once no port forwards a data frame of the
+  // completion's tag, so that an error at the frame's end is in the row. The
+  // check is registered, and taken again for every new completion.
+  assign cpl_tag = cq_data[103:96];
+  assign trk_req_valid = (lookup_state == LOOKUP_IDLE) & cq_valid & drained;
   assign trk_req_tag = cq_data[103:96];
 
   tqe_clock_gate u_tracker_gate (
@@ -178,10 +186,13 @@ module tqe_rsp_builder (
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_state <= LOOKUP_IDLE;
+      drained <= 1'b0;
       response_state <= RESPONSE_EMPTY;
       prefer_reject <= 1'b0;
       free_pending <= 1'b0;
     end else begin
+      drained <= cq_valid & ~cq_ready & cpl_clear;
+
       case (lookup_state)
         LOOKUP_IDLE:
           if (trk_req_valid & trk_req_ready)

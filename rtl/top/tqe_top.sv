@@ -504,6 +504,8 @@ module tqe_top (
   logic       free_valid;
   logic       free_ready;
   logic [7:0] free_tag;
+  logic [7:0] cpl_tag;
+  logic       cpl_clear;
 
   tqe_tag_list u_tag_list (
     .clk         (clk_core),
@@ -634,6 +636,8 @@ module tqe_top (
     .fail_tag      (fail_tag),
     .free_tag      (free_tag),
     .free_ready    (free_ready),
+    .cpl_tag       (cpl_tag),
+    .cpl_clear     (cpl_clear),
     .cnt_data_drop (cnt_data_drop),
     .dma_tdata     (dma_tdata),
     .dma_tkeep     (dma_tkeep),
@@ -782,6 +786,8 @@ module tqe_top (
     .free_valid       (free_valid),
     .free_ready       (free_ready),
     .free_tag         (free_tag),
+    .cpl_tag          (cpl_tag),
+    .cpl_clear        (cpl_clear),
     .cnt_stray        (cnt_stray)
   );
 
