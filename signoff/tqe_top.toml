@@ -51,3 +51,30 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, so the byte address's two low bits are ignored, as the interface specification states"
+
+# crossings between clk_reg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.request_level", "u_reg_block.core_busy", "u_reg_block.core_done"]
+reason = "request and acknowledge levels of the register port's four-phase handshake, each held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.access_address", "u_reg_block.access_data", "u_reg_block.access_write", "u_reg_block.core_rdata"]
+reason = "address, write data and read data are held unchanged while the request or acknowledge that qualifies them is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+reason = "asynchronous reset inputs, each synchronized in its own domain and then used synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_p0_n", "rst_p1_n", "rst_p2_n", "rst_p3_n"]
+to = ["u_port*.rst_core_n", "u_port*.rst_mac_n"]
+reason = "reset inputs of the hardened partitions, which synchronize each one in its own domain; the partition's own sign-off checks those synchronizers"
