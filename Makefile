@@ -46,7 +46,10 @@ signoff: signoff-inputs
 	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml || failed=1; done; \
 	$(MAKE) check-floorplan LEVEL=tqe_port || failed=1; \
 	$(MAKE) check-floorplan LEVEL=tqe_top || failed=1; \
-	$(MAKE) scan-shift LEVEL=tqe_port || failed=1; \
+	$(MAKE) scan-shift LEVEL=tqe_port SCAN_NETLIST=build/tqe_port/final.v \
+	  SCAN_CHAINS=build/tqe_port/reports/cts.chains.txt || failed=1; \
+	$(MAKE) scan-shift LEVEL=tqe_top SCAN_NETLIST=build/tqe_top/final.v SCAN_CHAINS=build/tqe_top/reports/cts.chains.txt \
+	  SCAN_PARTITION_NETLIST=build/tqe_port/final.v SCAN_PARTITION_CHAINS=build/tqe_port/reports/cts.chains.txt || failed=1; \
 	$(MAKE) x-check || failed=1; \
 	test $$failed = 0
 

@@ -59,12 +59,15 @@ check-floorplan-bad:
 SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
 SCAN_NETLIST ?= $(BUILD)/$(LEVEL)/place.v
 SCAN_PARTITION_NETLIST ?= $(BUILD)/tqe_port/place.v
+# the chain order of the netlist: scan.chains.txt at placement, cts.chains.txt once the tree has reordered it
+SCAN_CHAINS ?= $(BUILD)/$(LEVEL)/reports/scan.chains.txt
+SCAN_PARTITION_CHAINS ?= $(BUILD)/tqe_port/reports/scan.chains.txt
 SCAN_LIBS := $(sort $(foreach vt,R L SL,$(foreach group,SEQ AO INVBUF OA SIMPLE, \
   $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))))
 # read_liberty leaves out the clock gate, whose model stands in model/cells
 SCAN_MODELS := $(SCAN_BUILD)/cells.v model/cells/ICGx1_ASAP7_75t_R.sv
 tqe_top_scan_options = --partition-netlist $(SCAN_PARTITION_NETLIST) \
-  --partition-chains $(BUILD)/tqe_port/reports/scan.chains.txt --models $(SCAN_MODELS) $(wildcard model/macros/*.sv)
+  --partition-chains $(SCAN_PARTITION_CHAINS) --models $(SCAN_MODELS) $(wildcard model/macros/*.sv)
 tqe_port_scan_options = --models $(SCAN_MODELS)
 SCAN_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
   --x-assign unique --x-initial unique -j $(CHECKS_THREADS)
@@ -80,7 +83,7 @@ $(SCAN_BUILD)/cells.v: mk/checks.mk
 define scan_shift_run
 	rm -rf $(1)
 	python3 checks/scan_shift/generate.py --level $(LEVEL) --netlist $(SCAN_NETLIST) \
-	  --chains $(BUILD)/$(LEVEL)/reports/scan.chains.txt $($(LEVEL)_scan_options) --out $(1) $(2)
+	  --chains $(SCAN_CHAINS) $($(LEVEL)_scan_options) --out $(1) $(2)
 	$(CHECKS_VERILATOR) $(SCAN_FLAGS) --Mdir $(1)/obj -f $(1)/files.f > $(1)/build.log 2>&1 || \
 	  { tail -20 $(1)/build.log; exit 1; }
 	$(1)/obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+3 > $(1)/run.log 2>&1; \

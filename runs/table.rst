@@ -69,5 +69,16 @@ the global router's last figure, in tracks. The area is standard-cell area witho
      - 0
      - 3,022
 
+   * - S2
+     - ``tqe_top``, sign-off of T2
+     - 7cb2ec0 (working tree)
+     - sign-off
+     - +101.4
+     - 0
+     - +7.9
+     - 
+     - 2,235
+     - 10,892
+
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
-``port_signoff_1.rst``.
+``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``.
