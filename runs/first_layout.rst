@@ -15,10 +15,10 @@ routed without a router violation.
      - 68,160 at global route
    * - setup at SS
      - ``clk_core`` +268.2 ps, ``clk_mac`` +258.7 ps
-     - ``clk_core`` +32.3 ps, ``clk_p0`` +209.1 ps
+     - ``clk_core`` +151.6 ps, ``clk_p0`` +96.2 ps
    * - hold at FF
      - +11.7 ps, +11.9 ps
-     - +7.6 ps
+     - +5.3 ps
    * - global-route overflow
      - 15 tracks
      - 136 tracks
@@ -27,7 +27,7 @@ routed without a router violation.
      - 0
    * - hold buffers, share of cell area
      - 2.3%
-     - 6.5%
+     - 7.1%
    * - clock insertion and spread
      - 206.5 to 222.4 ps (``clk_core``), 198.5 to 212.7 ps (``clk_mac``)
      - 

@@ -52,12 +52,12 @@ the global router's last figure, in tracks. The area is standard-cell area witho
      - ``tqe_top``
      - fb07e8a
      - GDS
-     - +32.3 (``clk_core``)
+     - +151.6 (``clk_core``)
      - 0
-     - +7.6
+     - +5.3
      - 136
      - 0
-     - 11,579
+     - 10,892
    * - S1
      - ``tqe_port``, sign-off of P2
      - 1dc826d
