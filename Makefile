@@ -6,6 +6,7 @@ include mk/flow.mk
 -include mk/sim.mk
 -include mk/model.mk
 -include mk/checks.mk
+-include mk/measure.mk
 
 SIGNOFF_LEVELS := tqe_port tqe_top
 
@@ -51,6 +52,8 @@ signoff: signoff-inputs
 	$(MAKE) scan-shift LEVEL=tqe_top SCAN_NETLIST=build/tqe_top/final.v SCAN_CHAINS=build/tqe_top/reports/cts.chains.txt \
 	  SCAN_PARTITION_NETLIST=build/tqe_port/final.v SCAN_PARTITION_CHAINS=build/tqe_port/reports/cts.chains.txt || failed=1; \
 	$(MAKE) x-check || failed=1; \
+	$(MAKE) measure-port || failed=1; \
+	$(MAKE) measure-top || failed=1; \
 	test $$failed = 0
 
 # layout picture for the README, from the top's GDS
