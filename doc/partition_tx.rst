@@ -57,6 +57,13 @@ consecutive cycles whenever ``mac_tx_ready`` is 1. Between frames ``mac_tx_valid
 number of cycles. The last word written into the crossing holds 4 or 8 bytes, so the CRC field always
 fits into it, and the transmit MAC interface handles no last word of more than 12 bytes.
 
+The transmit MAC interface drives ``mac_tx_`` from an output register backed by one skid register. The
+stage that computes the CRC, and with it the read side of the crossing, moves on whenever the skid
+register is empty. A word that arrives while the output register holds a word that is not taken goes
+into the skid register, and it is offered next. ``mac_tx_ready`` only decides which of the two
+registers loads and whether their valid bits fall, so it reaches no flop or clock-gate enable through
+more than three gate levels. Words still leave one per cycle while ``mac_tx_ready`` is 1.
+
 Crossing word format
 --------------------
 
@@ -119,8 +126,9 @@ Resets
        offered, the offered word stays until it is taken, and the frame is then ended with one more word
        that holds 4 bytes (``mac_tx_eop`` 1, ``mac_tx_empty`` 12): the CRC state over the bytes offered,
        without the final complement. This is the inverse of the correct CRC field, so the far end
-       discards the frame. The closing word follows the last offered word without a gap. A frame whose
-       last word has already been offered leaves whole. Frames that had not started are lost.
+       discards the frame. The closing word follows the last offered word without a gap, also when the
+       crossing resumes before that word is taken. A frame whose last word has already been offered
+       leaves whole. Frames that had not started are lost.
    * - ``rst_mac_n``
      - ``mac_tx_valid`` falls, and the frame in progress on ``mac_tx_`` is lost with the MAC. The crossing
        flushes, ``txr_ready`` stays 0 until both sides run again, and the request being built is dropped.

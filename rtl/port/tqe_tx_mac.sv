@@ -30,6 +30,10 @@ module tqe_tx_mac (
   logic         take;
   logic         accept;
   logic         close;
+  logic         closing;
+  logic         halt;
+  logic         push;
+  logic         stage_free;
 
   logic         stage_valid;
   logic [127:0] stage_data;
@@ -38,14 +42,24 @@ module tqe_tx_mac (
   logic         stage_eop;
   logic [31:0]  crc_state;
   logic         stage_clk;
-  logic         stage_free;
+  logic [127:0] kept;
+  logic [127:0] placed;
+  logic [127:0] stage_word;
+  logic [3:0]   stage_empty;
 
-  logic         output_free;
+  logic         skid_valid;
+  logic         skid_load;
+  logic         skid_clk;
+  logic [127:0] skid_data;
+  logic [3:0]   skid_empty;
+  logic         skid_sop;
+  logic         skid_eop;
+  logic [31:0]  skid_crc;
+
+  logic         offer;
   logic         output_load;
   logic         output_clk;
   logic [31:0]  crc_sent;
-  logic [127:0] kept;
-  logic [127:0] placed;
 
   assign in_sop = fifo_data[133];
   assign in_eop = fifo_data[132];
@@ -64,14 +78,11 @@ module tqe_tx_mac (
   );
 
   // stage handshake
-  // When the crossing stops, words not yet offered on mac_tx_ are dropped. A
-  // frame already started there is closed right after its offered words by
-  // one more word that holds the crc of the bytes offered, uncomplemented,
-  // so the far end discards it.
-  assign output_free = !mac_tx_valid || mac_tx_ready;
-  assign output_load = stage_valid && output_free && !fifo_peer_down;
-  assign stage_free = !stage_valid || output_load;
-  assign close = fifo_peer_down && frame_sent && output_free && !rst;
+  // The stage moves on whenever the skid register is empty, so the crossing,
+  // the crc and the stage never wait on mac_tx_ready within a cycle. A word
+  // that the output register cannot take goes to the skid register instead.
+  assign push = stage_valid && !skid_valid && !halt;
+  assign stage_free = !stage_valid || push;
 
   // A frame starts only once its last word has crossed, so that its words
   // leave back to back.
@@ -82,20 +93,15 @@ module tqe_tx_mac (
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_open <= 1'b0;
-      frame_sent <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
       if (accept)
         frame_open <= !in_eop;
       else if (fifo_peer_down)
         frame_open <= 1'b0;
-      if (output_load)
-        frame_sent <= !stage_eop;
-      else if (close)
-        frame_sent <= 1'b0;
       if (accept)
         stage_valid <= 1'b1;
-      else if (output_load || fifo_peer_down)
+      else if (push || fifo_peer_down)
         stage_valid <= 1'b0;
     end
   end
@@ -129,18 +135,66 @@ module tqe_tx_mac (
   end
 
   assign placed = {96'd0, ~crc_state} << {stage_bytes, 3'd0};
+  assign stage_word = stage_eop ? kept | placed : stage_data;
+  assign stage_empty = stage_eop ? 4'd12 - stage_bytes : 4'd0;
+
+  // skid register
+  assign skid_load = push && mac_tx_valid && !mac_tx_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || fifo_peer_down)
+      skid_valid <= 1'b0;
+    else if (skid_valid)
+      skid_valid <= !mac_tx_ready;
+    else
+      skid_valid <= skid_load;
+  end
+
+  tqe_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= stage_word;
+    skid_empty <= stage_empty;
+    skid_sop <= stage_sop;
+    skid_eop <= stage_eop;
+    skid_crc <= crc_state;
+  end
 
   // output register
+  // When the crossing stops, words not yet offered on mac_tx_ are dropped. A
+  // frame already started there is closed right after its offered words by
+  // one more word that holds the crc of the bytes offered, uncomplemented,
+  // so the far end discards it. The close stays due after the crossing
+  // resumes, because the MAC may hold the last offered word longer than the
+  // flush takes.
+  assign halt = fifo_peer_down || closing;
+  assign close = halt && frame_sent;
+  assign offer = halt ? frame_sent : skid_valid || stage_valid;
+  assign output_load = offer && (!mac_tx_valid || mac_tx_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      closing <= 1'b0;
+    else
+      closing <= close && mac_tx_valid && !mac_tx_ready;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       mac_tx_valid <= 1'b0;
-    else if (output_free)
-      mac_tx_valid <= output_load || close;
+    else
+      mac_tx_valid <= offer || (mac_tx_valid && !mac_tx_ready);
   end
 
+  // the gate also opens in reset for the framing flags
   tqe_clock_gate u_output_gate (
     .clk     (clk),
-    .enable  (output_load || close),
+    .enable  (output_load || rst),
     .scan_en (scan_en),
     .gclk    (output_clk)
   );
@@ -150,21 +204,34 @@ module tqe_tx_mac (
     if (close) begin
       mac_tx_data <= {96'd0, crc_sent};
       mac_tx_empty <= 4'd12;
+    end else if (skid_valid) begin
+      mac_tx_data <= skid_data;
+      mac_tx_empty <= skid_empty;
+      crc_sent <= skid_crc;
     end else begin
-      mac_tx_data <= stage_eop ? kept | placed : stage_data;
-      mac_tx_empty <= stage_eop ? 4'd12 - stage_bytes : 4'd0;
+      mac_tx_data <= stage_word;
+      mac_tx_empty <= stage_empty;
+      crc_sent <= crc_state;
     end
-    crc_sent <= crc_state;
   end
 
-  // framing flags are control outputs, so they are reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (rst) begin
       mac_tx_sop <= 1'b0;
       mac_tx_eop <= 1'b0;
-    end else if (output_load || close) begin
-      mac_tx_sop <= !close && stage_sop;
-      mac_tx_eop <= close || stage_eop;
+      frame_sent <= 1'b0;
+    end else if (close) begin
+      mac_tx_sop <= 1'b0;
+      mac_tx_eop <= 1'b1;
+      frame_sent <= 1'b0;
+    end else if (skid_valid) begin
+      mac_tx_sop <= skid_sop;
+      mac_tx_eop <= skid_eop;
+      frame_sent <= !skid_eop;
+    end else begin
+      mac_tx_sop <= stage_sop;
+      mac_tx_eop <= stage_eop;
+      frame_sent <= !stage_eop;
     end
   end
 
