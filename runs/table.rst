@@ -80,5 +80,17 @@ the global router's last figure, in tracks. The area is standard-cell area witho
      - 2,235
      - 10,892
 
+   * - S3
+     - ``tqe_port``, rebuilt and signed off
+     - e85d0ae
+     - sign-off
+     - +259.3
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 3,131
+
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
-``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``.
+``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in
+``port_signoff_2.rst``.

@@ -1,0 +1,30 @@
+name,figure,value
+tqe_port,bench_backlog_commits,11
+tqe_port,bench_commits,40
+tqe_port,bench_cycles,10617
+tqe_port,bench_dma_beats_per_100_cycles,86.1
+tqe_port,bench_dma_frames,128
+tqe_port,bench_latency_cycles,11
+tqe_port,bench_line_rate_pct,100
+tqe_port,bench_line_rate_pct_p0,100
+tqe_port,bench_line_rate_pct_p1,100
+tqe_port,bench_line_rate_pct_p2,100
+tqe_port,bench_line_rate_pct_p3,100
+tqe_port,bench_responses_extended,7
+tqe_port,bench_responses_short,33
+tqe_port,bench_rx_stall_cycles,0
+tqe_port,bench_window_end_ns,7097
+tqe_port,bench_window_start_ns,2609
+tqe_port,cell_area_um2,3131.3
+tqe_port,core_area_um2,5233.58
+tqe_port,die_area_um2,5578.02
+tqe_port,excepted_endpoints,1520
+tqe_port,exceptions,18
+tqe_port,hold_slack_ns,0.011287
+tqe_port,max_delays_ns,16.6665
+tqe_port,period_ns,1.111
+tqe_port,power_mw,2.00856
+tqe_port,setup_slack_ns,0.259294
+tqe_port,synth_cells,13508
+tqe_port,timed_endpoints,21830
+tqe_port,wire_length_um,142557
