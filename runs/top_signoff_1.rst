@@ -23,7 +23,11 @@ design. The layout and timing checks read only the layout and stand.
    figures: setup_slack_ns=0.10144 hold_slack_ns=0.007878 synth_cells=39319 cell_area_um2=10892
 
 Setup at SS is +101 ps and hold +7.9 ps, timed by the partition's Liberty views. The DRC markers lie
-in the power grid's via arrays over the east macro column. The register port ignores address bits 1
+over the west macro column (x from 155.3 to 172.0 um), where the grid ties the M5 straps to M8 by
+stacked vias without a cut pitch: each stack came out 0.12 x 1.6 um, with an M6 landing pad taller than
+the 0.64 um limit and V6 cuts 34 nm apart against 45 nm. The register port ignores address bits 1
 and 0, as the interface specification states, so they are now listed as unread inputs with that
-reason, and the register-block crossings and the partitions' reset inputs are listed. The grid's via
-pitch is the next flow change.
+reason, and the register-block crossings and the partitions' reset inputs are listed. The stacks now use
+six cuts at a 0.078 um pitch. On the grid alone the old stacks gave 12 M6.W.2 and 998 V6.S markers in
+3 of 12 windows and the new ones none, and the sign-off DRC on the next top GDS passed with no judged
+marker (126 of 630 windows).

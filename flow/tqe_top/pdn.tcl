@@ -58,7 +58,9 @@ define_pdn_grid -existing
 define_pdn_grid -name west_macros -macro -instances [instance_patterns $west_macros] -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid west_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid west_macros -layers {M4 M5}
-add_pdn_connect -grid west_macros -layers {M5 M8}
+# Each stack leaves an M6 pad as tall as the rows of its via arrays, and M6 may be at most
+# 0.64 um wide across its direction: six rows at the V6 pitch give a pad of 0.444 um.
+add_pdn_connect -grid west_macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 pdngen
 
 check_power_grid -net VDD -error_file $reports_dir/pdn.VDD.txt
