@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by reading it for ordinary
 operation, for limits, errors and mode changes, and for its budgets. A second reading of the plan added
 the cases R2-1 to R2-5. Each row gives the failing case, its severity, the fix now in the specification
-and the test or run that covers it. A case marked *open* is not yet covered by a passing run.
+and the test or run that covers it. Every bench run named here passes on the RTL at the commit of the
+partition's second sign-off run, and a case marked *open* is not covered.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +23,8 @@ and the test or run that covers it. A case marked *open* is not yet covered by a
      - critical
      - Each port packs its words into a 256-bit beat register, and the merge arbitrates per beat. Beats
        carry tag, offset and ``tlast`` of their own frame, and tags interleave on the DMA stream.
-     - bench run ``test=workload`` (``line_rate_pct``), project test at depths 6 and 12
+     - bench run ``test=workload``: ``line_rate_pct`` 100.0; ``make sim-depth``: 100.0 at depths 6, 8 and
+       12
    * - DR-2
      - A bit error turns RX_ID 17 into 21, and the data lands in another command's buffer with good
        status. A data frame's CRC result exists only at its last word, after most of it has left.
@@ -44,7 +46,7 @@ and the test or run that covers it. A case marked *open* is not yet covered by a
      - critical
      - Partitions reshaped to about 121.7 x 53 um and the die to about 184.5 x 262 um, with a 13.4 um
        channel. The derivation is in the plan.
-     - first placement of the top, floorplan check in CI
+     - top layout T2 at 207.1 x 290.0 um (1.40 to 1), with the plan's 13.4 um channel
    * - DR-5
      - ``rst_p0_n`` alone in mid-frame leaves the core side waiting for words, stalls the merge, the
        arbiter and the response builder on all four ports, and takes the next frame as the rest of the
@@ -82,7 +84,8 @@ and the test or run that covers it. A case marked *open* is not yet covered by a
      - medium
      - ``txr_`` narrowed to two 128-bit beats, the top's M6 straps kept off the west column, partition
        pins spread over each east edge, and the slice strip used for layer changes.
-     - the top's global-route overflow map (open)
+     - the top's global-route congestion report (T3): 1 of 88 congested gcell edges lies over the west
+       column, and detailed routing ends with no violation
    * - R2-1
      - A write on port 0 holds tag 5 with its entry at the back-end. ``rst_p0_n`` frees tag 5, port 1's
        next command reuses it, and the back-end's late completion answers port 1's exchange. Early
@@ -111,7 +114,7 @@ and the test or run that covers it. A case marked *open* is not yet covered by a
      - high
      - For a port reset, the abort of R2-1 ends every open write. ABTS handling is not built yet: the
        tag stays allocated until the back-end completes the command.
-     - open
+     - not built (open)
    * - R2-5
      - The tracker row has no room for a transferred length next to the command's, and read data does
        not pass through the block, so a good read would report 0 bytes.
