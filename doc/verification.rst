@@ -103,7 +103,10 @@ Runs
        error bit. An abort closing beat for every write in use on port 0. No transfer-ready or response
        for them. A data frame for an orphaned tag is dropped. Their tags are freed at their
        completions. Ports 1 to 3 are checked throughout. Then port 2's transmit queue is filled with
-       ``p2_tx_ready`` low and ``rst_p2_n`` is pulsed for 160 ns: nothing queued before it leaves after it
+       ``p2_tx_ready`` low and ``rst_p2_n`` is pulsed for 160 ns: nothing queued before it leaves after it.
+       Then ports 1, 2 and 3 each alone are reset for 160 ns in traffic while their receive side is
+       inside a command IU (words 4, 5 and 6) and their transmit side runs at 60% ready, with a command
+       waiting in the first cycle after each reset
    * - ``+test=reset_core``
      - ``rst_core_n`` for 200 ns in traffic, with port 0's transmit frame stalled by ``p0_tx_ready``
        after its first word. Two ports continue their frame and two start a new one in the first cycle
@@ -125,8 +128,10 @@ Runs
      - After each reset a write on every port completes with every check
    * - ``+test=errors``
      - Design-review and protocol-model cases on write data and classification (see the test plan),
-       runt frames, words outside frames, a stray completion
-     - Drops, error bits, status, counters
+       runt frames, words outside frames, a stray completion. On every port, command IUs cut after
+       one to seven words by the next frame's ``sop``, each followed by a good command
+     - Drops, error bits, status, counters. A cut command is never committed and the command behind it
+       is taken whole
    * - ``+test=tags``
      - Lowest-free allocation after frees out of order. 256 writes held after their transfer-readies,
        then command 257 followed on its port by the writes' data, and 258 on another port. Then 256
@@ -135,8 +140,13 @@ Runs
      - Tags, Command Interrupted responses, TAGS_IN_USE, REJECTS, pointer row, all 256 writes
        complete, sequence numbers rise by one
    * - ``+test=responses``
-     - Every extended-response condition alone, a Connect with data, two initiators on one port
-     - Kind and every field of each response
+     - Every extended-response condition alone, a Connect with data, two initiators on one port.
+       Extended responses on every port with random DW0, DW1 and status, SQ heads 0x155, 0x1FF, 0x2AA
+       and 0x3FE before the update, SQ identifiers 42 and 85 and both phases. On every port, 13 reads
+       and 3 writes queued with ``pN_tx_ready`` low until the reads have completed, so the transmit
+       crossing stays full, then released
+     - Kind and every field of each response, every bit of the completion entry set and clear on
+       every port, and every transmit frame whole after the backlog
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random sizes, queues, frame lengths, ratios and pacing. Random back-pressure on every output.
        Completions out of order
@@ -219,6 +229,16 @@ Test plan
    * - Port reset in mid data frame and mid transmit frame, orphaning, abort beats
      - DR-5
      - reset_port, reset_min
+   * - Reset of every port alone while its receive side is inside a command IU: the command is
+       dropped and the next one is taken whole
+     - Resets of one domain
+     - reset_port
+   * - Command IU cut by a ``sop`` after each of its first seven words: nothing committed, no pulse
+     - Partition receive path, cut frames
+     - errors
+   * - Transmit crossing full on every port behind ``pN_tx_ready``: frames leave whole
+     - Partition transmit path
+     - responses
    * - Core reset in mid frame on receive and transmit, inverted CRC, no stale frame
      - DR-5
      - reset_core, reset_min
@@ -296,7 +316,7 @@ Results
 
 All runs were made with ``make sim`` and ``make sim-depth`` in the simulator (Verilator 5.046) on the
 RTL as it stood at the time of writing, which was still changing. Together the twelve runs take about
-16 s when they pass. Runs that fail wait out their time-outs and take longer.
+21 s when they pass. Runs that fail wait out their time-outs and take longer.
 
 .. list-table::
    :header-rows: 1
@@ -310,14 +330,11 @@ RTL as it stood at the time of writing, which was still changing. Together the t
    * - latency
      - pass
      - ``latency_cycles`` 11 or 12, depending on the random start state
-   * - pointer, reset_port, reset_reg, reset_min, tags, responses, random (seeds 1 and 2)
+   * - pointer, reset_port, reset_core, reset_reg, reset_min, errors, tags, responses, random (seeds 1
+       and 2)
      - pass
      -
-   * - reset_core
-     - fail
-     - The transmit frame stalled at the core reset leaves whole with a good CRC instead of ending at
-       once with an inverted CRC
-   * - errors
-     - fail
-     - The response of a write completed while its data frame is still forwarded leaves before the
-       frame's last beat
+
+The mutant check of the sign-off command is answered with the cases added to reset_port, errors and
+responses: a command IU cut inside the crossing on every port, every bit of the extended response's
+completion entry on every port, and a full transmit crossing on every port.

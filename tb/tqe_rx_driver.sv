@@ -52,7 +52,7 @@ module tqe_rx_driver #(
       word[8*lane +: 8] = item.bytes[first + lane];
     data = word;
     sop = (word_index == 0);
-    eop = (word_index == word_count - 1);
+    eop = (word_index == word_count - 1) && item.cut_words == 0;
     empty = eop ? 4'(16 - count) : 4'd0;
   endfunction
 
@@ -79,6 +79,11 @@ module tqe_rx_driver #(
     prefer_command = (item.kind == KIND_DATA);
     word_index = 0;
     word_count = (item.bytes.size() + 15) / 16;
+    // a frame cut short ends without eop, and the next frame's sop cuts it
+    if (item.cut_words >= word_count)
+      item.cut_words = 0;
+    if (item.cut_words > 0)
+      word_count = item.cut_words;
     junk_left = item.junk_words;
     return 1;
   endfunction
@@ -137,7 +142,10 @@ module tqe_rx_driver #(
           if (word_index == 0)
             model.rx_sop(PORT, item);
           if (word_index == word_count - 1) begin
-            model.rx_eop(PORT, item);
+            if (item.cut_words > 0)
+              model.rx_cut(PORT, item);
+            else
+              model.rx_eop(PORT, item);
             last_eop_time = now_ns();
             frames_done++;
             item = null;

@@ -479,6 +479,74 @@ module tqe_tests;
 
     // a transmit queue longer than the reset: nothing queued before the reset leaves after it
     backlog_reset(2, 150);
+
+    // every other port alone, its receive side inside a command IU and its transmit side busy
+    for (int port = 1; port < PORT_COUNT; port++)
+      command_reset(port);
+  endtask
+
+  function automatic tqe_rx_item receive_item(int port, output int word);
+    case (port)
+      0: begin
+        word = tqe_tb.u_rx0.word_index;
+        return tqe_tb.u_rx0.item;
+      end
+      1: begin
+        word = tqe_tb.u_rx1.word_index;
+        return tqe_tb.u_rx1.item;
+      end
+      2: begin
+        word = tqe_tb.u_rx2.word_index;
+        return tqe_tb.u_rx2.item;
+      end
+      default: begin
+        word = tqe_tb.u_rx3.word_index;
+        return tqe_tb.u_rx3.item;
+      end
+    endcase
+  endfunction
+
+  task automatic command_reset(input int port);
+    tqe_rx_item item;
+    tqe_command command;
+    int word;
+    int waited;
+    model.tx_ready_percent[port] = 60;
+    generating = 1;
+    for (int other = 0; other < PORT_COUNT; other++) begin
+      automatic int index = other;
+      fork
+        traffic_port(index, 4, 4 * index, 4, 0);
+      join_none
+    end
+    port_cycles(port, 300 + 50 * port);
+    waited = 0;
+    item = receive_item(port, word);
+    while (item == null || item.kind != KIND_COMMAND || word < 3 + port) begin
+      port_cycles(port, 1);
+      item = receive_item(port, word);
+      if (++waited > 20000) begin
+        model.fail($sformatf("port %0d never sent a command IU to reset in", port));
+        break;
+      end
+    end
+    generating = 0;
+    tqe_tb.pulse_resets(6'(1 << port), 160.0);
+    // a command waits at the port in the first cycle after the reset
+    command = tqe_tb.u_host.read_command(port, 4 * port, 512);
+    tqe_tb.u_host.issue(command);
+    model.tx_ready_percent[port] = 100;
+    wait_responded(command);
+    quiet();
+    model.settle();
+    for (int queue = 4 * port; queue < 4 * port + 4; queue++) begin
+      tqe_tb.u_reg.write(reg_queue_ptr(queue), 0);
+      tqe_tb.u_reg.write(reg_queue_rsn(queue), 0);
+    end
+    tqe_tb.rebase_counters();
+    command = tqe_tb.u_host.write_command(port, 4 * port + 1, 4096);
+    tqe_tb.u_host.issue(command);
+    wait_responded(command);
   endtask
 
   task automatic backlog_reset(input int port, input int count);
@@ -935,6 +1003,21 @@ module tqe_tests;
     model.rx_queue[2][model.rx_queue[2].size() - 1].junk_words = 3;
     wait_responded(command);
 
+    // command IUs cut by the next frame's sop after one to seven words, on every port: nothing of the cut
+    // frame is committed, and the command behind it is taken whole
+    for (int port = 0; port < PORT_COUNT; port++)
+      for (int words = 1; words < 8; words++) begin
+        command = tqe_tb.u_host.read_command(port, 1, 512);
+        tqe_tb.u_host.issue(command);
+        model.rx_queue[port][model.rx_queue[port].size() - 1].cut_words = words;
+        other = tqe_tb.u_host.read_command(port, 1, 512);
+        other.cpl_dw1 = 32'(words);
+        tqe_tb.u_host.issue(other);
+        wait_responded(other);
+        if (command.committed)
+          model.fail($sformatf("%s: committed although cut after %0d words", command.describe(), words));
+      end
+
     // a completion for a tag not in use
     begin
       tqe_cq_entry stray;
@@ -1182,6 +1265,28 @@ module tqe_tests;
     wait_responded(first);
     wait_responded(second);
 
+    // extended responses on every port with SQ head, SQ identifier and phase over all their bits
+    tqe_tb.configure_queue(42, 0, 0);
+    tqe_tb.configure_queue(85, 0, 0);
+    for (int port = 0; port < PORT_COUNT; port++)
+      for (int index = 0; index < 4; index++) begin
+        int heads[4] = '{10'h2AA, 10'h155, 10'h3FE, 10'h1FF};
+        int queue;
+        queue = (index % 2) ? 85 : 42;
+        tqe_tb.u_reg.write(reg_queue_ptr(queue), {11'd0, 1'((index >> 1) ^ port), 10'(heads[index]),
+                                                  10'(heads[index])});
+        command = tqe_tb.u_host.read_command(port, queue, 4096);
+        command.cpl_dw0 = model.rng.next();
+        command.cpl_dw1 = model.rng.next();
+        command.cpl_status = 15'(model.rng.next());
+        tqe_tb.u_host.issue(command);
+        wait_responded(command);
+      end
+
+    // a transmit backlog on every port, longer than the crossing, leaves whole once ready returns
+    for (int port = 0; port < PORT_COUNT; port++)
+      transmit_backlog(port, 16);
+
     // the other initiator's S_ID with this exchange's OX_ID and tag is dropped
     first = tqe_tb.u_host.write_command(1, 1, 2048, 0);
     first.frames_planned = 0;
@@ -1201,6 +1306,31 @@ module tqe_tests;
     first.cpl_hold = 0;
     wait_responded(first);
     tqe_tb.u_reg.check(REG_DATA_DROPS);
+  endtask
+
+  task automatic transmit_backlog(input int port, input int count);
+    tqe_command backlog[$];
+    tqe_command command;
+    model.tx_ready_percent[port] = 0;
+    // reads first, since a write completes only after its transfer-ready and data
+    for (int index = 0; index < count; index++) begin
+      if (index >= count - 3)
+        command = tqe_tb.u_host.write_command(port, 1, 1024);
+      else
+        command = tqe_tb.u_host.read_command(port, 1, 512);
+      command.cpl_delay = 0;
+      command.cpl_dw0 = (index % 3 == 0) ? model.rng.next() : 32'd0;
+      tqe_tb.u_host.issue(command);
+      backlog.push_back(command);
+    end
+    foreach (backlog[index])
+      if (!backlog[index].write)
+        while (!backlog[index].completed)
+          cycles(1);
+    port_cycles(port, 100);
+    model.tx_ready_percent[port] = 100;
+    foreach (backlog[index])
+      wait_responded(backlog[index]);
   endtask
 
   // random mix with random back-pressure on every output
