@@ -552,7 +552,8 @@ tail update for the queue. A write with a nonzero data length also queues a tran
 its port with offset 0 and burst length equal to the data length. A command IU with ``cmd_error`` 1 is
 dropped without a tag or a response.
 
-With no free tag the command is rejected: it still counts as an arrival and a completion for its queue,
+When a rejected command and a back-end completion wait for the response builder in the same cycle,
+they are taken in turn, the completion first after reset. With no free tag the command is rejected: it still counts as an arrival and a completion for its queue,
 and an extended response with status Command Interrupted (SCT 0, SC 0x21, DNR 0), DW0 and DW1 zero and
 transferred length zero is sent with RX_ID 0xFFFF. The arbiter never waits for a tag.
 
