@@ -133,18 +133,30 @@ proc clock_root_port {iterm} {
   return ""
 }
 
-# a first synchronizer stage takes its data straight from an input port or from a flop of another clock
+# A first synchronizer stage takes its data from an input port or from a flop of another clock,
+# straight or through buffers and inverters (a reset synchronizer takes the inverted reset pin).
 proc is_first_sync_stage {inst clock} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  lassign [net_driver $net] kind driver
-  if {$kind eq "port"} {
-    return 1
-  }
-  if {$kind eq "pin" && [is_scan_flop [$driver getInst]]} {
-    return [expr {[clock_root_port [[$driver getInst] findITerm CLK]] ne $clock}]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind eq "port"} {
+      return 1
+    }
+    if {$kind ne "pin"} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[is_scan_flop $source]} {
+      return [expr {[clock_root_port [$source findITerm CLK]] ne $clock}]
+    }
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return 0
+    }
+    set through [clock_through_pin $source]
+    if {$through eq "NULL"} {
+      return 0
+    }
+    set net [$through getNet]
   }
   return 0
 }
