@@ -69,12 +69,12 @@ from = ["u_reg_block.access_address", "u_reg_block.access_data", "u_reg_block.ac
 reason = "address, write data and read data are held unchanged while the request or acknowledge that qualifies them is up"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_reg_n"]
-reason = "asynchronous reset inputs, each synchronized in its own domain and then used synchronously"
-
-[[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_p0_n", "rst_p1_n", "rst_p2_n", "rst_p3_n"]
 to = ["u_port*.rst_core_n", "u_port*.rst_mac_n"]
 reason = "reset inputs of the hardened partitions, which synchronize each one in its own domain; the partition's own sign-off checks those synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+reason = "asynchronous reset inputs, each synchronized in its own domain and then used synchronously"
