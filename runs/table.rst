@@ -91,6 +91,37 @@ the global router's last figure, in tracks. The area is standard-cell area witho
      - 0
      - 3,131
 
+   * - P4
+     - ``tqe_port``
+     - a63ef0a
+     - GDS
+     - +241.4 (``clk_mac``)
+     - 0
+     - +12.5
+     - 12
+     - 0
+     - 3,131
+   * - T4
+     - ``tqe_top``
+     - a63ef0a
+     - GDS
+     - +123.2 (``clk_core``)
+     - 0
+     - +7.7
+     - 110
+     - 0
+     - 10,810
+   * - S4
+     - ``tqe_port``, sign-off of P4
+     - a63ef0a
+     - SIGNOFF PASS
+     - +259.3
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 3,131
+
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
 ``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in
-``port_signoff_2.rst``.
+``port_signoff_2.rst``, P4, T4 and S4 in ``port_signoff_3.rst`` and ``top_signoff_2.rst``.
