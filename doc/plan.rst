@@ -29,7 +29,9 @@ Levels
        queues, merge, register block
 
 The partition is hardened once and placed four times without a parameter override. Its size parameter
-``PORT_FIFO_DEPTH`` is 8, within the accepted 6 to 12, and line rate holds over that range.
+``PORT_FIFO_DEPTH`` is 12, within the accepted 6 to 12, and line rate holds over that range. The first
+placement at the planned depth of 8 held 12,486 cells against the estimate of 22,000, so the depth was
+set to the accepted value nearest the estimate.
 
 Memories
 --------
@@ -205,8 +207,34 @@ the top's standard-cell and macro area over it. At the first estimate (0.17 um2 
      - 262
 
 The ratio is then 1.42, and the top's utilization is 11,258 / (184.5 x 262 - 4 x 6,448 - 900) = 52.0%.
-The outline is recomputed from the first synthesis, keeping the macro columns whole, and fixed at RTL
-freeze (see the run records).
+
+The outline was recomputed from the synthesized areas and fixed at RTL freeze. A partition's placed
+standard-cell area came to about 3,030 um2 (synthesis plus the scan swap, grown by 6% in placement),
+which gives a core of 109.5 x 47.8 um at the plan's shape and a partition of 111.7 x 50.0 um. The top's
+own cells came to about 10,360 um2 after placement (1.22 times the synthesized area with scan), so with
+8,708 um2 of macros the top needs a core of 59,874 um2 at 52%. The fixed widths (the west strip, a
+partition, the macro columns, the 13.4 um channel and the east strip) add up to 168.5 um, and a die of
+208.7 x 292.1 um gives the 1.40 ratio and that core. The remaining 40.1 um of width goes to the slice
+strip east of the partitions, and the north strip grows to 78.3 um, with the macro columns whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - At the first estimate
+     - At RTL freeze
+   * - partition
+     - 121.7 x 53 um
+     - 111.7 x 50.0 um
+   * - slice strip
+     - 6 um
+     - 40.1 um
+   * - north strip
+     - 36 um
+     - 78.3 um
+   * - die
+     - 184.5 x 262 um, 1.42 to 1
+     - 208.7 x 292.1 um, 1.40 to 1
 
 Clocking
 --------
