@@ -27,9 +27,10 @@ ci-signoff: lock
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants; \
 	done
 
-# constraints and taps of the placed partition, before routing
-ci-early: ci-flow
+# constraints and taps of the placed partition, and constraints of the synthesized top
+ci-early: ci-flow synth-top
 	signoff run signoff/tqe_port.toml --early build/tqe_port/place.def
+	signoff run signoff/tqe_top.toml --early build/tqe_top/synth/netlist.v
 
 # project checks on the placed partition
 ci-checks: ci-flow
