@@ -49,9 +49,8 @@ signoff: signoff-inputs
 	$(MAKE) check-floorplan LEVEL=tqe_port || failed=1; \
 	$(MAKE) check-floorplan LEVEL=tqe_top || failed=1; \
 	$(MAKE) scan-shift LEVEL=tqe_port SCAN_NETLIST=build/tqe_port/final.v \
-	  SCAN_CHAINS=build/tqe_port/reports/cts.chains.txt || failed=1; \
-	$(MAKE) scan-shift LEVEL=tqe_top SCAN_NETLIST=build/tqe_top/final.v SCAN_CHAINS=build/tqe_top/reports/cts.chains.txt \
-	  SCAN_PARTITION_NETLIST=build/tqe_port/final.v SCAN_PARTITION_CHAINS=build/tqe_port/reports/cts.chains.txt || failed=1; \
+	  SCAN_ORDER=build/tqe_port/reports/cts.chains.txt || failed=1; \
+	$(MAKE) scan-shift LEVEL=tqe_top || failed=1; \
 	$(MAKE) x-check || failed=1; \
 	$(MAKE) measure-port || failed=1; \
 	$(MAKE) measure-top || failed=1; \

@@ -62,6 +62,7 @@ SCAN_PARTITION_NETLIST ?= $(BUILD)/tqe_port/place.v
 # the chain order of the netlist: scan.chains.txt at placement, cts.chains.txt once the tree has reordered it
 SCAN_CHAINS ?= $(BUILD)/$(LEVEL)/reports/scan.chains.txt
 SCAN_PARTITION_CHAINS ?= $(BUILD)/tqe_port/reports/scan.chains.txt
+SCAN_ORDER ?=
 SCAN_LIBS := $(sort $(foreach vt,R L SL,$(foreach group,SEQ AO INVBUF OA SIMPLE, \
   $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))))
 # read_liberty leaves out the clock gate, whose model stands in model/cells
@@ -79,11 +80,23 @@ $(SCAN_BUILD)/cells.v: mk/checks.mk
 	  > $(SCAN_BUILD)/cells.log 2>&1 || { tail -20 $(SCAN_BUILD)/cells.log; exit 1; }
 	mv $@.new $@
 
+# The tree stage reorders the chains and reports only the new order, so a chain file for a netlist
+# after it takes the chain list from the stitch report and the flop order from the reorder report.
+# $(call scan_chain_file,stitch report,reorder report or empty,out)
+define scan_chain_file
+	@test -f $(1) || { echo "scan shift: chain report $(1) is missing"; exit 1; }
+	$(if $(2),@test -f $(2) || { echo "scan shift: chain order $(2) is missing"; exit 1; })
+	$(if $(2),sed -n '/^chain clock/$(comma)/^$$/p' $(1) > $(3); cat $(2) >> $(3),cp $(1) $(3))
+endef
+comma := ,
+
 # $(call scan_shift_run,folder,extra generator options)
 define scan_shift_run
 	rm -rf $(1)
+	mkdir -p $(1)
+	$(call scan_chain_file,$(SCAN_CHAINS),$(SCAN_ORDER),$(1)/chains.txt)
 	python3 checks/scan_shift/generate.py --level $(LEVEL) --netlist $(SCAN_NETLIST) \
-	  --chains $(SCAN_CHAINS) $($(LEVEL)_scan_options) --out $(1) $(2)
+	  --chains $(1)/chains.txt $($(LEVEL)_scan_options) --out $(1) $(2)
 	$(CHECKS_VERILATOR) $(SCAN_FLAGS) --Mdir $(1)/obj -f $(1)/files.f > $(1)/build.log 2>&1 || \
 	  { tail -20 $(1)/build.log; exit 1; }
 	$(1)/obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+3 > $(1)/run.log 2>&1; \
