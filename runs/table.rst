@@ -122,6 +122,17 @@ the global router's last figure, in tracks. The area is standard-cell area witho
      - 0
      - 3,131
 
+   * - S5
+     - ``tqe_top``, sign-off of T4
+     - a63ef0a
+     - SIGNOFF PASS
+     - +126.5
+     - 0
+     - +5.8
+     - 
+     - 0
+     - 10,833
+
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
 ``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in
-``port_signoff_2.rst``, P4, T4 and S4 in ``port_signoff_3.rst`` and ``top_signoff_2.rst``.
+``port_signoff_2.rst``, P4 and S4 in ``port_signoff_3.rst``, T4 and S5 in ``top_signoff_2.rst``.
