@@ -4,6 +4,10 @@ THREADS ?= 8
 
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null)
+# settings that every stage applies after loading its design, and the stamp text that carries
+# the tool's version and the settings' digest, so that a change of either redoes the stages
+PNR_SESSION := tools/session.tcl
+PNR_STAMP = $(PNR_VERSION) session=$(firstword $(shell sha256sum $(PNR_SESSION) 2>/dev/null))
 
 # leakage price on the SLVT twins; 0.2 kept SLVT near 15% of instances at 1.11 ns
 SYNTH_LEAK_PRICE ?= 0.2
@@ -26,7 +30,7 @@ endef
 # $(call run_pnr,level,script,log name,extra environment)
 define run_pnr
 	@mkdir -p $(BUILD)/$(1)/logs
-	env DESIGN_NAME=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
+	env DESIGN_NAME=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) PNR_SESSION=$(PNR_SESSION) $(4) \
 	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef

@@ -1,0 +1,10 @@
+# Settings of the place-and-route tool that every stage applies once its design is loaded
+# (flow/common/load.tcl sources this file by the PNR_SESSION variable of tools.mk).
+
+# The tool's repairs buffer nets into and over hardened blocks against crosstalk (RSZ-9972,
+# "nets into or over blocks that need sharper edges"), which no limit asks for: sign-off times the
+# extracted layout without switching neighbours. At the top these cures put 9,699 buffers on 9,053
+# nets at global route (T7), 7,394 of them in the interface strip beside the partitions, where they
+# raised the placed density of the 5 um east of the half-density band from 68% to 89%. Without them
+# (run T8q) the repair there buffers 42 nets with real slew or length violations.
+set_signoff_parts -noise_cures 0
