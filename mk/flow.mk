@@ -75,7 +75,7 @@ $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.stamp
 $(foreach stage,$(STAGES),$(call stage_rules,$(1),$(stage)))
 
 $(BUILD)/$(1)/checks.stamp: $(BUILD)/$(1)/place.odb flow/common/checks.tcl $$($(1)_sdc) FORCE
-	$$(call stamp,$$(PNR_VERSION))
+	$$(call stamp,$$(PNR_STAMP))
 
 $(BUILD)/$(1)/checks.done: $(BUILD)/$(1)/checks.stamp
 	rm -f $$@
@@ -104,7 +104,7 @@ stage_common = $(sort flow/common/load.tcl flow/common/settings.tcl \
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$($(2)_from) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl \
     $(call stage_common,flow/$(1)/$(2).tcl) $$($(1)_sdc) $$($(1)_lefs) $$($(1)_libs_ss) $$($(1)_libs_ff) FORCE
-	$$(call stamp,$$(PNR_VERSION))
+	$$(call stamp,$$(PNR_STAMP))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	rm -f $$@
@@ -126,7 +126,7 @@ port_view_inputs := $(BUILD)/tqe_port/$(PORT_VIEW_STAGE).odb $(if $(filter-out p
 
 $(BUILD)/tqe_port/views.stamp: $(port_view_inputs) flow/tqe_port/views.tcl $(FLOW_COMMON) \
     $(PORT_VIEWS)/tqe_port.views.sdc FORCE
-	$(call stamp,$(PNR_VERSION) $(PORT_VIEW_STAGE))
+	$(call stamp,$(PNR_STAMP) $(PORT_VIEW_STAGE))
 
 $(PORT_LEF) $(PORT_LIB_SS) $(PORT_LIB_TT) $(PORT_LIB_FF) &: $(BUILD)/tqe_port/views.stamp
 	rm -f $(PORT_LEF) $(PORT_LIB_SS) $(PORT_LIB_TT) $(PORT_LIB_FF)

@@ -26,7 +26,7 @@ top_view_environment = $(call flow_environment,tqe_top) SDC_FILE=$(TOP_VIEWS)/tq
 $(TOP_VIEWS)/views.stamp: $(BUILD)/tqe_top/finish.odb $(BUILD)/tqe_top/final.spef flow/tqe_top/views.tcl \
     flow/tqe_top/settings.tcl $(FLOW_COMMON) $(TOP_VIEWS)/tqe_top.views.sdc \
     $(sort $(tqe_top_libs_ss) $(tqe_top_libs_tt) $(tqe_top_libs_ff)) FORCE
-	$(call stamp,$(PNR_VERSION))
+	$(call stamp,$(PNR_STAMP))
 
 $(TOP_LEF) $(TOP_LIBS) &: $(TOP_VIEWS)/views.stamp
 	rm -f $(TOP_LEF) $(TOP_LIBS)

@@ -41,6 +41,14 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
+# the place-and-route tool's own settings, named by the make rules, once the design is loaded
+proc apply_session {} {
+  if {![info exists ::env(PNR_SESSION)] || $::env(PNR_SESSION) eq ""} {
+    error "PNR_SESSION names no file of session settings"
+  }
+  source $::env(PNR_SESSION)
+}
+
 proc load_netlist {netlist} {
   global design_name
   read_physical
@@ -48,6 +56,7 @@ proc load_netlist {netlist} {
   read_verilog $netlist
   link_design $design_name
   read_constraints
+  apply_session
 }
 
 proc load_stage {stage} {
@@ -55,6 +64,7 @@ proc load_stage {stage} {
   read_libraries
   read_db $build_dir/$stage.odb
   read_constraints
+  apply_session
 }
 
 proc save_stage {stage} {
