@@ -87,11 +87,12 @@ measure-ir-selftest:
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
 # and measurements on the finished layouts; each part runs even when one before it fails, and the
-# target fails at the end
+# target fails at the end. SIGNOFF_RUN_FLAGS=--release runs the sign-off command at the release bars.
+SIGNOFF_RUN_FLAGS ?=
 signoff: signoff-inputs
 	@failed=0; \
 	$(MAKE) feed-points || failed=1; \
-	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml || failed=1; done; \
+	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_RUN_FLAGS) || failed=1; done; \
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) check-floorplan LEVEL=$$level FLOORPLAN_STAGE=final || failed=1; done; \
 	$(MAKE) scan-shift-routed || failed=1; \
 	$(MAKE) x-check || failed=1; \
