@@ -38,7 +38,7 @@ Size
 
 The requirements estimate about 22,000 instances a partition, 17,000 of the top's own and 105,000 placed
 in all. The tables give each unit's synthesized cells and what the layout adds, as ``make size-table``
-counts them on the final netlists of run R1. Synthesis names its combinational cells without their
+counts them on the final netlists of T9. Synthesis names its combinational cells without their
 hierarchy, so each is counted with the unit that most of its loads belong to. Tap and fill cells are
 left out.
 
@@ -87,52 +87,54 @@ left out.
      - Final area (um2)
    * - pointer table, update pipeline and queue configuration (``u_ptr_table``)
      - 6,749
-     - 6,721
-     - 1,768.4
+     - 6,727
+     - 1,775.0
    * - merge (``u_merge``)
      - 6,175
-     - 6,168
+     - 6,121
      - 1,414.6
    * - write-data slices, four (``g_wrd_slice``)
      - 5,662
-     - 5,662
-     - 1,181.3
+     - 5,661
+     - 1,180.0
    * - transmit request queues, four (``g_txr_queue``)
      - 5,218
-     - 5,218
-     - 1,379.3
+     - 5,193
+     - 1,382.3
    * - tracker, register block, command slices, arbiter, tag list
      - 11,897
-     - 11,688
-     - 2,175.0
+     - 11,872
+     - 2,189.1
    * - submission and completion buffers, response builder, other
      - 3,781
-     - 3,773
-     - 588.0
-   * - port and repair buffers, remapped gates
+     - 3,676
+     - 591.0
+   * - port and repair buffers, tie cells
      - 
-     - 16,351
-     - 1,357.2
+     - 7,348
+     - 549.4
    * - clock tree
      - 
-     - 1,017
-     - 198.4
+     - 1,760
+     - 284.4
    * - hold cells
      - 
-     - 7,314
-     - 516.7
+     - 7,362
+     - 530.7
    * - all
      - 39,482
-     - 64,013
-     - 10,583.1
+     - 55,720
+     - 9,896.4
 
 A partition is 24% under its estimate at the largest accepted FIFO depth. The top's own logic
 synthesizes to 2.3 times its estimate: the estimate left out the register slices on every partition
 interface, the merge lanes with their beat registers, and the per-queue configuration table of the
-pointer pipeline (128 queues of size and ratio). Placement then adds about 16,400 buffers on the
-top's 2,180 ports and on the nets that cross the die, and about 7,300 hold cells. The planned sizes
-are these measured figures, about 131,000 placed instances in all (4 x 16,724 + 64,013). Nothing is
-added to approach the estimate and no function is cut to meet it.
+pointer pipeline (128 queues of size and ratio). Placement then adds 7,247 buffers on the top's
+2,180 ports and on the nets that cross the die, 1,760 clock-tree buffers and 7,362 hold cells. In
+release run R1 the place-and-route tool's crosstalk cures, which no limit asks for, had added about
+8,900 more repair buffers (64,013 cells); they are off since T9 (``runs/top_overflow.rst``). The
+planned sizes are these measured figures, about 122,600 placed instances in all (4 x 16,724 +
+55,720). Nothing is added to approach the estimate and no function is cut to meet it.
 
 Memories
 --------
@@ -303,7 +305,7 @@ interface. Cells that synthesis named without their hierarchy, buffers and hold 
 .. image:: pictures/tqe_top.png
    :width: 300
 
-The top's layout (T7).
+The top's layout (T9).
 
 Outline derivation
 ^^^^^^^^^^^^^^^^^^
@@ -348,7 +350,9 @@ macro columns whole.
 The outline now stays as fixed at freeze, and the floorplan estimates the final area from the
 synthesized area with scan, grown by the ratio that the first full layout measured from that area to
 its final cell area: 1.09 in a partition and 1.28 at the top. The estimate gives 59.8% in the
-partition and 53.4% at the top, both within the tolerance, so the outline stands.
+partition and 53.4% at the top, both within the tolerance, so the outline stands. Since the
+place-and-route tool's crosstalk cures are off (T9), the top grows by 1.17 and ends at 50.7% of its
+own area, still within the tolerance; the floorplan's estimate keeps the measured 1.28.
 
 .. list-table::
    :header-rows: 1

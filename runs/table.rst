@@ -292,7 +292,26 @@ the global router's figure in tracks over its reserve, after the first route and
      - 
      - 0
      - 10,583
-
+   * - T8a to T8x
+     - ``tqe_top``, 24 global-route experiments (``top_overflow.rst``)
+     - working trees of 9ed275f and dc05aea
+     - global route
+     - -19.5 to +163.3 (``clk_core``)
+     - 
+     - 
+     - first 12 to 3,963, after repair 22 to 3,927
+     - 
+     - 
+   * - T9
+     - ``tqe_top``, crosstalk cures off
+     - dc05aea
+     - GDS
+     - +178.6 (``clk_core``)
+     - 0
+     - +1.5
+     - 18 / 22
+     - 0
+     - 9,896
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -317,4 +336,4 @@ database. The plan judges the final figure, 58% and 52% with two points either s
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
 ``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in
 ``port_signoff_2.rst``, P4 and S4 in ``port_signoff_3.rst``, T4 and S5 in ``top_signoff_2.rst``,
-T5 to T7 in ``top_closure.rst``, and the release run R1 with P5, T7, S6, S7 and M3 in ``release_1.rst``.
+T5 to T7 in ``top_closure.rst``, T8 and T9 in ``top_overflow.rst``, and the release run R1 with P5, T7, S6, S7 and M3 in ``release_1.rst``.
