@@ -312,6 +312,46 @@ the global router's figure in tracks over its reserve, after the first route and
      - 18 / 22
      - 0
      - 9,896
+   * - S10
+     - ``tqe_top``, sign-off of T9 with ``--record``
+     - dc05aea
+     - SIGNOFF FAIL (levels only)
+     - +180.1
+     - 0
+     - +0.1
+     - 
+     - 0
+     - 9,896
+   * - S11
+     - ``tqe_port``, sign-off in T9's build
+     - dc05aea
+     - SIGNOFF PASS
+     - +259.3
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 3,131
+   * - S12
+     - ``tqe_port``, ``--release`` in R2
+     - e96974c
+     - SIGNOFF PASS
+     - +259.3
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 3,131
+   * - S13
+     - ``tqe_top``, ``--release`` in R2
+     - e96974c
+     - SIGNOFF PASS
+     - +180.1
+     - 0
+     - +0.1
+     - 
+     - 0
+     - 9,896
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -332,8 +372,12 @@ database. The plan judges the final figure, 58% and 52% with two points either s
    * - T7 (``tqe_top``)
      - 48.8% (17,904 of 36,668 um2)
      - 52.6% (19,287 of 36,668 um2)
+   * - T9 (``tqe_top``)
+     - 48.3% (17,720 of 36,668 um2)
+     - 50.7% (18,604 of 36,668 um2)
 
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
-``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in
-``port_signoff_2.rst``, P4 and S4 in ``port_signoff_3.rst``, T4 and S5 in ``top_signoff_2.rst``,
-T5 to T7 in ``top_closure.rst``, T8 and T9 in ``top_overflow.rst``, and the release run R1 with P5, T7, S6, S7 and M3 in ``release_1.rst``.
+``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in ``port_signoff_2.rst``, P4 and S4 in
+``port_signoff_3.rst``, T4 and S5 in ``top_signoff_2.rst``, T5 to T7 in ``top_closure.rst``, T8 and T9
+in ``top_overflow.rst``, the release run R1 with P5, T7, S6 to S9 and M3 in ``release_1.rst``, and the
+release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``.
