@@ -389,13 +389,16 @@ The clock pins of the pointer table and of the four submission-buffer macros are
 tree and clocked early by up to 150 ps, as scheduled offsets. The offset table lists each with its path
 and its slack with and without it. An early macro clock moves both the launch of the macro's read data
 and the capture of its inputs ahead of the registers. The read data gains setup and gives up hold, and
-the paths into the macro give up setup and gain hold. On the release layout the pointer loop's read
-data has +151.2 ps of setup at SS with its 89.7 ps offset and +61.5 ps without it (+168.9 and +85.1 ps
-with the table in the middle of the north strip, T4). The paths into the macros keep at least +316 ps
-of setup, and the read data at least +111 ps of hold at FF. Without the offsets the submission-buffer
-macros' inputs would miss hold at FF by up to 28 ps, so the hold repair is built around them. The
-figures rest on the macros' typical-only views and are estimates. Clock gates are ICG cells whose test enable is ``scan_en``. The
-constraints and their derivation are in Constraints.
+the paths into the macro give up setup and gain hold. On the layout of release 1.1 (R2) the pointer
+loop's read data has +186.0 ps of setup at SS with its 52.5 ps offset and +133.5 ps without it
+(release 1.0: +151.2 and +61.5 ps with an 89.7 ps offset; +168.9 and +85.1 ps with the table in the
+middle of the north strip, T4). The tree stage aims at 100 ps for each macro; in T9's deeper tree no
+tree net within 70 um of the pointer table's corner arrives early enough, so its offset is the 52.5
+ps that the nearest tap gives. The paths into the macros keep at least +392 ps of setup, and the read
+data at least +120 ps of hold at FF. Without the offsets the submission-buffer macros' inputs would
+miss hold at FF by up to 24 ps and the pointer table's by 3 ps, so the hold repair is built around
+them. The figures rest on the macros' typical-only views and are estimates. Clock gates are ICG
+cells whose test enable is ``scan_en``. The constraints and their derivation are in Constraints.
 
 Modes
 -----
