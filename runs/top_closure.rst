@@ -181,3 +181,4 @@ interface strip where a pair of M5 straps takes 7 of the 27 vertical tracks. A w
 density and a second full route moved the overflow about without removing it, and a smaller reserve
 changed it by one track (T6i). T7 is kept. The overflow is not closed: it stays an open item with
 its best figure, 13 tracks after the repair (T6h) and 32 in T7, and detailed routing of T7 ends clean.
+A second round (T8, T9) is recorded in ``top_overflow.rst``; it kept T9, which ends 22 tracks over.
