@@ -6,6 +6,7 @@ source flow/common/clocks.tcl
 source flow/tqe_top/settings.tcl
 
 load_stage place
+set_placement_padding -global -left $legal_padding -right $legal_padding
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_opt_config -default_max_fanout $max_fanout
 set block [ord::get_db_block]

@@ -4,6 +4,7 @@ source flow/tqe_top/settings.tcl
 
 set ::clock_tree_built 1
 load_stage cts
+set_placement_padding -global -left $legal_padding -right $legal_padding
 set_dont_use $slvt_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment

@@ -4,11 +4,38 @@ source flow/common/reports.tcl
 source flow/common/threshold.tcl
 source flow/tqe_top/settings.tcl
 
+# Sign-off wants a buffer between each port and its logic, and a setup repair after the tree took
+# the one on dma_tready out in a trial placement. The net between each port and its one buffer is
+# held, so that no repair removes or bypasses that buffer; the buffer itself may still be sized.
+proc hold_port_buffers {} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "port buffers held: $held"
+}
+
 load_stage scan
+set_placement_padding -global -left $legal_padding -right $legal_padding
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_opt_config -default_max_fanout $max_fanout
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density \
+  -routability_target_rc_metric $routability_target -pad_left $place_padding -pad_right $place_padding \
+  -random_seed $place_seed
 estimate_parasitics -placement
 puts "SLVT cap: [limit_slvt_share $slvt_limit_pct] cells to LVT"
 
@@ -17,6 +44,7 @@ stitch_scan_chains $scan_chains $reports_dir/scan.chains.txt
 estimate_parasitics -placement
 set_dont_use $slvt_cells
 buffer_ports
+hold_port_buffers
 repair_design_with_scan_enable
 global_connect
 

@@ -58,10 +58,19 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # placement
-# At 0.62 the placer filled the interface strip to its ceiling from port 0 to port 3, and the
-# strip's vertical layers overflowed at global route; 0.58 spreads it into the channel and the
-# north strip.
-set place_density 0.58
+# The interface slices, the command arbiter's select gates and the transmit queues are drawn to the
+# partitions' pins, and without room around each cell they piled up against the half-density band
+# at 80 to 107% while the placer's target held elsewhere, and the strip's vertical layers overflowed
+# there at global route. Two sites on each side of every cell in global placement, one in
+# legalization and a placer that aims its cells' swelling at 85% of the routing capacity keep such
+# piles open; with that room counted, a density of 0.62 spreads the cells about as 0.58 did
+# without it. Over five draws of the placer these took the overflow from 22 to 75 tracks to 11 to 16
+# (runs/top_overflow.rst, third round). The draw is fixed, so that runs repeat.
+set place_density 0.62
+set place_padding 2
+set legal_padding 1
+set routability_target 0.85
+set place_seed 1
 set max_fanout 24
 
 # chains of the top's own flops; the partitions' chains are wired in the RTL
