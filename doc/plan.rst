@@ -38,9 +38,9 @@ Size
 
 The requirements estimate about 22,000 instances a partition, 17,000 of the top's own and 105,000 placed
 in all. The tables give each unit's synthesized cells and what the layout adds, as ``make size-table``
-counts them on the final netlists of T9. Synthesis names its combinational cells without their
-hierarchy, so each is counted with the unit that most of its loads belong to. Tap and fill cells are
-left out.
+counts them on the final netlists of T10 (the partition's netlist is unchanged since P5). Synthesis
+names its combinational cells without their hierarchy, so each is counted with the unit that most of
+its loads belong to. Tap and fill cells are left out.
 
 .. list-table:: ``tqe_port``
    :header-rows: 1
@@ -87,54 +87,54 @@ left out.
      - Final area (um2)
    * - pointer table, update pipeline and queue configuration (``u_ptr_table``)
      - 6,749
-     - 6,727
-     - 1,775.0
+     - 6,678
+     - 1,762.6
    * - merge (``u_merge``)
      - 6,175
-     - 6,121
-     - 1,414.6
+     - 6,056
+     - 1,402.6
    * - write-data slices, four (``g_wrd_slice``)
      - 5,662
-     - 5,661
-     - 1,180.0
+     - 5,659
+     - 1,179.6
    * - transmit request queues, four (``g_txr_queue``)
      - 5,218
-     - 5,193
-     - 1,382.3
+     - 5,183
+     - 1,380.1
    * - tracker, register block, command slices, arbiter, tag list
      - 11,897
-     - 11,872
-     - 2,189.1
+     - 11,638
+     - 2,167.1
    * - submission and completion buffers, response builder, other
      - 3,781
-     - 3,676
-     - 591.0
+     - 3,683
+     - 582.8
    * - port and repair buffers, tie cells
      - 
-     - 7,348
-     - 549.4
+     - 7,507
+     - 551.7
    * - clock tree
      - 
-     - 1,760
-     - 284.4
+     - 1,840
+     - 293.1
    * - hold cells
      - 
-     - 7,362
-     - 530.7
+     - 8,318
+     - 599.0
    * - all
      - 39,482
-     - 55,720
-     - 9,896.4
+     - 56,562
+     - 9,918.6
 
 A partition is 24% under its estimate at the largest accepted FIFO depth. The top's own logic
 synthesizes to 2.3 times its estimate: the estimate left out the register slices on every partition
 interface, the merge lanes with their beat registers, and the per-queue configuration table of the
-pointer pipeline (128 queues of size and ratio). Placement then adds 7,247 buffers on the top's
-2,180 ports and on the nets that cross the die, 1,760 clock-tree buffers and 7,362 hold cells. In
+pointer pipeline (128 queues of size and ratio). Placement then adds 7,143 buffers on the top's
+2,180 ports and on the nets that cross the die, 1,840 clock-tree buffers and 8,318 hold cells. In
 release run R1 the place-and-route tool's crosstalk cures, which no limit asks for, had added about
 8,900 more repair buffers (64,013 cells); they are off since T9 (``runs/top_overflow.rst``). The
-planned sizes are these measured figures, about 122,600 placed instances in all (4 x 16,724 +
-55,720). Nothing is added to approach the estimate and no function is cut to meet it.
+planned sizes are these measured figures, about 123,500 placed instances in all (4 x 16,724 +
+56,562). Nothing is added to approach the estimate and no function is cut to meet it.
 
 Memories
 --------
@@ -305,7 +305,7 @@ interface. Cells that synthesis named without their hierarchy, buffers and hold 
 .. image:: pictures/tqe_top.png
    :width: 300
 
-The top's layout (T9).
+The top's layout (T10).
 
 Outline derivation
 ^^^^^^^^^^^^^^^^^^
@@ -352,7 +352,7 @@ synthesized area with scan, grown by the ratio that the first full layout measur
 its final cell area: 1.09 in a partition and 1.28 at the top. The estimate gives 59.8% in the
 partition and 53.4% at the top, both within the tolerance, so the outline stands. Since the
 place-and-route tool's crosstalk cures are off (T9), the top grows by 1.17 and ends at 50.7% of its
-own area, still within the tolerance; the floorplan's estimate keeps the measured 1.28.
+own area (50.8% in T10), still within the tolerance; the floorplan's estimate keeps the measured 1.28.
 
 .. list-table::
    :header-rows: 1
@@ -389,14 +389,15 @@ The clock pins of the pointer table and of the four submission-buffer macros are
 tree and clocked early by up to 150 ps, as scheduled offsets. The offset table lists each with its path
 and its slack with and without it. An early macro clock moves both the launch of the macro's read data
 and the capture of its inputs ahead of the registers. The read data gains setup and gives up hold, and
-the paths into the macro give up setup and gain hold. On the layout of release 1.1 (R2) the pointer
-loop's read data has +186.0 ps of setup at SS with its 52.5 ps offset and +133.5 ps without it
-(release 1.0: +151.2 and +61.5 ps with an 89.7 ps offset; +168.9 and +85.1 ps with the table in the
-middle of the north strip, T4). The tree stage aims at 100 ps for each macro; in T9's deeper tree no
-tree net within 70 um of the pointer table's corner arrives early enough, so its offset is the 52.5
-ps that the nearest tap gives. The paths into the macros keep at least +392 ps of setup, and the read
-data at least +120 ps of hold at FF. Without the offsets the submission-buffer macros' inputs would
-miss hold at FF by up to 24 ps and the pointer table's by 3 ps, so the hold repair is built around
+the paths into the macro give up setup and gain hold. On T10's layout (M6) the pointer loop's read
+data has +92.9 ps of setup at SS with its 109.7 ps offset and would miss by 16.8 ps without it
+(release 1.1, T9: +186.0 and +133.5 ps with a 52.5 ps offset; release 1.0: +151.2 and +61.5 ps with
+89.7 ps; +168.9 and +85.1 ps with the table in the middle of the north strip, T4). The tree stage
+aims at 100 ps for each macro and reaches 87.6 to 110.3 ps at SS in T10; in T9's deeper tree no tree
+net within 70 um of the pointer table's corner arrived early enough, and its offset was the 52.5 ps
+that the nearest tap gave. The paths into the macros keep at least +282 ps of setup, and the read
+data at least +114 ps of hold at FF. Without the offsets the submission-buffer macros' inputs would
+miss hold at FF by up to 29 ps and the pointer table's by 14 ps, so the hold repair is built around
 them. The figures rest on the macros' typical-only views and are estimates. Clock gates are ICG
 cells whose test enable is ``scan_en``. The constraints and their derivation are in Constraints.
 

@@ -352,6 +352,46 @@ the global router's figure in tracks over its reserve, after the first route and
      - 
      - 0
      - 9,896
+   * - T10a
+     - ``tqe_top``, 63 global-route draws and experiments (``top_overflow.rst``, third round)
+     - working trees of 4997704
+     - global route
+     - +31.1 to +163.9 (``clk_core``)
+     - 
+     - 
+     - after repair 7 to 1,279
+     - 
+     - 
+   * - T10
+     - ``tqe_top``, room around cells, port buffers held
+     - 46a78ee
+     - GDS
+     - +88.5 (``clk_core``)
+     - 0
+     - +3.8
+     - 3 / 8
+     - 0
+     - 9,919
+   * - S14
+     - ``tqe_top``, sign-off of T10 with T9's GDS left in the build
+     - 46a78ee
+     - SIGNOFF FAIL (drc, lvs: the GDS was not rebuilt)
+     - +96.7
+     - 0
+     - +4.0
+     - 
+     - 
+     - 9,919
+   * - S15
+     - ``tqe_top``, sign-off of T10 with ``--record``
+     - 46a78ee
+     - SIGNOFF PASS
+     - +96.7
+     - 0
+     - +4.0
+     - 
+     - 0
+     - 9,919
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -375,9 +415,13 @@ database. The plan judges the final figure, 58% and 52% with two points either s
    * - T9 (``tqe_top``)
      - 48.3% (17,720 of 36,668 um2)
      - 50.7% (18,604 of 36,668 um2)
+   * - T10 (``tqe_top``)
+     - 48.4% (17,766 of 36,668 um2)
+     - 50.8% (18,626 of 36,668 um2)
 
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
 ``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in ``port_signoff_2.rst``, P4 and S4 in
 ``port_signoff_3.rst``, T4 and S5 in ``top_signoff_2.rst``, T5 to T7 in ``top_closure.rst``, T8 and T9
 in ``top_overflow.rst``, the release run R1 with P5, T7, S6 to S9 and M3 in ``release_1.rst``, and the
-release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``.
+release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``, T10a, T10, S14 and S15 in
+``top_overflow.rst``.

@@ -1,5 +1,5 @@
-Top: global-route overflow, second round (T8, T9)
-==================================================
+Top: global-route overflow, second and third rounds (T8 to T10)
+================================================================
 
 T7 reached detailed routing with its global route 22 tracks over the router's reserve of a quarter
 of each layer after the first route and 32 after the repair (``runs/top_closure.rst``). Every edge
@@ -233,3 +233,239 @@ the interface strip holds the top's interface logic, its repair buffers and hold
 in the 5 um east of the band after global route, the router stops with single tracks over its
 reserve where that demand is forced, and none of the placement, floorplan and grid changes above
 took both families down at once.
+
+Third round: draws of the placer, room around cells (T10)
+---------------------------------------------------------
+
+Every figure above is one draw of the global placer, whose random seed was left at its default.
+This round first ran T9's settings with four other seeds (the ``-random_seed`` of
+``global_placement``), each from T9's scan-stage database at dc05aea to the end of global route at
+4 threads; the seed's draw of T9 itself repeated exactly at 4 threads. T9's 22 tracks were the best
+of five draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Settings
+     - Overflow after the repair, seeds 1 to 5 (tracks)
+     - Setup at SS on the global routes, seeds 1 to 5 (ps)
+   * - T9
+     - 22, 50, 75, 35, 39
+     - +163.3, +70.9, +107.9, +163.9, +64.1
+
+A change is therefore judged here over three to five draws. In every draw the overflow lay mostly in
+vertical edges of the interface strip at x 117 to 155 um (18 of 22 edges in draw 1, 62 of 75 in
+draw 3).
+
+What piles up there
+~~~~~~~~~~~~~~~~~~~
+
+The placed cells of T9, in 2 um columns east of the partitions, show the 4 um east of the half-density
+band (x 122 to 126 um) at 70 to 99% of its area from port 0 to port 3, against the target of 58%
+and 50 to 60% a few microns further east; the band itself holds 15 to 20%. The pile is the
+command slices (214 um2 of the 4 um column), the first write-data slices (90 um2), the transmit
+queues (59 um2) and unnamed logic, all drawn to the partitions' pins; the placer stops at its
+overall overflow of 10% and leaves such local piles in place.
+
+The nets through the overflowing edges of T9 were read from the global-route database: of 377
+nets, 274 span 20 to 110 um north to south within a few microns east to west. Across a horizontal
+cut of the strip at y 105 um (the junction of ports 1 and 2), about 1,400 nets cross between x 117
+and 155 um, 510 of them within x 117 to 130 um. The largest groups are the command slices' outputs
+into the command arbiter's select gates: the 132 first-level select gates (130 of them OA332, one a
+bit, each taking its bit from three ports' slices) stood at x 123 to 131 um, y 112 to 139 um (tenth
+to ninetieth percentile), where the four slices' outputs of 130 bits converge, and 274 of the 501
+signal nets at the cut touch a command slice. The
+other groups are the partitions' pin nets to slices placed away from their partition (146 at the
+cut) and, at port 3's north-east corner, the write-data slice of port 3 that spilled into the
+north strip, with some 190 of its pin nets and links around the corner.
+
+Changes tried
+~~~~~~~~~~~~~
+
+Each from T9's scan-stage database (from the floorplan where the floorplan changed) to the end of
+global route; overflow after the repair, one figure a draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Overflow, draws 1 to 5 (tracks)
+   * - padding of one site on the 6,744 cells of the slices and transmit queues, in legalization
+     - spreads the pile at the band
+     - 48, 64, 75
+   * - placement ends at 5% density overflow, not 10%
+     - the pile is the placer's leftover overflow
+     - 36, 100, 70
+   * - the half-density band at 70%
+     - the band was nearly empty beside the pile
+     - 32, 52, 68
+   * - no half-density band
+     - as above
+     - 38, 44, 57
+   * - placement aims at 85% of routing capacity
+     - swells cells in crowded places earlier
+     - 31, 44, 16
+   * - placement density 0.54
+     - lower density overall
+     - 39, 36, 52
+   * - each port's command and first write-data slice in a region beside its partition, 14 or 20 um wide
+     - the plan puts each slice at its partition's east edge
+     - 688 to 1,279 (six draws)
+   * - padding of one site on every cell in global placement
+     - the placer counts room beside each cell
+     - 18, 45, 65
+   * - padding of two sites in global placement
+     - as above
+     - 15, 19, 43, 17, 40
+   * - padding of three sites in global placement
+     - as above
+     - 69, 111, 41
+   * - two sites in global placement and one in legalization
+     - legalization and the repairs keep the room
+     - 14, 29, 9, 40, 61
+   * - two and one, and the 85% aim
+     - both
+     - 20, 12, 27, 14, 12
+   * - as above, with a second full global route after the repair
+     - the first route of each draw was lower than the repaired one
+     - 28, 12, 7
+   * - two and one, the 85% aim and density 0.62
+     - with the room counted, 0.62 spreads about as 0.58 did without
+     - 14, 16, 13, 11, 15
+   * - as above, with the arbiter's 261 select gates in a region at x 134 to 146 um, y 100 to 124 um
+     - the four slices' outputs converge on these gates
+     - 39, 41, 46, 43, 29
+
+The regions fenced other cells out and piled them at their edges (overflow at x 135 to 140 um,
+the regions' east edge). A half-density patch around port 3's north-east corner failed the
+legalizer's check in every draw and was not judged.
+
+Kept: room around cells (T10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two sites of padding on each side of every cell in global placement, one in legalization (placement,
+tree and global-route stages), the 85% aim and a density of 0.62 gave 11 to 16 tracks in five
+draws, against 22 to 75 for T9's settings. In the 4 um column east of the band the densest 20 um
+bin fell from 99% to 78% at placement. The draw is now fixed in the settings (seed 1).
+
+A whole flow of draw 1 through detailed routing then failed sign-off's port-buffer check at one
+port: the setup repair after the tree had removed the buffer between ``dma_tready`` and its
+logic. The place stage now holds the net between each port and its one buffer (2,171 nets),
+so that no repair removes or bypasses that buffer (46a78ee). With that, T10 is the whole top
+flow at 8 threads at 46a78ee:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T9
+     - T10
+   * - global-route overflow, first route / after the repair (tracks)
+     - 18 / 22
+     - 3 / 8
+   * - overflow after the repair, the other four draws (tracks)
+     - 50, 75, 35, 39
+     - 16, 13, 11, 15
+   * - tightest area at global route (share of what detailed routing fills)
+     - 107%
+     - 104%
+   * - detailed-route violations
+     - 0
+     - 0
+   * - cells of the top
+     - 55,720
+     - 56,562
+   * - cell area (um2)
+     - 9,896
+     - 9,919
+   * - hold cells, share of cell area
+     - 7,362, 5.36%
+     - 8,318, 6.04%
+   * - setup at SS on the global routes, and final; hold at FF final (ps, the flow's)
+     - +163.3, +178.6; +1.5
+     - +58.6, +88.5; +3.8
+   * - utilization of the top's own area, placement / final
+     - 48.3% / 50.7%
+     - 48.4% / 50.8%
+
+The room costs setup: over the five draws the setup on the global routes fell from a mean of
++114 ps to +70 ps, from the longer wires of the spread cells.
+
+The eight edges of T10 are six vertical edges of the interface strip at x 123 to 136 um, y 123 to
+159 um, around the command arbiter's select gates, one at port 3's north-east corner and one at the
+west macro column's channel edge. The overflow is not closed: the strip carries about 1,400 nets
+across each cut of its 38 um against some 1,800 vertical tracks left by the reserve, and where the
+four command slices' outputs meet at the select gates and where port 3's slices spill past the
+corner, the demand stays a track over the reserve. None of the changes above moved those two
+places without crowding another.
+
+Sign-off of T10 (S14, S15)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a trial of the settings before the port buffers were held, a sign-off run of the timing checks
+alone read, among passing slack::
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: dma_tready
+
+S14 ran in the working build after the flow had rebuilt the top's finished database but not its
+GDS (only the database was asked for), and failed on the stale GDS of T9::
+
+   fail gds/wires: 1281537 wires, vias or pins of the database are missing from the GDS
+   SIGNOFF FAIL tqe_top (not signed off): 27 passed; failed: drc, lvs
+
+With the sign-off inputs rebuilt (``make signoff-inputs``), S15 (``--record``)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS tqe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +96.7 ps and hold +4.0 ps (T9 in S13: +180.1 and +0.1 ps), 9,918.6 um2 of cells,
+711,780 um of wire and 59.79 mW. The floorplan check passed on T10's final database (utilization
+50.8%), as did the scan shift through every routed chain and the four-state reset check.
+
+Measurements of T10 (M6)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own checks and measurements on T10's layout in the working build at 46a78ee: the
+floorplan check (15 of 15, utilization 50.8%), the scan shift through all ten routed chains of the
+top (34,832 bits each, none wrong), the four-state reset check, ``make measure-top`` and ``make
+measure-ir`` passed. Against T9 (M5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T9 (M5)
+     - T10 (M6)
+   * - flat timing, setup at SS / hold at FF (ps)
+     - +167.7 / +6.1
+     - +92.0 / +3.6
+   * - ``clk_core`` insertion and skew, flat at SS (ps)
+     - 382.9, 42.2
+     - 393.1, 39.5
+   * - scheduled offsets at SS (ps)
+     - 52.5 to 100.7
+     - 87.6 to 110.3
+   * - pointer loop read-data setup with / without its offset (ps)
+     - +186.0 / +133.5
+     - +92.9 / -16.8
+   * - hold cells, share of cell area
+     - 5.38%
+     - 6.06%
+   * - hold cells on paths to or from a partition
+     - 1,241
+     - 42
+   * - SLVT share
+     - 1.00%
+     - 1.01%
+   * - IR drop of the top, VDD / VSS; summed with the partition
+     - 1.82% / 1.88%; 2.03% / 2.11%
+     - 1.78% / 1.90%; 1.99% / 2.13%
+
+The pointer table's offset now reaches the 100 ps that the tree stage aims at, and the pointer loop
+needs it: without it the loop's read data would miss setup by 16.8 ps. The hold repair at global
+route padded 42 cells on paths to or from the partitions, against 1,241 in T9, and more on the top's
+own paths (1,251 flop-to-flop cells against 294, 4,499 on scan-shift links against 3,334).
