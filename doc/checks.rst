@@ -174,7 +174,7 @@ must be found not equivalent.
 Results
 -------
 
-Runs on the layouts of the release run R2 (T9 and the partition), with ``make signoff``.
+Runs on the layouts of the release run R3 (T10 and the partition), with ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +188,7 @@ Runs on the layouts of the release run R2 (T9 and the partition), with ``make si
        (``clk_mac``) flops
    * - floorplan, final database
      - ``tqe_top``
-     - pass, 15 of 15: utilization 50.7%, the pointer table in the north-east corner, no routed
+     - pass, 15 of 15: utilization 50.8%, the pointer table in the north-east corner, no routed
        signal wire above M7 or in the keep-out, ten chains
    * - scan shift, routed netlists
      - ``tqe_port``, ``tqe_top``

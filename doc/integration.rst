@@ -6,10 +6,10 @@ Integration
 keep-out that it leaves free for the process monitor and thermal sensor. Positions are in um from the
 block's south-west corner, in the block's own orientation.
 
-Figures come from the release run R2 of the run table (Runs): T9 (the top's layout), P5 (the
-partition's, whose files R2 rebuilt unchanged), S12 and S13 (their sign-off runs) and M5 (the
+Figures come from the release run R3 of the run table (Runs): T10 (the top's layout), P5 (the
+partition's, whose files R3 rebuilt unchanged), S16 and S17 (their sign-off runs) and M7 (the
 project's measurements on them). Pin positions and the keep-out were read from the final DEF of T4,
-whose floorplan script placed the pins and the keep-out exactly as T9's does.
+whose floorplan script placed the pins and the keep-out exactly as T10's does.
 
 Outline and placement
 ---------------------
@@ -227,7 +227,7 @@ and the hold uncertainty is 8 ps.
 
 The block builds its own trees. The table gives the late arrival of the rising edge at the registers,
 earliest to latest, counted from the input of the first cell behind the clock pin, with the
-constraints' 5% derate (M5). The port budgets count from the mean arrival at the block's registers
+constraints' 5% derate (M7). The port budgets count from the mean arrival at the block's registers
 (see Port budgets), so the chip must clock a neighbour's registers that face the block at that time
 for the budgets to hold.
 
@@ -239,42 +239,42 @@ for the budgets to hold.
      - TT
      - FF
    * - ``clk_core``, the top's own
-     - 368.8 to 399.6
-     - 273.8 to 295.9
-     - 216.8 to 238.4
+     - 365.6 to 405.1
+     - 276.5 to 301.1
+     - 223.6 to 249.5
    * - ``clk_core``, the top's own, mean
-     - 384.2
+     - 386.1
      - not measured
-     - 228.5
+     - 235.4
    * - ``clk_core``, the partitions'
-     - 357.3 to 391.3
-     - 265.0 to 291.2
-     - 212.8 to 236.3
+     - 382.9 to 395.3
+     - 289.9 to 297.9
+     - 236.3 to 244.3
    * - ``clk_p0``
-     - 320.2 to 333.8
-     - 242.3 to 250.4
-     - 197.3 to 204.9
+     - 319.2 to 332.8
+     - 241.0 to 249.1
+     - 195.7 to 203.3
    * - ``clk_p1``
-     - 292.5 to 306.1
-     - 220.8 to 229.0
-     - 178.9 to 186.4
+     - 294.5 to 308.1
+     - 222.6 to 230.7
+     - 180.6 to 188.1
    * - ``clk_p2``
-     - 273.5 to 287.1
-     - 204.2 to 212.3
-     - 163.7 to 171.2
+     - 276.3 to 289.9
+     - 206.5 to 214.6
+     - 165.6 to 173.2
    * - ``clk_p3``
-     - 264.3 to 277.9
-     - 192.1 to 200.3
-     - 150.3 to 157.8
+     - 265.8 to 279.4
+     - 193.0 to 201.1
+     - 150.9 to 158.4
    * - ``clk_reg``
-     - 189.4 to 203.0
-     - 142.1 to 146.9
-     - 112.3 to 116.6
+     - 172.1 to 176.6
+     - 128.0 to 133.1
+     - 103.1 to 109.7
 
 The clock pins of the pointer table and of the four submission-buffer macros are clocked early on
 purpose by scheduled offsets, which the block's tree builds (Constraints, section Clocking). The chip
 needs to do nothing for them. Each offset is the mean arrival at the top's own ``clk_core`` registers
-less the pin's own arrival (M5), and rests on the macros' typical views. The hand-off folder holds the
+less the pin's own arrival (M7), and rests on the macros' typical views. The hand-off folder holds the
 full offset table with the slack of each path with and without its offset.
 
 .. list-table:: Scheduled offsets (ps)
@@ -284,23 +284,23 @@ full offset table with the slack of each path with and without its offset.
      - SS
      - FF
    * - ``u_ptr_table.u_rows.u_macro/rclk``
-     - 52.5
-     - 23.0
+     - 109.7
+     - 55.9
    * - ``u_ptr_table.u_rows.u_macro/wclk``
-     - 53.2
-     - 23.7
+     - 110.3
+     - 56.6
    * - ``u_sq_buffer.g_macro[0].u_entry.u_macro/clk``
-     - 100.7
-     - 57.0
+     - 87.6
+     - 46.3
    * - ``u_sq_buffer.g_macro[1].u_entry.u_macro/clk``
-     - 96.9
-     - 52.6
+     - 94.1
+     - 53.9
    * - ``u_sq_buffer.g_macro[2].u_entry.u_macro/clk``
-     - 98.7
+     - 98.2
      - 53.7
    * - ``u_sq_buffer.g_macro[3].u_entry.u_macro/clk``
-     - 97.5
-     - 53.2
+     - 94.1
+     - 53.8
 
 Resets
 ------
@@ -453,19 +453,19 @@ analysis again (``signoff/feed_points.py`` writes the feed points). The analysis
      - 54 points a rail, where the top's M7 straps cross its M6 pins
      - 0.21%
      - 0.23%
-     - S12
+     - S16
    * - ``tqe_top``
      - 2%
      - points on the M9 straps under the bumps
-     - 1.82%
-     - 1.88%
-     - S13
+     - 1.78%
+     - 1.90%
+     - S17
    * - both levels
      - 3%
      - 
-     - 2.03%
-     - 2.11%
-     - M5
+     - 1.99%
+     - 2.13%
+     - M7
 
 Port budgets
 ------------
@@ -615,8 +615,8 @@ Open items
 - The constraint files source the sign-off command's ``at_mean_arrival``; a chip session without it
   must give each budget's reference register by hand, as the finished layout's own constraint file
   does for the functional mode.
-- The block holds more placed instances than the 105,000 of the plan, 122,616 with its partitions
+- The block holds more placed instances than the 105,000 of the plan, 123,458 with its partitions
   (Kilgore-TQE plan, section Size).
-- The block's sign-off hold slack is +0.1 ps (S13), on a MAC input into port 0's pin as the
-  partition's timing view models it; flat timing across the hierarchy reads every ``clk_p0`` path
-  with at least +12.7 ps at FF (M5).
+- The block's sign-off hold slack is +4.0 ps (S17), on MAC inputs into the partitions' pins as the
+  partition's timing view models them; flat timing across the hierarchy reads +3.6 ps at FF, on a
+  back-end input (M7).

@@ -392,6 +392,26 @@ the global router's figure in tracks over its reserve, after the first route and
      - 
      - 0
      - 9,919
+   * - S16
+     - ``tqe_port``, ``--release`` in R3
+     - 7f118cb
+     - SIGNOFF PASS
+     - +259.3
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 3,131
+   * - S17
+     - ``tqe_top``, ``--release`` in R3
+     - 7f118cb
+     - SIGNOFF PASS
+     - +96.7
+     - 0
+     - +4.0
+     - 
+     - 0
+     - 9,919
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -423,5 +443,5 @@ Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``
 ``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in ``port_signoff_2.rst``, P4 and S4 in
 ``port_signoff_3.rst``, T4 and S5 in ``top_signoff_2.rst``, T5 to T7 in ``top_closure.rst``, T8 and T9
 in ``top_overflow.rst``, the release run R1 with P5, T7, S6 to S9 and M3 in ``release_1.rst``, and the
-release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``, T10a, T10, S14 and S15 in
-``top_overflow.rst``.
+release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``, T10a, T10, S14, S15 and M6 in
+``top_overflow.rst``, and the release run R3 with T10, S16, S17 and M7 in ``release_3.rst``.
