@@ -30,6 +30,34 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/global_route.congestion.rpt
 
+# The repair's incremental route makes a few passes around the congestion only, and left more
+# edges over the reserve than the first route (8 against 3 in T10). Further passes, while they
+# gain, take the route back toward the first route's figure.
+proc congestion_edges {report} {
+  set count 0
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+set congestion_report $reports_dir/global_route.congestion.rpt
+set edges [congestion_edges $congestion_report]
+for {set pass 1} {$pass <= $reroute_passes && $edges > 0} {incr pass} {
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $congestion_report
+  set previous $edges
+  set edges [congestion_edges $congestion_report]
+  puts "reroute pass $pass: $edges edges over the reserve"
+  if {$edges >= $previous} {
+    break
+  }
+}
+
 estimate_parasitics -global_routing
 report_clock_tree $reports_dir/global_route.tree.txt
 report_hold_buffers $reports_dir/global_route.hold_buffers.txt

@@ -113,6 +113,7 @@ set hold_margin 4
 # routing
 set route_adjustment 0.25
 set route_least_slack -20
+set reroute_passes 5
 
 # ECO on extracted wires
 set eco_setup_margin 5
