@@ -80,7 +80,8 @@ shift paths for hold at the functional clocks, and the shift files time the func
 
 Note that OpenSTA passes no clock edge through an ICG cell whose test enable is held at 1. In shift,
 every register behind a clock gate is therefore unclocked in the flow's own timing, although the gate
-is open. Sign-off times these registers. A quick check in OpenSTA lists them as unconstrained
+is open. Sign-off times these registers, and the project's measurements hold the scan flops' enables
+instead of the port, so that they time them too (Measurements, section Flat timing). A quick check in OpenSTA lists them as unconstrained
 endpoints, and they are accepted there only if releasing ``scan_en`` leaves no endpoint other than the
 gates' test enables.
 

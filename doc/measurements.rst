@@ -91,12 +91,21 @@ Flat timing
 
 ``flat_timing.tcl`` reports setup at SS and hold at SS and FF, in the functional and the shift mode.
 
+In shift the constraints hold ``scan_en`` at 1, and OpenSTA then passes only the falling clock edge
+through a clock gate whose test enable is held, so the registers behind the gates would go untimed.
+The scripts therefore move the case value from the port to the scan flops' ``SE`` pins and leave the
+gates' test enables free. The gates then pass the clock, as the open gates do in shift, and every
+scan flop takes its scan input.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
      - Limit
+   * - ``MODE/CORNER/unclocked_registers``
+     - flops and latches whose clock pin misses the rising or the falling edge of its clock
+     - 0
    * - ``MODE/CORNER/CHECK/wns``
      - worst slack of every constrained endpoint
      - at least 0
@@ -119,9 +128,7 @@ differs from the one that sign-off picks with the timing views by up to the skew
 Clock trees
 -----------
 
-``clock_tree.tcl`` reads the functional constraints. In shift, ``scan_en`` holds every clock gate's
-test enable at 1, and OpenSTA then passes no clock edge through the gate, so the registers behind it
-have no arrival.
+``clock_tree.tcl`` reads the functional constraints.
 
 A sink is the clock pin of a flip-flop or latch that the clock reaches, or the clock pin of a macro,
 clock gates aside. Its arrival is the late arrival of the rising edge at the corner, with the derates
@@ -225,10 +232,8 @@ the chains over 20 ps of slack and the chains that would meet hold without their
 session. It fails on an unread slack, a chain that misses hold, and a stage count that differs from
 the flow logs.
 
-In the shift mode ``scan_en`` holds each clock gate's test enable at 1, and OpenSTA then passes no
-clock edge through the gate, so the registers behind a clock gate are not timed in shift by
-``flat_timing.tcl`` or ``hold_classes.tcl``. The sign-off command times them in both modes. The shift
-figures of these two scripts therefore cover only the registers without a clock gate.
+In the shift mode the scan flops' enables are held at 1 as in ``flat_timing.tcl``, so the chains
+behind clock gates are timed in shift too.
 
 IR drop across the levels
 -------------------------
@@ -287,6 +292,9 @@ when the script fails on the item that the input breaks.
    * - ``flat_timing.tcl``
      - the functional constraints with a 400 ps ``clk_core``
      - ``func/ss/setup/wns``
+   * - ``flat_timing.tcl``
+     - the shift constraints with every clock gate's test enable held at 1
+     - ``shift/ff/unclocked_registers``
    * - ``clock_tree.tcl``
      - the functional constraints with 400 ps assigned to the wire into one register's clock pin
      - ``ss/clk_core/skew`` and ``ss/clk_core/insertion``

@@ -42,6 +42,10 @@ proc boundary_selectors {} {
   return $selectors
 }
 
+# every register must be clocked in the mode, or its paths go untimed
+set unclocked [unclocked_registers]
+report_item $mode/$corner/unclocked_registers [llength $unclocked] "" <= 0 [join [lrange $unclocked 0 4] ", "]
+
 # setup at the slow corner only, hold at both
 set delays [expr {$corner eq "ss" ? {max min} : {min}}]
 set selectors [boundary_selectors]

@@ -274,8 +274,7 @@ foreach head $heads {
 }
 close $table
 
-# A chain without a hold check is listed, not failed. In shift, with scan_en held at 1, the
-# timing passes no clock through the clock gates, so the flops behind them go untimed in that mode.
+# A chain without a hold check is listed, not failed.
 if {[llength $unslacked] > 0} {
   report_note $mode/$corner/unconstrained_chains "[llength $unslacked] chains without a hold check: [lrange $unslacked 0 4]"
 }

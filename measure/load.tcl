@@ -164,6 +164,9 @@ proc load_level {} {
 
   set ::clock_tree_built 1
   read_sdc $sdc_file
+  if {$::mode eq "shift"} {
+    hold_scan_flops_in_shift
+  }
   if {$level eq "tqe_top"} {
     bound_partition_crossings
   }
@@ -178,6 +181,25 @@ proc load_level {} {
   }
   check_annotation
   set ::partition_names [lmap instance [partition_instances] {get_full_name $instance}]
+}
+
+# In shift the constraints hold scan_en at 1, and OpenSTA then passes no clock edge through a
+# clock gate whose test enable is held, so the registers behind the gates would go unclocked. The
+# case value is moved from the port to the scan flops' enables, and the gates' test enables are
+# left free, which passes the clock through every gate as the open gate does in shift.
+proc hold_scan_flops_in_shift {} {
+  set enables {}
+  foreach pin [get_pins -quiet -hierarchical -filter "name == SE"] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend enables $pin
+    }
+  }
+  if {[llength $enables] == 0} {
+    report_fail inputs/scan_flops "no scan flop enable to hold in shift"
+    finish "inputs"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $enables
 }
 
 proc partition_instances {} {
@@ -197,6 +219,30 @@ proc bound_partition_crossings {} {
     set_max_delay -ignore_clock_latency -from $core -to $clock $bound
     set_false_path -hold -from $core -to $clock
   }
+}
+
+# flops and latches whose clock pin misses an edge of its clock, clock gates left out. A gate
+# whose test enable is held passes the falling edge alone, and all_registers -clock still names
+# the clock for the registers behind it, so the arrival of each edge is read.
+proc unclocked_registers {} {
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set edges 0
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_max_$edge]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+        incr edges
+      }
+    }
+    if {$edges < 2} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  return $unclocked
 }
 
 # clock pins of the flops and latches that a clock reaches, clock gates left out

@@ -140,6 +140,14 @@ measure-selftest: measure-inputs-port
 	  echo "selftest FAIL: flat timing passed a 400 ps clk_core"; exit 1; fi
 	@grep -q '^FAIL  func/ss/setup/wns ' $(MEASURE_SELFTEST)/flat_timing.fast.log || \
 	  { echo "selftest FAIL: flat timing did not fail on setup"; exit 1; }
+	cp constraints/tqe_port.shift.sdc $(MEASURE_SELFTEST)/held_gates.sdc
+	printf '%s\n' 'set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]' \
+	  >> $(MEASURE_SELFTEST)/held_gates.sdc
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) measure-run MEASURE_RUN_SCRIPT=flat_timing MEASURE_RUN_CORNER=ff \
+	    MEASURE_RUN_MODE=shift MEASURE_RUN_SDC=$(MEASURE_SELFTEST)/held_gates.sdc MEASURE_RUN_LOG=$(MEASURE_SELFTEST)/flat_timing.held_gates.log > /dev/null; then \
+	  echo "selftest FAIL: flat timing passed with the clock gates' test enables held"; exit 1; fi
+	@grep -q '^FAIL  shift/ff/unclocked_registers ' $(MEASURE_SELFTEST)/flat_timing.held_gates.log || \
+	  { echo "selftest FAIL: flat timing did not fail on the registers behind the held gates"; exit 1; }
 	cp constraints/tqe_port.func.sdc $(MEASURE_SELFTEST)/late_leaf.sdc
 	printf '%s\n' 'set late_sink [lindex [all_registers -clock_pins -clock [get_clocks clk_core] -edge_triggered] end]' \
 	  'set_assigned_delay -net -from [get_pins -of_objects [get_nets -of_objects $$late_sink] -filter "direction == output"] -to $$late_sink 400' \
