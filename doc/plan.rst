@@ -38,7 +38,7 @@ Size
 
 The requirements estimate about 22,000 instances a partition, 17,000 of the top's own and 105,000 placed
 in all. The tables give each unit's synthesized cells and what the layout adds, as ``make size-table``
-counts them on the final netlists of T10 (the partition's netlist is unchanged since P5). Synthesis
+counts them on the final netlists of T11 (the partition's netlist is unchanged since P5). Synthesis
 names its combinational cells without their hierarchy, so each is counted with the unit that most of
 its loads belong to. Tap and fill cells are left out.
 
@@ -119,22 +119,22 @@ its loads belong to. Tap and fill cells are left out.
      - 293.1
    * - hold cells
      - 
-     - 8,318
-     - 599.0
+     - 8,298
+     - 598.0
    * - all
      - 39,482
-     - 56,562
-     - 9,918.6
+     - 56,542
+     - 9,917.6
 
 A partition is 24% under its estimate at the largest accepted FIFO depth. The top's own logic
 synthesizes to 2.3 times its estimate: the estimate left out the register slices on every partition
 interface, the merge lanes with their beat registers, and the per-queue configuration table of the
 pointer pipeline (128 queues of size and ratio). Placement then adds 7,143 buffers on the top's
-2,180 ports and on the nets that cross the die, 1,840 clock-tree buffers and 8,318 hold cells. In
+2,180 ports and on the nets that cross the die, 1,840 clock-tree buffers and 8,298 hold cells. In
 release run R1 the place-and-route tool's crosstalk cures, which no limit asks for, had added about
 8,900 more repair buffers (64,013 cells); they are off since T9 (``runs/top_overflow.rst``). The
-planned sizes are these measured figures, about 123,500 placed instances in all (4 x 16,724 +
-56,562). Nothing is added to approach the estimate and no function is cut to meet it.
+planned sizes are these measured figures, about 123,400 placed instances in all (4 x 16,724 +
+56,542). Nothing is added to approach the estimate and no function is cut to meet it.
 
 Memories
 --------
@@ -305,7 +305,7 @@ interface. Cells that synthesis named without their hierarchy, buffers and hold 
 .. image:: pictures/tqe_top.png
    :width: 300
 
-The top's layout (T10).
+The top's layout (T11).
 
 Outline derivation
 ^^^^^^^^^^^^^^^^^^
@@ -352,7 +352,7 @@ synthesized area with scan, grown by the ratio that the first full layout measur
 its final cell area: 1.09 in a partition and 1.28 at the top. The estimate gives 59.8% in the
 partition and 53.4% at the top, both within the tolerance, so the outline stands. Since the
 place-and-route tool's crosstalk cures are off (T9), the top grows by 1.17 and ends at 50.7% of its
-own area (50.8% in T10), still within the tolerance; the floorplan's estimate keeps the measured 1.28.
+own area (50.8% in T11), still within the tolerance; the floorplan's estimate keeps the measured 1.28.
 
 .. list-table::
    :header-rows: 1
@@ -389,13 +389,13 @@ The clock pins of the pointer table and of the four submission-buffer macros are
 tree and clocked early by up to 150 ps, as scheduled offsets. The offset table lists each with its path
 and its slack with and without it. An early macro clock moves both the launch of the macro's read data
 and the capture of its inputs ahead of the registers. The read data gains setup and gives up hold, and
-the paths into the macro give up setup and gain hold. On T10's layout (M6) the pointer loop's read
-data has +92.9 ps of setup at SS with its 109.7 ps offset and would miss by 16.8 ps without it
+the paths into the macro give up setup and gain hold. On T11's layout (M8) the pointer loop's read
+data has +92.9 ps of setup at SS with its 109.8 ps offset and would miss by 16.9 ps without it
 (release 1.1, T9: +186.0 and +133.5 ps with a 52.5 ps offset; release 1.0: +151.2 and +61.5 ps with
 89.7 ps; +168.9 and +85.1 ps with the table in the middle of the north strip, T4). The tree stage
-aims at 100 ps for each macro and reaches 87.6 to 110.3 ps at SS in T10; in T9's deeper tree no tree
+aims at 100 ps for each macro and reaches 87.4 to 110.5 ps at SS in T11; in T9's deeper tree no tree
 net within 70 um of the pointer table's corner arrived early enough, and its offset was the 52.5 ps
-that the nearest tap gave. The paths into the macros keep at least +282 ps of setup, and the read
+that the nearest tap gave. The paths into the macros keep at least +287 ps of setup, and the read
 data at least +114 ps of hold at FF. Without the offsets the submission-buffer macros' inputs would
 miss hold at FF by up to 29 ps and the pointer table's by 14 ps, so the hold repair is built around
 them. The figures rest on the macros' typical-only views and are estimates. Clock gates are ICG

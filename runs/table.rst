@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something, in order. Setup is the worst negative-or-positive slack at SS, hold
 the worst at FF, both in ps and from the flow's own reports unless the stage is sign-off. Overflow is
-the global router's figure in tracks over its reserve, after the first route and, where two are given, after the repair. The area is standard-cell area without tap and fill cells.
+the global router's figure in tracks over its reserve, after the first route and, where two or three are given, after the repair and after the further passes. The area is standard-cell area without tap and fill cells.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +412,36 @@ the global router's figure in tracks over its reserve, after the first route and
      - 
      - 0
      - 9,919
+   * - T11a
+     - ``tqe_top``, 35 global-route draws and experiments (``top_overflow.rst``, fourth round)
+     - working trees of 94b5a48
+     - global route
+     - +45.2 to +158.0 (``clk_core``)
+     - 
+     - 
+     - after the repair 1 to 108
+     - 
+     - 
+   * - T11
+     - ``tqe_top``, further passes of the incremental route
+     - 2d60751
+     - GDS
+     - +88.4 (``clk_core``)
+     - 0
+     - +3.1
+     - 3 / 8 / 3
+     - 0
+     - 9,918
+   * - S18
+     - ``tqe_top``, sign-off of T11 with ``--record``
+     - 2d60751
+     - SIGNOFF PASS
+     - +96.8
+     - 0
+     - +2.6
+     - 
+     - 0
+     - 9,918
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -438,10 +468,14 @@ database. The plan judges the final figure, 58% and 52% with two points either s
    * - T10 (``tqe_top``)
      - 48.4% (17,766 of 36,668 um2)
      - 50.8% (18,626 of 36,668 um2)
+   * - T11 (``tqe_top``)
+     - 48.4% (17,766 of 36,668 um2)
+     - 50.8% (18,625 of 36,668 um2)
 
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
 ``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in ``port_signoff_2.rst``, P4 and S4 in
 ``port_signoff_3.rst``, T4 and S5 in ``top_signoff_2.rst``, T5 to T7 in ``top_closure.rst``, T8 and T9
 in ``top_overflow.rst``, the release run R1 with P5, T7, S6 to S9 and M3 in ``release_1.rst``, and the
 release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``, T10a, T10, S14, S15 and M6 in
-``top_overflow.rst``, and the release run R3 with T10, S16, S17 and M7 in ``release_3.rst``.
+``top_overflow.rst``, the release run R3 with T10, S16, S17 and M7 in ``release_3.rst``, and T11a,
+T11, S18 and M8 in ``top_overflow.rst``.

@@ -1,5 +1,5 @@
-Top: global-route overflow, second and third rounds (T8 to T10)
-================================================================
+Top: global-route overflow, second to fourth rounds (T8 to T11)
+===============================================================
 
 T7 reached detailed routing with its global route 22 tracks over the router's reserve of a quarter
 of each layer after the first route and 32 after the repair (``runs/top_closure.rst``). Every edge
@@ -469,3 +469,143 @@ The pointer table's offset now reaches the 100 ps that the tree stage aims at, a
 needs it: without it the loop's read data would miss setup by 16.8 ps. The hold repair at global
 route padded 42 cells on paths to or from the partitions, against 1,241 in T9, and more on the top's
 own paths (1,251 flop-to-flop cells against 294, 4,499 on scan-shift links against 3,334).
+
+Fourth round: the router's passes, the command select, the grid (T11)
+----------------------------------------------------------------------
+
+T10's eight edges are each one track over the reserve, and the edges beside them carry as much as
+their reserve allows (27 of 27 or 28 tracks across the strip at x 123 to 137 um, y 121 to 134 um).
+This round tried changes of another kind than placement settings: at global route, in the command
+arbiter's structure and in the power grid. Each ran with T10's settings and the five seeds of the
+third round, from T10's tree-stage database (at global route), its scan-stage database (placement),
+its floorplan (grid) or its synthesis (RTL) to the end of global route, at 3 threads on copies of the
+working tree at 94b5a48 (T11a in the run table). The five draws of T10's settings repeated the third
+round's figures exactly. Overflow after the repair, one figure a draw, seeds 1 to 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Overflow (tracks)
+   * - T10's settings
+     - 
+     - 8, 16, 13, 11, 15
+   * - three sites of padding on the cells within 1 um of each edge over the reserve, then
+       legalization and an incremental route, up to three rounds
+     - moves the cells out of the crowded gcells
+     - 35, 108, 38, 32, 27
+   * - the placement improved again after the repair at global route
+     - the improvement counts room for routes
+     - 19, 7, 8, 22, 13
+   * - the command arbiter's select in two halves, ports 0 and 1 and ports 2 and 3, each half kept
+       as a module by synthesis and the halves joined by an OR (RTL trial, not committed)
+     - halves the command bits that cross the junction of ports 1 and 2
+     - 8, 15, 1, 12, 16
+   * - the top's M5 straps at a pitch of 10.8 um, not 5.4
+     - frees some 3% of the strip's vertical tracks
+     - 15, 18, 17, 24, 7
+   * - placement aims at 75% of routing capacity, with the passes below
+     - swells cells in crowded places earlier still
+     - 23, 9, 6, 21, 6
+   * - further passes of the incremental route after the repair, while they gain
+     - the repair's incremental route makes three passes around the congestion only
+     - 3, 12, 13, 11, 15
+
+The padding pushed the cells into the neighbouring gcells, which were as full. The two halves of the
+command select were placed as intended, beside ports 1 and 2 (y 81 to 103 um and 126 to 173 um), and
+the tightest area fell from 103 to 105% to 102 or 103% in every draw, but the overflow moved to the
+strip north of them and to port 3's corner. More tracks, from sparser straps or a lower aim, were
+taken up by the placer, which then packed the strip as densely against them.
+
+The further passes are the one change that never raised a draw: in draws 1 and 2 they took the route
+after the repair back toward the first route (8 to 3, 16 to 12), and in the other draws they found no
+better route. They cost no setup, since the cells do not change. They are kept (the global-route
+stage, ``reroute_passes``). T11 is the whole top flow at 8 threads with them, at 2d60751:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T10
+     - T11
+   * - global-route overflow, first route / after the repair / after the passes (tracks)
+     - 3 / 8 / -
+     - 3 / 8 / 3
+   * - detailed-route violations
+     - 0
+     - 0
+   * - setup at SS, hold at FF (ps, the flow's, final)
+     - +88.5, +3.8
+     - +88.4, +3.1
+
+The cells are those of T10; only the routes differ. The three edges left are one at the west macro
+column's channel edge (x 172.1 um, y 181.3 um), where the M6 pads of the column's stacked vias under
+an M8 strap leave two tracks and three nets cross, and two in the interface strip at (127.7, 123.1)
+and (135.1, 158.5) um. In four of the five draws a further edge stands at port 3's north-east corner
+(x 116.3 um, y 213.8 um), where the gcell row that the partition's north edge crosses keeps 14
+tracks, and port 3's write-data slice, which the placer puts partly in the north strip, wires round
+the corner.
+
+The overflow is not closed. Best figure: 3 tracks (T11), 3 to 15 over five draws. What limits it:
+the interface strip carries the four ports' write data to the merge, the transmit requests from the
+response side back to ports 2 and 3 and the command beats to the arbiter across the junction of ports
+1 and 2, and the placer, whatever room it is given, packs the strip up to the tracks that it
+counts, so that single gcells end a track over.
+
+Sign-off and measurements of T11 (S18, M8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S18 ran the sign-off command with ``--record`` on T11 in the working build at 2d60751, after
+``make signoff-inputs``::
+
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS tqe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +96.8 ps (the pointer loop's read data, as in S15) and hold +2.6 ps at FF, on
+``p0_rx_eop`` into port 0's ``mac_rx_eop`` as the partition's timing view models it (S15: +4.0 ps on
+the same kind of path). The flow's own report of the ECO read +9.2 ps on that path. The cells are
+9,917.6 um2 and the power 59.79 mW.
+
+The project's own checks and measurements then ran on the same layout (M8): the feed points, the
+floorplan check of both levels (the top at 50.8%), the scan shift through every routed chain, the
+four-state reset check, ``make measure-port``, ``make measure-top`` and ``make measure-ir``, all
+passing. From M8 on, the shift sessions of the measurements hold the scan flops' enables rather than
+``scan_en``, so that the registers behind clock gates are timed in shift too, and each session fails
+on a register that misses an edge of its clock (``unclocked_registers``, 0 in every session).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T10 (M6)
+     - T11 (M8)
+   * - flat timing, setup at SS / hold at FF (ps)
+     - +92.0 / +3.6
+     - +88.9 / +3.3
+   * - flat timing in shift, hold at FF (ps)
+     - registers behind clock gates untimed
+     - +6.0, every register clocked
+   * - ``clk_core`` insertion and skew, flat at SS (ps)
+     - 393.1, 39.5
+     - 394.3, 39.8
+   * - scheduled offsets at SS (ps)
+     - 87.6 to 110.3
+     - 87.4 to 110.5
+   * - pointer loop read-data setup with / without its offset (ps)
+     - +92.9 / -16.8
+     - +92.9 / -16.9
+   * - hold cells, share of cell area
+     - 6.06%
+     - 6.05%
+   * - hold cells on paths to or from a partition
+     - 42
+     - 42
+   * - SLVT share
+     - 1.01%
+     - 1.01%
+   * - IR drop of the top, VDD / VSS; summed with the partition
+     - 1.78% / 1.90%; 1.99% / 2.13%
+     - 1.78% / 1.90%; 1.99% / 2.13%
