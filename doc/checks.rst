@@ -174,7 +174,7 @@ must be found not equivalent.
 Results
 -------
 
-Runs on the layouts of the release run R3 (T10 and the partition), with ``make signoff``.
+Runs on the layouts of the release run R4 (T11 and the partition), with ``make signoff``.
 
 .. list-table::
    :header-rows: 1

@@ -6,10 +6,10 @@ Integration
 keep-out that it leaves free for the process monitor and thermal sensor. Positions are in um from the
 block's south-west corner, in the block's own orientation.
 
-Figures come from the release run R3 of the run table (Runs): T10 (the top's layout), P5 (the
-partition's, whose files R3 rebuilt unchanged), S16 and S17 (their sign-off runs) and M7 (the
+Figures come from the release run R4 of the run table (Runs): T11 (the top's layout), P5 (the
+partition's, whose files R4 rebuilt unchanged), S19 and S20 (their sign-off runs) and M9 (the
 project's measurements on them). Pin positions and the keep-out were read from the final DEF of T4,
-whose floorplan script placed the pins and the keep-out exactly as T10's does.
+whose floorplan script placed the pins and the keep-out exactly as T11's does.
 
 Outline and placement
 ---------------------
@@ -227,7 +227,7 @@ and the hold uncertainty is 8 ps.
 
 The block builds its own trees. The table gives the late arrival of the rising edge at the registers,
 earliest to latest, counted from the input of the first cell behind the clock pin, with the
-constraints' 5% derate (M7). The port budgets count from the mean arrival at the block's registers
+constraints' 5% derate (M9). The port budgets count from the mean arrival at the block's registers
 (see Port budgets), so the chip must clock a neighbour's registers that face the block at that time
 for the budgets to hold.
 
@@ -239,42 +239,42 @@ for the budgets to hold.
      - TT
      - FF
    * - ``clk_core``, the top's own
-     - 365.6 to 405.1
-     - 276.5 to 301.1
-     - 223.6 to 249.5
+     - 366.5 to 406.3
+     - 277.3 to 302.1
+     - 224.0 to 250.3
    * - ``clk_core``, the top's own, mean
-     - 386.1
+     - 386.7
      - not measured
-     - 235.4
+     - 235.9
    * - ``clk_core``, the partitions'
-     - 382.9 to 395.3
-     - 289.9 to 297.9
-     - 236.3 to 244.3
+     - 384.2 to 397.5
+     - 291.0 to 299.9
+     - 237.3 to 246.2
    * - ``clk_p0``
-     - 319.2 to 332.8
-     - 241.0 to 249.1
-     - 195.7 to 203.3
+     - 318.9 to 332.5
+     - 240.7 to 248.8
+     - 195.5 to 203.0
    * - ``clk_p1``
-     - 294.5 to 308.1
-     - 222.6 to 230.7
-     - 180.6 to 188.1
+     - 293.6 to 307.2
+     - 221.8 to 229.9
+     - 179.8 to 187.4
    * - ``clk_p2``
-     - 276.3 to 289.9
-     - 206.5 to 214.6
-     - 165.6 to 173.2
+     - 275.5 to 289.1
+     - 205.8 to 213.9
+     - 165.1 to 172.6
    * - ``clk_p3``
-     - 265.8 to 279.4
-     - 193.0 to 201.1
-     - 150.9 to 158.4
+     - 266.6 to 280.2
+     - 193.5 to 201.6
+     - 151.2 to 158.7
    * - ``clk_reg``
-     - 172.1 to 176.6
-     - 128.0 to 133.1
-     - 103.1 to 109.7
+     - 172.1 to 176.4
+     - 127.9 to 133.0
+     - 102.9 to 109.6
 
 The clock pins of the pointer table and of the four submission-buffer macros are clocked early on
 purpose by scheduled offsets, which the block's tree builds (Constraints, section Clocking). The chip
 needs to do nothing for them. Each offset is the mean arrival at the top's own ``clk_core`` registers
-less the pin's own arrival (M7), and rests on the macros' typical views. The hand-off folder holds the
+less the pin's own arrival (M9), and rests on the macros' typical views. The hand-off folder holds the
 full offset table with the slack of each path with and without its offset.
 
 .. list-table:: Scheduled offsets (ps)
@@ -284,23 +284,23 @@ full offset table with the slack of each path with and without its offset.
      - SS
      - FF
    * - ``u_ptr_table.u_rows.u_macro/rclk``
-     - 109.7
-     - 55.9
+     - 109.8
+     - 56.1
    * - ``u_ptr_table.u_rows.u_macro/wclk``
-     - 110.3
-     - 56.6
+     - 110.5
+     - 56.7
    * - ``u_sq_buffer.g_macro[0].u_entry.u_macro/clk``
-     - 87.6
-     - 46.3
+     - 87.4
+     - 46.1
    * - ``u_sq_buffer.g_macro[1].u_entry.u_macro/clk``
-     - 94.1
-     - 53.9
-   * - ``u_sq_buffer.g_macro[2].u_entry.u_macro/clk``
-     - 98.2
-     - 53.7
-   * - ``u_sq_buffer.g_macro[3].u_entry.u_macro/clk``
-     - 94.1
+     - 93.9
      - 53.8
+   * - ``u_sq_buffer.g_macro[2].u_entry.u_macro/clk``
+     - 98.9
+     - 54.1
+   * - ``u_sq_buffer.g_macro[3].u_entry.u_macro/clk``
+     - 93.9
+     - 53.7
 
 Resets
 ------
@@ -453,19 +453,19 @@ analysis again (``signoff/feed_points.py`` writes the feed points). The analysis
      - 54 points a rail, where the top's M7 straps cross its M6 pins
      - 0.21%
      - 0.23%
-     - S16
+     - S19
    * - ``tqe_top``
      - 2%
      - points on the M9 straps under the bumps
      - 1.78%
      - 1.90%
-     - S17
+     - S20
    * - both levels
      - 3%
      - 
      - 1.99%
      - 2.13%
-     - M7
+     - M9
 
 Port budgets
 ------------
@@ -615,8 +615,8 @@ Open items
 - The constraint files source the sign-off command's ``at_mean_arrival``; a chip session without it
   must give each budget's reference register by hand, as the finished layout's own constraint file
   does for the functional mode.
-- The block holds more placed instances than the 105,000 of the plan, 123,458 with its partitions
+- The block holds more placed instances than the 105,000 of the plan, 123,438 with its partitions
   (Kilgore-TQE plan, section Size).
-- The block's sign-off hold slack is +4.0 ps (S17), on MAC inputs into the partitions' pins as the
-  partition's timing view models them; flat timing across the hierarchy reads +3.6 ps at FF, on a
-  back-end input (M7).
+- The block's sign-off hold slack is +2.6 ps (S20), on MAC inputs into the partitions' pins as the
+  partition's timing view models them; flat timing across the hierarchy reads +3.3 ps at FF, on a
+  back-end input (M9).

@@ -442,6 +442,26 @@ the global router's figure in tracks over its reserve, after the first route and
      - 
      - 0
      - 9,918
+   * - S19
+     - ``tqe_port``, ``--release`` in R4
+     - b6a6508
+     - SIGNOFF PASS
+     - +259.3
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 3,131
+   * - S20
+     - ``tqe_top``, ``--release`` in R4
+     - b6a6508
+     - SIGNOFF PASS
+     - +96.8
+     - 0
+     - +2.6
+     - 
+     - 0
+     - 9,918
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -478,4 +498,5 @@ Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``
 in ``top_overflow.rst``, the release run R1 with P5, T7, S6 to S9 and M3 in ``release_1.rst``, and the
 release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``, T10a, T10, S14, S15 and M6 in
 ``top_overflow.rst``, the release run R3 with T10, S16, S17 and M7 in ``release_3.rst``, and T11a,
-T11, S18 and M8 in ``top_overflow.rst``.
+T11, S18 and M8 in ``top_overflow.rst``, and the release run R4 with T11, S19, S20 and M9 in
+``release_4.rst``.
