@@ -609,3 +609,67 @@ on a register that misses an edge of its clock (``unclocked_registers``, 0 in ev
    * - IR drop of the top, VDD / VSS; summed with the partition
      - 1.78% / 1.90%; 1.99% / 2.13%
      - 1.78% / 1.90%; 1.99% / 2.13%
+
+Fifth round: the router's own settings, the tracks the placer counts, the pins (T12a)
+-------------------------------------------------------------------------------------
+
+T11's three edges and the other draws' edges are all within the layers' raw tracks, as the router's
+log states at the end of each route. Its extra rounds work on the edges short of raw
+tracks, and in T11's first route they ended at the tenth round, three after the last such edge, with
+3 tracks over the reserve. This round asked whether the router can be made to work on, or be given
+room for, those last tracks. Each change ran on copies of the working tree at d69492a (T12a in the
+run table), at 3 or 4 threads: the router's settings from T11's tree-stage database with seed 1
+(global route alone), the others from the scan-stage database (placement) or the synthesis (pins)
+to the end of global route over the five seeds. Seed 1 with T11's settings repeated 3 / 8 / 3
+exactly. Overflow after the passes, one figure a draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Overflow (tracks)
+   * - T11's settings
+     - 
+     - 3, 12, 13, 11, 15
+   * - first route with up to 300 congestion rounds, or 50 with the early end off
+     - more rounds on the last edges
+     - 3 (seed 1, the same routes); the router still ended at the tenth round
+   * - first route without timing (no net counted by its slack)
+     - critical nets keep their direct routes through crowded edges
+     - 3 (seed 1; 4 / 6 / 3), setup on the global routes +36.2 ps against +58.6
+   * - the reserve raised by 40% on each edge over it, and the nets through it rerouted in an
+       incremental session
+     - pushes the last nets to the free neighbouring edges
+     - seed 1: the same 3 edges after one round, 31 after the second, as the cut stacked on the
+       same edges while the nets kept their routes; a second full route in the same session laid
+       its routes over the first (59 to 736 tracks). Not usable with this router.
+   * - global placement counts 10% fewer tracks in the interface strip (x 122.7 to 156.8 um, y 2.1
+       to 214.0 um, M2 to M7); global route keeps the uniform reserve
+     - the placer packs the strip up to the tracks it counts (fourth round), so it should leave
+       the router that share free
+     - 10, 9, 4, 10, 8
+   * - as above, 25% fewer
+     - 
+     - 11, 13, 18, 9, 16
+   * - the ``dma_`` pins centred on the partition stack (y 61.7 to 158.3 um, not 98.4 to 195.1),
+       with the back-end pins beside them
+     - brings the merge level with the junction of ports 1 and 2, so that write data from the ports
+       meets there from both sides
+     - 16, 24, 17, 27, 21
+   * - the transmit queues of ports 2 and 3 kept in the strip beside those ports (an inclusive
+       region, x 122.7 to 156.8 um, y 110 to 214 um)
+     - their common input from the response builder would run north once, where each queue's own
+       output to its port now does
+     - 4 draws failed global route, 1 at 11,591
+
+The router's settings left T11's routes as they were. The fewer tracks counted in the strip did not
+empty it: the tightest area stayed at 103 to 104% in every draw, since most of the strip's load is
+wires through it, not its cells. The centred pins moved the merge south (its cells' mean y from 170
+to 146 um), but the transmit queues then spread over the strip's whole length (y 4 to 236 um) and
+the overflow rose. With the queues of ports 2 and 3 in the north, the response builder's data to
+them crossed the channel between the submission-buffer macros: 2,647 nets across an edge of
+2,317 tracks (x 172.7 to 187.0 um, y 125.4 to 185.8 um).
+
+None of these is kept. The overflow stays open with T11's figure, 3 tracks (3 to 15 over five draws),
+and the cause given in the fourth round.
