@@ -472,6 +472,16 @@ the global router's figure in tracks over its reserve, after the first route and
      - after the passes 3 to 27; 4 routes failed
      - 
      - 
+   * - S21
+     - ``tqe_top``, ``--release`` on T11 with the overflow row pending
+     - 99fca96
+     - SIGNOFF PASS
+     - +96.8
+     - 0
+     - +2.6
+     - 
+     - 0
+     - 9,918
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -509,4 +519,4 @@ in ``top_overflow.rst``, the release run R1 with P5, T7, S6 to S9 and M3 in ``re
 release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``, T10a, T10, S14, S15 and M6 in
 ``top_overflow.rst``, the release run R3 with T10, S16, S17 and M7 in ``release_3.rst``, and T11a,
 T11, S18 and M8 in ``top_overflow.rst``, the release run R4 with T11, S19, S20 and M9 in
-``release_4.rst``, and T12a in ``top_overflow.rst``.
+``release_4.rst``, and T12a and S21 in ``top_overflow.rst``.

@@ -673,3 +673,14 @@ them crossed the channel between the submission-buffer macros: 2,647 nets across
 
 None of these is kept. The overflow stays open with T11's figure, 3 tracks (3 to 15 over five draws),
 and the cause given in the fourth round.
+
+The overflow is now a row of the project's own in ``signoff/pending`` (99fca96). S21 ran the sign-off
+command at the release bars on T11's layout in the working build at that commit, with the row
+listed::
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       31 of 31 items passed
+   SIGNOFF PASS tqe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +96.8 ps and hold +2.6 ps at FF, as in S18 and S20.
