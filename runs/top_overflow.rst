@@ -672,7 +672,11 @@ them crossed the channel between the submission-buffer macros: 2,647 nets across
 2,317 tracks (x 172.7 to 187.0 um, y 125.4 to 185.8 um).
 
 None of these is kept. The overflow stays open with T11's figure, 3 tracks (3 to 15 over five draws),
-and the cause given in the fourth round.
+and the cause given in the fourth round. The one change left that would add tracks where they are
+short is a wider interface strip. With the die and the macro columns fixed, that needs narrower
+partitions: a partition of the same area about 95.6 x 58.3 um, with the north strip down from 78.3 to
+about 45 um (36 needed), would widen the strip by some 16 um. The requirements fix the outline at RTL
+freeze, so this was not tried.
 
 The overflow is now a row of the project's own in ``signoff/pending`` (99fca96). S21 ran the sign-off
 command at the release bars on T11's layout in the working build at that commit, with the row
