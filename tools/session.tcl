@@ -8,3 +8,6 @@
 # raised the placed density of the 5 um east of the half-density band from 68% to 89%. Without them
 # (run T8q) the repair there buffers 42 nets with real slew or length violations.
 set_signoff_parts -noise_cures 0
+
+# relief of the global route's last congested edges (relieve_congestion), called by the stages
+source [file join [file dirname [info script]] congestion.tcl]

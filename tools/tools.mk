@@ -4,10 +4,12 @@ THREADS ?= 8
 
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null)
-# settings that every stage applies after loading its design, and the stamp text that carries
-# the tool's version and the settings' digest, so that a change of either redoes the stages
+# settings that every stage applies after loading its design, with the procedures that it sources,
+# and the stamp text that carries the tool's version and their digest, so that a change of either
+# redoes the stages
 PNR_SESSION := tools/session.tcl
-PNR_STAMP = $(PNR_VERSION) session=$(firstword $(shell sha256sum $(PNR_SESSION) 2>/dev/null))
+PNR_SESSION_FILES := $(PNR_SESSION) tools/congestion.tcl
+PNR_STAMP = $(PNR_VERSION) session=$(firstword $(shell cat $(PNR_SESSION_FILES) 2>/dev/null | sha256sum))
 
 # leakage price on the SLVT twins; 0.2 kept SLVT near 15% of instances at 1.11 ns
 SYNTH_LEAK_PRICE ?= 0.2
