@@ -101,6 +101,15 @@ proc report_area {file {partition_masters {}} {kept_out_area 0.0}} {
   return $summary
 }
 
+# global-route overflow after the last route of the stage, in tracks over the reserve
+proc write_overflow_report {file relief} {
+  set out [open $file w]
+  puts $out "overflow_tracks [dict get $relief overflow]"
+  puts $out "overflow_edges [dict get $relief edges]"
+  close $out
+  puts "global route: [dict get $relief overflow] tracks over the reserve on [dict get $relief edges] edges"
+}
+
 proc report_timing_stage {stage} {
   global reports_dir
   report_clock_slacks $reports_dir/$stage.clocks.txt

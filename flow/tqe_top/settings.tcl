@@ -114,6 +114,10 @@ set hold_margin 4
 set route_adjustment 0.25
 set route_least_slack -20
 set reroute_passes 5
+# relief of the last edges over the reserve: rounds, cells tried an edge, setup that a move may cost (ps)
+set relief_rounds 4
+set relief_cells 20
+set relief_setup_loss 5
 
 # ECO on extracted wires
 set eco_setup_margin 5
