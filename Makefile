@@ -38,6 +38,7 @@ ci-early: ci-flow synth-top
 ci-checks: ci-flow
 	$(MAKE) check-floorplan LEVEL=tqe_port
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-overflow-selftest
 	$(MAKE) equivalence-port
 	$(MAKE) x-check
 
@@ -94,6 +95,7 @@ signoff: signoff-inputs
 	$(MAKE) feed-points || failed=1; \
 	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_RUN_FLAGS) || failed=1; done; \
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) check-floorplan LEVEL=$$level FLOORPLAN_STAGE=final || failed=1; done; \
+	$(MAKE) check-overflow || failed=1; \
 	$(MAKE) scan-shift-routed || failed=1; \
 	$(MAKE) x-check || failed=1; \
 	$(MAKE) measure-port || failed=1; \

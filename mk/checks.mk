@@ -61,6 +61,29 @@ check-floorplan-selftest:
 check-floorplan-bad:
 	$(call floorplan_check,tqe_port,$(BAD_DEF),$(BAD_SETTINGS),$(BUILD)/tqe_port/reports/scan.chains.txt,$(BAD_LOG),$(FLOORPLAN_STAGE))
 
+# The global route of each level must end with no gcell edge over the router's reserve.
+OVERFLOW_LEVELS ?= tqe_port tqe_top
+check-overflow:
+	python3 checks/overflow.py $(foreach level,$(OVERFLOW_LEVELS),--report $(level) $(BUILD)/$(level)/reports/global_route.overflow.txt)
+
+# The check must fail on a report with one track over, on a missing report and on a line it does
+# not know, and pass on a clean one.
+OVERFLOW_BAD := $(CHECKS_BUILD)/overflow
+check-overflow-selftest:
+	@mkdir -p $(OVERFLOW_BAD)
+	@printf 'overflow_tracks 0\noverflow_edges 0\n' > $(OVERFLOW_BAD)/clean.txt
+	@printf 'overflow_tracks 1\noverflow_edges 1\n' > $(OVERFLOW_BAD)/over.txt
+	@printf 'overflow_tracks 0\noverflow_edges 0\ntracks left 2\n' > $(OVERFLOW_BAD)/unknown.txt
+	@rm -f $(OVERFLOW_BAD)/missing.txt
+	@python3 checks/overflow.py --report clean $(OVERFLOW_BAD)/clean.txt > $(OVERFLOW_BAD)/clean.log || \
+	  { cat $(OVERFLOW_BAD)/clean.log; echo "selftest FAIL: a clean report failed"; exit 1; }
+	@for bad in over unknown missing; do \
+	  if python3 checks/overflow.py --report clean $(OVERFLOW_BAD)/clean.txt --report $$bad $(OVERFLOW_BAD)/$$bad.txt \
+	      > $(OVERFLOW_BAD)/$$bad.log; then echo "selftest FAIL: the $$bad report passed"; exit 1; fi; \
+	  grep -q "^FAIL  overflow  $$bad: " $(OVERFLOW_BAD)/$$bad.log || { echo "selftest FAIL: the $$bad report was not named"; exit 1; }; \
+	done
+	@echo "overflow selftest: pass (a report one track over, a missing one and an unknown line failed)"
+
 # scan shift through every chain of the stitched netlist, cells from the slow Liberty
 SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
 SCAN_NETLIST ?= $(BUILD)/$(LEVEL)/place.v
