@@ -101,6 +101,21 @@ proc report_area {file {partition_masters {}} {kept_out_area 0.0}} {
   return $summary
 }
 
+# overflow in a congestion report: each edge over the reserve, with its tracks over
+proc congestion_report_overflow {report} {
+  set tracks 0
+  set edges 0
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {congestion:(\d+)} $line -> over]} {
+      incr tracks $over
+      incr edges
+    }
+  }
+  close $channel
+  return [dict create overflow $tracks edges $edges]
+}
+
 # global-route overflow after the last route of the stage, in tracks over the reserve
 proc write_overflow_report {file relief} {
   set out [open $file w]
