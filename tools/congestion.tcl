@@ -157,7 +157,10 @@ proc relieve_congestion {report rounds cells setup_loss} {
         puts "relief: $direction edge at ($cx, $cy), $relieved; overflow [format %.0f $overflow]"
       }
     }
-    # the route of the session again, with its own passes around what is left
+    # The report written as the trials' session closed named 2 of the 4 edges left in T13, so a
+    # further pass routes around what is left and writes the next round's report.
+    global_route -end_incremental
+    global_route -start_incremental
     global_route -end_incremental -congestion_report_file $report
     set state [follow_edits]
     set overflow [dict get $state overflow]
