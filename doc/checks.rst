@@ -1,8 +1,9 @@
 Project checks
 ==============
 
-The sign-off command does not trace scan chains, does not simulate in four states and does not hold
-the layout to the floorplan of the plan. Four checks of the project's own cover that ground. Each is
+The sign-off command does not trace scan chains, does not simulate in four states, does not hold
+the layout to the floorplan of the plan and does not read the global route. The checks of the
+project's own cover that ground. Each is
 a make target run from the repository root, writes under ``build/checks/`` and ends with a non-zero
 exit status on any failure, including a missing input, a line that does not parse, an empty set of
 objects or a tool that does not run. Each has a self-test that feeds it a bad input and passes only
@@ -27,6 +28,9 @@ when the check fails on that input for the expected reason.
    * - ``scan-shift-routed``
      - the same on the routed netlists of both levels, the top with the routed partition
      - ``build/LEVEL/final.v``, the stitch reports and the tree stage's chain order of both levels
+   * - ``check-overflow``
+     - no gcell edge over the global router's reserve at the end of each level's global-route stage
+     - ``build/LEVEL/reports/global_route.overflow.txt`` of both levels
    * - ``x-check``
      - no control output unknown after reset, from an all-X start
      - the RTL and models named by ``design.json`` and ``designs/tqe_port.json``
@@ -158,6 +162,16 @@ seen.
 
 ``x-check-selftest`` removes the driver of ``scan_out`` from a copy of ``tqe_port`` and must fail on
 that output.
+
+Global-route overflow
+---------------------
+
+The global-route stage of each level writes the tracks over the router's reserve, and the number of
+gcell edges that carry them, after its last route to ``reports/global_route.overflow.txt``. The check
+passes a level only where both are 0. A missing report, a line other than those two figures or a
+figure that is not a whole number fails the level. ``check-overflow-selftest`` feeds it a report one
+track over, a missing report and a report with an unknown line, each beside a clean one, and passes
+only when each of the three fails and is named. The self-test runs in ``make ci``.
 
 Equivalence of the partition
 ----------------------------

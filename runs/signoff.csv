@@ -44,16 +44,16 @@ tqe_top,bench_responses_short,33
 tqe_top,bench_rx_stall_cycles,0
 tqe_top,bench_window_end_ns,7097
 tqe_top,bench_window_start_ns,2609
-tqe_top,cell_area_um2,9917.56
+tqe_top,cell_area_um2,9918.66
 tqe_top,core_area_um2,59879.7
 tqe_top,die_area_um2,60956.8
 tqe_top,excepted_endpoints,368
 tqe_top,exceptions,22
-tqe_top,hold_slack_ns,0.002625
+tqe_top,hold_slack_ns,0.002973
 tqe_top,max_delays_ns,13.333
 tqe_top,period_ns,1.111
-tqe_top,power_mw,59.7862
-tqe_top,setup_slack_ns,0.096835
+tqe_top,power_mw,59.7877
+tqe_top,setup_slack_ns,0.097077
 tqe_top,synth_cells,39482
 tqe_top,timed_endpoints,77266
-tqe_top,wire_length_um,711773
+tqe_top,wire_length_um,711723

@@ -482,6 +482,66 @@ the global router's figure in tracks over its reserve, after the first route and
      - 
      - 0
      - 9,918
+   * - T12b
+     - ``tqe_top``, relief probes on five draws (``top_overflow.rst``, sixth round)
+     - working trees of e700647
+     - global route
+     - +53.1 to +114.6 (``clk_core``)
+     - 
+     - 
+     - after the passes 3 to 15, after relief 0 (one draw 1 before moves along the edges)
+     - 
+     - 
+   * - T13
+     - both levels, relief at both (``top_overflow.rst``, sixth round)
+     - fe09c00
+     - GDS
+     - +82.1 (``clk_core``)
+     - 0
+     - +7.0
+     - partition 12 / 2 / 0; top 12 / 15 / 12 / 5 after relief
+     - 0
+     - 9,890
+   * - T14
+     - ``tqe_top``, relief at the top; the partition is P5
+     - fac86d7
+     - GDS
+     - +88.4 (``clk_core``)
+     - 0
+     - +3.8
+     - 3 / 8 / 3 / 0 after relief; partition 12 / 2
+     - 0
+     - 9,919
+   * - S22
+     - ``tqe_top``, sign-off of T14 with ``--record``
+     - fac86d7
+     - SIGNOFF FAIL (levels: no run of the partition had judged its rebuilt GDS)
+     - +97.1
+     - 0
+     - +3.0
+     - 
+     - 0
+     - 9,919
+   * - S23
+     - ``tqe_port``, sign-off of P5 with ``--record``
+     - fac86d7
+     - SIGNOFF PASS
+     - +259.3
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 3,131
+   * - S24
+     - ``tqe_top``, sign-off of T14 with ``--record``, after S23
+     - fac86d7
+     - SIGNOFF PASS
+     - +97.1
+     - 0
+     - +3.0
+     - 
+     - 0
+     - 9,919
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -519,4 +579,4 @@ in ``top_overflow.rst``, the release run R1 with P5, T7, S6 to S9 and M3 in ``re
 release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``, T10a, T10, S14, S15 and M6 in
 ``top_overflow.rst``, the release run R3 with T10, S16, S17 and M7 in ``release_3.rst``, and T11a,
 T11, S18 and M8 in ``top_overflow.rst``, the release run R4 with T11, S19, S20 and M9 in
-``release_4.rst``, and T12a and S21 in ``top_overflow.rst``.
+``release_4.rst``, and T12a, S21, T12b, T13, T14 and S22 to S24 in ``top_overflow.rst``.

@@ -1,5 +1,5 @@
-Top: global-route overflow, second to fourth rounds (T8 to T11)
-===============================================================
+Top: global-route overflow, second to sixth rounds (T8 to T14)
+==============================================================
 
 T7 reached detailed routing with its global route 22 tracks over the router's reserve of a quarter
 of each layer after the first route and 32 after the repair (``runs/top_closure.rst``). Every edge
@@ -688,3 +688,123 @@ listed::
    SIGNOFF PASS tqe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Setup +96.8 ps and hold +2.6 ps at FF, as in S18 and S20.
+
+Sixth round: relief of the last edges (T12b, T13, T14)
+------------------------------------------------------
+
+The router ends its extra rounds once no edge is short of raw tracks, and the edges it leaves over
+the reserve are single tracks in gcells whose neighbours carry as much as their reserve allows. This
+round moved single cells instead of changing settings. The place-and-route tool reroutes the nets of
+a moved cell incrementally and reports the overflow in 0.1 to 0.6 s, and a trial can be taken
+back with its wiring, so each move can be judged on its own route. Probes ran in the global-route
+stage after the passes, on copies of the working tree at e700647 (T12b in the run table).
+
+T11's three edges were read first. The two in the interface strip (x 127.7 and 135.1 um) each carried
+27 or 28 nets, most of them with hundreds of ps of setup slack: the command slices' scan links and
+select inputs, write-data and transmit-queue nets running 50 to 100 um north to south, and the repair's
+buffers on them. The edge at the west macro column's channel (x 172.1 um, y 181.3 um) had one net
+through it in the router's segments, the ``clk_core`` tree's net ``clknet_2_2__f__19924_`` to the leaf
+buffer at x 179.9 um, counted as three tracks where the M6 pads of the column's stacked vias under the
+M8 strap leave two.
+
+Relief, as now in the global-route stage (``relieve_congestion``, with its procedure in
+``tools/``): each edge of the congestion report in turn, the twenty nearest cells of the signal nets
+through it and then the tree's buffers on clock nets through it, each moved across the edge's wires by
+1.08 to 5.4 um (vertical edges) or 0.54 to 4.32 um (horizontal edges) and then along them, one move a
+trial; a move stays only where the overflow falls and setup on the global routes loses no more than
+5 ps. Four rounds at most. The first variant moved cells across the edge's wires only. Overflow after
+the passes and after relief, one figure a draw of T11's settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw (seed)
+     - After the passes
+     - After relief, moves across only
+     - After relief, moves across and along
+   * - 1 (T11)
+     - 3
+     - 0 (3 moves kept of 204 tried)
+     - 0 (3 of 382)
+   * - 2
+     - 12
+     - 0 (11 of 820)
+     - 
+   * - 3
+     - 13
+     - 0 (7 of 732)
+     - 
+   * - 4
+     - 11
+     - 0 (8 of 1,595)
+     - 
+   * - 5
+     - 15
+     - 1 (12 of 1,943), at the keep-out's south-west corner
+     - 0 (13 of 2,215)
+
+Setup on the global routes as the relief's own timing read it moved by at most 0.3 ps (draw 4). The
+moves that stayed in draw 1 are the leaf buffer ``clkbuf_leaf_10__19924_`` 4.32 um south, out of the
+gcell row under the strap; a buffer on a north-south write-data net 5.4 um east; and a transmit-queue
+flop 4.32 um north. The second and later rounds read their edges from the report of the previous
+round's last route. In T13 that report named 2 of the 4 edges that the relief's own count gave
+(fac86d7 adds a pass of its own before each round; in a repeat of T13 its report still named 2 items).
+
+T13: relief at both levels (working build at fe09c00). The partition's global route, which ends the
+repair 2 tracks over (12 after the first route; the figure had not been recorded before), went to 0
+with 2 moves of 35 tried. The moves changed the partition's timing views (the three Liberty files
+differ from R4's, the LEF is the same), and the top, timing-driven, placed anew: 12 tracks after the
+first route, 12 on 11 edges after the passes, and 5 on 4 edges after four rounds of relief (7 moves
+kept of about 2,700 tried). What stayed is port 3's north-east corner, where the gcell row that the
+partition's north edge crosses has 14 tracks and carried 18: the placer put port 3's write-data slice in
+the north strip above the partition (x 100 to 117 um, y 214 to 234 um), and its inputs from the
+partition's east-edge pins wire round the corner. Detailed routing ended with no violation, with
+setup +82.1 ps and hold +7.0 ps at FF (the flow's). Relief at the partition is therefore left out
+(5c3d59c): the partition writes its overflow from its congestion report and moves nothing, so that
+the top keeps the placement that its relief clears.
+
+T14 is the whole flow of both levels at 8 threads in the working build at fac86d7. The partition is
+P5 again (its DEF equal to R4's). The top's placement is T11's, and its global route ends with no
+edge over the reserve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T11
+     - T14
+   * - global-route overflow, first route / after the repair / after the passes / after relief
+       (tracks)
+     - 3 / 8 / 3 / -
+     - 3 / 8 / 3 / 0 (3 moves kept of 382 tried)
+   * - detailed-route violations
+     - 0
+     - 0
+   * - setup at SS, hold at FF (ps, the flow's, final)
+     - +88.4, +3.1
+     - +88.4, +3.8
+   * - placed instances, cell area
+     - 56,542, 9,918 um2
+     - 56,564, 9,919 um2
+
+The global-route stage, relief included, took about 2 minutes. S22 then ran the sign-off command with ``--record``
+on T14 and failed one check::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tqe_port: no run of its own has judged this GDS; see 'signoff help levels'
+
+The partition's GDS had been written again from the same DEF, and without a run of its own the top
+counted the partitions' power from their Liberty alone (51.75 against 59.79 mW). S23 signed off the
+partition (``--record``, SIGNOFF PASS, 27 checks, setup +259.3 ps and hold +11.3 ps as in S19), and
+S24 the top after it::
+
+   PASS  routing      6 of 6 items passed, 925 s
+   PASS  drc          3 of 3 items passed, 1150 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS tqe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +97.1 ps and hold +3.0 ps at FF (S18: +96.8 and +2.6), power 59.79 mW and cell area
+9,918.7 um2. The top's overflow row leaves ``signoff/pending``. The partition's overflow, 2 tracks over
+the reserve, is listed there in its place (``overflow_port``), and the project's new overflow check
+(``make check-overflow``, in ``make signoff``) fails on it.
+
