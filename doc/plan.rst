@@ -305,7 +305,7 @@ interface. Cells that synthesis named without their hierarchy, buffers and hold 
 .. image:: pictures/tqe_top.png
    :width: 300
 
-The top's layout (T11).
+The top's layout (T14).
 
 Outline derivation
 ^^^^^^^^^^^^^^^^^^

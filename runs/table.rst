@@ -542,6 +542,36 @@ the global router's figure in tracks over its reserve, after the first route and
      - 
      - 0
      - 9,919
+   * - T15a
+     - ``tqe_top`` on T13's partition, two blockages at port 3's north-east corner (``top_overflow.rst``)
+     - working trees of fac86d7
+     - global route
+     - 
+     - 
+     - 
+     - after relief 1; 8 (stopped)
+     - 
+     - 
+   * - S25
+     - ``tqe_port``, ``--release`` in R5
+     - 468dfc7
+     - SIGNOFF PASS
+     - +259.3
+     - 0
+     - +11.3
+     - 2 (the overflow check fails)
+     - 0
+     - 3,131
+   * - S26
+     - ``tqe_top``, ``--release`` in R5
+     - 468dfc7
+     - SIGNOFF PASS
+     - +97.1
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 9,919
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -571,6 +601,9 @@ database. The plan judges the final figure, 58% and 52% with two points either s
    * - T11 (``tqe_top``)
      - 48.4% (17,766 of 36,668 um2)
      - 50.8% (18,625 of 36,668 um2)
+   * - T14 (``tqe_top``)
+     - 48.4% (17,765 of 36,668 um2)
+     - 50.8% (18,626 of 36,668 um2)
 
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
 ``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in ``port_signoff_2.rst``, P4 and S4 in
@@ -579,4 +612,5 @@ in ``top_overflow.rst``, the release run R1 with P5, T7, S6 to S9 and M3 in ``re
 release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``, T10a, T10, S14, S15 and M6 in
 ``top_overflow.rst``, the release run R3 with T10, S16, S17 and M7 in ``release_3.rst``, and T11a,
 T11, S18 and M8 in ``top_overflow.rst``, the release run R4 with T11, S19, S20 and M9 in
-``release_4.rst``, and T12a, S21, T12b, T13, T14 and S22 to S24 in ``top_overflow.rst``.
+``release_4.rst``, and T12a, S21, T12b, T13, T14, S22 to S24 and T15a in ``top_overflow.rst``, and the release run R5
+with T14, S25, S26 and M10 in ``release_5.rst``.

@@ -787,8 +787,8 @@ edge over the reserve:
      - 56,542, 9,918 um2
      - 56,564, 9,919 um2
 
-The global-route stage, relief included, took about 2 minutes. S22 then ran the sign-off command with ``--record``
-on T14 and failed one check::
+The global-route stage, relief included, took about 2 minutes. S22 then ran the sign-off command
+with ``--record`` on T14 and failed one check::
 
    FAIL  levels       0 of 1 items passed, 0 s
            fail tqe_port: no run of its own has judged this GDS; see 'signoff help levels'
@@ -807,4 +807,22 @@ Setup is +97.1 ps and hold +3.0 ps at FF (S18: +96.8 and +2.6), power 59.79 mW a
 9,918.7 um2. The top's overflow row leaves ``signoff/pending``. The partition's overflow, 2 tracks over
 the reserve, is listed there in its place (``overflow_port``), and the project's new overflow check
 (``make check-overflow``, in ``make signoff``) fails on it.
+
+Two probes then asked whether the partition's relief could stay, with the top's placement kept from
+port 3's north-east corner (T15a, on copies of the working tree at fac86d7 with T13's partition, seed
+1, from the floorplan to the end of global route, at 3 threads). Neither is kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflow, first route / after the repair / after the passes / after relief (tracks)
+   * - a soft blockage at half density, 6 um tall, along port 3's north edge and its east band
+     - 6 / 24 / 5 / 1 after two rounds, at the west macro column's channel edge under an M8 strap
+       (x 172.4 um, y 119.4 um); the corner was clear
+   * - a soft blockage, 25 x 12 um, over port 3's north-east corner in the north strip
+     - 13 / 10 / 10 / 8 in the first round, stopped there
+
+Each is one draw. A hard blockage there failed the legalizer's check on the fixed end caps under
+it, as the half-density patch of the third round had.
 
