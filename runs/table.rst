@@ -549,7 +549,7 @@ the global router's figure in tracks over its reserve, after the first route and
      - 
      - 
      - 
-     - after relief 1; 8 (stopped)
+     - after relief 1, 0, 0 over three draws (band); 8 (corner, stopped)
      - 
      - 
    * - S25

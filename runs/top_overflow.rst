@@ -809,8 +809,8 @@ the reserve, is listed there in its place (``overflow_port``), and the project's
 (``make check-overflow``, in ``make signoff``) fails on it.
 
 Two probes then asked whether the partition's relief could stay, with the top's placement kept from
-port 3's north-east corner (T15a, on copies of the working tree at fac86d7 with T13's partition, seed
-1, from the floorplan to the end of global route, at 3 threads). Neither is kept:
+port 3's north-east corner (T15a, on copies of the working tree at fac86d7 with T13's partition, from
+the floorplan to the end of global route, at 3 threads; seed 1 unless given). Neither is kept:
 
 .. list-table::
    :header-rows: 1
@@ -819,10 +819,12 @@ port 3's north-east corner (T15a, on copies of the working tree at fac86d7 with 
      - Overflow, first route / after the repair / after the passes / after relief (tracks)
    * - a soft blockage at half density, 6 um tall, along port 3's north edge and its east band
      - 6 / 24 / 5 / 1 after two rounds, at the west macro column's channel edge under an M8 strap
-       (x 172.4 um, y 119.4 um); the corner was clear
+       (x 172.4 um, y 119.4 um); the corner was clear. Seed 2: 8 after the passes, 0 after two
+       rounds; seed 3: 3 / 6 / 1 / 0
    * - a soft blockage, 25 x 12 um, over port 3's north-east corner in the north strip
      - 13 / 10 / 10 / 8 in the first round, stopped there
 
-Each is one draw. A hard blockage there failed the legalizer's check on the fixed end caps under
-it, as the half-density patch of the third round had.
+A hard blockage there failed the legalizer's check on the fixed end caps under it, as the
+half-density patch of the third round had. The band with relief at both levels cleared two of three
+draws, but not the flow's own draw (seed 1), and was not carried through a full flow in this round.
 
