@@ -96,6 +96,19 @@ proc relief_candidates {block dbu nets cx cy cells} {
   return [lmap entry [concat $signal_cells $clock_cells] {lindex $entry 1}]
 }
 
+# clock nets of a congestion report's edge that carry a non-default rule
+proc relief_ruled_clock_nets {block nets} {
+  set found {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"
+        && ![$net isDoNotTouch]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
 # The router ends its rounds once no edge is short of raw tracks, and may leave single tracks over
 # the reserve where every neighbouring edge is as full. Each such edge is taken in turn: the cells on
 # its nets, nearest first, are moved by a few sites or rows in a trial, and the changed nets routed
@@ -149,6 +162,27 @@ proc relieve_congestion {report rounds cells setup_loss} {
         }
         if {$relieved ne ""} {
           break
+        }
+      }
+      # A clock net with the tree's non-default rule takes three tracks of a layer with doubled
+      # spacing. Where no move relieves the edge, the rule comes off such a net through it; its
+      # width is the default one, so only the spacing to its neighbours changes.
+      if {$relieved eq ""} {
+        foreach name [relief_ruled_clock_nets $block $nets] {
+          set net [$block findNet $name]
+          set rule [$net getNonDefaultRule]
+          incr trials
+          begin_trial
+          $net setNonDefaultRule NULL
+          set result [follow_edits]
+          if {[dict get $result overflow] < $overflow && [dict get $result setup] >= $least_setup} {
+            end_trial -keep
+            incr kept
+            set overflow [dict get $result overflow]
+            set relieved "rule [$rule getName] taken off $name"
+            break
+          }
+          end_trial -undo
         }
       }
       if {$relieved eq ""} {
