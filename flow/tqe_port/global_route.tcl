@@ -24,10 +24,10 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/global_route.congestion.rpt
 
-# No cell is moved to relieve the last edges over the reserve here: every move changes the
-# partition's timing views, and with them the top's placement (run T13).
-write_overflow_report $reports_dir/global_route.overflow.txt \
-  [congestion_report_overflow $reports_dir/global_route.congestion.rpt]
+# Cells on the nets through each edge still over the reserve are moved a little where that
+# relieves it. The moves change the partition's timing views and with them the top's placement.
+set relief [relieve_congestion $reports_dir/global_route.congestion.rpt $relief_rounds $relief_cells $relief_setup_loss]
+write_overflow_report $reports_dir/global_route.overflow.txt $relief
 
 estimate_parasitics -global_routing
 report_clock_tree $reports_dir/global_route.tree.txt

@@ -48,6 +48,10 @@ set hold_margin 10
 # detailed routing starts only from global routes whose setup slack is no worse than this.
 set route_adjustment 0.25
 set route_least_slack -20
+# relief of the last edges over the reserve: rounds, cells tried an edge, setup that a move may cost (ps)
+set relief_rounds 4
+set relief_cells 20
+set relief_setup_loss 5
 
 # ECO on extracted wires
 # Sign-off extracts again and the top times the partition flat, a few picoseconds worse for hold.

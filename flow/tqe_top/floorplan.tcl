@@ -183,5 +183,16 @@ foreach inst $partitions {
   $band setMaxDensity $edge_band_density
 }
 
+# Port 3's interface wires from its east-edge pins turn round its north-east corner into the
+# north strip. With the strip's cells at full density against that edge, the gcell row that the
+# partition's north edge crosses carried 18 nets over 14 tracks (T13). Cells are held to half
+# density, as a soft limit, in a band along the topmost partition's north edge and its east band.
+set top_partition [lindex [lsort -integer -index 1 [lmap inst $partitions {list $inst [[$inst getBBox] yMax]}]] end 0]
+set box [$top_partition getBBox]
+set band [odb::dbBlockage_create $block [$box xMin] [$box yMax] \
+  [expr {[$box xMax] + int(round($edge_band * $dbu))}] [expr {[$box yMax] + int(round($north_band * $dbu))}]]
+$band setMaxDensity $edge_band_density
+$band setSoft
+
 report_area $reports_dir/floorplan.area.txt $partition_master $keepout_area
 save_stage floorplan

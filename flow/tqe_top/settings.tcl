@@ -43,6 +43,8 @@ set pointer_table {fakeregfile_128x64 {ptr_table}}
 set pointer_table_gap 2.0
 set edge_band 6.0
 set edge_band_density 50
+# height of the band along the topmost partition's north edge (um)
+set north_band 6.0
 set macro_halo 1.0
 # Wires into the pins nearest the gap between two macros of a column run through it, and a gap of
 # 1.08 um overflowed on M4 and M6 at global route beside the submission-buffer macros.
