@@ -72,6 +72,20 @@ proc save_stage {stage} {
   write_db $build_dir/$stage.odb
 }
 
+# A DEF placement blockage may be soft or partial, not both, and DEF readers stop on one that is
+# both (DEFPARS-6543). Such a blockage only steers the global placement: it is dropped before a
+# DEF is written, after the stage's database has been saved with it.
+proc drop_soft_partial_blockages {} {
+  set dropped 0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+      odb::dbBlockage_destroy $blockage
+      incr dropped
+    }
+  }
+  return $dropped
+}
+
 # The functional constraints hold the scan enable at 0, which hides the slews of its buffer tree.
 # Electrical repair sees the enable free, as shift drives it, and the constraints are read again.
 proc repair_design_with_scan_enable {} {

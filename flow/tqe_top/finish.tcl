@@ -13,16 +13,10 @@ check_placement -verbose
 set violations [count_route_violations $reports_dir/finish.violations.rpt]
 puts "finish: $violations violations"
 
-# The band along the topmost partition's north edge is soft and partial at once, which steers the
-# global placement as intended, but a DEF placement blockage may be only one of the two, and the
-# sign-off's DEF reader stops on it. With every cell placed it has no further use, and it is
-# dropped from the final database.
-set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft] && [$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
+# The band along the topmost partition's north edge is soft and partial at once, which a DEF
+# cannot hold. With every cell placed it has no further use, and it is dropped from the final
+# database.
+drop_soft_partial_blockages
 
 # layout for sign-off and the GDS, written before extraction
 save_stage finish

@@ -58,5 +58,7 @@ report_timing_stage place
 check_setup -verbose > $reports_dir/place.check_setup.txt
 
 save_stage place
+# the later stages load the band with the database; the DEF, which cannot hold it, leaves it out
+drop_soft_partial_blockages
 write_def $build_dir/place.def
 write_verilog $build_dir/place.v
