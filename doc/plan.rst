@@ -299,13 +299,13 @@ logic to the east beside the east-edge pins.
 .. image:: pictures/tqe_port.png
    :width: 360
 
-The partition's layout (P5), its cells shaded by unit where their names carry one and its pins by
+The partition's layout (P6), its cells shaded by unit where their names carry one and its pins by
 interface. Cells that synthesis named without their hierarchy, buffers and hold cells are grey.
 
 .. image:: pictures/tqe_top.png
    :width: 300
 
-The top's layout (T14).
+The top's layout (T16).
 
 Outline derivation
 ^^^^^^^^^^^^^^^^^^

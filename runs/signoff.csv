@@ -15,19 +15,19 @@ tqe_port,bench_responses_short,33
 tqe_port,bench_rx_stall_cycles,0
 tqe_port,bench_window_end_ns,7097
 tqe_port,bench_window_start_ns,2609
-tqe_port,cell_area_um2,3131.3
+tqe_port,cell_area_um2,3131.24
 tqe_port,core_area_um2,5233.58
 tqe_port,die_area_um2,5578.02
 tqe_port,excepted_endpoints,1520
 tqe_port,exceptions,18
-tqe_port,hold_slack_ns,0.011287
+tqe_port,hold_slack_ns,0.011391
 tqe_port,max_delays_ns,16.6665
 tqe_port,period_ns,1.111
-tqe_port,power_mw,2.00856
-tqe_port,setup_slack_ns,0.259294
+tqe_port,power_mw,2.00893
+tqe_port,setup_slack_ns,0.258384
 tqe_port,synth_cells,13508
 tqe_port,timed_endpoints,21830
-tqe_port,wire_length_um,142557
+tqe_port,wire_length_um,142558
 tqe_top,bench_backlog_commits,11
 tqe_top,bench_commits,40
 tqe_top,bench_cycles,10617
@@ -44,16 +44,16 @@ tqe_top,bench_responses_short,33
 tqe_top,bench_rx_stall_cycles,0
 tqe_top,bench_window_end_ns,7097
 tqe_top,bench_window_start_ns,2609
-tqe_top,cell_area_um2,9918.66
+tqe_top,cell_area_um2,9934.3
 tqe_top,core_area_um2,59879.7
 tqe_top,die_area_um2,60956.8
 tqe_top,excepted_endpoints,368
 tqe_top,exceptions,22
-tqe_top,hold_slack_ns,0.002973
+tqe_top,hold_slack_ns,0.001867
 tqe_top,max_delays_ns,13.333
 tqe_top,period_ns,1.111
-tqe_top,power_mw,59.7877
-tqe_top,setup_slack_ns,0.097077
-tqe_top,synth_cells,39482
+tqe_top,power_mw,59.7072
+tqe_top,setup_slack_ns,0.093496
+tqe_top,synth_cells,39444
 tqe_top,timed_endpoints,77266
-tqe_top,wire_length_um,711723
+tqe_top,wire_length_um,726118

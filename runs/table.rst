@@ -572,6 +572,56 @@ the global router's figure in tracks over its reserve, after the first route and
      - 0
      - 0
      - 9,919
+   * - T15b
+     - ``tqe_top`` on P6 with the north band, probes of the last edge's clock net (``top_overflow.rst``, seventh round)
+     - working trees of fac86d7
+     - global route
+     - +76.3 (``clk_core``)
+     - 
+     - 
+     - after the passes 5; after four rounds of relief 1; rule off the root net 4 of the 5
+     - 
+     - 
+   * - T16
+     - both levels, relief at both, north band, rule relief (``top_overflow.rst``, seventh round)
+     - eae1a19
+     - GDS
+     - +87.2 (``clk_core``)
+     - 0
+     - +6.9
+     - partition 12 / 2 / 0 (P6); top 6 / 24 / 5 / 0 after relief
+     - 0
+     - 9,934
+   * - S27
+     - ``tqe_port``, sign-off of P6 with ``--record``
+     - eae1a19
+     - SIGNOFF PASS
+     - +258.4
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 3,131
+   * - S28
+     - ``tqe_top``, sign-off of T16 with ``--record``
+     - eae1a19
+     - SIGNOFF FAIL (the DEF reader stopped on the soft partial band)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S29
+     - ``tqe_top``, sign-off of T16 with ``--record``, band dropped at finish
+     - 891a665
+     - SIGNOFF PASS
+     - +93.5
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 9,934
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -604,6 +654,12 @@ database. The plan judges the final figure, 58% and 52% with two points either s
    * - T14 (``tqe_top``)
      - 48.4% (17,765 of 36,668 um2)
      - 50.8% (18,626 of 36,668 um2)
+   * - P6 (``tqe_port``, T16)
+     - 57.5% (3,011 of 5,234 um2)
+     - 59.8% (3,131 of 5,234 um2)
+   * - T16 (``tqe_top``)
+     - 48.5% (17,776 of 36,668 um2)
+     - 50.8% (18,642 of 36,668 um2)
 
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
 ``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in ``port_signoff_2.rst``, P4 and S4 in
@@ -613,4 +669,5 @@ release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``, T10a, T10, S14, 
 ``top_overflow.rst``, the release run R3 with T10, S16, S17 and M7 in ``release_3.rst``, and T11a,
 T11, S18 and M8 in ``top_overflow.rst``, the release run R4 with T11, S19, S20 and M9 in
 ``release_4.rst``, and T12a, S21, T12b, T13, T14, S22 to S24 and T15a in ``top_overflow.rst``, and the release run R5
-with T14, S25, S26 and M10 in ``release_5.rst``.
+with T14, S25, S26 and M10 in ``release_5.rst``, T15b, T16, S27 to S29 and M11 in ``top_overflow.rst``, and
+the release run R6 with P6, T16, S30, S31 and M12 in ``release_6.rst``.

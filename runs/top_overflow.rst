@@ -1,5 +1,5 @@
-Top: global-route overflow, second to sixth rounds (T8 to T14)
-==============================================================
+Top: global-route overflow, second to seventh rounds (T8 to T16)
+================================================================
 
 T7 reached detailed routing with its global route 22 tracks over the router's reserve of a quarter
 of each layer after the first route and 32 after the repair (``runs/top_closure.rst``). Every edge
@@ -828,3 +828,106 @@ A hard blockage there failed the legalizer's check on the fixed end caps under i
 half-density patch of the third round had. The band with relief at both levels cleared two of three
 draws, but not the flow's own draw (seed 1), and was not carried through a full flow in this round.
 
+Seventh round: relief at both levels, the north band and the tree's rule (T15b, T16)
+------------------------------------------------------------------------------------
+
+The sixth round left the partition's global route 2 tracks over the reserve (P5), which the overflow
+check fails. Relief at the partition clears it with 2 moves, and the top, placed anew on the changed
+views, kept port 3's north-east corner over (T13). This round carried the band of T15a through the
+whole flow and found the cause of the one edge that relief left in the flow's own draw.
+
+In a probe (T15b), further route passes at the partition, as the top runs them, left the same 2 edges
+after the first pass, so the partition runs none. Its relief is back in its global-route stage as at
+fe09c00, with the same settings as the top's (4 rounds, 20 cells an edge, 5 ps of setup). Its 2 moves are those of T13 (``_18124_`` 1.08 um south, ``_18351_``
+5.4 um east, 2 kept of 35 tried), and the partition's DEF is the same file as T13's. This partition
+is P6.
+
+The band of T15a is kept in the top's floorplan: a placement blockage at half density, soft, 6 um tall,
+along the topmost partition's north edge and its east band (``north_band`` in the top's settings). With
+it, the top's first route on P6's views is 6 tracks over, 24 after the repair and 5 after the passes,
+and relief cleared four of the five edges with single moves in the interface strip. The fifth, as in
+T15a's first draw, is a horizontal edge at x 172.4 um, y 119.4 um, which four rounds of relief left
+(1,671 trials). It is one net: ``clknet_0__19920_``, the ``clk_core`` tree's root net from the root buffer
+at x 154.4 um, y 166.1 um to the level-two buffer ``clkbuf_2_2__f__19920_`` at x 174.8 um, y 119.1 um in
+the channel beside the west macro column. The net carries the tree's non-default rule (``CTS_NDR_0``: the
+default widths at twice the spacing), which the router counts as three tracks. The buffer sits under
+the VSS strap on M8 (y 118.6 to 120.2 um), where the M6 pads of the column's stacked vias leave two
+M6 tracks, and M6 is the only horizontal clock layer over the macros. Probes on that route (T15b,
+after the passes, overflow 5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflow (tracks)
+   * - the level-two buffer 0.54 to 4.32 um north or south, out of the strap's gcell row
+     - 5 to 18: its own output net, with the rule too, then crosses rows as full
+   * - the level-two buffer 2.16 or 5.4 um east or west
+     - 5 or 6 (the legalizer keeps it in the row)
+   * - the root buffer by up to 5.4 um
+     - 5
+   * - the rule taken off the root net, nothing moved
+     - 4: that edge clear, setup on the global routes unchanged (+76.3 ps)
+
+The rule only doubles the spacing; the widths are the default ones. Relief (``relieve_congestion``,
+59f53e0) therefore ends an edge that no move relieves by a trial on each clock net through it that
+carries the rule: the rule comes off, and stays off only where the overflow falls and setup keeps
+within the setup loss. Moves are tried first, so the rule comes off only where no move helps.
+
+T16 is the whole flow of both levels at 8 threads in the working build at eae1a19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T14
+     - T16
+   * - partition: global-route overflow, first route / after the repair / after relief (tracks)
+     - 12 / 2 / - (P5)
+     - 12 / 2 / 0 (P6, 2 moves)
+   * - top: first route / after the repair / after the passes / after relief (tracks)
+     - 3 / 8 / 3 / 0
+     - 6 / 24 / 5 / 0 (4 moves and the rule off the root net, 472 trials)
+   * - detailed-route violations, partition and top
+     - 0, 0
+     - 0, 0
+   * - setup at SS, hold at FF, top (ps, the flow's, final)
+     - +88.4, +3.8
+     - +87.2, +6.9
+   * - setup at SS, hold at FF, partition (ps, the flow's, final)
+     - 
+     - +241.2, +12.6
+   * - top's placed instances, cell area
+     - 56,564, 9,919 um2
+     - 56,317, 9,934 um2
+
+S27 signed off the partition (``--record``, SIGNOFF PASS, 27 checks, setup +258.4 ps, hold +11.4 ps).
+S28, the top's run in the same ``make signoff``, failed every check that loads the layout::
+
+   error run: openroad exited with 1: [WARNING ODB-0003] ERROR (DEFPARS-6543): The defined BLOCKAGES
+   PLACEMENT statement has either COMPONENT, PUSHDOWN, SOFT or PARTIAL defined.
+
+The band was written to the DEF as ``PLACEMENT + SOFT + PARTIAL 50``, which the DEF format does not
+allow. The finish stage now drops it before the final database and DEF are written (891a665); it only
+steers the global placement, and the cells and wires stay as placed and routed (the top's finish stage
+alone ran again).
+
+S29 ran the sign-off command with ``--record`` on T16 with the band dropped at finish, after S27::
+
+   PASS  routing      6 of 6 items passed, 585 s
+   PASS  drc          3 of 3 items passed, 1202 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS tqe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +93.5 ps and hold +1.9 ps at FF (S24: +97.1 and +3.0), power 59.71 mW, cell area 9,934.3 um2
+and wire length 726,118 um. The project's checks then ran on T16 in the working build (M11, in the
+order of ``make signoff``): the floorplan check on both final databases (8 and 15 passed, utilization
+59.8% and 50.8%), the overflow check (no edge over the reserve at either level), the scan shift of
+every routed chain (none wrong), the four-state reset check of both levels, the partition's
+measurements, and the top's flat timing in func mode at SS and FF and in shift mode at SS passed. The
+floorplan check at placement then stopped on the top's ``place.def`` with the same DEF error, so the
+place stage too drops the band, after saving its database, before the DEF is written (b4b3842). The
+later stages load the band with the database as before; a rerun of the flow in the working build gave
+the same final DEF and databases (equal md5), and the floorplan check at placement then read 48.5%.
+M11 was stopped there, before the top's flat timing in shift mode at FF and the IR measurement; the
+release run R6 ran every part (``runs/release_6.rst``).
