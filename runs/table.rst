@@ -622,6 +622,46 @@ the global router's figure in tracks over its reserve, after the first route and
      - 0
      - 0
      - 9,934
+   * - S30
+     - ``tqe_port``, ``--release`` in R6
+     - b4b3842
+     - SIGNOFF PASS
+     - +258.4
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 3,131
+   * - S31
+     - ``tqe_top``, ``--release`` in R6
+     - b4b3842
+     - SIGNOFF FAIL (record: wire length against T14's recorded figure)
+     - +93.5
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 9,934
+   * - S32
+     - ``tqe_port``, ``--release`` in R7
+     - 5e7d4ad
+     - SIGNOFF PASS
+     - +258.4
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 3,131
+   * - S33
+     - ``tqe_top``, ``--release`` in R7
+     - 5e7d4ad
+     - SIGNOFF PASS
+     - +93.5
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 9,934
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -670,4 +710,4 @@ release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``, T10a, T10, S14, 
 T11, S18 and M8 in ``top_overflow.rst``, the release run R4 with T11, S19, S20 and M9 in
 ``release_4.rst``, and T12a, S21, T12b, T13, T14, S22 to S24 and T15a in ``top_overflow.rst``, and the release run R5
 with T14, S25, S26 and M10 in ``release_5.rst``, T15b, T16, S27 to S29 and M11 in ``top_overflow.rst``, and
-the release run R6 with P6, T16, S30, S31 and M12 in ``release_6.rst``.
+the release runs R6 and R7 with P6, T16, S30 to S33 and M12 in ``release_6.rst``.

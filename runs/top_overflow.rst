@@ -930,4 +930,4 @@ place stage too drops the band, after saving its database, before the DEF is wri
 later stages load the band with the database as before; a rerun of the flow in the working build gave
 the same final DEF and databases (equal md5), and the floorplan check at placement then read 48.5%.
 M11 was stopped there, before the top's flat timing in shift mode at FF and the IR measurement; the
-release run R6 ran every part (``runs/release_6.rst``).
+release run R7 ran every part (``runs/release_6.rst``).
