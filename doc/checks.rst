@@ -188,7 +188,7 @@ must be found not equivalent.
 Results
 -------
 
-Runs on the layouts of the release run R5 (T14 and the partition), with ``make signoff``.
+Runs on the layouts of the release run R7 (T16 and P6), with ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +205,8 @@ Runs on the layouts of the release run R5 (T14 and the partition), with ``make s
      - pass, 15 of 15: utilization 50.8%, the pointer table in the north-east corner, no routed
        signal wire above M7 or in the keep-out, ten chains
    * - global-route overflow
-     - ``tqe_port``
-     - FAIL: 2 tracks over the reserve on 2 edges (listed in ``signoff/pending``)
-   * - global-route overflow
-     - ``tqe_top``
-     - pass: no edge over the reserve
+     - ``tqe_port``, ``tqe_top``
+     - pass: no edge over the reserve at either level
    * - scan shift, routed netlists
      - ``tqe_port``, ``tqe_top``
      - pass: the partition's two chains, 5,422 bits each; the top's ten chains, 34,832 bits each;

@@ -38,7 +38,7 @@ Size
 
 The requirements estimate about 22,000 instances a partition, 17,000 of the top's own and 105,000 placed
 in all. The tables give each unit's synthesized cells and what the layout adds, as ``make size-table``
-counts them on the final netlists of T11 (the partition's netlist is unchanged since P5). Synthesis
+counts them on the final netlists of T16 and P6 (release run R7). Synthesis
 names its combinational cells without their hierarchy, so each is counted with the unit that most of
 its loads belong to. Tap and fill cells are left out.
 
@@ -71,12 +71,12 @@ its loads belong to. Tap and fill cells are left out.
      - 358.7
    * - port buffers, repair buffers, tree, hold cells, ties
      - 
-     - 3,272
-     - 253.1
+     - 3,271
+     - 253.0
    * - all
      - 13,508
-     - 16,724
-     - 3,131.3
+     - 16,723
+     - 3,131.2
 
 .. list-table:: ``tqe_top``, the top's own cells
    :header-rows: 1
@@ -86,55 +86,55 @@ its loads belong to. Tap and fill cells are left out.
      - Final cells
      - Final area (um2)
    * - pointer table, update pipeline and queue configuration (``u_ptr_table``)
-     - 6,749
-     - 6,678
-     - 1,762.6
+     - 6,726
+     - 6,697
+     - 1,768.9
    * - merge (``u_merge``)
-     - 6,175
-     - 6,056
-     - 1,402.6
+     - 6,171
+     - 6,083
+     - 1,411.0
    * - write-data slices, four (``g_wrd_slice``)
-     - 5,662
-     - 5,659
-     - 1,179.6
+     - 5,656
+     - 5,655
+     - 1,180.3
    * - transmit request queues, four (``g_txr_queue``)
-     - 5,218
-     - 5,183
-     - 1,380.1
+     - 5,241
+     - 5,221
+     - 1,384.9
    * - tracker, register block, command slices, arbiter, tag list
-     - 11,897
-     - 11,638
-     - 2,167.1
+     - 11,888
+     - 11,718
+     - 2,176.6
    * - submission and completion buffers, response builder, other
-     - 3,781
-     - 3,683
-     - 582.8
+     - 3,762
+     - 3,713
+     - 592.2
    * - port and repair buffers, tie cells
      - 
-     - 7,507
-     - 551.7
+     - 8,294
+     - 619.1
    * - clock tree
      - 
-     - 1,840
-     - 293.1
+     - 1,722
+     - 284.1
    * - hold cells
      - 
-     - 8,298
-     - 598.0
+     - 7,214
+     - 517.0
    * - all
-     - 39,482
-     - 56,542
-     - 9,917.6
+     - 39,444
+     - 56,317
+     - 9,934.3
 
 A partition is 24% under its estimate at the largest accepted FIFO depth. The top's own logic
 synthesizes to 2.3 times its estimate: the estimate left out the register slices on every partition
 interface, the merge lanes with their beat registers, and the per-queue configuration table of the
-pointer pipeline (128 queues of size and ratio). Placement then adds 7,143 buffers on the top's
-2,180 ports and on the nets that cross the die, 1,840 clock-tree buffers and 8,298 hold cells. In
+pointer pipeline (128 queues of size and ratio). Placement then adds 8,032 buffers on the top's
+2,180 ports and on the nets that cross the die, 1,722 clock-tree buffers and 7,214 hold cells. In
 release run R1 the place-and-route tool's crosstalk cures, which no limit asks for, had added about
 8,900 more repair buffers (64,013 cells); they are off since T9 (``runs/top_overflow.rst``). The
-planned sizes are these measured figures, about 123,400 placed instances in all (4 x 16,724 +
-56,542). Nothing is added to approach the estimate and no function is cut to meet it.
+planned sizes are these measured figures, about 123,200 placed instances in all (4 x 16,723 +
+56,317). Nothing is added to approach the estimate and no function is cut to meet it.
 
 Memories
 --------
