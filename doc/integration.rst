@@ -6,10 +6,9 @@ Integration
 keep-out that it leaves free for the process monitor and thermal sensor. Positions are in um from the
 block's south-west corner, in the block's own orientation.
 
-Figures come from the release run R4 of the run table (Runs): T11 (the top's layout), P5 (the
-partition's, whose files R4 rebuilt unchanged), S19 and S20 (their sign-off runs) and M9 (the
-project's measurements on them). Pin positions and the keep-out were read from the final DEF of T4,
-whose floorplan script placed the pins and the keep-out exactly as T11's does.
+Figures come from the release run R7 of the run table (Runs): T16 (the top's layout), P6 (the
+partition's), S32 and S33 (their sign-off runs) and M12 (the project's measurements on them). Pin
+positions and the keep-out were read from the final DEF of T16.
 
 Outline and placement
 ---------------------
@@ -62,7 +61,7 @@ Pins
 Every signal pin sits on the die edge. Pins on the west and east edges are M4 shapes 84 nm deep and
 24 nm wide, pins on the north and south edges are M5 shapes 84 nm deep, and the clock and reset pins
 are M7 shapes 70 nm deep and 32 nm wide. Spans give the first and last pin centre along the edge, y on
-the west and east edges and x on the north and south edges, from the final DEF of T4.
+the west and east edges and x on the north and south edges, from the final DEF of T16.
 
 .. list-table::
    :header-rows: 1
@@ -144,13 +143,13 @@ the west and east edges and x on the north and south edges, from the final DEF o
      - east
      - M4
      - 130
-     - 1.452 to 97.404
+     - 1.452 to 97.356
    * - DMA stream
      - ``dma_*``
      - east
      - M4
      - 332
-     - 97.932 to 194.220
+     - 97.884 to 194.220
    * - back-end submissions
      - ``be_sq_*``
      - east
@@ -227,7 +226,7 @@ and the hold uncertainty is 8 ps.
 
 The block builds its own trees. The table gives the late arrival of the rising edge at the registers,
 earliest to latest, counted from the input of the first cell behind the clock pin, with the
-constraints' 5% derate (M9). The port budgets count from the mean arrival at the block's registers
+constraints' 5% derate (M12). The port budgets count from the mean arrival at the block's registers
 (see Port budgets), so the chip must clock a neighbour's registers that face the block at that time
 for the budgets to hold.
 
@@ -239,42 +238,42 @@ for the budgets to hold.
      - TT
      - FF
    * - ``clk_core``, the top's own
-     - 366.5 to 406.3
-     - 277.3 to 302.1
-     - 224.0 to 250.3
+     - 359.5 to 406.5
+     - 269.1 to 301.1
+     - 213.9 to 246.9
    * - ``clk_core``, the top's own, mean
-     - 386.7
+     - 377.9
      - not measured
-     - 235.9
+     - 226.9
    * - ``clk_core``, the partitions'
-     - 384.2 to 397.5
-     - 291.0 to 299.9
-     - 237.3 to 246.2
+     - 361.7 to 383.3
+     - 266.8 to 285.0
+     - 213.0 to 231.0
    * - ``clk_p0``
-     - 318.9 to 332.5
-     - 240.7 to 248.8
-     - 195.5 to 203.0
+     - 320.6 to 333.9
+     - 242.7 to 250.7
+     - 197.6 to 205.1
    * - ``clk_p1``
-     - 293.6 to 307.2
-     - 221.8 to 229.9
-     - 179.8 to 187.4
+     - 296.7 to 310.0
+     - 224.7 to 232.7
+     - 182.5 to 190.0
    * - ``clk_p2``
-     - 275.5 to 289.1
-     - 205.8 to 213.9
-     - 165.1 to 172.6
+     - 275.8 to 289.1
+     - 206.0 to 214.0
+     - 165.2 to 172.6
    * - ``clk_p3``
-     - 266.6 to 280.2
-     - 193.5 to 201.6
-     - 151.2 to 158.7
+     - 265.2 to 278.5
+     - 192.6 to 200.6
+     - 150.6 to 158.0
    * - ``clk_reg``
-     - 172.1 to 176.4
-     - 127.9 to 133.0
-     - 102.9 to 109.6
+     - 202.4 to 212.1
+     - 145.5 to 150.4
+     - 113.6 to 116.9
 
 The clock pins of the pointer table and of the four submission-buffer macros are clocked early on
 purpose by scheduled offsets, which the block's tree builds (Constraints, section Clocking). The chip
 needs to do nothing for them. Each offset is the mean arrival at the top's own ``clk_core`` registers
-less the pin's own arrival (M9), and rests on the macros' typical views. The hand-off folder holds the
+less the pin's own arrival (M12), and rests on the macros' typical views. The hand-off folder holds the
 full offset table with the slack of each path with and without its offset.
 
 .. list-table:: Scheduled offsets (ps)
@@ -284,23 +283,23 @@ full offset table with the slack of each path with and without its offset.
      - SS
      - FF
    * - ``u_ptr_table.u_rows.u_macro/rclk``
-     - 109.8
-     - 56.1
+     - 84.8
+     - 43.4
    * - ``u_ptr_table.u_rows.u_macro/wclk``
-     - 110.5
-     - 56.7
+     - 85.5
+     - 44.0
    * - ``u_sq_buffer.g_macro[0].u_entry.u_macro/clk``
-     - 87.4
-     - 46.1
+     - 97.9
+     - 55.0
    * - ``u_sq_buffer.g_macro[1].u_entry.u_macro/clk``
-     - 93.9
-     - 53.8
+     - 87.5
+     - 47.5
    * - ``u_sq_buffer.g_macro[2].u_entry.u_macro/clk``
-     - 98.9
-     - 54.1
+     - 91.6
+     - 51.7
    * - ``u_sq_buffer.g_macro[3].u_entry.u_macro/clk``
-     - 93.9
-     - 53.7
+     - 88.1
+     - 48.1
 
 Resets
 ------
@@ -453,19 +452,19 @@ analysis again (``signoff/feed_points.py`` writes the feed points). The analysis
      - 54 points a rail, where the top's M7 straps cross its M6 pins
      - 0.21%
      - 0.23%
-     - S19
+     - S32
    * - ``tqe_top``
      - 2%
      - points on the M9 straps under the bumps
      - 1.78%
-     - 1.90%
-     - S20
+     - 1.89%
+     - S33
    * - both levels
      - 3%
      - 
      - 1.99%
-     - 2.13%
-     - M9
+     - 2.12%
+     - M12
 
 Port budgets
 ------------
@@ -606,17 +605,19 @@ Open items
   back-end completes the command.
 - A port reset holds the command commits of every port for up to about 1,000 core cycles during its
   sweep, and the other ports' receive streams can be held for that time.
-- The MAC input paths carry about 120 ps of hold padding at FF, because the budgets let the MAC's data
-  change at the clock's edge at the block's pin while the partitions capture it behind their own
-  trees. A MAC that holds its data longer than the budget's minimum of 0 leaves that padding unused.
+- The MAC input paths carry about 120 ps of hold padding at FF (M12), because the budgets let the
+  MAC's data change at the clock's edge at the block's pin while the partitions capture it behind
+  their own trees. A MAC that holds its data longer than the budget's minimum of 0 leaves that
+  padding unused.
 - The memory macros have no layout in the kit, so they are empty cells in the GDS, and sign-off's DRC
   took them as their LEF pins. Memories with layouts and views of their own would change every figure
   in the last table of Views.
 - The constraint files source the sign-off command's ``at_mean_arrival``; a chip session without it
   must give each budget's reference register by hand, as the finished layout's own constraint file
   does for the functional mode.
-- The block holds more placed instances than the 105,000 of the plan, 123,438 with its partitions
-  (Kilgore-TQE plan, section Size).
-- The block's sign-off hold slack is +2.6 ps (S20), on MAC inputs into the partitions' pins as the
-  partition's timing view models them; flat timing across the hierarchy reads +3.3 ps at FF, on a
-  back-end input (M9).
+- The block holds 123,209 placed instances with its partitions (S32 and S33), more than the 105,000
+  of the plan (Kilgore-TQE plan, section Size).
+- The block's sign-off hold slack is +1.9 ps at FF (S33), on a MAC input into a partition's pin as the
+  partition's timing view models it (``p0_rx_data[97]`` to ``u_port0/mac_rx_data[97]``). Flat timing
+  across the hierarchy reads +6.9 ps at FF, on a scan-shift link between two of the top's own
+  registers in the transmit-response queues (M12).
