@@ -109,12 +109,47 @@ proc relief_ruled_clock_nets {block nets} {
   return $found
 }
 
+# Release 1.5's last step on an edge that no move relieves: a clock net through it that carries the
+# tree's non-default rule (three tracks of a layer with doubled spacing) loses the rule in a trial,
+# kept on the moves' terms. The width stays the default one and only the spacing to the neighbours
+# changes, but that spacing is a margin that the block keeps on its clock nets.
+proc relief_take_clock_rule {block nets least_setup overflow_name trials_name kept_name} {
+  upvar $overflow_name overflow $trials_name trials $kept_name kept
+  foreach name [relief_ruled_clock_nets $block $nets] {
+    set net [$block findNet $name]
+    set rule [$net getNonDefaultRule]
+    incr trials
+    begin_trial
+    $net setNonDefaultRule NULL
+    set result [follow_edits]
+    if {[dict get $result overflow] < $overflow && [dict get $result setup] >= $least_setup} {
+      end_trial -keep
+      incr kept
+      set overflow [dict get $result overflow]
+      return "rule [$rule getName] taken off $name"
+    }
+    end_trial -undo
+  }
+  return ""
+}
+
 # The router ends its rounds once no edge is short of raw tracks, and may leave single tracks over
 # the reserve where every neighbouring edge is as full. Each such edge is taken in turn: the cells on
 # its nets, nearest first, are moved by a few sites or rows in a trial, and the changed nets routed
 # again. A move is kept only where the overflow falls and setup stays within setup_loss of the
-# route before the relief. Returns a dict of overflow (tracks), edges, setup and hold.
+# route before the relief. No net loses its non-default rule. Returns a dict of overflow (tracks),
+# edges, setup and hold.
+proc relieve_edges {report rounds cells setup_loss} {
+  return [relief_rounds $report $rounds $cells $setup_loss 0]
+}
+
+# The global-route stages of release 1.5 call this name, and release 1.6 is an ECO on that release's
+# databases, which must rebuild exactly: their relief takes the rule off as before.
 proc relieve_congestion {report rounds cells setup_loss} {
+  return [relief_rounds $report $rounds $cells $setup_loss 1]
+}
+
+proc relief_rounds {report rounds cells setup_loss take_rules} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   # moves across the edge's wires first (east or west of a vertical edge), then along them; the
@@ -164,26 +199,8 @@ proc relieve_congestion {report rounds cells setup_loss} {
           break
         }
       }
-      # A clock net with the tree's non-default rule takes three tracks of a layer with doubled
-      # spacing. Where no move relieves the edge, the rule comes off such a net through it; its
-      # width is the default one, so only the spacing to its neighbours changes.
-      if {$relieved eq ""} {
-        foreach name [relief_ruled_clock_nets $block $nets] {
-          set net [$block findNet $name]
-          set rule [$net getNonDefaultRule]
-          incr trials
-          begin_trial
-          $net setNonDefaultRule NULL
-          set result [follow_edits]
-          if {[dict get $result overflow] < $overflow && [dict get $result setup] >= $least_setup} {
-            end_trial -keep
-            incr kept
-            set overflow [dict get $result overflow]
-            set relieved "rule [$rule getName] taken off $name"
-            break
-          }
-          end_trial -undo
-        }
+      if {$relieved eq "" && $take_rules} {
+        set relieved [relief_take_clock_rule $block $nets $least_setup overflow trials kept]
       }
       if {$relieved eq ""} {
         puts "relief: $direction edge at ($cx, $cy) kept its overflow"
