@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by reading it for ordinary
 operation, for limits, errors and mode changes, and for its budgets. A second reading of the plan added
 the cases R2-1 to R2-5. Each row gives the failing case, its severity, the fix now in the specification
-and the test or run that covers it. Every bench run named here passes on the RTL at the commit of the
-partition's second sign-off run, and a case marked *open* is not covered.
+and the test or run that covers it. Every bench run named in the rows from DR-1 to R2-5 passes on the RTL
+at the commit of the partition's second sign-off run, except those of R2-4. The runs of R2-4, like those
+of rows A-1 to A-9, refer to the bench of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +113,10 @@ partition's second sign-off run, and a case marked *open* is not covered.
      - A write whose data frame is lost (RX_ID corrupted, or the port reset after its transfer-ready
        left) never ends. The host aborts with ABTS, which the plan does not handle, and the tag is lost.
      - high
-     - For a port reset, the abort of R2-1 ends every open write. ABTS handling is not built yet: the
-       tag stays allocated until the back-end completes the command.
-     - not built (open)
+     - For a port reset, the abort of R2-1 ends every open write. Release 1.6 adds ABTS handling by the
+       exchange abort rules: a matching write is orphaned and gets its abort closing beat and a BA_ACC,
+       and its tag is freed at the back-end's completion.
+     - bench run ``test=abort_lost_frame`` and the other abort runs of A-1 to A-8
    * - R2-5
      - The tracker row has no room for a transferred length next to the command's, and read data does
        not pass through the block, so a good read would report 0 bytes.
@@ -123,3 +125,99 @@ partition's second sign-off run, and a case marked *open* is not covered.
        that the top replaces with SQ head and SQ identifier. The tracker keeps only the command's data
        length.
      - bench run ``test=responses``
+
+Release 1.6 abort
+-----------------
+
+The abort specification of release 1.6 was read once more before the RTL was changed, by a reader who
+had not written it, looking for faults across the abort cases and the units that an abort crosses
+(tracker, arbiter, response builder, merge, transmit request queue and both partition paths). The
+specification and the RTL of release 1.6 follow the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - A-1
+     - A write is aborted while ``dma_tready`` is low, so its closing beat waits, and the back-end then
+       completes it. The tag is freed because no frame of it is forwarded, the next command takes it,
+       and the old closing beat ends the new command's data.
+     - high
+     - A tag is freed only once no port forwards a frame of it and its abort closing beat, if one is
+       pending, has been taken on ``dma_``. The merge's free check waits on that beat, which also
+       closes the same hole after a port reset's sweep, open in release 1.5.
+     - bench run ``test=abort_free``, assertion that no command is committed with a tag whose closing
+       beat is pending, exchange model
+   * - A-2
+     - The decision gave BA_ACC to any matching tag, a read's included. Read data does not pass through
+       the top and the back-end is not told, so the host frees the OX_ID while the read's data can
+       still arrive with it.
+     - high
+     - BA_ACC only for a matching write. A matching read or command without data gets BA_RJT (0x09,
+       0x00), is not orphaned, and its response still leaves.
+     - bench run ``test=abort_read``
+   * - A-3
+     - An abort waits on the response builder's hold of its tag. Meanwhile the host, having the
+       response, reuses the OX_ID for a new command, which is committed with the freed tag, and the
+       abort then orphans it and replies BA_ACC.
+     - high
+     - While an abort is undecided, the arbiter takes no last beat of a command IU of any port, so an
+       abort reads the tracker before any command IU taken after it is committed.
+     - bench run ``test=abort_commit_hold``, assertion that no command is committed while an abort is
+       undecided
+   * - A-4
+     - The case of a frame in flight asked for the closing beat straight after that frame. A short later
+       frame of the tag, admitted before the abort, is forwarded in between, and which frames sent before
+       the ABTS are forwarded depends on timing that the bench cannot see.
+     - medium
+     - Every frame sent before the ABTS is forwarded or dropped whole and counted, the two add up to the
+       frames sent, the closing beat follows every forwarded frame, and no beat of the tag follows it
+       before the tag's next commit.
+     - bench run ``test=abort_partial``, assertion in the DMA checker that no beat of a tag follows its
+       closing beat before the tag's next commit
+   * - A-5
+     - Nothing required the back-end to complete a write whose data ended with a closing beat, which can
+       come before the entry. A back-end that waits for the data never completes the tag, and after 256
+       such aborts every command is rejected until ``rst_core_n``.
+     - medium
+     - The back-end completes every entry it takes. For a write the closing beat ends the command's data
+       with an error, and it may come before the entry reaches the back-end.
+     - bench run ``test=abort_many``: more than 256 write aborts, some with ``be_sq_ready`` held low,
+       with a back-end that completes a write only after its data or its closing beat has been seen on
+       ``dma_``
+   * - A-6
+     - An ABTS with RX_ID 0xFFFF for a read in progress got BA_RJT with logical error and invalid
+       OX_ID-RX_ID combination, which tells the host that no such exchange exists. A host that then
+       reuses the OX_ID takes the read's later response for its new command.
+     - medium
+     - BA_RJT has two reasons: 0x09, 0x00 (unable to perform command request) for RX_ID 0xFFFF and for a
+       matching row that is not a write, and 0x03, 0x03 for RX_ID 256 to 0xFFFE and for a row that does
+       not match. Bit 59 of the first ``txr_`` beat selects the first.
+     - bench runs ``test=abort_queued`` and ``test=abort_other``, reason bytes of every BA_RJT
+   * - A-7
+     - Two write aborts meet one closing-beat register, shared with the sweep, while ``dma_tready``
+       stalls the first beat. The second abort either waits, against "BA_ACC at once", or overwrites the
+       first request, and a closing beat is lost.
+     - low
+     - An abort that orphans a write waits until the closing-beat path is free, and its reply waits with
+       it. The BA_ACC is sent without waiting for the back-end's completion. The top holds every abort
+       while any closing beat is pending.
+     - bench run ``test=abort_twice``, assertion that the closing-beat request is never loaded while it
+       is valid and not taken
+   * - A-8
+     - The specification promised one reply to every good abort beat, while the reset cases drop or lose
+       it. A bench written from the first rule fails a correct design under ``rst_pN_n``.
+     - low
+     - One reply for every abort beat with ``cmd_error`` 0, unless its port counts as down when the
+       reply is queued, or ``rst_core_n`` comes first.
+     - bench run ``test=abort_reset``
+   * - A-9
+     - Row R2-4 still listed ABTS handling as not built, with no test.
+     - low
+     - R2-4 names the abort handling of release 1.6 and its runs.
+     - row R2-4

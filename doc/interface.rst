@@ -214,16 +214,16 @@ the clock ``clk_mac``. All other partition ports are on ``clk_core``.
    * - ``cmd_data``
      - out
      - 128
-     - command IU beat
+     - command IU beat, or the single beat of an ABTS
    * - ``cmd_last``
      - out
      - 1
-     - last of the five beats
+     - last of the five beats of a command IU, and set on the beat of an ABTS
    * - ``cmd_error``
      - out
      - 1
-     - with ``cmd_last``: the frame failed its CRC, had another length than 124 bytes, or was cut by a
-       reset or by a ``sop`` before its ``eop``
+     - with ``cmd_last``: the frame failed its CRC, or a command IU had another length than 124 bytes or
+       was cut by a reset or by a ``sop`` before its ``eop``
    * - ``cmd_valid``, ``cmd_ready``
      - out, in
      - 1
@@ -370,6 +370,10 @@ classified by its header.
      - 0x28
      - 29 to 2,140 bytes, RX_ID below 256
      - write data
+   * - 0x81
+     - 0x00
+     - 28 bytes
+     - ABTS
    * - other
      - 
      - 
@@ -377,8 +381,10 @@ classified by its header.
 
 A frame that has R_CTL 0x01 and TYPE 0x28 with RX_ID of 256 or more is dropped too. A command IU of
 another length is dropped as well, but from 65 bytes on its beats have left before its length is
-known, so it ends on ``cmd_`` with ``cmd_error``. D_ID, CS_CTL and F_CTL are not checked. Every received frame gives one ``sts_rx_frame`` pulse, and each one with a
-bad CRC one ``sts_crc_error`` pulse. A data frame longer than 2,140 bytes ends on ``wrd_`` at the 2,140th
+known, so it ends on ``cmd_`` with ``cmd_error``. An ABTS of another length than 28 bytes is dropped and
+counted by ``sts_drop``. The partition does not check the RX_ID of an ABTS. D_ID, CS_CTL and F_CTL are
+not checked in any class, nor are SEQ_ID, SEQ_CNT and the parameter field of an ABTS. Every received
+frame gives one ``sts_rx_frame`` pulse, and each one with a bad CRC one ``sts_crc_error`` pulse. A data frame longer than 2,140 bytes ends on ``wrd_`` at the 2,140th
 byte with ``wrd_error``, and the rest of it is discarded.
 
 Command IU
@@ -431,6 +437,39 @@ Beats 1 to 4 carry submission-entry bytes 0 to 15, 16 to 31, 32 to 47 and 48 to 
 quarter in lane *i*. In the frame these are words 3 to 6, so no shift is needed. Beat 4 has ``cmd_last``,
 and ``cmd_error`` is 1 there if the frame's CRC was bad.
 
+ABTS
+^^^^
+
+An ABTS (abort sequence, basic link service) has no payload, so it is the 24-byte header and the CRC,
+two words on the MAC stream. The partition sends it on ``cmd_`` as one beat with ``cmd_last`` 1, once
+its last word and with it the CRC result are known. ``cmd_error`` is 1 if its CRC was bad. An ABTS cut by
+a reset or by a ``sop`` sends nothing.
+
+.. list-table:: Abort beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Source
+   * - ``[23:0]``
+     - S_ID
+     - header bytes 5 to 7
+   * - ``[39:24]``
+     - OX_ID
+     - header bytes 16 to 17
+   * - ``[55:40]``
+     - RX_ID
+     - header bytes 18 to 19
+   * - ``[126:56]``
+     - 0
+     - 
+   * - ``[127]``
+     - 1, abort marker
+     - 
+
+Beat 0 of a command IU has bit 127 at 0 and never carries ``cmd_last``, so a one-beat message on
+``cmd_`` is always an ABTS.
+
 Write data
 ^^^^^^^^^^
 
@@ -453,22 +492,28 @@ The top sends a transmit request on ``txr_`` as two beats.
    * - ``[39:24]``
      - OX_ID
    * - ``[55:40]``
-     - RX_ID (the tag, or 0xFFFF for a rejected command)
+     - RX_ID (the tag, 0xFFFF for a rejected command, or the RX_ID of the ABTS for a reply)
    * - ``[56]``
-     - kind: 0 transfer-ready, 1 response
+     - kind: 0 transfer-ready or basic link service reply, 1 response
    * - ``[57]``
-     - extended response
-   * - ``[63:58]``
+     - with kind 1, extended response; with kind 0, basic link service reply
+   * - ``[58]``
+     - with a basic link service reply, 0 for BA_ACC and 1 for BA_RJT
+   * - ``[59]``
+     - with a BA_RJT, 1 for reason 0x09 with explanation 0x00, and 0 for reason 0x03 with explanation
+       0x03
+   * - ``[63:60]``
      - 0
    * - ``[95:64]``
-     - transfer-ready: relative offset; response: response sequence number
+     - transfer-ready: relative offset; response: response sequence number; reply: 0
    * - ``[127:96]``
-     - transfer-ready: burst length; response: transferred length
+     - transfer-ready: burst length; response: transferred length; reply: 0
 
-Beat 1 carries the 16-byte completion entry of a response, and zero for a transfer-ready.
+Beat 1 carries the 16-byte completion entry of a response, and zero for a transfer-ready or a reply.
+The top never sets bit 57 in a transfer-ready request, nor bit 59 without bit 58.
 
-The partition builds one frame from each request. S_ID is ``cfg_fcid``, TYPE 0x28, CS_CTL, SEQ_ID, DF_CTL,
-SEQ_CNT and the parameter field are 0.
+The partition builds one frame from each request. S_ID is ``cfg_fcid``, and CS_CTL, SEQ_ID, DF_CTL,
+SEQ_CNT and the parameter field are 0. TYPE is 0x28, and 0x00 for BA_ACC and BA_RJT.
 
 .. list-table::
    :header-rows: 1
@@ -494,9 +539,36 @@ SEQ_CNT and the parameter field are 0.
      - status code 0x0000 (2), IU length 0x0008 (2), response sequence number (4), transferred length
        (4), 4 zero bytes, completion entry (16)
      - 60
+   * - BA_ACC
+     - 0x84
+     - 0x990000
+     - SEQ_ID validity 0x00, SEQ_ID 0x00, 2 zero bytes, OX_ID (2), RX_ID (2), low SEQ_CNT 0x0000 (2), high
+       SEQ_CNT 0xFFFF (2)
+     - 40
+   * - BA_RJT
+     - 0x85
+     - 0x990000
+     - reserved 0x00, reason code (1), reason explanation (1), vendor unique 0x00
+     - 32
 
-Frames leave ``mac_tx_`` in request order, each as consecutive words with ``valid`` held until the
-last word is taken.
+A BA_ACC repeats the OX_ID and RX_ID of its header in its payload. A BA_RJT carries one of two reasons,
+selected by bit 59 of the request.
+
+.. list-table:: BA_RJT reasons
+   :header-rows: 1
+
+   * - Bit 59
+     - Reason code
+     - Reason explanation
+   * - 0
+     - 0x03, logical error
+     - 0x03, invalid OX_ID-RX_ID combination
+   * - 1
+     - 0x09, unable to perform command request
+     - 0x00, no additional explanation
+
+Frames leave ``mac_tx_`` in request
+order, each as consecutive words with ``valid`` held until the last word is taken.
 
 Back-end interface
 ------------------
@@ -530,6 +602,11 @@ order in which their command IUs were committed.
 The top fills in SQ head, SQ identifier, phase and the host's command identifier before it sends the
 completion entry in a response.
 
+The back-end must complete every entry it takes, including that of an aborted exchange, because a tag
+is freed only at its completion. For a write whose tag has been orphaned, the abort closing beat on
+``dma_`` ends the command's data with an error, and the back-end completes the command without waiting
+for more data.
+
 DMA stream
 ----------
 
@@ -537,9 +614,16 @@ Each admitted write-data frame leaves on ``dma_`` as beats of up to 32 bytes. Be
 its ``wrd_`` beats 2*k* and 2*k*+1 in lanes 0 to 15 and 16 to 31. ``dma_tkeep`` is all ones except on a
 frame's last beat, where it covers the frame's remaining bytes from lane 0 up. ``dma_tid`` is the tag,
 ``dma_tuser[31:0]`` the relative offset of the beat's byte 0 and ``dma_tuser[32]`` on the last beat is 1
-if the frame failed its CRC, was cut, or its command was aborted. Beats of different tags interleave,
-and the beats of one tag keep their order. An abort closing beat has ``dma_tkeep`` 0, ``dma_tlast`` 1 and
-the error bit 1. The DMA engine commits a frame only at a ``dma_tlast`` without the error bit.
+if the frame failed its CRC or was cut. Beats of different tags interleave, and the beats of one tag keep
+their order. The DMA engine commits a frame only at a ``dma_tlast`` without the error bit.
+
+A write whose tag is orphaned, by a port reset or by an ABTS, gets exactly one abort closing beat, with
+``dma_tkeep`` 0, ``dma_tlast`` 1, ``dma_tuser[31:0]`` 0 and the error bit 1. It tells the DMA engine that
+the command's data will not be completed. It can come before the command's entry has left on ``be_sq_``.
+After it no beat with that ``dma_tid`` leaves until the tag is committed again. When an ABTS orphans the tag, the closing beat follows the last beat of every frame
+of the tag that was admitted before, and such a frame is forwarded to its end with its own error bit, so
+a good one is committed before the closing beat. Frames of the tag whose admission comes later are
+dropped and counted. The order after a port reset is given in Resets of one domain.
 
 Commands and tags
 -----------------
@@ -564,8 +648,8 @@ before all of its data has arrived. Its later frames are then dropped by this ch
 flight at the completion, the tag is held until that frame ends.
 
 A command whose port's link is down when it would be committed is dropped without a tag or a response.
-The host reuses an S_ID and OX_ID pair only after the exchange's response or a link reset, and sends
-write data only after a transfer-ready.
+The host reuses an S_ID and OX_ID pair only after the exchange's response, a BA_ACC for the exchange or a
+link reset, and sends write data only after a transfer-ready.
 
 A back-end completion whose tag is not in use is dropped and counted. Otherwise the response builder
 waits until no port is forwarding a data frame of that tag, so that a failure marked at the frame's end
@@ -584,8 +668,187 @@ status is the back-end's, except that a failed tag with a back-end status of 0 g
 
 A port forwards a data frame from the cycle in which its first beat enters the top's merge until its
 last beat is taken on ``dma_``. The tag is freed after the response is queued, once no port is
-forwarding a data frame of the tag. A data frame of the tag admitted between the completion and the
+forwarding a data frame of the tag and the tag's abort closing beat, if it has one, has been taken on
+``dma_``. Otherwise a closing beat held back by ``dma_tready`` could reach the DMA engine after the tag
+has been committed to a new command. A data frame of the tag admitted between the completion and the
 free is still forwarded, but no longer changes the response.
+
+Exchange abort
+--------------
+
+A host aborts an exchange with an ABTS, which names the exchange by S_ID, OX_ID and RX_ID. The top
+answers every abort beat with ``cmd_error`` 0 with one reply on the port that received it, unless the
+port counts as down when the reply is queued, or ``rst_core_n`` is asserted first. The reply is a BA_ACC
+when the top holds the exchange as a write and has ended it, and a BA_RJT otherwise. It carries the
+ABTS's S_ID as D_ID and its OX_ID and RX_ID unchanged. An abort beat with ``cmd_error`` 1 is dropped
+without a reply, and the host's ABTS timer recovers. An abort makes no pointer-table update and has no
+counter of its own. The ABTS is counted by RX_FRAMES, and by CRC_ERRORS or RX_DROPS when the partition
+finds it bad, and the reply by TX_FRAMES.
+
+The arbiter takes an abort beat under the same conditions as the last beat of a command IU, and only
+once the reply of every earlier abort has been queued or dropped, so the top decides one abort at a time
+in the order in which it takes the beats. An abort is undecided from the cycle in which the arbiter takes
+its beat until its reply is queued or dropped. While an abort is undecided, the arbiter takes no last
+beat of a command IU from any port, so an abort reads the tracker before any command IU taken after it
+is committed. The commands of every port can therefore wait as long as an abort does. An ABTS follows
+every earlier command IU of its port in the port's receive stream, so each of them has been committed,
+rejected or dropped before the abort is decided.
+
+.. list-table:: Abort decision
+   :header-rows: 1
+   :widths: 40 34 10 16
+
+   * - RX_ID and tracker row
+     - Effect
+     - Reply
+     - BA_RJT reason and explanation
+   * - RX_ID 0xFFFF
+     - none, the tracker is not read
+     - BA_RJT
+     - 0x09, 0x00
+   * - RX_ID 256 to 0xFFFE
+     - none, the tracker is not read
+     - BA_RJT
+     - 0x03, 0x03
+   * - RX_ID below 256, and tag ``RX_ID[7:0]`` is in use, was committed on the receiving port with the
+       ABTS's S_ID and OX_ID, is a write and is not orphaned
+     - the tag is marked failed and orphaned, and gets one abort closing beat
+     - BA_ACC
+     - 
+   * - the same, with the tag already orphaned
+     - none
+     - BA_ACC
+     - 
+   * - the same row, but not a write (a read or a command without data)
+     - none, the exchange goes on and its response leaves at its completion
+     - BA_RJT
+     - 0x09, 0x00
+   * - RX_ID below 256 and any other row: tag free, committed on another port, or with another S_ID or
+       OX_ID
+     - none
+     - BA_RJT
+     - 0x03, 0x03
+
+A write command with a data length of 0 has the write flag, so it counts as a write here and gets a
+BA_ACC and an abort closing beat. A read cannot be stopped by the top, since its data does not pass
+through it, so an abort neither fails nor orphans a read, and TAGS_IN_USE does not change.
+
+A tag orphaned by an ABTS is handled as after a port reset. Its submission entry still goes to the
+back-end if it has not left yet, since entries are never withdrawn. Its later data frames are dropped at
+admission and counted by DATA_DROPS. Its back-end completion updates the queue's head as usual, frees the
+tag and sends no response, and TAGS_IN_USE counts the tag until then. When that response would have
+been extended, the response sequence number still advances, so the host sees the numbers of that queue
+skip one. A transfer-ready of the exchange that is already queued is not withdrawn and leaves before the
+reply. The back-end is not told of the abort, and the abort closing beat is the only notice to the DMA
+engine. The BA_ACC is sent without waiting for the back-end's completion.
+
+Order of an abort
+^^^^^^^^^^^^^^^^^
+
+The tracker serves admission lookups, the response builder, the sweep after a port reset and aborts one
+read at a time, so an abort falls either before or after each of them.
+
+- A data frame of the tag whose admission lookup comes before the abort is forwarded whole, and the
+  abort closing beat follows its last beat on ``dma_``. A frame whose lookup comes after is dropped.
+- An abort does not read the tracker while the response builder holds its tag, which is from the
+  builder's read of the tag's completion until the tag is freed. If the abort reads first, the
+  completion sends no response and the reply is BA_ACC. If the builder reads first, the response is
+  queued and the tag freed before the abort reads, which then finds the tag free or committed to another
+  exchange and replies BA_RJT. That BA_RJT leaves the port after the response. A host that aborts an
+  exchange while its response is on the way therefore receives either a BA_ACC and no response, or the
+  response followed by a BA_RJT, and must accept both. A response that has been queued is never
+  withdrawn.
+- Between an abort and the sweep of its port, the first to read the tag orphans it, and a write gets
+  exactly one abort closing beat.
+- Aborts and the sweep share one path for abort closing beats. An abort that orphans a write waits
+  until that path is free, which is when the previous closing beat has been placed on ``dma_``, and its
+  reply waits with it. The top holds every abort, whatever its decision, while any abort closing beat
+  is pending, so a reply can be delayed by ``dma_tready``.
+
+Abort cases
+^^^^^^^^^^^
+
+Each row gives the outcome that the testbench checks. ``T`` is the tag of the aborted exchange, on port
+``P``, and the exchange is a write unless the row says otherwise. The BA_RJT reasons are those of the
+decision table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write committed, its submission entry still in the top (``be_sq_ready`` held low)
+     - BA_ACC without waiting for the back-end's completion. The abort closing beat for ``T`` can leave on
+       ``dma_`` before the entry leaves on ``be_sq_`` with ``T``. TAGS_IN_USE counts ``T`` until the
+       back-end completes it. The completion advances the head, frees ``T`` and sends no response.
+   * - Write whose transfer-ready has left, with some frames sent and one between its first and last
+       beat on ``dma_`` (``dma_tready`` held low to stretch it)
+     - Every frame of ``T`` sent before the ABTS leaves on ``dma_`` whole or is dropped whole and counted
+       by DATA_DROPS, and the frames forwarded and dropped add up to the frames sent. The frame on
+       ``dma_`` at the abort is forwarded. The abort closing beat follows the last beat of every
+       forwarded frame of ``T``, and no beat with ``dma_tid`` ``T`` follows it until ``T`` is committed
+       again. BA_ACC, and no response at the completion.
+   * - Write already at the back-end
+     - BA_ACC without waiting for the back-end's completion, and an abort closing beat. ``T`` stays in
+       use until the back-end completes it, and the completion frees ``T`` and sends no response.
+   * - Write aborted with ``dma_tready`` held low, so that its closing beat waits, and then completed
+       by the back-end
+     - TAGS_IN_USE counts ``T`` until the closing beat has been taken. No command is committed with
+       ``T`` before that, and no closing beat for ``T`` follows such a commit.
+   * - Two writes aborted back to back with ``dma_tready`` held low
+     - Exactly one abort closing beat for each tag, and a BA_ACC for each ABTS.
+   * - ABTS with RX_ID ``T`` for a read or a command without data in progress
+     - BA_RJT with 0x09, 0x00. ``T`` is neither failed nor orphaned, TAGS_IN_USE does not change, and the
+       response leaves at the completion.
+   * - ABTS arriving while the back-end's completion for ``T`` is being turned into a response
+     - Either a BA_ACC and no response, or the response and after it a BA_RJT, as ordered above.
+   * - ABTS arriving after the response has been queued or while it leaves ``mac_tx_``
+     - The response leaves whole, followed by a BA_RJT.
+   * - ABTS waiting on the response builder's hold of ``T``, while the host, having received the
+       response, sends a command IU with the same S_ID and OX_ID
+     - The new command is committed only after the abort is decided. BA_RJT with 0x03, 0x03, and the
+       new command completes normally even if it is given ``T``.
+   * - Second ABTS for the same exchange
+     - BA_ACC while ``T`` is held, with no second closing beat, and BA_RJT with 0x03, 0x03 once the
+       completion has freed ``T``. A second ABTS that arrives before the first is decided waits on
+       ``cmd_``.
+   * - ABTS naming ``T`` with the OX_ID of ``T``'s exchange but another host's S_ID, or received on
+       another port than ``P``
+     - BA_RJT with 0x03, 0x03. ``T``'s exchange goes on unchanged.
+   * - ABTS with RX_ID 0xFFFF, or with RX_ID 256 to 0xFFFE
+     - BA_RJT, with 0x09, 0x00 for 0xFFFF and with 0x03, 0x03 otherwise. No exchange is aborted, and a
+       transfer-ready or response of an exchange with that S_ID and OX_ID still leaves.
+   * - ABTS for a command rejected for lack of a tag (RX_ID 0xFFFF)
+     - BA_RJT with 0x09, 0x00. It and the reject's response leave in either order.
+   * - ABTS with a bad CRC
+     - No reply. CRC_ERRORS counts it, RX_DROPS does not.
+   * - ABTS of another length than 28 bytes
+     - No reply. RX_DROPS counts it.
+   * - ABTS cut by ``rst_pN_n`` or by a ``sop``
+     - No reply, and no count.
+   * - ``rst_pN_n`` asserted after the ABTS of a write has been received whole, with its beat on
+       ``cmd_`` or in the top, or its reply queued
+     - A reply that reaches the queue while port ``P`` counts as down is dropped, and one queued before
+       is flushed. A reply queued once the port is up again leaves after the reset, a BA_ACC while
+       ``T`` is held orphaned and a BA_RJT once ``T`` has been freed. Either outcome is correct. ``T``
+       is orphaned once, by the abort or by the sweep, and gets one abort closing beat.
+   * - ABTS after port ``P`` has returned from a reset, naming ``T`` orphaned by the sweep and still
+       held
+     - For a write, BA_ACC with no closing beat. For a read or a command without data, BA_RJT with
+       0x09, 0x00.
+   * - ABTS taken by the top, ``rst_pN_n`` pulsed, and a command IU with the same S_ID and OX_ID sent
+       on port ``P`` after the reset while the back-end completes ``T``
+     - The new command is committed only after the abort is decided, and it completes normally even
+       if it is given ``T``.
+
+After sending an ABTS the host sends no further frame of that exchange. A BA_RJT ends nothing at the
+target, so after one the host keeps the S_ID and OX_ID pair until the exchange's response or a link
+reset. Reason 0x09 tells the host that the target could not abort the exchange, not that it has none.
+The top finds an exchange only by its RX_ID, which a host learns from the transfer-ready of a write, and
+only a write can be aborted. The ABTS of a write before its transfer-ready carries RX_ID 0xFFFF and is
+rejected, as is that of a read or of a command without data, whatever its RX_ID. Such exchanges end only
+at their back-end completion or a port reset.
 
 Pointer table
 -------------
@@ -622,9 +885,10 @@ Transmit request order
 ----------------------
 
 Each port has one queue of transmit requests, filled in the order in which commits queue transfer-ready
-requests and the response builder queues responses. Responses, those of rejected commands included,
-enter the queue in the order in which their completion updates were granted, so response sequence
-numbers leave each port in increasing order. When a partition's ``sts_link_up`` falls, its queue is
+requests, the response builder queues responses and aborts queue their replies. A reply therefore leaves
+after the transfer-ready of every command committed before its abort was decided. Responses, those of
+rejected commands included, enter the queue in the order in which their completion updates were
+granted, so response sequence numbers leave each port in increasing order. When a partition's ``sts_link_up`` falls, its queue is
 flushed at once, and while it is 0 every new request for that port is dropped. A port also counts as
 down until the top has orphaned every tag it held. A ``txr_`` beat offered to a partition whose link
 goes down may be withdrawn without a transfer, and the partition discards a request of which it took
@@ -722,10 +986,15 @@ its far side until both of its sides are out of reset.
        with ``cmd_error``; a write-data frame ends with ``wrd_last`` and ``wrd_error``; the classifier
        then drops words until the next ``sop``. ``sts_link_up`` falls. The top marks every tag in use on
        port N failed and orphaned, sends an abort closing beat to the DMA engine for each such write, and
-       drops port N's transmit requests. Every tag of port N is orphaned by a sweep over the tracker rows that
+       drops port N's transmit requests, replies to ABTS included. An ABTS cut by the reset sends
+       nothing. Every tag of port N is orphaned by a sweep over the tracker rows that
        starts when the top sees ``sts_link_up`` fall and takes up to about 1,000 core cycles.
-       While it runs, command commits of every port wait, so the other ports' receive streams can be held
-       for that time; they lose no frame. Orphaned tags are freed at their back-end completions, whose responses are dropped. When a frame of an orphaned tag
+       While it runs, command commits and aborts of every port wait, so the other ports' receive streams can be held
+       for that time; they lose no frame. Orphaned tags are freed at their back-end completions, whose responses are dropped, and the tag of a
+       write only once its abort closing beat has been taken on ``dma_``. That last condition is new in
+       release 1.6. In release 1.5 a closing beat held back by ``dma_tready`` could still wait when its
+       tag was freed, and then reach the DMA engine after the tag had been committed to a new command.
+       When a frame of an orphaned tag
        was in flight, the DMA engine sees its cut last beat and the abort closing beat in either order,
        and both carry the error bit.
    * - ``rst_core_n``
@@ -736,7 +1005,7 @@ its far side until both of its sides are out of reset.
        is followed, without a gap, by one word with ``eop``, ``empty`` 12 and the inverted CRC of the
        bytes offered, so the far end discards the frame. A frame whose last word has been offered leaves
        whole, and frames not yet started are lost. A register access waits until the core is out of
-       reset and then completes.
+       reset and then completes. Aborts not yet answered are lost with their replies.
    * - ``rst_reg_n``
      - The register port's own side resets and ``reg_ack`` falls within three ``clk_reg`` cycles. An access already passed to the core
        domain completes there; a write among them may or may not take effect, and either outcome is

@@ -24,6 +24,19 @@ reset drops the port's receive stream and its command in the top's staging regis
 tags failed and orphaned, sends an abort closing beat for each open write, flushes the port's transmit
 queue, and ends the port's exchanges at the host, which sees the link drop.
 
+For release 1.6 the model adds the host's abort. A host that has its write's transfer-ready may send an
+ABTS, and a second one before the first is answered. The ABTS travels to the top on its own, so it can
+overtake the host's data frame that is still waiting for admission, but a command IU sent after it stays
+behind it. The host may also send an ABTS that names its own tag with one field of another exchange:
+another S_ID (a second host using the same OX_ID), another OX_ID, or the other port. The top takes one
+abort at a time, holds the command IUs of that port until the abort is decided, and decides by tag in
+use, port, S_ID and OX_ID. Every exchange of the model is a write, so a match always replies BA_ACC. It
+marks the tag failed and orphaned, unless it is already orphaned, and queues an abort closing beat,
+which waits until no port forwards a frame of the tag. Any other row gets a BA_RJT. The reply enters the port's
+transmit queue in the deciding step, or is dropped while the port is down. A port reset while an abort
+is in the top marks it stale, and the host drops a reply that belongs to none of its open aborts. The
+host ends an aborted exchange when all of its ABTS are answered.
+
 A ghost identity (port, host slot and incarnation) travels with every command, frame and transmit
 request and is stored with each tag, so the checks compare what actually belongs together.
 
@@ -44,6 +57,11 @@ request and is stored with each tag, so the checks compare what actually belongs
    * - messages
      - a host receives a transfer-ready only for an open write that waits for it, and a response only
        for an exchange it has open in the same incarnation
+   * - abort
+     - an abort orphans only the exchange that it names and that is not orphaned yet, and never a free
+       tag; a host gets no response after a BA_ACC, no BA_ACC after the response, and no BA_RJT while
+       the target still holds its write; an abort closing beat goes out for the exchange that it was
+       queued for, before its tag is freed
    * - deadlock
      - no reachable state has no move left (rumur ``--deadlock-detection stuck``)
 
@@ -55,9 +73,9 @@ request and is stored with each tag, so the checks compare what actually belongs
    * - ports
      - 2
    * - host exchange slots per port
-     - 2, at most 3 open over both ports
+     - 2, at most 2 open over both ports
    * - tags
-     - 2, so the third open exchange meets tag exhaustion
+     - 1, so the second open exchange meets tag exhaustion
    * - S_ID and OX_ID
      - 2 values each, three pairs used: (0, 0), (0, 1), (1, 0)
    * - data frames per write
@@ -66,8 +84,16 @@ request and is stored with each tag, so the checks compare what actually belongs
      - 1 entry each per port, plus the top's staging register per port
    * - port resets, early back-end completions
      - 1 each per run
+   * - ABTS
+     - 1 per run, for an exchange or with a field of another one, and a second ABTS for the same
+       exchange
    * - queues
      - 1
+
+The release 1.5 model ran with 2 tags and 3 open exchanges. With aborts that size did not finish within
+the limit of a run, so the release 1.6 model runs at the size above, at which an abort still meets a
+completion, a data frame, a port reset, a second abort and the command of another exchange. The release 1.5 size is kept as a configuration: with ``abts_budget`` 0,
+``tag_count`` 2 and ``exchange_limit`` 3 the model explores exactly the states of release 1.5.
 
 Pointer model
 -------------
@@ -99,9 +125,11 @@ for a queue is in flight, the macro row must equal the abstract row.
 Results
 -------
 
-``make model`` was run twice with 4 threads. Each run has a limit of 5 minutes, and the whole target
-took about 4 minutes 10 seconds. A mutant stops at its first error, and the states it explores before
-that vary from run to run with the thread schedule.
+``make model`` was run with 2 threads (``MODEL_THREADS=2``). Each run has a limit of 5 minutes, and the
+whole target, with the compilation of every copy, took 6 minutes 7 seconds. A mutant stops at its first
+error, and the states it explores before that vary from run to run with the thread schedule. The copy
+without ``check_write`` and the release 1.5 size are not in the target's list. They were run with the
+same commands and options outside it.
 
 .. list-table::
    :header-rows: 1
@@ -112,16 +140,53 @@ that vary from run to run with the thread schedule.
      - Time
    * - ``exchange``
      - no error
-     - 10,149,754
-     - 91 to 94 s
+     - 3,092,577
+     - 58 s
    * - ``pointer``
      - no error
      - 1,914,688
-     - 30 s
-   * - each mutant below
+     - 48 s
+   * - each mutant of the rules of release 1.5
      - error found
-     - 136 to 139,614 over both runs
-     - 1 s or less
+     - 238 to 189,777
+     - 3 s or less
+   * - ``exchange`` without ``check_orphan``
+     - DMA engine commits data after the abort closing beat
+     - 19,140
+     - below 1 s
+   * - ``exchange`` without ``abort_check_tag``
+     - abort accepted for a free tag
+     - 9,852
+     - below 1 s
+   * - ``exchange`` without ``abort_check_port``, ``abort_check_oxid`` or ``abort_check_sid``
+     - abort ends an exchange it does not name
+     - 596 to 1,266
+     - below 1 s
+   * - ``exchange`` without ``abort_waits_for_builder``
+     - a response reaches the host after the BA_ACC ended its exchange (frame for an exchange the host
+       does not have open)
+     - 88,672
+     - 1 s
+   * - ``exchange`` without ``abort_holds_port_commands``
+     - abort ends an exchange it does not name
+     - 314,587
+     - 5 s
+   * - ``exchange`` without ``closing_after_frame``
+     - DMA engine commits data after the abort closing beat
+     - 14,064
+     - below 1 s
+   * - ``exchange`` without ``free_after_closing``
+     - abort closing beat for a free tag
+     - 8,911
+     - below 1 s
+   * - ``exchange`` without ``check_write``, outside the target
+     - no error, as reads are left out
+     - 3,092,577
+     - 60 s
+   * - ``exchange`` at the release 1.5 size, without aborts, outside the target
+     - no error
+     - 10,149,754
+     - 205 s
 
 Decisions
 ---------
@@ -154,6 +219,29 @@ at the time of writing and must be added to it.
    specified.
 #. A failed tag that is not orphaned still admits later frames of its write, as specified. With one
    frame per write the model does not exercise this.
+#. A host that has sent an ABTS sends no further frame of the exchange, and keeps its S_ID and OX_ID
+   pair until every ABTS is answered or the link drops, also for an ABTS it sent by mistake. These are
+   Fibre Channel rules.
+#. An abort does not read the tracker while the response builder holds its tag, from the builder's read
+   of the tag's completion until the tag is freed. Otherwise the builder can send a response that it
+   decided on before the abort, and the host receives both it and a BA_ACC. (added for release 1.6)
+#. While an abort is undecided, the arbiter takes no last beat of a command IU from the abort's port.
+   Otherwise an abort that waits, for the response builder or across a port reset, can be decided after
+   the host has reused the pair on a new command, which can hold the same tag, and it ends that command.
+   The specification holds the last beats of every port, which includes this rule. (added for release
+   1.6)
+#. An abort closing beat leaves after the last beat of every frame of its tag admitted before the
+   abort, as the merge already does for a port reset.
+#. Only a write is ended by an abort. A matching read or command without data gets a BA_RJT and its
+   response still leaves, because the top cannot stop read data. The model sends no reads, so this rule
+   is taken from the specification unchecked. (added for release 1.6)
+#. A tag is not freed while its abort closing beat waits. Otherwise a closing beat held back by
+   ``dma_tready`` reaches the DMA engine after the tag has been committed again. This holds for the
+   closing beats of a port reset as well, which the model sends at once. (added for release 1.6)
+
+The model checks each rule marked as added with a switch of its own, as it does the earlier rules. It
+leaves the builder's read and its queueing as one step when the abort waits for the builder, because no
+abort can fall between them, and splits them only in the copy without that rule.
 
 The model allows any free tag to be taken, which covers the specified lowest free tag, and lets the
 response builder take completed tags in any order, which covers the completion buffer's order.
@@ -210,6 +298,47 @@ command on a port uses that port's link, ``P`` is a port and ``T`` a tag.
        on the same port by those writes' data frames.
      - Command 257 gets an extended response with Command Interrupted at once, REJECTS counts it, the
        data frames are admitted and all 256 writes complete.
+   * - abort tag-in-use check
+     - The back-end completes write T on port P and its response is queued, which frees T. An ABTS
+       with the write's S_ID, OX_ID and RX_ID T then arrives on port P.
+     - BA_RJT. TAGS_IN_USE does not change, and no abort closing beat for T appears.
+   * - abort port check
+     - Write T on port 1 holds T after its transfer-ready. An ABTS with its S_ID, OX_ID and RX_ID T
+       arrives on port 0.
+     - BA_RJT on port 0. The write completes with its response on port 1, and no closing beat for T
+       appears.
+   * - abort OX_ID check
+     - As above, with the ABTS on port 1 carrying the write's S_ID and another OX_ID.
+     - BA_RJT. The write completes normally.
+   * - abort S_ID check
+     - As above, with the ABTS on port 1 carrying the write's OX_ID and another host's S_ID.
+     - BA_RJT. The write completes normally.
+   * - abort waits for the builder
+     - The back-end completes write T, and an ABTS for T reaches the top while the response builder is
+       between its read of T and the queueing of the response. Hold ``pN_tx_ready`` low to stretch the
+       window, and move the ABTS over about 20 core cycles around it.
+     - Either a BA_ACC and no response, or the response followed by a BA_RJT. Never both a response and
+       a BA_ACC.
+   * - abort holds the commands
+     - As above, so that the abort waits in the top, then ``rst_pN_n`` is pulsed and the host sends a
+       write with the same S_ID and OX_ID on port P while T is freed.
+     - The new write gets its transfer-ready and completes with its response, whatever tag it is given.
+       No BA_ACC leaves port P after the reset.
+   * - closing beat after the frame
+     - Write T has a data frame between its first and last beat on ``dma_`` (``dma_tready`` held low)
+       when its ABTS is decided.
+     - Every frame of T sent before the ABTS leaves whole or is dropped whole and counted, and forwarded
+       and dropped frames add up to the frames sent. The abort closing beat follows the last beat of
+       every forwarded frame, and no beat with ``dma_tid`` T follows it before T is committed again.
+   * - free after the closing beat
+     - Write T is aborted with ``dma_tready`` held low, so that its closing beat waits, and the back-end
+       then completes T. A further command IU arrives on any port.
+     - TAGS_IN_USE counts T until the closing beat has been taken, and the command is not given T
+       before that.
+   * - orphan check
+     - A data frame of T reaches admission after the ABTS for T has been decided (sent after the ABTS).
+     - The frame is dropped and DATA_DROPS counts it. No beat with ``dma_tid`` T follows the closing
+       beat.
    * - pointer forward from U2
      - Two arrivals on one queue in back-to-back cycles.
      - The tail advances by two.
@@ -217,7 +346,7 @@ command on a port uses that port's link, ``P`` is a port and ``T`` a tag.
      - Two arrivals on one queue with one idle cycle between them.
      - The tail advances by two.
 
-The models found no error in the specified rules beyond the missing and changed ones above.
+The models found no error in the specified rules beyond the missing, changed and added ones above.
 
 Limits of the models
 --------------------
@@ -226,14 +355,25 @@ The exchange model leaves out reads, since a read differs from a write only in h
 and no data. So the write-flag check is not exercised, and removing it is not caught. It also leaves out
 a second data frame per write, since frames of one exchange share one port stream, deeper FIFOs, more
 than one queue and the pointer updates themselves, which the pointer model covers. Core and register
-resets, stray back-end completions, aborts by the host (ABTS), the order of an abort closing beat
-against the cut end of a frame in flight, and more than one port reset or early completion per run are
-not modelled either. The orphan check cannot be seen to matter: after a port reset the host has ended
-its exchanges and the receive stream is flushed, so no frame can name an orphaned tag, and removing the
-check is not caught. It is kept for a host that keeps sending after a short reset. Deadlock is checked
-as a state with no move. A cycle of moves that never finishes an exchange is not checked, because
-rumur's liveness check did not finish within the time limit at these sizes. Two tags need four open
-exchanges to deadlock without the reject, so that case is run with one tag.
+resets, stray back-end completions, the order of an abort closing beat against the cut end of a frame
+in flight after a port reset, and more than one port reset or early completion per run are not modelled
+either. The orphan check is now exercised by a data frame that reaches admission after its ABTS.
+Deadlock is checked as a state with no move. A cycle of moves that never finishes an exchange is not
+checked, because rumur's liveness check did not finish within the time limit at these sizes. At one
+tag two open exchanges are enough to deadlock without the reject, which at two tags needs four.
+
+Aborts are checked only at one tag and two open exchanges, so an abort never meets a second tag in use.
+Of the abort, the model also leaves out every ABTS that the top answers without reading the tracker (RX_ID
+0xFFFF or 256 and more) or drops (bad CRC, wrong length, cut), an ABTS before the transfer-ready, aborts
+of two exchanges in one run, and the order of a reply against a reject's response. It sends no reads,
+so the BA_RJT for a matching read or command without data is not checked, and it does not tell the two
+BA_RJT reasons apart. It queues the reply in the step that decides the abort, so it does not model the
+wait for the register that replies share with transfer-readys. It keeps one closing-beat request per
+tag, so the wait of an abort for the closing-beat path that aborts and the sweep share is not modelled
+either. A port reset closes its writes at once, so the wait of a port reset's closing beat
+before a free is checked only through the same rule for an abort. The host drops a reply of an abort
+that a port reset overtook without checking it, as a real host drops a reply that matches none of its
+ABTS.
 
 The pointer model does not check the priority among arrivals, completions and register accesses, since
 any request may be granted in any cycle, which covers every order that the priority produces. It also

@@ -2,9 +2,9 @@ Partition receive path
 ======================
 
 The receive path of ``tqe_port`` takes frames from ``mac_rx_`` on ``clk_mac``, checks their CRC, carries
-them into ``clk_core`` through the receive FIFO and hands command IUs to ``cmd_`` and write data to
-``wrd_``. This page adds to the interface specification what the path does beyond it: the word format
-across the crossing, the cycle where each decision is taken, the latency, and the outcome of every
+them into ``clk_core`` through the receive FIFO and hands command IUs and ABTS frames to ``cmd_`` and
+write data to ``wrd_``. This page adds to the interface specification what the path does beyond it: the
+word format across the crossing, the cycle where each decision is taken, the latency, and the outcome of every
 malformed or cut frame.
 
 .. list-table::
@@ -24,7 +24,7 @@ malformed or cut frame.
      - word index, frame class, S_ID and OX_ID, status pulses
    * - ``tqe_cmd_path``
      - ``clk_core``
-     - header summary and the four submission-entry beats, ``cmd_`` output register
+     - header summary, the four submission-entry beats and the abort beat, ``cmd_`` output register
    * - ``tqe_wrd_path``
      - ``clk_core``
      - header and CRC stripping, realignment by 8 bytes, offsets, ``wrd_`` output register
@@ -67,9 +67,9 @@ Classification
 The classifier reads one word a cycle from the FIFO read register and counts the words of each frame
 from 0. The class is taken from R_CTL and TYPE at word 0. A data frame is refused at word 1 if RX_ID is
 256 or more, or if the frame ends there with 28 bytes or fewer, so that a data frame with an empty
-payload is dropped. Refused and unknown frames are read to
-their ``eop`` and dropped. S_ID is taken at word 0 and OX_ID at word 1. D_ID, CS_CTL and F_CTL are not
-checked. Words 0 and 1 wait while ``wrd_`` holds a beat that has not been taken, because S_ID and OX_ID
+payload is dropped. An ABTS (R_CTL 0x81, TYPE 0x00) is refused at word 1 unless word 1 ends the frame
+with ``empty`` 4, which is a length of 28 bytes. Refused and unknown frames are read to their ``eop`` and
+dropped. S_ID is taken at word 0 and OX_ID at word 1. D_ID, CS_CTL and F_CTL are not checked. Words 0 and 1 wait while ``wrd_`` holds a beat that has not been taken, because S_ID and OX_ID
 are shown with every ``wrd_`` beat.
 
 Command IU path
@@ -97,6 +97,18 @@ does not end the frame with ``empty`` 4 (a length other than 124 bytes), or when
    * - 125 and more
      - five beats from words 3 to 6, ``cmd_error`` on beat 4, the rest of the frame read and dropped
      - 1
+
+ABTS path
+^^^^^^^^^
+
+A 28-byte ABTS is two words. Word 0 loads S_ID into the classifier's register as for every frame. Word 1
+holds frame bytes 16 to 27: OX_ID in lanes 0 and 1, RX_ID in lanes 2 and 3, the parameter field in lanes
+4 to 7 and the CRC in lanes 8 to 11. While word 1 is in the FIFO read register the abort beat is loaded
+into the ``cmd_`` output register and word 1 is read in the same cycle. The beat takes S_ID from the
+classifier's register, OX_ID and RX_ID from word 1 with their bytes swapped into the big-endian value,
+and 1 in bit 127. ``cmd_last`` is 1 and ``cmd_error`` is the CRC bit of the FIFO word. Word 1 waits in the
+read register while the output register holds a beat that has not been taken. An ABTS that is refused
+at word 1, or cut before word 1 is read, sends nothing.
 
 Write-data path
 ^^^^^^^^^^^^^^^
@@ -147,16 +159,18 @@ read from the FIFO. A frame is counted when its ``eop`` word is read. A frame cu
      - those with a bad CRC, of every class
    * - ``sts_drop``
      - unknown R_CTL or TYPE, command IUs of another length than 124 bytes, data frames with RX_ID of
-       256 or more or of 28 bytes or fewer, and frames of 16 bytes or fewer
+       256 or more or of 28 bytes or fewer, ABTS frames of another length than 28 bytes, and frames of
+       16 bytes or fewer
 
 Cut frames
 ----------
 
 A frame is cut when the MAC side is reset (the FIFO read side reports its peer down) or when a word with
 ``sop`` arrives before its ``eop``. A command IU of which a beat has left is completed to five beats with
-``cmd_error`` on beat 4, and one of which no beat has left sends nothing. A write-data frame of which a
-beat has left ends with one more beat with ``wrd_last``, ``wrd_error``, ``wrd_empty`` 15 and undefined
-data, and one of which no beat has left sends nothing. The classifier then reads and drops words up to
+``cmd_error`` on beat 4, and one of which no beat has left sends nothing. A cut ABTS sends nothing,
+since its beat is loaded only at its last word. A write-data frame of which a beat has left ends with one
+more beat with ``wrd_last``, ``wrd_error``, ``wrd_empty`` 15 and undefined data, and one of which no beat
+has left sends nothing. The classifier then reads and drops words up to
 the next ``sop``.
 
 While the core side is in reset, ``mac_rx_ready`` is 0 and the MAC side forgets the open frame, so after
@@ -166,9 +180,9 @@ in reset. ``sts_link_up`` is a flop, 1 while both FIFOs report their far side ru
 Latency
 -------
 
-With ``cmd_ready`` at 1, the last beat of a command IU is in the ``cmd_`` output register 5 to 6
-``clk_core`` cycles after the ``clk_mac`` edge that takes its last word into the input register. The
-spread is the phase between the clocks.
+With ``cmd_ready`` at 1, the last beat of a command IU, and likewise the beat of an ABTS, is in the
+``cmd_`` output register 5 to 6 ``clk_core`` cycles after the ``clk_mac`` edge that takes its last word
+into the input register. The spread is the phase between the clocks.
 
 .. list-table::
    :header-rows: 1

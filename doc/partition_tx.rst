@@ -11,8 +11,11 @@ Requests
 
 A beat with ``txr_last`` 0 starts a request and a beat with ``txr_last`` 1 completes it. A ``txr_last``
 beat that does not follow a first beat, because the first one was dropped by a link loss or a reset, is
-taken and discarded. The extended-response bit is used only when the kind bit is 1, so a transfer-ready
-request with bit 57 set builds an ordinary transfer-ready frame.
+taken and discarded. Bit 57 of the first beat marks an extended response when the kind bit is 1, and a
+basic link service reply when it is 0. Bit 58 then selects BA_RJT over BA_ACC, and bit 59 selects the
+reason of a BA_RJT: 0x03 (logical error) with explanation 0x03 (invalid OX_ID-RX_ID combination) when it
+is 0, and 0x09 (unable to perform command request) with explanation 0x00 when it is 1. The second beat of
+a reply is not used.
 
 ``txr_ready`` is 0 in each of these cases:
 
@@ -20,7 +23,8 @@ request with bit 57 set builds an ordinary transfer-ready frame.
 - while the transmit crossing is not running (the ``clk_mac`` side is in reset, or the crossing is
   flushing after a reset of either side),
 - from the cycle after the second beat until the frame's last word has been written into the crossing,
-  which is 3 cycles for a 40-byte frame and 4 for a 60-byte frame when the crossing has room.
+  which is 2 cycles for a 32-byte frame, 3 for a 40-byte frame and 4 for a 60-byte frame when the
+  crossing has room.
 
 A request whose first beat has been taken is dropped if the link is lost before its second beat, and a
 frame that is being written into the crossing when the link is lost is dropped with it.
@@ -50,12 +54,21 @@ Frames
      - 56
      - 4
      - 4
+   * - BA_ACC
+     - 36
+     - 3
+     - 8
+   * - BA_RJT, reason 0x03 or 0x09
+     - 28
+     - 2
+     - 0
 
 Bytes past the end of the frame in the last word are unspecified. A frame is started on ``mac_tx_``
 only after its last word has reached the ``clk_mac`` side of the crossing, so its words leave in
 consecutive cycles whenever ``mac_tx_ready`` is 1. Between frames ``mac_tx_valid`` may be 0 for any
-number of cycles. The last word written into the crossing holds 4 or 8 bytes, so the CRC field always
-fits into it, and the transmit MAC interface handles no last word of more than 12 bytes.
+number of cycles. The last word written into the crossing holds 4, 8 or 12 bytes (12 for BA_RJT), so the
+CRC field always fits into it, and the transmit MAC interface handles no last word of more than 12
+bytes.
 
 The transmit MAC interface drives ``mac_tx_`` from an output register backed by one skid register. The
 stage that computes the CRC, and with it the read side of the crossing, moves on whenever the skid
@@ -63,6 +76,97 @@ register is empty. A word that arrives while the output register holds a word th
 into the skid register, and it is offered next. ``mac_tx_ready`` only decides which of the two
 registers loads and whether their valid bits fall, so it reaches no flop or clock-gate enable through
 more than three gate levels. Words still leave one per cycle while ``mac_tx_ready`` is 1.
+
+Frame words
+-----------
+
+Word 0 holds header bytes 0 to 15 and has the same layout in every frame: R_CTL, D_ID from the request,
+CS_CTL 0, ``cfg_fcid`` as S_ID, TYPE, F_CTL, and zero SEQ_ID, DF_CTL and SEQ_CNT. Word 1 starts with OX_ID
+and RX_ID from the request and the zero parameter field, and carries payload bytes 0 to 7 in lanes 8 to
+15. The replies fill their words as follows, each field most significant byte first.
+
+.. list-table:: Basic link service replies
+   :header-rows: 1
+
+   * - Word
+     - Lanes
+     - BA_ACC
+     - BA_RJT, bit 59 at 0
+     - BA_RJT, bit 59 at 1
+   * - 0
+     - 0
+     - R_CTL 0x84
+     - R_CTL 0x85
+     - R_CTL 0x85
+   * - 0
+     - 1 to 3
+     - D_ID
+     - D_ID
+     - D_ID
+   * - 0
+     - 4
+     - 0
+     - 0
+     - 0
+   * - 0
+     - 5 to 7
+     - ``cfg_fcid``
+     - ``cfg_fcid``
+     - ``cfg_fcid``
+   * - 0
+     - 8
+     - TYPE 0x00
+     - TYPE 0x00
+     - TYPE 0x00
+   * - 0
+     - 9 to 11
+     - F_CTL 0x99, 0x00, 0x00
+     - F_CTL 0x99, 0x00, 0x00
+     - F_CTL 0x99, 0x00, 0x00
+   * - 0
+     - 12 to 15
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 0 to 1
+     - OX_ID
+     - OX_ID
+     - OX_ID
+   * - 1
+     - 2 to 3
+     - RX_ID
+     - RX_ID
+     - RX_ID
+   * - 1
+     - 4 to 7
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 8 to 11
+     - 0x00, 0x00, 0x00, 0x00 (SEQ_ID validity, SEQ_ID, reserved)
+     - 0x00, 0x03, 0x03, 0x00 (reserved, reason, explanation, vendor unique), the last bytes of the
+       frame
+     - 0x00, 0x09, 0x00, 0x00, the last bytes of the frame
+   * - 1
+     - 12 to 13
+     - OX_ID
+     - 
+     - 
+   * - 1
+     - 14 to 15
+     - RX_ID
+     - 
+     - 
+   * - 2
+     - 0 to 3
+     - 0x00, 0x00, 0xFF, 0xFF (low and high SEQ_CNT), the last bytes of the frame
+     - 
+     - 
+
+The transmit MAC interface appends the CRC after the last byte, in lanes 4 to 7 of word 2 for BA_ACC and
+in lanes 12 to 15 of word 1 for BA_RJT.
 
 Crossing word format
 --------------------

@@ -181,6 +181,64 @@ below), since the sign-off command's bench takes at most twelve runs.
        response builder in one cycle
      - The completion's response leaves port 3 before the reject's at the first and third meeting, and
        after it at the second and fourth
+   * - ``+test=abort_queued``
+     - A write and a read committed on one port with ``be_sq_ready`` held low, then an ABTS for the
+       write and for the read, by RX_ID 0xFFFF and by its tag
+     - BA_ACC for the write, whose closing beat may leave before its entry. BA_RJT with 0x09, 0x00 for
+       both ABTS of the read. Both entries leave with their tags, the write's completion sends no
+       response and the read's response leaves. TAGS_IN_USE
+   * - ``+test=abort_partial``
+     - A write with a frame stretched on ``dma_`` by ``dma_tready``, a one-beat frame and the ABTS
+       behind it, and a frame of the write sent after the ABTS
+     - Every frame sent before the ABTS forwarded or dropped whole, forwarded and dropped frames adding
+       up to those sent, the closing beat after every forwarded frame and no beat of the tag after it.
+       DATA_DROPS, BA_ACC, no response
+   * - ``+test=abort_lost_frame``
+     - The R2-4 case: a write's data frame lost to a corrupted RX_ID, then the host's ABTS once its
+       timer expires
+     - BA_ACC and one closing beat. The completion frees the tag without a response, and the next
+       commands take it
+   * - ``+test=abort_free``
+     - A write aborted with ``dma_tready`` low from the abort until after the back-end's completion,
+       with further commands arriving
+     - TAGS_IN_USE counts the tag until its closing beat has been taken. No command is given the tag
+       before that, and no closing beat of the tag follows a commit
+   * - ``+test=abort_read``
+     - An ABTS with the tag as RX_ID for a read in progress, and for a command without data
+     - BA_RJT with 0x09, 0x00. No closing beat, the response leaves at the completion, TAGS_IN_USE
+       unchanged
+   * - ``+test=abort_commit_hold``
+     - A completion's response queued while a frame of the tag is stretched on ``dma_``, an ABTS
+       waiting for the response builder, then a command IU with the same S_ID and OX_ID released
+       within a cycle of the tag's free
+     - BA_RJT, and the new command completes normally with its response, whatever tag it is given
+   * - ``+test=abort_twice``
+     - Two write aborts back to back with ``dma_tready`` low. A second ABTS for one exchange before and
+       after the first is decided, and after the tag is freed
+     - Exactly one closing beat per tag and a BA_ACC for each abort. BA_ACC for a second ABTS while the
+       tag is held, with no second closing beat, and BA_RJT with 0x03, 0x03 once it is freed
+   * - ``+test=abort_other``
+     - ABTS naming an open exchange's tag with another host's S_ID, another OX_ID or on another port,
+       naming a free tag, and with RX_ID 256 to 0xFFFE and 0xFFFF
+     - BA_RJT with the reason and explanation of the decision table for each. The exchanges go on
+       unchanged
+   * - ``+test=abort_reset``
+     - Port resets meeting an ABTS: cut by the reset, with its beat on ``cmd_`` or in the top, with its
+       reply queued or leaving. An ABTS after the port's return naming a tag the sweep orphaned, and an
+       ABTS of another port waiting out the sweep
+     - One reply unless the port counts as down when it is queued. The tag orphaned once, with one
+       closing beat. BA_ACC without a closing beat after the return. The other port's reply after the
+       sweep
+   * - ``+test=abort_many``
+     - More than 256 write aborts, some with ``be_sq_ready`` held low, with the back-end completing a
+       write only after its data or its closing beat has been seen on ``dma_``. Then an ABTS for a
+       command rejected for lack of a tag
+     - TAGS_IN_USE back to 0 and no command rejected at the end. BA_RJT with 0x09, 0x00 for the
+       rejected command, whose response still leaves. Every port then takes a command and its data
+
+The runs named ``abort_`` follow the abort cases of the interface specification and were added in
+release 1.6. They check every reply by its kind, D_ID, OX_ID and RX_ID, and every BA_RJT also by its
+reason and explanation bytes, and they count the abort closing beats on ``dma_`` per tag.
 
 Each run ends with the model's outstanding expectations, the counters read against the model, and the
 line ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after 200 us of simulated time.
@@ -352,6 +410,11 @@ Test plan
        the written row)
      - Protocol models, pointer
      - pointer
+   * - ABTS for a write in each of its stages, for a read and a command without data, for another
+       exchange, with every RX_ID class, twice, around a completion, a port reset and tag exhaustion
+     - Exchange abort, A-1 to A-8, R2-4
+     - abort_queued, abort_partial, abort_lost_frame, abort_free, abort_read, abort_commit_hold,
+       abort_twice, abort_other, abort_reset, abort_many
 
 Results
 -------

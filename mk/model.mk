@@ -5,8 +5,11 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 RUMUR ?= rumur
 
 # each mutant turns one switch of the model from 1 to 0 and must be caught
-exchange_mutants := check_tag check_port check_oxid check_sid wait_forwarding \
+# check_write stays out because the model sends no reads, so nothing can catch it
+exchange_mutants := check_tag check_port check_oxid check_sid check_orphan wait_forwarding \
   drop_staged_on_reset flush_tx_on_reset queue_at_grant reject_on_exhaustion
+abort_mutants := abort_check_tag abort_check_port abort_check_oxid abort_check_sid \
+  abort_waits_for_builder abort_holds_port_commands closing_after_frame free_after_closing
 pointer_mutants := forward_result forward_written
 
 # with two tags the deadlock needs four exchanges open, so this mutant runs with one tag
@@ -40,7 +43,7 @@ model:
 	}; \
 	run exchange model/murphi/exchange.m "" pass; \
 	run pointer model/murphi/pointer.m "" pass; \
-	for switch in $(exchange_mutants); do \
+	for switch in $(exchange_mutants) $(abort_mutants); do \
 	  edit="s/^  $$switch : 1;/  $$switch : 0;/"; \
 	  [ $$switch = reject_on_exhaustion ] && edit="$$edit;$(reject_on_exhaustion_edit)"; \
 	  run exchange_no_$$switch model/murphi/exchange.m "$$edit" error; \

@@ -1,7 +1,7 @@
 const
   port_count : 2;
   slot_count : 2;
-  tag_count : 2;
+  tag_count : 1;
   frame_count : 1;
   rx_depth : 1;
   tx_depth : 1;
@@ -9,7 +9,8 @@ const
   reset_budget : 1;
   early_budget : 1;
   reads : 0;
-  exchange_limit : 3;
+  exchange_limit : 2;
+  abts_budget : 1;
 
   -- design switches, 1 is the specified behaviour
   check_tag : 1;
@@ -23,6 +24,14 @@ const
   flush_tx_on_reset : 1;
   queue_at_grant : 1;
   reject_on_exhaustion : 1;
+  abort_check_tag : 1;
+  abort_check_port : 1;
+  abort_check_oxid : 1;
+  abort_check_sid : 1;
+  abort_waits_for_builder : 1;
+  abort_holds_port_commands : 1;
+  closing_after_frame : 1;
+  free_after_closing : 1;
 
 type
   port_t : scalarset(port_count);
@@ -35,6 +44,7 @@ type
   rsn_t : 0..1;
 
   host_state_t : enum { host_idle, host_open, host_sending, host_sent };
+  stray_field_t : enum { stray_sid, stray_oxid, stray_port };
 
   host_t : record
     state : host_state_t;
@@ -45,6 +55,10 @@ type
     next : frame_t;
     generation : generation_t;
     lost : boolean;
+    aborts : 0..2;
+    aborted : boolean;
+    acked : boolean;
+    responded : boolean;
   end;
 
   rx_kind_t : enum { rx_command, rx_data };
@@ -65,13 +79,44 @@ type
     item : array [0..rx_depth - 1] of rx_item_t;
   end;
 
-  tx_kind_t : enum { tx_ready, tx_response };
+  tx_kind_t : enum { tx_ready, tx_response, tx_accept, tx_reject };
 
   tx_item_t : record
     kind : tx_kind_t;
     slot : slot_t;
     generation : generation_t;
     tag : tag_t;
+    stray : boolean;
+    stale : boolean;
+  end;
+
+  -- an ABTS with RX_ID below 256; stray for one that names no exchange of its sender
+  abts_t : record
+    slot : slot_t;
+    generation : generation_t;
+    sid : sid_t;
+    oxid : oxid_t;
+    tag : tag_t;
+    stray : boolean;
+  end;
+
+  abts_channel_t : record
+    valid : boolean;
+    item : abts_t;
+  end;
+
+  abort_t : record
+    valid : boolean;
+    port : port_t;
+    item : abts_t;
+    stale : boolean;
+  end;
+
+  closing_t : record
+    pending : boolean;
+    port : port_t;
+    slot : slot_t;
+    generation : generation_t;
   end;
 
   tx_queue_t : record
@@ -107,6 +152,8 @@ type
     drop : boolean;
     extended : boolean;
     rsn : rsn_t;
+    held : boolean;
+    tag : tag_t;
   end;
 
 var
@@ -123,6 +170,10 @@ var
   rsn_retired : rsn_t;
   resets_left : 0..reset_budget;
   early_left : 0..early_budget;
+  abts : array [port_t] of abts_channel_t;
+  abort : abort_t;
+  closing : array [tag_t] of closing_t;
+  abts_left : 0..abts_budget;
 
 -- queues
 
@@ -183,7 +234,7 @@ begin
   end;
   for i := 0 to tx_depth - 1 do
     if i < tx[p].count then
-      if tx[p].item[i].slot = s & tx[p].item[i].generation = g then
+      if !tx[p].item[i].stray & tx[p].item[i].slot = s & tx[p].item[i].generation = g then
         return true;
       endif;
     endif;
@@ -212,6 +263,23 @@ begin
       return true;
     endif;
   endif;
+  if abts[p].valid then
+    if !abts[p].item.stray & abts[p].item.slot = s & abts[p].item.generation = g then
+      return true;
+    endif;
+  endif;
+  if abort.valid then
+    if !abort.item.stray & abort.port = p & abort.item.slot = s & abort.item.generation = g then
+      return true;
+    endif;
+  endif;
+  for t : tag_t do
+    if closing[t].pending then
+      if closing[t].port = p & closing[t].slot = s & closing[t].generation = g then
+        return true;
+      endif;
+    endif;
+  end;
   return false;
 end;
 
@@ -247,6 +315,25 @@ begin
   return n;
 end;
 
+-- a host keeps an OX_ID until its ABTS is answered or the link drops, also after an ABTS sent
+-- by mistake
+function abts_pending(sid : sid_t; oxid : oxid_t) : boolean;
+begin
+  for p : port_t do
+    if abts[p].valid then
+      if abts[p].item.sid = sid & abts[p].item.oxid = oxid then
+        return true;
+      endif;
+    endif;
+  end;
+  if abort.valid then
+    if !abort.stale & abort.item.sid = sid & abort.item.oxid = oxid then
+      return true;
+    endif;
+  endif;
+  return false;
+end;
+
 function free_tag_exists() : boolean;
 begin
   return exists t : tag_t do tracker[t].stage = tag_free end;
@@ -277,13 +364,35 @@ begin
   tracker[t].stage := tag_free;
 end;
 
+procedure host_end(p : port_t; s : slot_t);
+begin
+  undefine host[p][s];
+  host[p][s].state := host_idle;
+  host[p][s].lost := false;
+  host[p][s].aborts := 0;
+  host[p][s].aborted := false;
+  host[p][s].acked := false;
+  host[p][s].responded := false;
+end;
+
 procedure host_abort(p : port_t);
 begin
   for s : slot_t do
-    undefine host[p][s];
-    host[p][s].state := host_idle;
-    host[p][s].lost := false;
+    host_end(p, s);
   end;
+end;
+
+procedure close_write(t : tag_t);
+begin
+  closing[t].pending := true;
+  closing[t].port := tracker[t].port;
+  closing[t].slot := tracker[t].slot;
+  closing[t].generation := tracker[t].generation;
+end;
+
+function same_exchange(t : tag_t; p : port_t; s : slot_t; g : generation_t) : boolean;
+begin
+  return tracker[t].port = p & tracker[t].slot = s & tracker[t].generation = g;
 end;
 
 startstate "idle"
@@ -310,15 +419,27 @@ begin
   rsn_retired := 0;
   resets_left := reset_budget;
   early_left := early_budget;
+  for p : port_t do
+    abts[p].valid := false;
+    undefine abts[p].item;
+  end;
+  undefine abort;
+  abort.valid := false;
+  for t : tag_t do
+    undefine closing[t];
+    closing[t].pending := false;
+  end;
+  abts_left := abts_budget;
 end;
 
 -- hosts
 
 ruleset p : port_t; s : slot_t; write : boolean; sid : sid_t; oxid : oxid_t do
+  -- a command IU sent after an ABTS stays behind it on the port's command path
   rule "host sends command IU"
-    link[p] & host[p][s].state = host_idle & rx[p].count < rx_depth
+    link[p] & host[p][s].state = host_idle & rx[p].count < rx_depth & !abts[p].valid
     & (write | reads = 1) & !(sid = 1 & oxid = 1)
-    & open_exchanges() < exchange_limit
+    & open_exchanges() < exchange_limit & !abts_pending(sid, oxid)
     & !(exists o : slot_t do
           host_busy(host[p][o]) & host[p][o].sid = sid & host[p][o].oxid = oxid
         end)
@@ -358,6 +479,7 @@ end;
 ruleset p : port_t; s : slot_t do
   rule "host sends write data frame"
     link[p] & host[p][s].state = host_sending & rx[p].count < rx_depth
+    & host[p][s].aborts = 0 & !host[p][s].aborted
   ==>
   var
     x : rx_item_t;
@@ -382,12 +504,62 @@ ruleset p : port_t; s : slot_t do
   end;
 
   rule "host times out a lost command"
-    host[p][s].state = host_open & host[p][s].lost
+    host[p][s].state = host_open & host[p][s].lost & host[p][s].aborts = 0
   ==>
   begin
-    undefine host[p][s];
-    host[p][s].state := host_idle;
-    host[p][s].lost := false;
+    host_end(p, s);
+  end;
+
+  -- after the transfer-ready the host knows RX_ID; a second ABTS may follow before the first reply
+  rule "host sends ABTS"
+    link[p] & !abts[p].valid & (abts_left > 0 | host[p][s].aborted)
+    & (host[p][s].state = host_sending | host[p][s].state = host_sent)
+    & host[p][s].aborts < 2 & !host[p][s].acked & !host[p][s].responded
+  ==>
+  begin
+    if !host[p][s].aborted then
+      abts_left := abts_left - 1;
+    endif;
+    abts[p].valid := true;
+    abts[p].item.slot := s;
+    abts[p].item.generation := host[p][s].generation;
+    abts[p].item.sid := host[p][s].sid;
+    abts[p].item.oxid := host[p][s].oxid;
+    abts[p].item.tag := host[p][s].tag;
+    abts[p].item.stray := false;
+    host[p][s].aborts := host[p][s].aborts + 1;
+    host[p][s].aborted := true;
+  end;
+end;
+
+-- an ABTS that names an open exchange's tag with the S_ID of another host, another OX_ID, or on
+-- the other port
+ruleset p : port_t; q : port_t; s : slot_t; field : stray_field_t do
+  rule "host sends ABTS with a field of another exchange"
+    link[q] & !abts[q].valid & abts_left > 0
+    & (host[p][s].state = host_sending | host[p][s].state = host_sent)
+    & (field = stray_port) = (p != q)
+    & !(exists o : slot_t do
+          host_busy(host[q][o])
+          & host[q][o].sid = (field = stray_sid ? 1 - host[p][s].sid : host[p][s].sid)
+          & host[q][o].oxid = (field = stray_oxid ? 1 - host[p][s].oxid : host[p][s].oxid)
+        end)
+  ==>
+  begin
+    abts_left := abts_left - 1;
+    abts[q].valid := true;
+    abts[q].item.slot := s;
+    abts[q].item.generation := 0;
+    abts[q].item.sid := host[p][s].sid;
+    abts[q].item.oxid := host[p][s].oxid;
+    if field = stray_sid then
+      abts[q].item.sid := 1 - host[p][s].sid;
+    endif;
+    if field = stray_oxid then
+      abts[q].item.oxid := 1 - host[p][s].oxid;
+    endif;
+    abts[q].item.tag := host[p][s].tag;
+    abts[q].item.stray := true;
   end;
 end;
 
@@ -400,26 +572,58 @@ ruleset p : port_t do
   begin
     m := tx[p].item[0];
     tx_pop(p);
-    alias h : host[p][m.slot] do
-      if h.state = host_idle then
-        error "frame for an exchange the host does not have open";
-      endif;
-      if h.generation != m.generation then
-        error "frame of an earlier exchange reaches the host";
-      endif;
-      if m.kind = tx_ready then
-        if h.state != host_open | !h.write then
-          error "transfer-ready the exchange does not expect";
+    -- a host drops a reply that matches none of its ABTS
+    if !((m.kind = tx_accept | m.kind = tx_reject) & (m.stray | m.stale)) then
+      alias h : host[p][m.slot] do
+        if h.state = host_idle then
+          error "frame for an exchange the host does not have open";
         endif;
-        h.state := host_sending;
-        h.tag := m.tag;
-        h.next := 0;
-      else
-        undefine h;
-        h.state := host_idle;
-        h.lost := false;
-      endif;
-    end;
+        if h.generation != m.generation then
+          error "frame of an earlier exchange reaches the host";
+        endif;
+        switch m.kind
+        case tx_ready:
+          if h.state != host_open | !h.write then
+            error "transfer-ready the exchange does not expect";
+          endif;
+          h.state := host_sending;
+          h.tag := m.tag;
+          h.next := 0;
+        case tx_response:
+          if h.acked then
+            error "response after BA_ACC";
+          endif;
+          if h.aborts > 0 then
+            h.responded := true;
+          else
+            host_end(p, m.slot);
+          endif;
+        case tx_accept:
+          if h.aborts = 0 then
+            error "BA_ACC without an ABTS";
+          endif;
+          if h.responded then
+            error "BA_ACC after the response";
+          endif;
+          h.acked := true;
+          h.aborts := h.aborts - 1;
+          if h.aborts = 0 then
+            host_end(p, m.slot);
+          endif;
+        case tx_reject:
+          if h.aborts = 0 then
+            error "BA_RJT without an ABTS";
+          endif;
+          h.aborts := h.aborts - 1;
+          if !h.acked & !h.responded then
+            error "BA_RJT for an exchange the target holds";
+          endif;
+          if h.aborts = 0 & (h.acked | h.responded) then
+            host_end(p, m.slot);
+          endif;
+        endswitch;
+      end;
+    endif;
   end;
 end;
 
@@ -428,6 +632,7 @@ end;
 ruleset p : port_t; bad : boolean do
   rule "command IU crosses to the top"
     rx[p].count > 0 & rx[p].item[0].kind = rx_command & !staged[p].valid
+    & (abort_holds_port_commands = 0 | !(abort.valid & abort.port = p))
   ==>
   begin
     if bad then
@@ -466,6 +671,8 @@ ruleset p : port_t; t : tag_t do
         m.slot := c.slot;
         m.generation := c.generation;
         m.tag := t;
+        m.stray := false;
+        m.stale := false;
         tx_push(p, m);
       endif;
     end;
@@ -487,6 +694,8 @@ ruleset p : port_t do
     m.kind := tx_response;
     m.slot := staged[p].command.slot;
     m.generation := staged[p].command.generation;
+    m.stray := false;
+    m.stale := false;
     if queue_at_grant = 1 then
       tx_push(p, m);
     else
@@ -570,6 +779,107 @@ ruleset p : port_t; bad : boolean do
   end;
 end;
 
+-- abort
+
+-- the ABTS leaves the classifier after every earlier command IU of its port
+ruleset p : port_t do
+  rule "ABTS taken by the arbiter"
+    abts[p].valid & !abort.valid & !staged[p].valid
+    & !(rx[p].count > 0 & rx[p].item[0].kind = rx_command)
+  ==>
+  begin
+    abort.valid := true;
+    abort.port := p;
+    abort.item := abts[p].item;
+    abort.stale := false;
+    abts[p].valid := false;
+    undefine abts[p].item;
+  end;
+end;
+
+-- the reply is queued in the step that decides, or dropped while the port is down
+rule "abort decided"
+  abort.valid
+  & (abort_waits_for_builder = 0 | !builder_pending.valid
+     | !builder_pending.held | builder_pending.tag != abort.item.tag)
+  & (!link[abort.port] | tx[abort.port].count < tx_depth)
+==>
+var
+  match : boolean;
+  accept : boolean;
+  m : tx_item_t;
+begin
+  accept := false;
+  alias e : tracker[abort.item.tag] do
+    match := true;
+    if e.stage = tag_free then
+      if abort_check_tag = 1 then
+        match := false;
+      endif;
+    else
+      if abort_check_port = 1 & e.port != abort.port then
+        match := false;
+      endif;
+      if abort_check_sid = 1 & e.sid != abort.item.sid then
+        match := false;
+      endif;
+      if abort_check_oxid = 1 & e.oxid != abort.item.oxid then
+        match := false;
+      endif;
+    endif;
+    if match then
+      if e.stage = tag_free then
+        error "abort accepted for a free tag";
+      endif;
+      if !e.orphaned then
+        if abort.item.stray | abort.stale
+           | !same_exchange(abort.item.tag, abort.port, abort.item.slot, abort.item.generation) then
+          error "abort ends an exchange it does not name";
+        endif;
+        e.failed := true;
+        e.orphaned := true;
+        if e.write then
+          if closing_after_frame = 1 then
+            close_write(abort.item.tag);
+          else
+            e.closed := true;
+          endif;
+        endif;
+      endif;
+      accept := true;
+    endif;
+  end;
+  if link[abort.port] then
+    undefine m;
+    m.kind := accept ? tx_accept : tx_reject;
+    m.slot := abort.item.slot;
+    m.generation := abort.item.generation;
+    m.stray := abort.item.stray;
+    m.stale := abort.stale;
+    tx_push(abort.port, m);
+  endif;
+  undefine abort;
+  abort.valid := false;
+end;
+
+-- the closing beat waits in the merge until no port forwards a frame of its tag
+ruleset t : tag_t do
+  rule "abort closing beat"
+    closing[t].pending & (closing_after_frame = 0 | !tag_forwarded(t))
+  ==>
+  begin
+    if tracker[t].stage = tag_free then
+      error "abort closing beat for a free tag";
+    endif;
+    if !same_exchange(t, closing[t].port, closing[t].slot, closing[t].generation) then
+      error "abort closing beat reaches a command committed again";
+    endif;
+    tracker[t].closed := true;
+    undefine closing[t];
+    closing[t].pending := false;
+  end;
+end;
+
 -- back-end
 
 ruleset t : tag_t do
@@ -594,8 +904,10 @@ ruleset t : tag_t; extended : boolean do
     tracker[t].stage = tag_completed & !builder_pending.valid
     & (wait_forwarding = 0 | !tag_forwarded(t))
     & (extended | !tracker[t].failed) & (extended | queue_at_grant = 0)
-    & (queue_at_grant = 0 | tracker[t].orphaned
+    & (queue_at_grant = 0 | abort_waits_for_builder = 0 | tracker[t].orphaned
        | tx[tracker[t].port].count < tx_depth)
+    & (queue_at_grant = 0 | abort_waits_for_builder = 0
+       | free_after_closing = 0 | !closing[t].pending)
   ==>
   var
     m : tx_item_t;
@@ -605,11 +917,23 @@ ruleset t : tag_t; extended : boolean do
       m.kind := tx_response;
       m.slot := e.slot;
       m.generation := e.generation;
-      if queue_at_grant = 1 then
+      m.stray := false;
+      m.stale := false;
+      if queue_at_grant = 1 & abort_waits_for_builder = 1 then
+        -- no abort reads the tag between the builder's read and the free, so one step
         if !e.orphaned then
           tx_push(e.port, m);
         endif;
         free_tag(t);
+      elsif queue_at_grant = 1 then
+        -- the orphan flag is read here, and the tag is held until the response is queued
+        builder_pending.valid := true;
+        builder_pending.port := e.port;
+        builder_pending.message := m;
+        builder_pending.drop := e.orphaned;
+        builder_pending.extended := false;
+        builder_pending.held := true;
+        builder_pending.tag := t;
       else
         if extended then
           rsn := (rsn + 1) % 2;
@@ -622,17 +946,21 @@ ruleset t : tag_t; extended : boolean do
         if extended then
           builder_pending.rsn := rsn;
         endif;
+        builder_pending.held := false;
         free_tag(t);
       endif;
     end;
   end;
 end;
 
--- split pointer grant and queueing, used only with queue_at_grant 0
+-- queueing, and the free of a held tag
 
 rule "response builder queues response"
   builder_pending.valid
   & (builder_pending.drop | tx[builder_pending.port].count < tx_depth)
+  & (!builder_pending.held
+     | ((wait_forwarding = 0 | !tag_forwarded(builder_pending.tag))
+        & (free_after_closing = 0 | !closing[builder_pending.tag].pending)))
 ==>
 begin
   if builder_pending.extended then
@@ -640,6 +968,9 @@ begin
   endif;
   if !builder_pending.drop then
     tx_push(builder_pending.port, builder_pending.message);
+  endif;
+  if builder_pending.held then
+    free_tag(builder_pending.tag);
   endif;
   undefine builder_pending;
   builder_pending.valid := false;
@@ -684,6 +1015,13 @@ ruleset p : port_t do
         endif;
       endif;
     end;
+    abts[p].valid := false;
+    undefine abts[p].item;
+    if abort.valid then
+      if abort.port = p then
+        abort.stale := true;
+      endif;
+    endif;
     if flush_tx_on_reset = 1 then
       undefine tx[p].item;
       tx[p].count := 0;
