@@ -3,6 +3,12 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include mk/flow.mk
+
+# the folder whose level folders hold the layouts that the checks and measurements read
+LAYOUT_BUILD ?= $(BUILD)
+
+include mk/eco.mk
+-include mk/eco_flow.mk
 -include mk/sim.mk
 -include mk/model.mk
 -include mk/checks.mk
@@ -12,11 +18,13 @@ include mk/flow.mk
 
 SIGNOFF_LEVELS := tqe_port tqe_top
 
-.PHONY: help lock ci ci-signoff ci-early ci-checks signoff feed-points feed-points-selftest measure-ir measure-ir-selftest FORCE
+.PHONY: help lock ci ci-signoff ci-eco ci-early ci-checks signoff signoff-1.5 signoff-checks feed-points feed-points-selftest \
+  measure-ir measure-ir-selftest FORCE
 
 help:
 	@echo "make ci          checks run on every landing"
-	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff     release 1.6: release 1.5 from a clean checkout, its ECO, then sign-off"
+	@echo "make signoff-1.5 release 1.5 alone from a clean checkout, then sign-off"
 	@echo "make sim         the testbench's runs"
 	@echo "make model       the protocol models"
 
@@ -28,6 +36,13 @@ ci-signoff: lock
 	@set -e; for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants; \
 	done
+
+# function checks and the four-state reset check of the ECO's patched sources at both levels
+ci-eco: lock eco-source
+	@set -e; for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$${level}_eco.toml --only lock,design,bench,coverage,mutants; \
+	done
+	$(MAKE) x-check $(eco_settings)
 
 # constraints and taps of the placed partition, and constraints of the synthesized top
 ci-early: ci-flow synth-top
@@ -42,14 +57,14 @@ ci-checks: ci-flow
 	$(MAKE) equivalence-port
 	$(MAKE) x-check
 
-ci: ci-signoff ci-flow ci-early ci-checks
+ci: ci-signoff ci-eco ci-flow ci-early ci-checks
 
 # Feed points of the IR-drop analysis, from the finished layouts' grids: the committed copies must
 # equal what the layouts give.
-FEED_POINTS := $(BUILD)/feed_points
-feed-points: $(BUILD)/tqe_top/final.def $(BUILD)/tqe_port/final.def
+FEED_POINTS := $(LAYOUT_BUILD)/feed_points
+feed-points: $(LAYOUT_BUILD)/tqe_top/final.def $(LAYOUT_BUILD)/tqe_port/final.def
 	@mkdir -p $(FEED_POINTS)
-	python3 signoff/feed_points.py --top-def $(BUILD)/tqe_top/final.def --port-def $(BUILD)/tqe_port/final.def \
+	python3 signoff/feed_points.py --top-def $(LAYOUT_BUILD)/tqe_top/final.def --port-def $(LAYOUT_BUILD)/tqe_port/final.def \
 	  --top-out $(FEED_POINTS)/tqe_top.feed.toml --port-out $(FEED_POINTS)/tqe_port.feed.toml
 	@status=0; for level in tqe_top tqe_port; do \
 	  cmp -s $(FEED_POINTS)/$$level.feed.toml signoff/$$level.feed.toml || \
@@ -67,10 +82,12 @@ feed-points-selftest: $(BUILD)/tqe_top/final.def $(BUILD)/tqe_port/final.def
 	@echo "feed points selftest: pass (the top without M9 straps failed)"
 
 # static IR drop of each rail summed over the levels, from their sign-off runs
-IR_RUNS := --run tqe_port=$(BUILD)/signoff/tqe_port --run tqe_top=$(BUILD)/signoff/tqe_top
+# SIGNOFF_SUFFIX picks the configurations of the release: none for 1.5, _eco for 1.6.
+SIGNOFF_SUFFIX ?=
+IR_RUNS := $(foreach level,$(SIGNOFF_LEVELS),--run $(level)=$(BUILD)/signoff/$(level)$(SIGNOFF_SUFFIX))
 measure-ir:
-	@mkdir -p $(BUILD)/measure
-	python3 measure/ir_levels.py $(IR_RUNS) | tee $(BUILD)/measure/ir_levels.log; test $${PIPESTATUS[0]} = 0
+	@mkdir -p $(LAYOUT_BUILD)/measure
+	python3 measure/ir_levels.py $(IR_RUNS) | tee $(LAYOUT_BUILD)/measure/ir_levels.log; test $${PIPESTATUS[0]} = 0
 
 # a top whose VDD drops 2.95% must fail its share and the sum
 IR_SELFTEST := $(BUILD)/measure/ir_selftest
@@ -86,14 +103,23 @@ measure-ir-selftest:
 	  { echo "selftest FAIL: the drop was not named"; exit 1; }
 	@echo "IR selftest: pass (the 2.95% drop failed its share and the sum)"
 
-# every level from a clean checkout to GDS, then the sign-off command and the project's own checks
-# and measurements on the finished layouts; each part runs even when one before it fails, and the
-# target fails at the end. SIGNOFF_RUN_FLAGS=--release runs the sign-off command at the release bars.
+# Release 1.6 is release 1.5 rebuilt from a clean checkout with the ECO on its routed databases.
+# make signoff builds both and runs the sign-off command and the project's own checks and
+# measurements on the ECO's layouts and patched sources; make signoff-1.5 does the same on release
+# 1.5 alone. Each part runs even when one before it fails, and the target fails at the end.
+# SIGNOFF_RUN_FLAGS=--release runs the sign-off command at the release bars.
 SIGNOFF_RUN_FLAGS ?=
-signoff: signoff-inputs
+signoff: signoff-inputs signoff-inputs-eco
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-checks $(eco_settings)
+
+signoff-1.5: signoff-inputs
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-checks
+
+# the checks alone, on layouts already built; the partition's run comes first, as the top's reads it
+signoff-checks:
 	@failed=0; \
 	$(MAKE) feed-points || failed=1; \
-	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_RUN_FLAGS) || failed=1; done; \
+	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$${level}$(SIGNOFF_SUFFIX).toml $(SIGNOFF_RUN_FLAGS) || failed=1; done; \
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) check-floorplan LEVEL=$$level FLOORPLAN_STAGE=final || failed=1; done; \
 	$(MAKE) check-overflow || failed=1; \
 	$(MAKE) scan-shift-routed || failed=1; \

@@ -1,5 +1,6 @@
 BUILD ?= build
-CHECKS_BUILD := $(BUILD)/checks
+LAYOUT_BUILD ?= $(BUILD)
+CHECKS_BUILD := $(LAYOUT_BUILD)/checks
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_THREADS ?= 4
 CHECKS_VERILATOR ?= verilator
@@ -19,7 +20,7 @@ CHECKS_CELL_LEFS := $(CHECKS_LEF_DIR)/asap7_tech_1x_201209.lef \
 tqe_port_check_lefs := $(CHECKS_CELL_LEFS)
 tqe_top_check_lefs := $(CHECKS_CELL_LEFS) \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(CHECKS_LEF_DIR)/$(macro).lef) \
-  $(BUILD)/tqe_port/views/tqe_port.lef
+  $(LAYOUT_BUILD)/tqe_port/views/tqe_port.lef
 
 # $(call floorplan_check,level,def,settings,chain report,log,stage)
 define floorplan_check
@@ -33,12 +34,18 @@ define floorplan_check
 endef
 
 # The placed database is checked against the stitch report, and the final one against the chain
-# order that the tree stage left.
+# order that the tree stage left. An ECO's layout has one report with both (FINAL_CHAIN_ORDER empty).
+FINAL_CHAIN_REPORT ?= scan.chains.txt
+FINAL_CHAIN_ORDER ?= cts.chains.txt
+final_chain_report = $(LAYOUT_BUILD)/$(1)/reports/$(FINAL_CHAIN_REPORT)
+final_chain_order = $(if $(FINAL_CHAIN_ORDER),$(LAYOUT_BUILD)/$(1)/reports/$(FINAL_CHAIN_ORDER))
 FLOORPLAN_CHAINS := $(CHECKS_BUILD)/floorplan/$(LEVEL).$(FLOORPLAN_STAGE).chains.txt
 check-floorplan:
 	@mkdir -p $(CHECKS_BUILD)/floorplan
-	$(call scan_chain_file,$(BUILD)/$(LEVEL)/reports/scan.chains.txt,$(if $(filter final,$(FLOORPLAN_STAGE)),$(BUILD)/$(LEVEL)/reports/cts.chains.txt),$(FLOORPLAN_CHAINS))
-	$(call floorplan_check,$(LEVEL),$(BUILD)/$(LEVEL)/$(FLOORPLAN_STAGE).def,flow/$(LEVEL)/settings.tcl,$(FLOORPLAN_CHAINS),$(CHECKS_BUILD)/floorplan/$(LEVEL).$(FLOORPLAN_STAGE).log,$(FLOORPLAN_STAGE))
+	$(if $(filter final,$(FLOORPLAN_STAGE)), \
+	  $(call scan_chain_file,$(call final_chain_report,$(LEVEL)),$(call final_chain_order,$(LEVEL)),$(FLOORPLAN_CHAINS)), \
+	  $(call scan_chain_file,$(LAYOUT_BUILD)/$(LEVEL)/reports/scan.chains.txt,,$(FLOORPLAN_CHAINS)))
+	$(call floorplan_check,$(LEVEL),$(LAYOUT_BUILD)/$(LEVEL)/$(FLOORPLAN_STAGE).def,flow/$(LEVEL)/settings.tcl,$(FLOORPLAN_CHAINS),$(CHECKS_BUILD)/floorplan/$(LEVEL).$(FLOORPLAN_STAGE).log,$(FLOORPLAN_STAGE))
 
 # The checker must fail on a partition with one MAC pin moved to the east edge, and on settings
 # with another utilization, each on its own line.
@@ -64,7 +71,7 @@ check-floorplan-bad:
 # The global route of each level must end with no gcell edge over the router's reserve.
 OVERFLOW_LEVELS ?= tqe_port tqe_top
 check-overflow:
-	python3 checks/overflow.py $(foreach level,$(OVERFLOW_LEVELS),--report $(level) $(BUILD)/$(level)/reports/global_route.overflow.txt)
+	python3 checks/overflow.py $(foreach level,$(OVERFLOW_LEVELS),--report $(level) $(LAYOUT_BUILD)/$(level)/reports/global_route.overflow.txt)
 
 # The check must fail on a report with one track over, on a missing report and on a line it does
 # not know, and pass on a clean one.
@@ -86,11 +93,11 @@ check-overflow-selftest:
 
 # scan shift through every chain of the stitched netlist, cells from the slow Liberty
 SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
-SCAN_NETLIST ?= $(BUILD)/$(LEVEL)/place.v
-SCAN_PARTITION_NETLIST ?= $(BUILD)/tqe_port/place.v
+SCAN_NETLIST ?= $(LAYOUT_BUILD)/$(LEVEL)/place.v
+SCAN_PARTITION_NETLIST ?= $(LAYOUT_BUILD)/tqe_port/place.v
 # the chain order of the netlist: scan.chains.txt at placement, cts.chains.txt once the tree has reordered it
-SCAN_CHAINS ?= $(BUILD)/$(LEVEL)/reports/scan.chains.txt
-SCAN_PARTITION_CHAINS ?= $(BUILD)/tqe_port/reports/scan.chains.txt
+SCAN_CHAINS ?= $(LAYOUT_BUILD)/$(LEVEL)/reports/scan.chains.txt
+SCAN_PARTITION_CHAINS ?= $(LAYOUT_BUILD)/tqe_port/reports/scan.chains.txt
 SCAN_ORDER ?=
 SCAN_LIBS := $(sort $(foreach vt,R L SL,$(foreach group,SEQ AO INVBUF OA SIMPLE, \
   $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))))
@@ -149,12 +156,15 @@ scan-shift-broken: $(SCAN_BUILD)/cells.v
 	$(call scan_shift_run,$(SCAN_BUILD)/$(LEVEL)_broken,--break-chain)
 
 # four-state simulation of each level's RTL from all X through its resets
+# X_SOURCE names another tree of design descriptions and models to read (the ECO's patched copy).
+X_SOURCE ?=
+x_source := $(if $(X_SOURCE),$(X_SOURCE)/)
 X_BUILD := $(CHECKS_BUILD)/x_check
-X_MODELS := model/cells/ICGx1_ASAP7_75t_R.sv $(wildcard model/macros/*.sv)
+X_MODELS := $(x_source)model/cells/ICGx1_ASAP7_75t_R.sv $(wildcard $(x_source)model/macros/*.sv)
 X_WINDOW_NS := 400
-tqe_top_x_design := design.json
+tqe_top_x_design := $(x_source)design.json
 tqe_top_x_reset_ns := 160
-tqe_port_x_design := designs/tqe_port.json
+tqe_port_x_design := $(x_source)designs/tqe_port.json
 tqe_port_x_reset_ns := 36
 
 # $(call x_check_run,level,folder,extra generator options)
@@ -218,13 +228,13 @@ equivalence-port-selftest:
 SCAN_ROUTED_PORT_CHAINS := $(SCAN_BUILD)/tqe_port_routed.chains.txt
 scan-shift-routed: $(SCAN_BUILD)/cells.v
 	@failed=0; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=tqe_port \
-	  SCAN_NETLIST=$(BUILD)/tqe_port/final.v SCAN_ORDER=$(BUILD)/tqe_port/reports/cts.chains.txt || failed=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=tqe_port SCAN_NETLIST=$(LAYOUT_BUILD)/tqe_port/final.v \
+	  SCAN_CHAINS=$(call final_chain_report,tqe_port) SCAN_ORDER=$(call final_chain_order,tqe_port) || failed=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-routed-top || failed=1; \
 	test $$failed = 0
 
 scan-shift-routed-top: $(SCAN_BUILD)/cells.v
-	$(call scan_chain_file,$(BUILD)/tqe_port/reports/scan.chains.txt,$(BUILD)/tqe_port/reports/cts.chains.txt,$(SCAN_ROUTED_PORT_CHAINS))
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=tqe_top \
-	  SCAN_NETLIST=$(BUILD)/tqe_top/final.v SCAN_ORDER=$(BUILD)/tqe_top/reports/cts.chains.txt \
-	  SCAN_PARTITION_NETLIST=$(BUILD)/tqe_port/final.v SCAN_PARTITION_CHAINS=$(SCAN_ROUTED_PORT_CHAINS)
+	$(call scan_chain_file,$(call final_chain_report,tqe_port),$(call final_chain_order,tqe_port),$(SCAN_ROUTED_PORT_CHAINS))
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=tqe_top SCAN_NETLIST=$(LAYOUT_BUILD)/tqe_top/final.v \
+	  SCAN_CHAINS=$(call final_chain_report,tqe_top) SCAN_ORDER=$(call final_chain_order,tqe_top) \
+	  SCAN_PARTITION_NETLIST=$(LAYOUT_BUILD)/tqe_port/final.v SCAN_PARTITION_CHAINS=$(SCAN_ROUTED_PORT_CHAINS)

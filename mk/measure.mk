@@ -1,5 +1,6 @@
 BUILD ?= build
-MEASURE_BUILD := $(BUILD)/measure
+LAYOUT_BUILD ?= $(BUILD)
+MEASURE_BUILD := $(LAYOUT_BUILD)/measure
 MEASURE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 MEASURE_STA ?= sta
 MEASURE_THREADS ?= 3
@@ -12,12 +13,12 @@ MEASURE_OFFSET_CORNERS := ss ff
   measure-offsets measure-shares measure-hold-classes measure-selftest-hold-classes
 
 # the finished layouts that the measurements read
-MEASURE_PORT_NETLIST ?= $(BUILD)/tqe_port/final.v
-MEASURE_PORT_SPEF ?= $(BUILD)/tqe_port/final.spef
-MEASURE_PORT_DEF ?= $(BUILD)/tqe_port/final.def
-MEASURE_TOP_NETLIST ?= $(BUILD)/tqe_top/final.v
-MEASURE_TOP_SPEF ?= $(BUILD)/tqe_top/final.spef
-MEASURE_TOP_DEF ?= $(BUILD)/tqe_top/final.def
+MEASURE_PORT_NETLIST ?= $(LAYOUT_BUILD)/tqe_port/final.v
+MEASURE_PORT_SPEF ?= $(LAYOUT_BUILD)/tqe_port/final.spef
+MEASURE_PORT_DEF ?= $(LAYOUT_BUILD)/tqe_port/final.def
+MEASURE_TOP_NETLIST ?= $(LAYOUT_BUILD)/tqe_top/final.v
+MEASURE_TOP_SPEF ?= $(LAYOUT_BUILD)/tqe_top/final.spef
+MEASURE_TOP_DEF ?= $(LAYOUT_BUILD)/tqe_top/final.def
 measure_port_files := $(MEASURE_PORT_NETLIST) $(MEASURE_PORT_SPEF) $(MEASURE_PORT_DEF)
 measure_top_files := $(MEASURE_TOP_NETLIST) $(MEASURE_TOP_SPEF) $(MEASURE_TOP_DEF)
 
@@ -27,13 +28,15 @@ measure_cell_lefs := $(MEASURE_LEF_DIR)/asap7_tech_1x_201209.lef \
 tqe_port_measure_lefs := $(measure_cell_lefs)
 tqe_top_measure_lefs := $(measure_cell_lefs) \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(MEASURE_LEF_DIR)/$(macro).lef) \
-  $(BUILD)/tqe_port/views/tqe_port.lef
+  $(LAYOUT_BUILD)/tqe_port/views/tqe_port.lef
 tqe_port_hold_limit := 8
 tqe_top_hold_limit := 10
 MEASURE_SLVT_LIMIT := 28
 
-MEASURE_TOP_PLACED ?= $(BUILD)/tqe_top/place.v
-MEASURE_TOP_LOGS ?= $(BUILD)/tqe_top/logs
+MEASURE_TOP_PLACED ?= $(LAYOUT_BUILD)/tqe_top/place.v
+MEASURE_TOP_LOGS ?= $(LAYOUT_BUILD)/tqe_top/logs
+# --log STAGE FILE pairs of later stages that insert hold buffers, after those of the build
+MEASURE_MORE_HOLD_LOGS ?=
 
 measure_environment = PLATFORM_DIR=$(MEASURE_PLATFORM) \
   MEASURE_PORT_NETLIST=$(MEASURE_PORT_NETLIST) MEASURE_PORT_SPEF=$(MEASURE_PORT_SPEF) \
@@ -114,7 +117,7 @@ measure-offsets: measure-inputs-top
 MEASURE_HOLD_TABLE := $(MEASURE_BUILD)/tqe_top/hold_classes.rst
 measure_hold_sessions = $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_TIMING_CORNERS),\
   --session $(mode) $(corner) $(MEASURE_BUILD)/tqe_top/hold_classes.$(mode).$(corner).tsv))
-measure_hold_logs = $(foreach stage,cts global_route eco,--log $(stage) $(MEASURE_TOP_LOGS)/$(stage).log)
+measure_hold_logs = $(foreach stage,cts global_route eco,--log $(stage) $(MEASURE_TOP_LOGS)/$(stage).log) $(MEASURE_MORE_HOLD_LOGS)
 measure-hold-classes: measure-inputs-top
 	@failed=0; \
 	$(call measure_sessions,tqe_top,hold_classes,$(MEASURE_MODES),$(MEASURE_TIMING_CORNERS),\

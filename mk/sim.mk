@@ -3,10 +3,14 @@ SIM_BUILD := $(BUILD)/sim
 SIM_THREADS ?= 4
 VERILATOR ?= verilator
 
-SIM_RTL := rtl/common/tqe_pkg.sv $(filter-out rtl/common/tqe_pkg.sv,$(wildcard rtl/common/*.sv)) \
-  $(wildcard rtl/port/*.sv) $(wildcard rtl/top/*.sv)
-SIM_MODELS := model/cells/ICGx1_ASAP7_75t_R.sv $(wildcard model/macros/*.sv)
-SIM_BENCH := model/tqe_model_pkg.sv $(wildcard tb/*.sv)
+# SIM_SOURCE names another tree of RTL, bench and models to simulate (the ECO's patched copy).
+SIM_SOURCE ?=
+sim_source := $(if $(SIM_SOURCE),$(SIM_SOURCE)/)
+SIM_PARTITION := $(sim_source)rtl/port/tqe_port.sv
+SIM_RTL := $(sim_source)rtl/common/tqe_pkg.sv $(filter-out $(sim_source)rtl/common/tqe_pkg.sv,$(wildcard $(sim_source)rtl/common/*.sv)) \
+  $(wildcard $(sim_source)rtl/port/*.sv) $(wildcard $(sim_source)rtl/top/*.sv)
+SIM_MODELS := $(sim_source)model/cells/ICGx1_ASAP7_75t_R.sv $(wildcard $(sim_source)model/macros/*.sv)
+SIM_BENCH := $(sim_source)model/tqe_model_pkg.sv $(wildcard $(sim_source)tb/*.sv)
 SIM_FILES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 
 # our own runs start from random flop and memory contents
@@ -20,7 +24,7 @@ SIM_RUNS := workload latency pointer reset_port reset_core reset_reg reset_min e
 define sim_build
 	@mkdir -p $(1)
 	$(VERILATOR) $(SIM_FLAGS) --Mdir $(1)/obj \
-	  $(if $(3),$(filter-out rtl/port/tqe_port.sv,$(SIM_FILES)) $(3),$(SIM_FILES)) > $(1)/build.log 2>&1 || \
+	  $(if $(3),$(filter-out $(SIM_PARTITION),$(SIM_FILES)) $(3),$(SIM_FILES)) > $(1)/build.log 2>&1 || \
 	  { tail -20 $(1)/build.log; exit 1; }
 endef
 
@@ -55,7 +59,7 @@ sim-one: $(SIM_BUILD)/obj/Vtqe_tb
 SIM_DEPTHS := 6 8 12
 .PRECIOUS: $(SIM_BUILD)/depth%/tqe_port.sv
 
-$(SIM_BUILD)/depth%/tqe_port.sv: rtl/port/tqe_port.sv
+$(SIM_BUILD)/depth%/tqe_port.sv: $(SIM_PARTITION)
 	@mkdir -p $(dir $@)
 	sed 's/\(parameter int PORT_FIFO_DEPTH = \)[0-9]*/\1$*/' $< > $@
 	@test "$$(grep -c 'parameter int PORT_FIFO_DEPTH = $*$$' $@)" = 1 || \
