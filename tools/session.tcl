@@ -11,3 +11,16 @@ set_signoff_parts -noise_cures 0
 
 # relief of the global route's last congested edges (relieve_congestion), called by the stages
 source [file join [file dirname [info script]] congestion.tcl]
+
+# Hold repair options of the ECO stages: ends that already meet hold stay as they are, and only
+# those that miss are padded past the margin (-hold_beyond). With the margin as -hold_margin, the
+# repair padded 328 shift paths of the partition that release 1.5 had left between 0 and 8 ps.
+proc hold_padding_options {margin} {
+  return [list -hold_margin 0 -hold_beyond $margin]
+}
+
+# The top's ECO stage pads only the ends that miss hold at the margin (-hold_missed_only), as the
+# timing ECO of release 1.5 does.
+proc hold_missed_options {margin} {
+  return [list -hold_margin $margin -hold_missed_only]
+}
