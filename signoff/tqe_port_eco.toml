@@ -1,4 +1,4 @@
-include = ["signoff/tqe_port.limits.toml", "signoff/tqe_port.feed.toml"]
+include = ["signoff/tqe_port.limits.toml", "signoff/tqe_port.feed.toml", "signoff/tqe_port_eco.frozen.toml"]
 design = "build/eco/src/designs/tqe_port.json"
 
 [files]
@@ -6,16 +6,6 @@ synth = "build/eco/tqe_port/synth/netlist.v"
 def = "build/eco/tqe_port/final.def"
 gds = "build/eco/tqe_port/final.gds"
 
-# the ECO starts from release 1.5's routed partition
-[frozen]
-start = "build/tqe_port/final.def"
-keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
-except = [
-  "u_classifier.abts_frame*",       # marks the frame being classified as an ABTS
-  "u_tx_builder.link_service*",     # a transmit request that is a basic link service reply
-  "u_tx_builder.service_reject*",   # that reply is BA_RJT rather than BA_ACC
-]
-reason = "ABTS handling adds these registers to the partition, and each one is a new sink of its domain's clock tree"
 
 [[mode]]
 name = "func"

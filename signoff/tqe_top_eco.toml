@@ -1,4 +1,4 @@
-include = ["signoff/tqe_top.limits.toml", "signoff/tqe_top.feed.toml"]
+include = ["signoff/tqe_top.limits.toml", "signoff/tqe_top.feed.toml", "signoff/tqe_top_eco.frozen.toml"]
 design = "build/eco/src/design.json"
 patience = 3
 
@@ -7,17 +7,6 @@ synth = "build/eco/tqe_top/synth/netlist.v"
 def = "build/eco/tqe_top/final.def"
 gds = "build/eco/tqe_top/final.gds"
 
-# the ECO starts from release 1.5's routed top
-[frozen]
-start = "build/tqe_top/final.def"
-keep = ["ports", "outline", "pins", "pin_order", "placement", "clock_tree"]
-except = [
-  "u_cmd_arbiter.abts_*",           # the abort request that waits for its decision
-  "u_cmd_arbiter.xrdy_reply*",      # the transfer-ready request register carries a BA reply
-  "u_tracker.abts_*",               # the abort's turn in the tracker read slot and its match
-  "u_rsp_builder.abts_hold*",       # the response builder holds a tag while an abort looks it up
-]
-reason = "ABTS handling adds these registers to the top, and each one is a new sink of the core clock tree"
 
 [[mode]]
 name = "func"
