@@ -600,9 +600,9 @@ following figures of the top do, and are estimates.
 Open items
 ----------
 
-- ABTS handling is not built (Design review, R2-4). A write whose data frame is lost never ends. The
-  host then aborts with ABTS, which the block does not handle, and the tag stays allocated until the
-  back-end completes the command.
+- Release 1.5 does not handle ABTS (Design review, R2-4). A write whose data frame is lost never
+  ends, and its tag stays allocated until the back-end completes the command. Release 1.6 adds the
+  exchange abort (below) and is not signed off yet.
 - A port reset holds the command commits of every port for up to about 1,000 core cycles during its
   sweep, and the other ports' receive streams can be held for that time.
 - The MAC input paths carry about 120 ps of hold padding at FF (M12), because the budgets let the
@@ -621,3 +621,35 @@ Open items
   partition's timing view models it (``p0_rx_data[97]`` to ``u_port0/mac_rx_data[97]``). Flat timing
   across the hierarchy reads +6.9 ps at FF, on a scan-shift link between two of the top's own
   registers in the transmit-response queues (M12).
+
+Release 1.6
+-----------
+
+Release 1.6 adds the exchange abort of the interface specification (section Exchange abort) as a
+functional ECO on the release 1.5 layouts that this page describes. It is not signed off yet, and
+the figures on this page are release 1.5's until a release run of release 1.6 reads them again from
+its layouts. For the integrator it changes the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+   * - outline, pins (shapes and order), supply straps, keep-out
+     - unchanged: the ECO's frozen check compares them with release 1.5's DEFs
+   * - placement
+     - unchanged but for the ECO's own cells, listed in the frozen tables of
+       ``signoff/tqe_port_eco.frozen.toml`` and ``signoff/tqe_top_eco.frozen.toml``
+   * - MAC streams
+     - a 28-byte ABTS (R_CTL 0x81, TYPE 0x00) is taken, and BA_ACC (R_CTL 0x84, 40 bytes) or BA_RJT
+       (R_CTL 0x85, 32 bytes) is sent in reply, in order with the port's other frames
+   * - DMA stream
+     - an aborted write gets an abort closing beat, which can come before its submission entry
+       reaches the back-end; its tag is not reused before that beat has been taken
+   * - back-end
+     - must complete every entry that it takes; an aborted command's completion sends no response
+   * - partition views
+     - the ECO'd partition's views replace release 1.5's; its ports are the same
+   * - clock tree
+     - the merge-lane branch net ``clknet_0__19920_`` has the tree's non-default rule again
+

@@ -662,6 +662,36 @@ the global router's figure in tracks over its reserve, after the first route and
      - 0
      - 0
      - 9,934
+   * - E1
+     - ``tqe_port``, ABTS ECO on P6
+     - d14ab9e
+     - ECO finished
+     - +21.8
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 3,147
+   * - E2
+     - ``tqe_top``, ABTS ECO on T16
+     - d14ab9e
+     - ECO finished
+     - +7.4
+     - 0
+     - +6.7
+     - 41
+     - 0
+     - 10,135
+   * - S34
+     - ``tqe_port``, E1
+     - d14ab9e
+     - SIGNOFF FAIL: equiv (76 registers undecided), goals (cells added), record (no row)
+     - +36.9
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 3,147
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -710,4 +740,5 @@ release run R2 with T9, S10 to S13 and M5 in ``release_2.rst``, T10a, T10, S14, 
 T11, S18 and M8 in ``top_overflow.rst``, the release run R4 with T11, S19, S20 and M9 in
 ``release_4.rst``, and T12a, S21, T12b, T13, T14, S22 to S24 and T15a in ``top_overflow.rst``, and the release run R5
 with T14, S25, S26 and M10 in ``release_5.rst``, T15b, T16, S27 to S29 and M11 in ``top_overflow.rst``, and
-the release runs R6 and R7 with P6, T16, S30 to S33 and M12 in ``release_6.rst``.
+the release runs R6 and R7 with P6, T16, S30 to S33 and M12 in ``release_6.rst``, and the ABTS ECO
+of release 1.6, E1, E2 and its sign-off runs from S34, in ``abts_eco.rst``.
