@@ -154,3 +154,7 @@ The undecided registers are bit 134 of every row of the receive FIFO, whose writ
 rewired. The ECO stage's own proof of the patched netlist against the new one left 12 points
 undecided at the partition, and the project's equivalence rule found the two equal; neither stands in
 for the sign-off command's check. The equiv and goals misses stand in ``signoff/pending``.
+
+S35 is the same run with ``--record``, after the two misses were listed as pending: SIGNOFF OPEN,
+26 checks passed, equiv (76 registers undecided again) and goals open, and its figures written to
+``runs/signoff.csv``.

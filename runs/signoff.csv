@@ -28,6 +28,38 @@ tqe_port,setup_slack_ns,0.258384
 tqe_port,synth_cells,13508
 tqe_port,timed_endpoints,21830
 tqe_port,wire_length_um,142558
+tqe_port_eco,bench_abort_race_accepted,9
+tqe_port_eco,bench_abort_race_rejected,12
+tqe_port_eco,bench_aborts_accepted,280
+tqe_port_eco,bench_backlog_commits,11
+tqe_port_eco,bench_commits,40
+tqe_port_eco,bench_cycles,10617
+tqe_port_eco,bench_dma_beats_per_100_cycles,86.1
+tqe_port_eco,bench_dma_frames,128
+tqe_port_eco,bench_latency_cycles,11
+tqe_port_eco,bench_line_rate_pct,100
+tqe_port_eco,bench_line_rate_pct_p0,100
+tqe_port_eco,bench_line_rate_pct_p1,100
+tqe_port_eco,bench_line_rate_pct_p2,100
+tqe_port_eco,bench_line_rate_pct_p3,100
+tqe_port_eco,bench_responses_extended,7
+tqe_port_eco,bench_responses_short,33
+tqe_port_eco,bench_rx_stall_cycles,0
+tqe_port_eco,bench_window_end_ns,7097
+tqe_port_eco,bench_window_start_ns,2609
+tqe_port_eco,cell_area_um2,3146.55
+tqe_port_eco,core_area_um2,5233.58
+tqe_port_eco,die_area_um2,5578.02
+tqe_port_eco,excepted_endpoints,1520
+tqe_port_eco,exceptions,18
+tqe_port_eco,hold_slack_ns,0.011425
+tqe_port_eco,max_delays_ns,16.6665
+tqe_port_eco,period_ns,1.111
+tqe_port_eco,power_mw,2.02648
+tqe_port_eco,setup_slack_ns,0.036947
+tqe_port_eco,synth_cells,13567
+tqe_port_eco,timed_endpoints,21846
+tqe_port_eco,wire_length_um,145971
 tqe_top,bench_backlog_commits,11
 tqe_top,bench_commits,40
 tqe_top,bench_cycles,10617

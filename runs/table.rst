@@ -692,6 +692,16 @@ the global router's figure in tracks over its reserve, after the first route and
      - 0
      - 0
      - 3,147
+   * - S35
+     - ``tqe_port``, E1, ``--record``
+     - fe981b7
+     - SIGNOFF OPEN: equiv and goals open (pending)
+     - +36.9
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 3,147
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
