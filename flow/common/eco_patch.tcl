@@ -16,6 +16,13 @@ proc eco_inst {name} {
   return $inst
 }
 
+# A register or clock gate of the new netlist gets its name as the layout holds those of the release,
+# with the brackets of its bus index escaped. Unescaped, the extraction and the netlist named its
+# pins differently, and sign-off found 184 nets of the new flops without parasitics.
+proc layout_name {name} {
+  return [string map [list {[} {\[} {]} {\]}] $name]
+}
+
 proc eco_master {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
@@ -429,7 +436,7 @@ proc apply_functional_patch {patch_file chains} {
     if {$twin eq ""} {
       error "new register $name is a $master_name, which has no scan twin"
     }
-    set flop [odb::dbInst_create $block [eco_master $twin] $name]
+    set flop [odb::dbInst_create $block [eco_master $twin] [layout_name $name]]
     [$flop findITerm QN] connect [eco_net $output]
     [$flop findITerm SE] connect $enable_net
     lappend new_insts $flop
@@ -441,7 +448,7 @@ proc apply_functional_patch {patch_file chains} {
   set new_gates {}
   foreach entry $eco_new_gates {
     lassign $entry name master_name clock_key output
-    set gate [odb::dbInst_create $block [eco_master $master_name] $name]
+    set gate [odb::dbInst_create $block [eco_master $master_name] [layout_name $name]]
     [$gate findITerm GCLK] connect [eco_net $output]
     [$gate findITerm SE] connect $enable_net
     lappend new_insts $gate
@@ -801,4 +808,17 @@ proc report_functional_patch {file patch before rounds violations started} {
   puts $out "added [join [dict get $patch added] { }]"
   puts $out "swept [join [lmap entry [dict get $patch swept] {lindex $entry 0}] { }]"
   close $out
+}
+
+# every placed cell that the release database held, locked; returns them
+proc lock_release_cells {before} {
+  lassign $before instances
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $instances [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
 }

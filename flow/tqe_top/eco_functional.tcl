@@ -35,6 +35,27 @@ detailed_route -output_drc $reports_dir/eco.drc.rpt -verbose 1
 
 # timing and hold on extracted wires, a round at a time while an end misses
 set rounds [repair_on_extraction $eco_setup_margin [hold_missed_options $eco_hold_margin] 6 $reports_dir]
+if {[info exists ::route_overflow]} {
+  set route_overflow $::route_overflow
+}
+
+# Relief on the ECO's own cells: every cell of the release database is locked, and relief moves no
+# locked cell. The moved cells' nets are then routed again in detail.
+if {[dict get $route_overflow overflow] > 0} {
+  set relief_before [layout_snapshot]
+  set locked [lock_release_cells $before]
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $reports_dir/global_route.congestion.rpt
+  set route_overflow [relieve_edges $reports_dir/global_route.congestion.rpt $relief_rounds $relief_cells $relief_setup_loss]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  lassign [clear_changed_wires $relief_before] moved cleared
+  puts "eco relief: $moved cells moved, $cleared nets to route again"
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/eco.relief.drc.rpt -verbose 1
+}
 write_overflow_report $reports_dir/global_route.overflow.txt $route_overflow
 
 # fill, checks and the final views; the padding served the legalizer only
