@@ -35,6 +35,24 @@ detailed_route -output_drc $reports_dir/eco.drc.rpt -verbose 1
 
 # timing and hold on extracted wires, a round at a time while an end misses
 set rounds [repair_on_extraction $eco_setup_margin [hold_missed_options $eco_hold_margin] 6 $reports_dir]
+# Sign-off's own extraction read one new pin's slew 1% over the limit (0.3237 against 0.32 ns, S36)
+# where the stage's timing saw none, so a last repair of slew and load keeps a margin below it.
+set eco_slew_margin 10
+set before_design [layout_snapshot]
+global_route -start_incremental
+catch {unset_case_analysis [get_ports $scan_enable_port]}
+repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+read_constraints
+set_dont_use $slvt_cells
+legalize_changed $before_design
+lassign [clear_changed_wires $before_design] resized cleared
+puts "eco electrical: $resized cells new or resized, $cleared nets to route again"
+drop_route_markers
+global_route -end_incremental -congestion_report_file $reports_dir/global_route.congestion.rpt
+if {$resized > 0} {
+  detailed_route -output_drc $reports_dir/eco.electrical.drc.rpt -verbose 1
+}
+
 if {[info exists ::route_overflow]} {
   set route_overflow $::route_overflow
 }
