@@ -158,3 +158,51 @@ for the sign-off command's check. The equiv and goals misses stand in ``signoff/
 S35 is the same run with ``--record``, after the two misses were listed as pending: SIGNOFF OPEN,
 26 checks passed, equiv (76 registers undecided again) and goals open, and its figures written to
 ``runs/signoff.csv``.
+
+Top sign-off S36 and E3
+-----------------------
+
+S36 ran ``signoff run signoff/tqe_top_eco.toml --record`` on E2 and was stopped after 16 of its
+checks, once two failures were clear; it recorded nothing.
+
+::
+
+   FAIL  parasitics   0 of 3 items passed, 390 s
+           fail SS: 184 of 62013 loaded nets have no or partial parasitics (unrouted or open?):
+           _28215_, eco_clock_branch_0, eco_clock_branch_1, eco_clock_branch_2, eco_clock_branch_3 and 179 more
+   FAIL  electrical   11 of 13 items passed, 391 s
+           fail slew/func/SS: 1 pins over; worst u_cmd_arbiter.xrdy_sid[15]$_DFF_P_/D 0.3237 ns (at most 0.32)
+
+Frozen, slack (36 of 36), corners, macros, lvs and routing had passed. The nets without parasitics
+are those of the 72 new flops, which are all routed in the DEF. The ECO had created them with plain
+names (``u_cmd_arbiter.abts_port[1]$_DFF_P_``) where the release database holds its registers with
+the bus index escaped (``u_cmd_arbiter.header_port\[1\]$_DFF_P_``), and the extraction and the
+netlist then named their pins differently. The partition's four new registers have no bus index,
+which is why S34 and S35 passed parasitics.
+
+E3 is the top's ECO stage at a22562d on the same patch, with the names escaped. The stage now also
+routes once more after its repair rounds and measures the overflow afresh: 0 tracks on 0 edges. The
+41 tracks of E2 were the fourth round's figure, which the stage had kept although the later rounds
+routed with none. Relief on the ECO's own cells therefore had nothing to do. Timing, cells and the
+frozen figures are E2's (setup +7.4 ps, hold +6.7 ps, 0 violations).
+
+S37 ran the top's sign-off with ``--record`` on E3: SIGNOFF FAIL, 26 checks passed, with setup +11.9 ps and hold +1.4 ps, among them equiv
+(6 of 6, the ECO'd netlist against the new synthesized one), rtl, frozen, parasitics, slack (36 of
+36), drc, lvs, ir, power, gatesim, bench, coverage and mutants. Failed and open:
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 1062 s
+           fail slew/func/TT: 61.331 ps (at most 60), u_cmd_arbiter.abts_rxid_high[7]$_DFF_P_/CLK; 1 of 17513 pins over
+   FAIL  electrical   11 of 13 items passed, 318 s
+           fail slew/func/SS: 1 pins over; worst u_cmd_arbiter.xrdy_sid[15]$_DFF_P_/D 0.3237 ns (at most 0.32)
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail tqe_port: build/signoff/tqe_port_eco/report.json says OPEN [open: listed at the block's level]
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail cells_added: 4533 (at most 1126)
+
+E4 (9fa556c) ends the top's ECO stage with a repair of slew and load at a 10% margin (21 cells new
+or resized; setup +7.4 ps, hold +6.8 ps). E5 also built the new clock gate's branch buffers one size
+up from the start: the repair rounds then took another course and stopped at -51.3 ps setup after
+six rounds, so that version was dropped. E6 sizes those buffers up only after the repair rounds, in
+the last step with the slew repair.

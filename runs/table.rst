@@ -702,6 +702,66 @@ the global router's figure in tracks over its reserve, after the first route and
      - 0
      - 0
      - 3,147
+   * - S36
+     - ``tqe_top``, E2, ``--record``, stopped
+     - fe981b7
+     - stopped after 16 checks: parasitics (184 nets of new flops) and electrical (one slew) failed
+     - 
+     - 
+     - 
+     - 41
+     - 
+     - 10,135
+   * - E3
+     - ``tqe_top``, ABTS ECO on T16, names escaped
+     - a22562d
+     - ECO finished
+     - +7.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 10,135
+   * - S37
+     - ``tqe_top``, E3, ``--record``
+     - a22562d
+     - SIGNOFF FAIL: clocks (one clock pin's slew at TT), electrical (one slew); levels and goals open
+     - +11.9
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 10,135
+   * - E4
+     - ``tqe_top``, ECO with a last slew repair
+     - 9fa556c
+     - ECO finished
+     - +7.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 
+   * - E5
+     - ``tqe_top``, branch buffers sized up before the repair
+     - 
+     - ECO finished, dropped
+     - -51.3
+     - -2,762.6
+     - +7.2
+     - 0
+     - 0
+     - 
+   * - E6
+     - ``tqe_top``, branch buffers sized up after the repair
+     - see the record
+     - ECO finished
+     - +7.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final

@@ -40,6 +40,15 @@ set rounds [repair_on_extraction $eco_setup_margin [hold_missed_options $eco_hol
 set eco_slew_margin 10
 set before_design [layout_snapshot]
 global_route -start_incremental
+
+# The branch buffers under the new clock gate go up one size once timing is repaired: under the
+# smallest, one clock pin read 61.3 ps of slew at TT against the limit of 60 (S37). Sized so from
+# the start, the repair rounds took another course and ended at -51.3 ps (E5).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match eco_clock_buffer_* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+  }
+}
 catch {unset_case_analysis [get_ports $scan_enable_port]}
 repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 read_constraints
