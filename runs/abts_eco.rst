@@ -206,3 +206,32 @@ or resized; setup +7.4 ps, hold +6.8 ps). E5 also built the new clock gate's bra
 up from the start: the repair rounds then took another course and stopped at -51.3 ps setup after
 six rounds, so that version was dropped. E6 sizes those buffers up only after the repair rounds, in
 the last step with the slew repair.
+
+S38 ran the top's sign-off with ``--record`` on E6: SIGNOFF OPEN, 28 checks passed, among them
+equiv, rtl, frozen, parasitics, electrical, clocks, slack (+11.9 ps setup, +1.4 ps hold), drc, lvs,
+ir, gatesim and mutants. Open:
+
+::
+
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail tqe_port: build/signoff/tqe_port_eco/report.json says OPEN [open: listed at the block's level]
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail cells_added: 4543 (at most 1126)
+
+The figures of S35 and S38 are in ``runs/signoff.csv``. Not run on these layouts: the project's own
+checks and measurements (floorplan, overflow check, scan shift on the routed netlists, four-state
+check of the netlists, flat timing, clock trees, offsets, hold and SLVT shares, IR summed) and a
+release run of release 1.6 from a clean clone.
+
+.. list-table:: Timing before and after the ECO, sign-off at SS (setup) and FF (hold), ps
+   :header-rows: 1
+
+   * - Level
+     - Release 1.5
+     - Release 1.6 ECO, working build
+   * - ``tqe_port``
+     - +258.4 / +11.4 (S32)
+     - +36.9 / +11.4 (S35)
+   * - ``tqe_top``
+     - +93.5 / +1.9 (S33)
+     - +11.9 / +1.4 (S38)

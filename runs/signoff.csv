@@ -89,3 +89,35 @@ tqe_top,setup_slack_ns,0.093496
 tqe_top,synth_cells,39444
 tqe_top,timed_endpoints,77266
 tqe_top,wire_length_um,726118
+tqe_top_eco,bench_abort_race_accepted,9
+tqe_top_eco,bench_abort_race_rejected,12
+tqe_top_eco,bench_aborts_accepted,280
+tqe_top_eco,bench_backlog_commits,11
+tqe_top_eco,bench_commits,40
+tqe_top_eco,bench_cycles,10617
+tqe_top_eco,bench_dma_beats_per_100_cycles,86.1
+tqe_top_eco,bench_dma_frames,128
+tqe_top_eco,bench_latency_cycles,11
+tqe_top_eco,bench_line_rate_pct,100
+tqe_top_eco,bench_line_rate_pct_p0,100
+tqe_top_eco,bench_line_rate_pct_p1,100
+tqe_top_eco,bench_line_rate_pct_p2,100
+tqe_top_eco,bench_line_rate_pct_p3,100
+tqe_top_eco,bench_responses_extended,7
+tqe_top_eco,bench_responses_short,33
+tqe_top_eco,bench_rx_stall_cycles,0
+tqe_top_eco,bench_window_end_ns,7097
+tqe_top_eco,bench_window_start_ns,2609
+tqe_top_eco,cell_area_um2,10136.2
+tqe_top_eco,core_area_um2,59879.7
+tqe_top_eco,die_area_um2,60956.8
+tqe_top_eco,excepted_endpoints,368
+tqe_top_eco,exceptions,22
+tqe_top_eco,hold_slack_ns,0.001427
+tqe_top_eco,max_delays_ns,13.333
+tqe_top_eco,period_ns,1.111
+tqe_top_eco,power_mw,59.8575
+tqe_top_eco,setup_slack_ns,0.011893
+tqe_top_eco,synth_cells,40130
+tqe_top_eco,timed_endpoints,77556
+tqe_top_eco,wire_length_um,795640

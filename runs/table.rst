@@ -754,11 +754,21 @@ the global router's figure in tracks over its reserve, after the first route and
      - 
    * - E6
      - ``tqe_top``, branch buffers sized up after the repair
-     - see the record
+     - 17c0740
      - ECO finished
      - +7.4
      - 0
      - +6.4
+     - 0
+     - 0
+     - 
+   * - S38
+     - ``tqe_top``, E6, ``--record``
+     - 17c0740
+     - SIGNOFF OPEN: levels (the partition's run is open) and goals (cells added) open, 28 passed
+     - +11.9
+     - 0
+     - +1.4
      - 0
      - 0
      - 
