@@ -6,7 +6,8 @@ operation, for limits, errors and mode changes, and for its budgets. A second re
 the cases R2-1 to R2-5. Each row gives the failing case, its severity, the fix now in the specification
 and the test or run that covers it. Every bench run named in the rows from DR-1 to R2-5 passes on the RTL
 at the commit of the partition's second sign-off run, except those of R2-4. The runs of R2-4, like those
-of rows A-1 to A-9, refer to the bench of release 1.6.
+of rows A-1 to A-9, refer to the bench of release 1.6, and pass on its patched sources: the combined
+``test=abort`` run holds them, and it passed in the bench check of sign-off runs S35 and S38.
 
 .. list-table::
    :header-rows: 1
