@@ -109,6 +109,8 @@ measure-ir-selftest:
 # 1.5 alone. Each part runs even when one before it fails, and the target fails at the end.
 # SIGNOFF_RUN_FLAGS=--release runs the sign-off command at the release bars.
 SIGNOFF_RUN_FLAGS ?=
+# the project's own runs that stand in for a sign-off check listed as a tool's miss
+SIGNOFF_STANDINS ?=
 signoff: signoff-inputs signoff-inputs-eco
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-checks $(eco_settings)
 
@@ -127,4 +129,5 @@ signoff-checks:
 	$(MAKE) measure-port || failed=1; \
 	$(MAKE) measure-top || failed=1; \
 	$(MAKE) measure-ir || failed=1; \
+	for target in $(SIGNOFF_STANDINS); do $(MAKE) $$target || failed=1; done; \
 	test $$failed = 0
