@@ -333,6 +333,71 @@ if {$level eq "tqe_top"} {
     report [expr {[llength $inside] == 0}] keepout_empty \
       "[llength $inside] cells, pins or signal wires inside[expr {[llength $inside] ? ", such as [lrange $inside 0 3]" : ""}]"
   }
+
+  # Supply shapes in the square: none may lie on the layers that the keep-out blocks. The line
+  # lists what does cross it, as stripes and vias by layer and rail, with the stripes' widths.
+  check keepout_supply {
+    set stripes [dict create]
+    set vias [dict create]
+    set supply_nets 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] || [lsearch -exact {POWER GROUND} [$net getSigType]] < 0} {
+        continue
+      }
+      incr supply_nets
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+              set via [$sbox getBlockVia]
+            }
+            if {$via eq "NULL"} {
+              error "a via of [$net getName] has no definition"
+            }
+            set centre [$sbox getViaXY]
+            set cx [lindex $centre 0]
+            set cy [lindex $centre 1]
+            foreach box [$via getBoxes] {
+              if {[$box getTechLayer] eq "NULL"} {
+                continue
+              }
+              if {[$box xMin] + $cx < $keep_x1 && $keep_x0 < [$box xMax] + $cx &&
+                  [$box yMin] + $cy < $keep_y1 && $keep_y0 < [$box yMax] + $cy} {
+                dict incr vias "[[$box getTechLayer] getName] [$net getName]"
+              }
+            }
+          } elseif {[overlaps $sbox $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+            set width [um [expr {min([$sbox getDX], [$sbox getDY])}]]
+            dict lappend stripes "[[$sbox getTechLayer] getName] [$net getName]" $width
+          }
+        }
+      }
+    }
+    if {$supply_nets == 0} {
+      error "no supply net in the database"
+    }
+    set listed {}
+    set blocked {}
+    foreach key [lsort [dict keys $stripes]] {
+      set widths [lsort -unique -real [dict get $stripes $key]]
+      lappend listed "$key [llength [dict get $stripes $key]] stripes [join $widths /] um"
+    }
+    foreach key [lsort [dict keys $vias]] {
+      lappend listed "$key [dict get $vias $key] via shapes"
+    }
+    foreach key [concat [dict keys $stripes] [dict keys $vias]] {
+      if {[lsearch -exact $keepout_layers [lindex $key 0]] >= 0} {
+        lappend blocked $key
+      }
+    }
+    set text [expr {[llength $listed] ? [join $listed {; }] : "no supply shape"}]
+    if {[llength $blocked] == 0} {
+      report 1 keepout_supply "none on [join $keepout_layers {, }]; inside: $text"
+    } else {
+      report 0 keepout_supply "supply shapes on blocked layers: [join [lsort -unique $blocked] {, }]; inside: $text"
+    }
+  }
 }
 
 # pin sides and layers

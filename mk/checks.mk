@@ -9,7 +9,7 @@ LEVEL ?= tqe_port
 
 include tools/checks.mk
 
-.PHONY: check-floorplan check-floorplan-selftest check-floorplan-bad scan-shift scan-shift-selftest scan-shift-broken \
+.PHONY: check-floorplan check-floorplan-selftest check-floorplan-bad check-floorplan-selftest-top check-floorplan-bad-top scan-shift scan-shift-selftest scan-shift-broken \
   x-check x-check-port x-check-top x-check-selftest x-check-undriven
 
 # floorplan and scan targets on the placed design
@@ -67,6 +67,20 @@ check-floorplan-selftest:
 
 check-floorplan-bad:
 	$(call floorplan_check,tqe_port,$(BAD_DEF),$(BAD_SETTINGS),$(BUILD)/tqe_port/reports/scan.chains.txt,$(BAD_LOG),$(FLOORPLAN_STAGE))
+
+# The top's final check must fail on its keep-out when a VDD stripe on M5 crosses the square.
+check-floorplan-selftest-top:
+	@mkdir -p $(CHECKS_BAD)
+	python3 checks/add_stripe.py $(LAYOUT_BUILD)/tqe_top/final.def $(CHECKS_BAD)/stripe.def VDD M5 75.0 270.0 75.0 292.0
+	$(call scan_chain_file,$(call final_chain_report,tqe_top),$(call final_chain_order,tqe_top),$(CHECKS_BAD)/top.chains.txt)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-bad-top \
+	    BAD_DEF=$(CHECKS_BAD)/stripe.def BAD_LOG=$(CHECKS_BAD)/stripe.log; then \
+	  echo "selftest FAIL: a supply stripe on M5 in the keep-out passed"; exit 1; fi
+	@grep -q '^FAIL  keepout_supply .*M5 VDD' $(CHECKS_BAD)/stripe.log || { echo "selftest FAIL: the stripe was not named"; exit 1; }
+	@echo "floorplan selftest of the top: pass (the stripe in the keep-out failed)"
+
+check-floorplan-bad-top:
+	$(call floorplan_check,tqe_top,$(BAD_DEF),flow/tqe_top/settings.tcl,$(CHECKS_BAD)/top.chains.txt,$(BAD_LOG),final)
 
 # The global route of each level must end with no gcell edge over the router's reserve.
 OVERFLOW_LEVELS ?= tqe_port tqe_top
