@@ -109,8 +109,8 @@ measure-ir-selftest:
 # 1.5 alone. Each part runs even when one before it fails, and the target fails at the end.
 # SIGNOFF_RUN_FLAGS=--release runs the sign-off command at the release bars.
 SIGNOFF_RUN_FLAGS ?=
-# the project's own runs that stand in for a sign-off check listed as a tool's miss
-SIGNOFF_STANDINS ?=
+# more of the project's own runs, as a release sets them
+SIGNOFF_MORE_CHECKS ?=
 signoff: signoff-inputs signoff-inputs-eco
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-checks $(eco_settings)
 
@@ -129,5 +129,5 @@ signoff-checks:
 	$(MAKE) measure-port || failed=1; \
 	$(MAKE) measure-top || failed=1; \
 	$(MAKE) measure-ir || failed=1; \
-	for target in $(SIGNOFF_STANDINS); do $(MAKE) $$target || failed=1; done; \
+	for target in $(SIGNOFF_MORE_CHECKS); do $(MAKE) $$target || failed=1; done; \
 	test $$failed = 0

@@ -138,9 +138,9 @@ signoff-inputs-eco: signoff-inputs-eco-port signoff-inputs-eco-top
 # settings under which the project's checks and measurements read the ECO's layouts and sources
 # The hold summary starts from the release's placed netlist and stage logs, since the ECO keeps
 # their cells, and adds the ECO's own stages.
-# The project's equivalence run of the partition stands in for the sign-off check that a pending row
-# names (signoff/pending).
-eco_settings = LAYOUT_BUILD=$(ECO) SIGNOFF_SUFFIX=_eco X_SOURCE=$(ECO_SOURCE) SIGNOFF_STANDINS=eco-equivalence-port \
+# make signoff runs two more on the ECO: the project's equivalence run of the partition, which stands in
+# for the sign-off check that a pending row names, and the report of the mended clock net's rule.
+eco_settings = LAYOUT_BUILD=$(ECO) SIGNOFF_SUFFIX=_eco X_SOURCE=$(ECO_SOURCE) SIGNOFF_MORE_CHECKS="eco-equivalence-port eco-clock-rule-report" \
   FINAL_CHAIN_REPORT=eco.chains.txt FINAL_CHAIN_ORDER= MEASURE_TOP_PLACED=$(BUILD)/tqe_top/place.v MEASURE_TOP_LOGS=$(BUILD)/tqe_top/logs \
   MEASURE_MORE_HOLD_LOGS="$(ECO_HOLD_LOGS)"
 

@@ -102,6 +102,12 @@ eco-reports-port: $(ECO)/tqe_port/reports/corner_ss.clocks.txt
 eco-reports-top: $(ECO)/tqe_top/reports/corner_ss.clocks.txt $(ECO)/tqe_top/reports/offsets_ss.txt
 eco-clock-rule-top: $(eco_tqe_top_start)
 
+# the rule and spacing of the top's clock net that the clock-rule stage mended, on the ECO's final database
+eco-clock-rule-report: $(ECO)/tqe_top/finish.odb
+	$(call run_pnr,eco/tqe_top,flow/tqe_top/clock_rule_report.tcl,clock_rule_report,$(call eco_environment,tqe_top) \
+	  REPORT_DB=$(ECO)/tqe_top/finish.odb)
+	cat $(ECO)/tqe_top/reports/final.clock_rule.spacing.txt
+
 # equivalence of the patched partition with the patched RTL, by the project's rule
 eco-equivalence-port: $(ECO)/tqe_port/final.v $(ECO)/tqe_port/synth/netlist.v
 	$(call equivalence_run,tqe_port,$(ECO)/tqe_port/final.v,$(ECO)/tqe_port/synth/stages,$(ECO)/src/designs/tqe_port.json,tqe_port_eco)
@@ -119,4 +125,4 @@ endef
 
 $(foreach level,tqe_port tqe_top,$(eval $(call eco_verify_rule,$(level))))
 
-.PHONY: eco-equivalence-port eco-verify-tqe_port eco-verify-tqe_top
+.PHONY: eco-equivalence-port eco-verify-tqe_port eco-verify-tqe_top eco-clock-rule-report
