@@ -160,6 +160,154 @@ proc sweep_dead_logic {net_names} {
   return $removed
 }
 
+# the cells that sweep_dead_logic would remove from these nets on, left in place
+proc dead_logic {net_names} {
+  set block [ord::get_db_block]
+  set dead [dict create]
+  set pending $net_names
+  while {[llength $pending] > 0} {
+    set name [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [net_live $net $dead]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[dict exists $dead [$inst getName]] || [$master isBlock] || [$master isSequential]
+          || [string match ICG* [$master getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set live 0
+      set inputs {}
+      foreach pin [$inst getITerms] {
+        set pin_net [$pin getNet]
+        if {$pin_net eq "NULL" || [$pin_net isSpecial]} {
+          continue
+        }
+        if {[$pin isOutputSignal] && [net_live $pin_net $dead]} {
+          set live 1
+        } elseif {[$pin isInputSignal]} {
+          lappend inputs [$pin_net getName]
+        }
+      }
+      if {!$live} {
+        dict set dead [$inst getName] 1
+        lappend pending {*}$inputs
+      }
+    }
+  }
+  return [dict keys $dead]
+}
+
+# a net with a port or a load that is not among the dead cells
+proc net_live {net dead} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $dead [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# a cell's function and drive, whatever its threshold
+proc cell_family {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} family
+  return $family
+}
+
+# A new logic cell whose function and drive a dead cell has, within the radius of the new cell's
+# place, takes that dead cell instead: the dead cell, which stays where it stands, gets the new
+# cell's connections, and the new cell goes. Pairs are taken nearest first. The patch then adds and
+# removes fewer cells, and the new logic keeps the places of the logic that it replaces. Returns the
+# new cells left, the pairs taken and the nets that the reused cells let go.
+proc reuse_dead_cells {insts dead radius_um} {
+  set block [ord::get_db_block]
+  set radius [expr {$radius_um * [$block getDbUnitsPerMicron]}]
+  set names [lmap inst $insts {$inst getName}]
+  set by_family [dict create]
+  foreach name $dead {
+    set inst [$block findInst $name]
+    dict lappend by_family [cell_family [[$inst getMaster] getName]] $inst
+  }
+  set pairs {}
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {![string match eco_cell_* [$inst getName]] || [$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set family [cell_family [$master getName]]
+    if {![dict exists $by_family $family]} {
+      continue
+    }
+    lassign [inst_center $inst] x y
+    foreach candidate [dict get $by_family $family] {
+      lassign [inst_center $candidate] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance <= $radius} {
+        lappend pairs [list $distance [$inst getName] [$candidate getName]]
+      }
+    }
+  }
+  set taken [dict create]
+  set reused {}
+  set freed {}
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance new_name dead_name
+    if {[dict exists $taken $new_name] || [dict exists $taken $dead_name]} {
+      continue
+    }
+    dict set taken $new_name 1
+    dict set taken $dead_name 1
+    set fresh [$block findInst $new_name]
+    set old [$block findInst $dead_name]
+    set connections {}
+    foreach iterm [$fresh getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    foreach iterm [$old getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      lappend freed [$net getName]
+      edit_pin $iterm ""
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $fresh
+    foreach {pin net} $connections {
+      set iterm [$old findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "reused cell $dead_name has no pin $pin"
+      }
+      edit_pin $iterm $net
+    }
+    lappend reused [list $new_name $dead_name [format %.2f [expr {$distance / double([$block getDbUnitsPerMicron])}]]]
+  }
+  set left {}
+  foreach inst $insts name $names {
+    if {![dict exists $taken $name]} {
+      lappend left $inst
+    }
+  }
+  # the freed nets that still exist, for the sweep
+  set freed [lsearch -all -inline -not -exact [lmap name [lsort -unique $freed] {
+    expr {[$block findNet $name] eq "NULL" ? "" : $name}}] ""]
+  return [list $left $reused $freed]
+}
+
 # the port or clock gate from which a flop's clock comes, through the tree's buffers
 proc clock_source_key {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -521,7 +669,13 @@ proc apply_functional_patch {patch_file chains} {
     }
     lappend removed_flops $flop
   }
-  set swept [sweep_dead_logic $touched]
+  # Dead cells are reused where they can stand in for new ones, and the rest are swept.
+  global eco_reuse_radius
+  set dead [dead_logic $touched]
+  place_new_cells $new_insts
+  lassign [reuse_dead_cells $new_insts $dead $eco_reuse_radius] new_insts reused freed
+  puts "eco: [llength $dead] cells left dead by the patch, [llength $reused] of them reused by new cells within $eco_reuse_radius um"
+  set swept [sweep_dead_logic [concat $touched $freed]]
   foreach flop $removed_flops {
     set output [[$flop findITerm QN] getNet]
     if {$output ne "NULL" && [net_has_loads $output]} {
@@ -647,7 +801,7 @@ proc apply_functional_patch {patch_file chains} {
   }
   set balanced [balance_chain_ends $chains]
 
-  return [dict create added [lmap inst $new_insts {$inst getName}] swept $swept balanced $balanced \
+  return [dict create added [lmap inst $new_insts {$inst getName}] swept $swept reused $reused balanced $balanced \
     clock_nets [lsort -unique $clock_nets] lengths_before $lengths_before lengths_after [chain_lengths $chains]]
 }
 
@@ -790,6 +944,7 @@ proc report_functional_patch {file patch before rounds violations started} {
   set out [open $file w]
   puts $out "patch_cells_added [llength [dict get $patch added]]"
   puts $out "patch_cells_swept [llength [dict get $patch swept]]"
+  puts $out "patch_cells_reused [llength [dict get $patch reused]]"
   puts $out "cells_added $added"
   puts $out "cells_removed $removed"
   puts $out "cells_resized $resized"
@@ -807,6 +962,7 @@ proc report_functional_patch {file patch before rounds violations started} {
   puts $out ""
   puts $out "added [join [dict get $patch added] { }]"
   puts $out "swept [join [lmap entry [dict get $patch swept] {lindex $entry 0}] { }]"
+  puts $out "reused [join [lmap entry [dict get $patch reused] {join $entry :}] { }]"
   close $out
 }
 

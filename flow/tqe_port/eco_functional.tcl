@@ -5,6 +5,9 @@ source flow/common/scan.tcl
 source flow/common/eco_patch.tcl
 source flow/tqe_port/settings.tcl
 
+# a dead cell stands in for a new one of its function and drive within this distance (um)
+set eco_reuse_radius 10.0
+
 set started [clock seconds]
 set ::clock_tree_built 1
 read_libraries
