@@ -286,6 +286,11 @@ proc reuse_dead_cells {insts dead radius_um} {
         odb::dbNet_destroy $net
       }
     }
+    foreach iterm [$fresh getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        edit_pin $iterm ""
+      }
+    }
     odb::dbInst_destroy $fresh
     foreach {pin net} $connections {
       set iterm [$old findITerm $pin]
@@ -669,12 +674,17 @@ proc apply_functional_patch {patch_file chains} {
     }
     lappend removed_flops $flop
   }
-  # Dead cells are reused where they can stand in for new ones, and the rest are swept.
+  # Dead cells are reused where they can stand in for new ones (a radius over 0), and the rest are
+  # swept.
   global eco_reuse_radius
-  set dead [dead_logic $touched]
-  place_new_cells $new_insts
-  lassign [reuse_dead_cells $new_insts $dead $eco_reuse_radius] new_insts reused freed
-  puts "eco: [llength $dead] cells left dead by the patch, [llength $reused] of them reused by new cells within $eco_reuse_radius um"
+  set reused {}
+  set freed {}
+  if {$eco_reuse_radius > 0} {
+    set dead [dead_logic $touched]
+    place_new_cells $new_insts
+    lassign [reuse_dead_cells $new_insts $dead $eco_reuse_radius] new_insts reused freed
+    puts "eco: [llength $dead] cells left dead by the patch, [llength $reused] of them reused by new cells within $eco_reuse_radius um"
+  }
   set swept [sweep_dead_logic [concat $touched $freed]]
   foreach flop $removed_flops {
     set output [[$flop findITerm QN] getNet]

@@ -5,8 +5,11 @@ source flow/common/scan.tcl
 source flow/common/eco_patch.tcl
 source flow/tqe_top/settings.tcl
 
-# a dead cell stands in for a new one of its function and drive within this distance (um)
-set eco_reuse_radius 10.0
+# No dead cell stands in for a new one at the top (radius 0). With a radius of 10 um (E8) the patch
+# reused 1,310 of 2,848 dead cells, but the repair then changed 3,303 cells in its first round and
+# the stage ended at +0.7 ps setup and +3.4 ps hold, below its margins, with 3,792 cells added
+# against 4,543: still over the ECO's budget, and thinner where the top is thinnest.
+set eco_reuse_radius 0
 
 set started [clock seconds]
 set ::clock_tree_built 1
