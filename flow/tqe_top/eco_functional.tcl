@@ -68,6 +68,35 @@ if {$resized > 0} {
   detailed_route -output_drc $reports_dir/eco.electrical.drc.rpt -verbose 1
 }
 
+# Sign-off times the partitions by their views on an extraction of its own. It read a scan input
+# into port 1's pin at -1.3 ps hold (S40) where this stage read every clk_p1 end at +8.0 ps or
+# more, and a MAC input into port 0's pin at +1.4 ps (S38) where the stage read +6.4 ps. The ends
+# that the MAC clocks capture at the top are those inputs into the partitions' pins, so they are
+# padded once more with 12 ps added to the constraints' 8 ps of hold uncertainty, which leaves the
+# stage's margin plus 12 ps on them. The constraints are read again afterwards.
+set eco_partition_hold_extra 12
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set before_hold [layout_snapshot]
+global_route -start_incremental
+set_clock_uncertainty -hold [expr {8 + $eco_partition_hold_extra}] [get_clocks {clk_p0 clk_p1 clk_p2 clk_p3}]
+unset_dont_use $hold_cells
+repair_timing -hold {*}[hold_missed_options $eco_hold_margin]
+set_dont_use $hold_cells
+read_constraints
+set_dont_use $slvt_cells
+legalize_changed $before_hold
+lassign [clear_changed_wires $before_hold] padded cleared
+puts "eco partition inputs: $padded cells new or resized, $cleared nets to route again"
+drop_route_markers
+global_route -end_incremental -congestion_report_file $reports_dir/global_route.congestion.rpt
+set hold_overflow [reroute_overflow $reports_dir/global_route.congestion.rpt 5]
+if {[dict get $hold_overflow overflow] > 0} {
+  set ::route_overflow $hold_overflow
+}
+if {$padded > 0} {
+  detailed_route -output_drc $reports_dir/eco.partition_hold.drc.rpt -verbose 1
+}
+
 if {[info exists ::route_overflow]} {
   set route_overflow $::route_overflow
 }
