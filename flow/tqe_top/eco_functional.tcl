@@ -10,6 +10,8 @@ source flow/tqe_top/settings.tcl
 # the stage ended at +0.7 ps setup and +3.4 ps hold, below its margins, with 3,792 cells added
 # against 4,543: still over the ECO's budget, and thinner where the top is thinnest.
 set eco_reuse_radius 0
+# the cell of the ECO's new clock gates, once timing is repaired (see below)
+set eco_clock_gate_cell ICGx4_ASAP7_75t_R
 
 set started [clock seconds]
 set ::clock_tree_built 1
@@ -54,6 +56,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match eco_clock_buffer_* [$inst getName]]} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers 1]]
   }
+}
+# The new clock gate drives its branch buffers, which stand as far apart as its 72 flops, and the
+# repair leaves clock nets alone: under ICGx1 their inputs read 404 ps of slew at SS against the
+# limit of 320 (S40, S42). The release's gates drive a tree root beside them; this one drives the
+# branch buffers itself, so it goes up to the drive of four.
+set gates_sized 0
+foreach name [dict get $patch added] {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [eco_master $eco_clock_gate_cell]
+    incr gates_sized
+  }
+}
+if {$gates_sized != [llength [lsearch -all [dict get $patch added] *gate*]]} {
+  error "sized $gates_sized new clock gates, but the patch added [llength [lsearch -all [dict get $patch added] *gate*]]"
 }
 catch {unset_case_analysis [get_ports $scan_enable_port]}
 repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
