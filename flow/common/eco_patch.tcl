@@ -714,18 +714,38 @@ proc apply_functional_patch {patch_file chains} {
       dict lappend flops_by_key [clock_source_key $inst] $inst
     }
   }
-  # A new clock gate taps the net one tree level above the nearest flop's leaf, so that its own
-  # delay and its branch's buffers do not leave its flops far behind their neighbours.
+  # A new clock gate taps the net eco_gate_tap_levels tree levels above the nearest flop's leaf,
+  # so that its own delay and its branch's buffers do not leave its flops behind their neighbours.
+  # It climbs only through buffers, and never onto the root buffer's net.
+  global eco_gate_tap_levels
   set clock_nets {}
   foreach entry $new_gates {
     lassign $entry gate key
-    set leaf [connect_clock_near $gate $key $flops_by_key]
-    lassign [net_driver $leaf] kind driver
-    if {$kind eq "pin" && [clock_through_pin [$driver getInst]] ne "NULL"
-        && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      edit_pin [$gate findITerm CLK] [[clock_through_pin [$driver getInst]] getNet]
+    set tap [connect_clock_near $gate $key $flops_by_key]
+    for {set level 0} {$level < $eco_gate_tap_levels} {incr level} {
+      lassign [net_driver $tap] kind driver
+      if {$kind ne "pin" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set through [clock_through_pin [$driver getInst]]
+      if {$through eq "NULL" || [$through getNet] eq "NULL"} {
+        break
+      }
+      set above [$through getNet]
+      lassign [net_driver $above] above_kind above_driver
+      if {$above_kind ne "pin"} {
+        break
+      }
+      set above_through [clock_through_pin [$above_driver getInst]]
+      if {$above_through ne "NULL" && [$above_through getNet] ne "NULL"
+          && [lindex [net_driver [$above_through getNet]] 0] eq "port"} {
+        break
+      }
+      set tap $above
     }
-    lappend clock_nets [[[$gate findITerm CLK] getNet] getName]
+    edit_pin [$gate findITerm CLK] $tap
+    puts "eco: clock gate [$gate getName] taps [$tap getName], $level levels above its leaf"
+    lappend clock_nets [$tap getName]
   }
   set gated_flops [dict create]
   foreach entry $new_flops {

@@ -7,6 +7,8 @@ source flow/tqe_port/settings.tcl
 
 # a dead cell stands in for a new one of its function and drive within this distance (um)
 set eco_reuse_radius 10.0
+# a new clock gate taps the clock tree this many levels above its nearest flop's leaf
+set eco_gate_tap_levels 1
 
 set started [clock seconds]
 set ::clock_tree_built 1

@@ -10,6 +10,10 @@ source flow/tqe_top/settings.tcl
 # the stage ended at +0.7 ps setup and +3.4 ps hold, below its margins, with 3,792 cells added
 # against 4,543: still over the ECO's budget, and thinner where the top is thinnest.
 set eco_reuse_radius 0
+# A new clock gate taps the tree three levels above its nearest flop's leaf. One level above left
+# its 72 flops at 503 ps at SS behind an ICGx4 (E11), 142 ps after the earliest of clk_core's
+# registers against a skew limit of 80 ps; each level up saves one buffer's delay.
+set eco_gate_tap_levels 3
 # the cell of the ECO's new clock gates, once timing is repaired (see below)
 set eco_clock_gate_cell ICGx4_ASAP7_75t_R
 
@@ -57,7 +61,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers 1]]
   }
 }
-# The new clock gate drives its branch buffers, which stand as far apart as its 72 flops, and the
+# The new clock gate drives its six branch buffers, which stand as far apart as its 72 flops, and the
 # repair leaves clock nets alone: under ICGx1 their inputs read 404 ps of slew at SS against the
 # limit of 320 (S40, S42). The release's gates drive a tree root beside them; this one drives the
 # branch buffers itself, so it goes up to the drive of four.
