@@ -10,10 +10,11 @@ source flow/tqe_top/settings.tcl
 # the stage ended at +0.7 ps setup and +3.4 ps hold, below its margins, with 3,792 cells added
 # against 4,543: still over the ECO's budget, and thinner where the top is thinnest.
 set eco_reuse_radius 0
-# A new clock gate taps the tree three levels above its nearest flop's leaf. One level above left
-# its 72 flops at 503 ps at SS behind an ICGx4 (E11), 142 ps after the earliest of clk_core's
-# registers against a skew limit of 80 ps; each level up saves one buffer's delay.
-set eco_gate_tap_levels 3
+# A new clock gate taps the tree one level above its nearest flop's leaf. There its 72 flops arrive
+# at 503 ps at SS behind an ICGx4 (E11), 142 ps after the earliest of clk_core's registers against
+# the skew limit of 80 ps. Three levels up (E12), the repair rounds' detailed routes ended with
+# 3,051 violations, whose cause is not found, so the tap stays where the routes were clean.
+set eco_gate_tap_levels 1
 # the cell of the ECO's new clock gates, once timing is repaired (see below)
 set eco_clock_gate_cell ICGx4_ASAP7_75t_R
 
