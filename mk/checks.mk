@@ -115,8 +115,8 @@ SCAN_PARTITION_CHAINS ?= $(LAYOUT_BUILD)/tqe_port/reports/scan.chains.txt
 SCAN_ORDER ?=
 SCAN_LIBS := $(sort $(foreach vt,R L SL,$(foreach group,SEQ AO INVBUF OA SIMPLE, \
   $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))))
-# read_liberty leaves out the clock gate, whose model stands in model/cells
-SCAN_MODELS := $(SCAN_BUILD)/cells.v model/cells/ICGx1_ASAP7_75t_R.sv
+# read_liberty leaves out the clock gates, whose models stand in model/cells
+SCAN_MODELS := $(SCAN_BUILD)/cells.v $(wildcard model/cells/ICG*.sv)
 tqe_top_scan_options = --partition-netlist $(SCAN_PARTITION_NETLIST) \
   --partition-chains $(SCAN_PARTITION_CHAINS) --models $(SCAN_MODELS) $(wildcard model/macros/*.sv)
 tqe_port_scan_options = --models $(SCAN_MODELS)
