@@ -35,7 +35,7 @@ tqe_top_eco_libs_tt := $(MACRO_LIBS) $(ECO_PORT_LIB_TT)
 tqe_top_eco_libs_ff := $(MACRO_LIBS) $(ECO_PORT_LIB_FF)
 
 # hold buffer counts of the ECO's own stages, as --log STAGE FILE pairs, for the top's hold summary
-ECO_HOLD_LOGS ?=
+ECO_HOLD_LOGS ?= --log eco_functional $(ECO)/tqe_top/logs/eco_functional.log
 
 # patched copy of the sources
 # Each design description of the copy is rewritten so that its paths into rtl/, tb/ and model/ name
