@@ -47,19 +47,19 @@ tqe_port_eco,bench_responses_short,33
 tqe_port_eco,bench_rx_stall_cycles,0
 tqe_port_eco,bench_window_end_ns,7097
 tqe_port_eco,bench_window_start_ns,2609
-tqe_port_eco,cell_area_um2,3146.55
+tqe_port_eco,cell_area_um2,3146.83
 tqe_port_eco,core_area_um2,5233.58
 tqe_port_eco,die_area_um2,5578.02
 tqe_port_eco,excepted_endpoints,1520
 tqe_port_eco,exceptions,18
-tqe_port_eco,hold_slack_ns,0.011425
+tqe_port_eco,hold_slack_ns,0.010988
 tqe_port_eco,max_delays_ns,16.6665
 tqe_port_eco,period_ns,1.111
-tqe_port_eco,power_mw,2.02648
-tqe_port_eco,setup_slack_ns,0.036947
+tqe_port_eco,power_mw,2.02772
+tqe_port_eco,setup_slack_ns,0.034771
 tqe_port_eco,synth_cells,13567
 tqe_port_eco,timed_endpoints,21846
-tqe_port_eco,wire_length_um,145971
+tqe_port_eco,wire_length_um,145952
 tqe_top,bench_backlog_commits,11
 tqe_top,bench_commits,40
 tqe_top,bench_cycles,10617
@@ -108,16 +108,16 @@ tqe_top_eco,bench_responses_short,33
 tqe_top_eco,bench_rx_stall_cycles,0
 tqe_top_eco,bench_window_end_ns,7097
 tqe_top_eco,bench_window_start_ns,2609
-tqe_top_eco,cell_area_um2,10136.2
+tqe_top_eco,cell_area_um2,10194.4
 tqe_top_eco,core_area_um2,59879.7
 tqe_top_eco,die_area_um2,60956.8
 tqe_top_eco,excepted_endpoints,368
 tqe_top_eco,exceptions,22
-tqe_top_eco,hold_slack_ns,0.001427
+tqe_top_eco,hold_slack_ns,0.005206
 tqe_top_eco,max_delays_ns,13.333
 tqe_top_eco,period_ns,1.111
-tqe_top_eco,power_mw,59.8575
-tqe_top_eco,setup_slack_ns,0.011893
-tqe_top_eco,synth_cells,40130
+tqe_top_eco,power_mw,51.8347
+tqe_top_eco,setup_slack_ns,0.014486
+tqe_top_eco,synth_cells,39850
 tqe_top_eco,timed_endpoints,77556
-tqe_top_eco,wire_length_um,795640
+tqe_top_eco,wire_length_um,817961
