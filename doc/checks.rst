@@ -75,6 +75,12 @@ wrong setting fails as well as a wrong layout.
    * - ``keepout_empty``
      - no cell, pin or signal wire inside the keep-out
      - top
+   * - ``keepout_supply``
+     - no supply stripe or via on M1 to M7 inside the keep-out; the line lists the stripes and vias
+       that do cross it, by layer and rail. ``make check-floorplan-selftest-top`` adds a VDD stripe
+       on M5 across the square of the final top and must see this item fail (it did, on the ECO'd top
+       E6 of the working build)
+     - top
    * - ``pin_sides``
      - MAC pins west, every other partition pin east; at the top ``be_`` and ``dma_`` east, ``reg_``,
        clocks and resets north, scan south; M4 or M6 on the west and east edges, M5 or M7 on the

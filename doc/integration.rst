@@ -175,9 +175,11 @@ Keep-out
 
 The keep-out for the process monitor and thermal sensor is a 30 x 30 um square on the north edge,
 60 um from the west corner. It has a placement blockage and routing obstructions on M1 to M7, and its
-cell rows are cut, so it holds no cell, rail or signal wire of the block. A read of the final DEF of T4
-found no cell, signal wire or supply shape of M1 to M7 in the square. Only the top's M8 and M9
-power straps cross it, two of each rail on each layer, 1.6 um wide. The square touches the north edge,
+cell rows are cut, so it holds no cell, rail or signal wire of the block. The floorplan check reads
+the final database for it (items keepout_empty and keepout_supply): on T16, the final DEF of release
+1.5, and on E11, the ECO'd top of release 1.6 in the working build, it found no cell, pin, signal
+wire or supply shape of M1 to M7 in the square. Only the top's M8 and M9 power straps cross it, two
+of each rail on each layer, 1.6 um wide, with their vias. The square touches the north edge,
 so wires to the monitor can enter it from the north without crossing the rest of the block.
 
 .. list-table::
@@ -626,9 +628,12 @@ Release 1.6
 -----------
 
 Release 1.6 adds the exchange abort of the interface specification (section Exchange abort) as a
-functional ECO on the release 1.5 layouts that this page describes. It is not signed off yet, and
-the figures on this page are release 1.5's until a release run of release 1.6 reads them again from
-its layouts. For the integrator it changes the following.
+functional ECO on the release 1.5 layouts that this page describes. It is not signed off, and no
+release run of it has been made, so the figures on this page are release 1.5's (R7) unless they name
+another run. The figures below come from the ECO's layouts in the working build, E7 for the
+partition and E11 for the top, their sign-off runs S43 and S44, and the project's measurements on
+them (``runs/abts_eco.rst``); a release run must read them again. For the integrator it changes the
+following.
 
 .. list-table::
    :header-rows: 1
@@ -651,5 +656,15 @@ its layouts. For the integrator it changes the following.
    * - partition views
      - the ECO'd partition's views replace release 1.5's; its ports are the same
    * - clock tree
-     - the merge-lane branch net ``clknet_0__19920_`` has the tree's non-default rule again
+     - the merge-lane branch net ``clknet_0__19920_`` has the tree's non-default rule again; the
+       72 registers of the new clock gate arrive at 503 ps at SS, 142 ps after the earliest
+       ``clk_core`` register, over the skew limit (open)
+   * - timing at sign-off
+     - partition +34.8 ps setup and +11.0 ps hold; top +14.5 ps setup and +5.2 ps hold; flat
+       across the hierarchy +3.9 ps setup at SS and +6.5 ps hold at FF
+   * - IR drop at the bumps, summed over the levels
+     - 1.99% on VDD and 2.12% on VSS against 3% (S43, S44), as in release 1.5
+   * - size
+     - the partition holds 158 more placed instances and the top's own logic 2,787 more; the
+       partition's utilization is 60.1%
 

@@ -235,3 +235,173 @@ release run of release 1.6 from a clean clone.
    * - ``tqe_top``
      - +93.5 / +1.9 (S33)
      - +11.9 / +1.4 (S38)
+
+Release run R8 (stopped)
+------------------------
+
+R8 was a clean clone of 76681e6 with an empty build folder running ``make signoff
+SIGNOFF_RUN_FLAGS=--release``. It rebuilt release 1.5, whose final DEFs equal R7's (md5 9eca1f4b...
+and 4551c251...), and applied both ECOs through the committed make rules. The ECO's final DEFs equal
+E1's and E6's (f2913d72... and c10bcbce...), so the committed rules reproduce the top's ECO that E6
+had run by hand, and both stages repeat exactly. R8 was stopped after 27 minutes, when its
+partition sign-off had started, because the reuse of dead cells below changed the partition's ECO.
+Nothing of its sign-off is kept.
+
+Reuse of dead cells (E7 to E10)
+-------------------------------
+
+The patch leaves the cells of the replaced logic dead, and the stage swept them: at the partition it
+added 502 cells and removed 347 (E1), mostly one for one, since a changed bit's new cell is the
+old cell with one input moved. From ce6c7eb a new logic cell takes a dead cell of the same function
+and drive within a radius of its place instead, nearest pairs first: the dead cell keeps its place
+and gets the new cell's pins. Every run below starts from release 1.5 as R8 rebuilt it, in the
+working build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, radius
+     - Cells reused of dead
+     - Added, removed, resized
+     - First setup before repair (ps)
+     - Stage's final setup / hold (ps)
+   * - E7 trial
+     - ``tqe_port``, 20 um
+     - 271 of 347
+     - 231, 76, 12
+     - -149.5
+     - +7.4 / +11.7
+   * - E7
+     - ``tqe_port``, 10 um
+     - 252 of 347
+     - 253, 95, 10
+     - -150.8
+     - +16.1 / +11.8
+   * - E8
+     - ``tqe_top``, 10 um
+     - 1,310 of 2,848
+     - 3,792, 1,538, 1,293
+     - -1,882.0
+     - +0.7 / +3.4
+   * - E9
+     - ``tqe_top``, none
+     - 0
+     - 5,412, 2,848, 1,004
+     - -1,922.3
+     - +3.3 / +7.3
+   * - E10
+     - ``tqe_top``, none, partition inputs padded
+     - 0
+     - 5,631, 2,848, 1,164
+     - -1,922.3
+     - +3.6 / +7.3
+
+At the partition, 209 of the 271 pairs of the 20 um trial lay within 5 um, and the 10 um radius kept
+more setup (+16.1 against +7.4 ps) for 22 more cells: E7 is the partition's ECO. It adds 253 cells,
+within the ECO's own bound of 334, and its worst setup path is the same as E1's, ``cmd_ready`` into
+the receive FIFO's output clock gate.
+
+At the top the ECO synthesis now reads E7's partition views, so its patch is another than E6's
+(3,455 cells copied against 3,347; 2,848 dead against 2,418). Reuse (E8) lowered the cells added from
+5,412 to 3,792, still over the bound of 1,126, but the repair's first round then changed 3,303 cells
+and the stage ended below both its margins (+0.7 ps setup, +3.4 ps hold). The top therefore reuses
+no cell (6fc9f82), and E9 is its ECO on E7's views.
+
+S40 signed off E9 with ``--record`` and was stopped after 19 checks, once slack had failed:
+
+::
+
+   FAIL  slack        34 of 36 items passed, 389 s
+           fail hold/func/FF: -0.001306 ns (at least 0), scan_in[3] to u_port1/scan_in[1]; 1 of 37254 endpoints miss
+
+The path runs from the top's scan input through its input buffer and three hold buffers to port
+1's pin, where the partition's view asks 42.4 ps of hold. The stage had read every ``clk_p1`` end at
++8.0 ps or more at FF, and in S38 a MAC input into port 0's pin had read +1.4 ps against the stage's
++6.4 ps. The ends that the four MAC clocks capture at the top are those inputs into the partitions'
+pins, so the top's stage now ends with one more hold repair in which their hold uncertainty is 12 ps
+over the constraints' 8 ps (ce7bb26). E10 is that stage: the repair padded 379 cells, and the MAC
+clocks' ends read +18.5 ps or more at FF in the stage, with the rest unchanged.
+
+S42 signed off E10 with ``--record``: SIGNOFF FAIL, 27 checks passed, among them slack (36 of 36:
++14.7 ps setup, +5.2 ps hold), equiv, rtl, frozen (5,631 cells added, 2,848 removed, 1,164 resized,
+601 moved; 14,462 nets rerouted), clocks, parasitics, drc, lvs, ir, gatesim and mutants. Electrical
+failed and levels and goals are open:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 249 s
+           fail slew/func/SS: 6 pins over; worst eco_clock_buffer_1/A 0.4043 ns (at most 0.32)
+
+The new clock gate drives its six branch buffers itself, and they stand as far apart as its 72
+flops; the repair leaves clock nets alone. S40 had shown the same. The gate now goes up to ICGx4 once
+timing is repaired (bece00b), and E11 is the top's stage with it: 382 cells padded at the partition
+inputs, 0 route violations. The project's clock-tree measurement on E10 then showed the gate's flops
+arriving at 643 ps at SS, 282 ps after the earliest ``clk_core`` register (limit 80 ps) and over the
+insertion limit of 595 ps; on E11 they arrive at 503 ps, 142 ps after it, and the insertion delay
+passes (488.7 ps). E12 tapped the tree three levels above the leaf instead of one: its repair rounds'
+detailed routes ended with 3,051 violations, spread over signal nets from the second round on, and
+the cause was not found, so the tap went back to one level (382072a). The skew of the gate's flops
+stays open.
+
+S39 and S41 signed off E7 with ``--record``; S39's figures were lost from the working copy before
+they were committed, and S41 wrote them again. Both gave SIGNOFF OPEN with 27 checks passed: goals
+now pass (253 cells added), and only equiv is open, with the same 76 registers undecided as in S34.
+These are the 64 CRC state registers of the two MACs, which the ECO does not touch, and the receive
+FIFO's entry bit 134 in its 12 rows, which loads the CRC result: the new synthesis builds the CRC
+parity trees in another shape than the release's, and the check's prover does not decide them. The
+row in ``signoff/pending`` is therefore a tool's miss, and ``make signoff`` runs the project's
+equivalence run of the ECO'd partition against the patched RTL in its stead.
+
+Sign-off of E11 (S43, S44) and the project's own checks
+-------------------------------------------------------
+
+S43 signed off E11 with ``--record``: SIGNOFF FAIL, 28 checks passed, among them electrical (the
+new gate's branch now meets the slew limit), slack (36 of 36: +14.5 ps setup, +5.2 ps hold), clocks,
+equiv, rtl, frozen (5,635 cells added, 2,848 removed, 1,163 resized, 600 moved; 14,488 nets
+rerouted), parasitics, drc, lvs, ir, gatesim and mutants. Goals stay open (cells added), and levels
+failed because the working build had laid the partition's GDS again after S41 judged it, which the
+check sees as a GDS that no run of the partition judged:
+
+::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tqe_port: no run of its own has judged this GDS; see 'signoff help levels'
+
+S44 signed off the partition again on that GDS with ``--record``: SIGNOFF OPEN, 27 checks passed,
+equiv open as before. S45 then ran the top's levels check alone (``--only levels``, an output
+folder of its own): open, because the partition's run is open, and no longer failed.
+
+The project's own checks and measurements ran on E7 and E11 in the working build, one make target
+each with the ECO's settings, as ``make signoff`` runs them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or measurement
+     - Result
+   * - floorplan, ``tqe_port`` final
+     - FAIL: utilization 60.1% (3,147 of 5,234 um2) against 58% +- 2; the other 7 items pass
+   * - floorplan, ``tqe_top`` final
+     - pass, 16 of 16: utilization 51.5%; the keep-out holds no cell, pin or signal wire, and of the
+       supply only 2 stripes of each rail on M8 and on M9, 1.6 um wide, with their vias
+   * - global-route overflow, both levels
+     - pass: no edge over the reserve
+   * - scan shift of every chain on the routed netlists
+     - pass at both levels (after 47e40c4 gave the scan shift a model of ICGx4)
+   * - four-state reset check
+     - pass at both levels
+   * - partition measurements
+     - pass
+   * - top measurements
+     - FAIL on skew alone: ``clk_core`` at SS 142.2 ps (limits 80 ps at the top, 100 ps across the hierarchy) and at TT 96.5 and 100.8 ps, from the new gate's 72 flops; at FF 77.5 ps passes, and insertion delay passes at every corner (488.7 ps at SS). Flat timing +3.9 ps setup at SS and +6.5 ps hold at FF, offsets, hold share 5.80% and SLVT share 0.87% pass. The hold-class table first failed its count (7,214 hold buffers in the logs against 7,894 in the layout), since the ECO's own stage log was not given to it; the ECO's settings now give it.
+   * - IR summed over the levels (S43 and S44)
+     - pass: VDD 0.21% + 1.78% = 1.99%, VSS 0.23% + 1.89% = 2.12%
+   * - equivalence run of the ECO'd partition against the patched RTL (stands in for equiv)
+     - pass: equivalent
+   * - rule and spacing of ``clknet_0__19920_`` on the final top
+     - pass: CTS_NDR_0; least gaps M6 66 nm and M7 74 nm against 64 nm
+
+One pass of power and area recovery (``repair_timing -recover_power 100`` with a 20 ps setup
+margin) on E7's database, run by hand and not kept, changed no cell and left the area at 3,146.8
+um2. The partition's utilization therefore stays over the plan's band by 0.1 point.

@@ -772,6 +772,116 @@ the global router's figure in tracks over its reserve, after the first route and
      - 0
      - 0
      - 
+   * - R8
+     - both, release run of 76681e6
+     - 76681e6
+     - ECO stages (DEFs equal E1 and E6), stopped at the partition's sign-off
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+   * - E7
+     - ``tqe_port``, ECO with dead cells reused within 10 um
+     - ce6c7eb
+     - ECO finished
+     - +16.1
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 3,147
+   * - E8
+     - ``tqe_top``, ECO with dead cells reused within 10 um
+     - ce6c7eb
+     - ECO finished, dropped
+     - +0.7
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 
+   * - S39
+     - ``tqe_port``, E7, ``--record``
+     - ce6c7eb
+     - SIGNOFF OPEN: equiv open (tool's miss), 27 passed
+     - +34.8
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 3,147
+   * - E9
+     - ``tqe_top``, ECO on E7's views, no reuse
+     - 6fc9f82
+     - ECO finished
+     - +3.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 
+   * - S40
+     - ``tqe_top``, E9, ``--record``, stopped
+     - 6fc9f82
+     - stopped after 19 checks: slack (-1.3 ps hold into port 1's scan input) and electrical failed
+     - 
+     - 
+     - -1.3
+     - 0
+     - 
+     - 
+   * - E10
+     - ``tqe_top``, E9 with the partition inputs padded
+     - ce7bb26
+     - ECO finished
+     - +3.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 
+   * - S41
+     - ``tqe_port``, E7, ``--record``
+     - ce7bb26
+     - SIGNOFF OPEN: equiv open (tool's miss), 27 passed
+     - +34.8
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 3,147
+   * - S42
+     - ``tqe_top``, E10, ``--record``
+     - ce7bb26
+     - SIGNOFF FAIL: electrical (new gate's branch slew); levels and goals open, 27 passed
+     - +14.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 10,194
+   * - E11
+     - ``tqe_top``, E10 with the new clock gate at ICGx4
+     - bece00b
+     - ECO finished
+     - +3.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 
+   * - E12
+     - ``tqe_top``, E11 with the gate tapped three levels up
+     - 6d0d6ef
+     - stopped: 3,051 route violations
+     - 
+     - 
+     - 
+     - 0
+     - 3,051
+     - 
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -780,6 +890,36 @@ database. The plan judges the final figure, 58% and 52% with two points either s
 .. list-table::
    :header-rows: 1
 
+   * - S43
+     - ``tqe_top``, E11, ``--record``
+     - 382072a
+     - SIGNOFF FAIL: levels (partition GDS written again after S41); goals open, 28 passed
+     - +14.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 10,194
+   * - S44
+     - ``tqe_port``, E7, ``--record``
+     - 382072a
+     - SIGNOFF OPEN: equiv open (tool's miss), 27 passed
+     - +34.8
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 3,147
+   * - S45
+     - ``tqe_top``, E11, ``--only levels``
+     - 382072a
+     - SIGNOFF PARTIAL: levels open (the partition is open)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - Run
      - At placement
      - Final
@@ -821,4 +961,4 @@ T11, S18 and M8 in ``top_overflow.rst``, the release run R4 with T11, S19, S20 a
 ``release_4.rst``, and T12a, S21, T12b, T13, T14, S22 to S24 and T15a in ``top_overflow.rst``, and the release run R5
 with T14, S25, S26 and M10 in ``release_5.rst``, T15b, T16, S27 to S29 and M11 in ``top_overflow.rst``, and
 the release runs R6 and R7 with P6, T16, S30 to S33 and M12 in ``release_6.rst``, and the ABTS ECO
-of release 1.6, E1, E2 and its sign-off runs from S34, in ``abts_eco.rst``.
+of release 1.6, E1 to E12, R8 and its sign-off runs S34 to S45, in ``abts_eco.rst``.
