@@ -394,7 +394,7 @@ each with the ECO's settings, as ``make signoff`` runs them:
    * - partition measurements
      - pass
    * - top measurements
-     - FAIL on skew alone: ``clk_core`` at SS 142.2 ps (limits 80 ps at the top, 100 ps across the hierarchy) and at TT 96.5 and 100.8 ps, from the new gate's 72 flops; at FF 77.5 ps passes, and insertion delay passes at every corner (488.7 ps at SS). Flat timing +3.9 ps setup at SS and +6.5 ps hold at FF, offsets, hold share 5.80% and SLVT share 0.87% pass. The hold-class table first failed its count (7,214 hold buffers in the logs against 7,894 in the layout), since the ECO's own stage log was not given to it; the ECO's settings now give it.
+     - FAIL on skew alone: ``clk_core`` at SS 142.2 ps (limits 80 ps at the top, 100 ps across the hierarchy) and at TT 96.5 and 100.8 ps, from the new gate's 72 flops; at FF 77.5 ps passes, and insertion delay passes at every corner (488.7 ps at SS). Flat timing +3.9 ps setup at SS and +6.5 ps hold at FF, offsets, hold share 5.80% and SLVT share 0.87% pass. The hold-class table first failed its count (7,214 hold buffers in the logs against 7,894 in the layout), since the ECO's own stage log was not given to it; the ECO's settings now give it (c5acbb3), and run again with it the table passes (8,199 cells, 596.9 um2).
    * - IR summed over the levels (S43 and S44)
      - pass: VDD 0.21% + 1.78% = 1.99%, VSS 0.23% + 1.89% = 2.12%
    * - equivalence run of the ECO'd partition against the patched RTL (stands in for equiv)
