@@ -384,7 +384,9 @@ each with the ECO's settings, as ``make signoff`` runs them:
      - FAIL: utilization 60.1% (3,147 of 5,234 um2) against 58% +- 2; the other 7 items pass
    * - floorplan, ``tqe_top`` final
      - pass, 16 of 16: utilization 51.5%; the keep-out holds no cell, pin or signal wire, and of the
-       supply only 2 stripes of each rail on M8 and on M9, 1.6 um wide, with their vias
+       supply only 2 stripes of each rail on M8 and on M9, 1.6 um wide, with their vias; on release
+       1.5's final DEF as the working build rebuilt it (md5 equal to T16's) the check also passes,
+       16 of 16, with the same keep-out contents
    * - global-route overflow, both levels
      - pass: no edge over the reserve
    * - scan shift of every chain on the routed netlists
