@@ -117,8 +117,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=pointer",
+      "+test=abort",
       "+test=reset_port",
       "+test=reset_core",
       "+test=reset_reg",

@@ -84,8 +84,8 @@
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=pointer",
+      "+test=abort",
       "+test=reset_port",
       "+test=reset_core",
       "+test=reset_reg",

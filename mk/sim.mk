@@ -17,7 +17,7 @@ SIM_FILES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tqe_tb \
   --x-assign unique --x-initial unique -j $(SIM_THREADS)
 SIM_PERIOD ?= 1.111
-SIM_RUNS := workload latency pointer reset_port reset_core reset_reg reset_min errors tags responses \
+SIM_RUNS := workload pointer abort reset_port reset_core reset_reg reset_min errors tags responses \
   random+seed=1 random+seed=2
 
 # $(call sim_build,folder,,partition source in place of the checked-in one)

@@ -11,17 +11,24 @@ package tqe_model_pkg;
   localparam byte unsigned R_CTL_TRANSFER_READY = 8'h05;
   localparam byte unsigned R_CTL_COMMAND = 8'h06;
   localparam byte unsigned R_CTL_RESPONSE = 8'h07;
+  localparam byte unsigned R_CTL_ABTS = 8'h81;
+  localparam byte unsigned R_CTL_BA_ACC = 8'h84;
+  localparam byte unsigned R_CTL_BA_RJT = 8'h85;
+  localparam byte unsigned TYPE_BASIC_LINK = 8'h00;
   localparam byte unsigned TYPE_FC_NVME = 8'h28;
   localparam logic [23:0] F_CTL_COMMAND = 24'h290000;
   localparam logic [23:0] F_CTL_DATA = 24'h080008;
   localparam logic [23:0] F_CTL_TRANSFER_READY = 24'h890000;
   localparam logic [23:0] F_CTL_RESPONSE = 24'h990000;
+  localparam logic [23:0] F_CTL_ABTS = 24'h090000;
+  localparam logic [23:0] F_CTL_BASIC_REPLY = 24'h990000;
 
   // frame sizes
   localparam int HEADER_BYTES = 24;
   localparam int COMMAND_FRAME_BYTES = 124;
   localparam int DATA_FRAME_MAX_BYTES = 2140;
   localparam int DATA_PAYLOAD_MAX = DATA_FRAME_MAX_BYTES - HEADER_BYTES - 4;
+  localparam int ABTS_FRAME_BYTES = 28;
 
   // status field values, bits [14:0] of the completion status
   localparam logic [14:0] STATUS_COMMAND_INTERRUPTED = 15'h0021;
@@ -201,6 +208,23 @@ package tqe_model_pkg;
     return frame;
   endfunction
 
+  // BA_ACC or BA_RJT as the partition must build it
+  function automatic bytes_t reply_frame(bit accept, logic [23:0] d_id, logic [23:0] s_id, logic [15:0] ox_id,
+                                         logic [15:0] rx_id, bit unable = 0);
+    bytes_t payload;
+    if (accept) begin
+      put_be(payload, 32'h00000000, 4);
+      put_be(payload, ox_id, 2);
+      put_be(payload, rx_id, 2);
+      put_be(payload, 32'h0000FFFF, 4);
+    end
+    else begin
+      put_be(payload, unable ? 32'h00090000 : 32'h00030300, 4);
+    end
+    return build_frame(fc_header(accept ? R_CTL_BA_ACC : R_CTL_BA_RJT, d_id, s_id, TYPE_BASIC_LINK,
+                                 F_CTL_BASIC_REPLY, ox_id, rx_id, 0), payload, 0);
+  endfunction
+
   // parsed transmit frame
   class tqe_tx_frame;
     int port;
@@ -264,6 +288,9 @@ package tqe_model_pkg;
     endfunction
   endclass
 
+  typedef class tqe_abort;
+  typedef class tqe_tx_expect;
+
   // one command of the host side, with what the back-end answers
   class tqe_command;
     int serial;
@@ -313,6 +340,7 @@ package tqe_model_pkg;
     realtime responded_time;
     bit xrdy_seen;
     int xrdy_tag;
+    realtime xrdy_time;
     realtime eop_time;
     realtime sq_time;
     realtime sq_valid_time;
@@ -320,9 +348,18 @@ package tqe_model_pkg;
     bit sq_taken;
     realtime cpl_ready_time;
 
+    // aborts
+    tqe_abort aborts_open[$];
+    int known_tag;
+    // the test has seen the response builder hold the tag with the response it cannot queue
+    bit builder_hold;
+    bit abort_sent;
+    bit aborted;
+
     function new();
       tag = -1;
       xrdy_tag = -1;
+      known_tag = -1;
       bad_frame = -1;
     endfunction
 
@@ -361,6 +398,53 @@ package tqe_model_pkg;
     bit optional;
     tqe_data_frame frame;
     int tag;
+    tqe_abort owner;
+  endclass
+
+  localparam int REPLY_ACCEPT = 0;
+  localparam int REPLY_REJECT = 1;
+  localparam int REPLY_EITHER = 2;
+  // BA_RJT reasons: 0x03 0x03 invalid OX_ID-RX_ID combination, 0x09 0x00 unable to perform
+  localparam int REASON_INVALID = 0;
+  localparam int REASON_UNABLE = 1;
+  localparam int REASON_EITHER = 2;
+
+  // one ABTS of the host side and the reply it may get
+  class tqe_abort;
+    int serial;
+    int port;
+    logic [23:0] sid;
+    logic [15:0] oxid;
+    logic [15:0] rxid;
+    byte unsigned fc_type;
+    int extra_bytes;
+    bit bad_crc;
+    tqe_command command;
+    int expected;
+    int reason;
+    bit optional;
+    bit decided;
+    bit passed;
+    bit cut;
+    bit dropped;
+    bit replied;
+    bit accepted;
+    bit closes;
+    bit closing_seen;
+    tqe_abort earlier;
+    tqe_tx_expect transfer_readies[$];
+    realtime eop_time;
+    realtime reply_time;
+
+    function new();
+      fc_type = TYPE_BASIC_LINK;
+      expected = REPLY_EITHER;
+      reason = REASON_EITHER;
+    endfunction
+
+    function string describe();
+      return $sformatf("ABTS %0d port %0d sid %06h oxid %04h rxid %04h", serial, port, sid, oxid, rxid);
+    endfunction
   endclass
 
   // one frame for a receive driver
@@ -369,6 +453,7 @@ package tqe_model_pkg;
     bytes_t bytes;
     tqe_command command;
     tqe_data_frame frame;
+    tqe_abort abort;
     int junk_words;
     int cut_words;
     bit cut;
@@ -379,6 +464,7 @@ package tqe_model_pkg;
   localparam int KIND_COMMAND = 0;
   localparam int KIND_DATA = 1;
   localparam int KIND_OTHER = 2;
+  localparam int KIND_ABTS = 3;
 
   // an expected transmit frame
   class tqe_tx_expect;
@@ -514,6 +600,16 @@ package tqe_model_pkg;
     int dma_ready_percent;
     int sq_ready_percent;
 
+    // aborts: expected replies per port, exchanges that must send no response, tags closed on dma_
+    tqe_abort abort_expect[PORT_COUNT][$];
+    tqe_command silenced[PORT_COUNT][$];
+    bit abort_closed[TAG_COUNT];
+    tqe_command abort_closed_command[TAG_COUNT];
+    realtime sweep_until[PORT_COUNT];
+    int next_abort_serial;
+    int replies_accept;
+    int replies_reject;
+
     // back-end
     tqe_command backend_waiting[$];
     tqe_cq_entry cq_queue[$];
@@ -535,6 +631,10 @@ package tqe_model_pkg;
     int transfer_readies;
     int dma_frames;
     int dma_aborts;
+    // what a DMA engine learns of each tag on dma_, kept until the tag's completion
+    longint dma_tag_bytes[TAG_COUNT];
+    bit dma_tag_closed[TAG_COUNT];
+    bit backend_waits_dma;
     int dma_cut;
     int tx_cut_frames;
     int commits;
@@ -591,6 +691,10 @@ package tqe_model_pkg;
         tag_command[tag] = null;
         tag_free_at[tag] = 0;
         dma_expect[tag].delete();
+        abort_closed[tag] = 0;
+        abort_closed_command[tag] = null;
+        dma_tag_bytes[tag] = 0;
+        dma_tag_closed[tag] = 0;
       end
       for (int queue = 0; queue < QUEUE_COUNT; queue++) begin
         queue_size[queue] = 0;
@@ -615,6 +719,9 @@ package tqe_model_pkg;
         rsp_expect[port].delete();
         xrdy_seen[port].delete();
         rsp_seen[port].delete();
+        abort_expect[port].delete();
+        silenced[port].delete();
+        sweep_until[port] = 0;
         count_rx_frames[port] = 0;
         count_crc_errors[port] = 0;
         count_rx_drops[port] = 0;
@@ -749,6 +856,30 @@ package tqe_model_pkg;
       return item;
     endfunction
 
+    function tqe_abort new_abort(int port, logic [23:0] sid, logic [15:0] oxid, logic [15:0] rxid);
+      tqe_abort abort;
+      abort = new();
+      abort.serial = next_abort_serial++;
+      abort.port = port;
+      abort.sid = sid;
+      abort.oxid = oxid;
+      abort.rxid = rxid;
+      return abort;
+    endfunction
+
+    function tqe_rx_item abort_item(tqe_abort abort);
+      tqe_rx_item item;
+      bytes_t payload;
+      item = new();
+      item.kind = KIND_ABTS;
+      item.abort = abort;
+      for (int index = 0; index < abort.extra_bytes; index++)
+        payload.push_back(8'(rng.next()));
+      item.bytes = build_frame(fc_header(R_CTL_ABTS, port_fcid[abort.port], abort.sid, abort.fc_type, F_CTL_ABTS,
+                                         abort.oxid, abort.rxid, 0), payload, abort.bad_crc);
+      return item;
+    endfunction
+
     function tqe_rx_item other_item(bytes_t bytes);
       tqe_rx_item item;
       item = new();
@@ -782,6 +913,20 @@ package tqe_model_pkg;
       if (tag_state[tag] == TAG_IN_USE && command != null && command.port == port && command.oxid == frame.oxid &&
           command.sid == frame.sid && command.write && !command.orphaned) begin
         frame.admitted = 1;
+        // the abort may read the tag before this frame's lookup
+        if (command.aborts_open.size() != 0) begin
+          frame.maybe_absent = 1;
+          counters_exact = 0;
+        end
+        expect_item = new();
+        expect_item.frame = frame;
+        expect_item.tag = tag;
+        dma_expect[tag].push_back(expect_item);
+      end
+      else if (tag_state[tag] == TAG_RELEASING && command != null && command.builder_hold && !command.responded &&
+               command.port == port && command.oxid == frame.oxid && command.sid == frame.sid && !command.orphaned)
+      begin
+        frame.admitted = 1;
         expect_item = new();
         expect_item.frame = frame;
         expect_item.tag = tag;
@@ -804,9 +949,15 @@ package tqe_model_pkg;
         item.cut = 1;
         if (item.kind == KIND_COMMAND)
           item.command.dropped = 1;
+        if (item.kind == KIND_ABTS)
+          item.abort.cut = 1;
         return;
       end
       count_rx_frames[port]++;
+      if (item.kind == KIND_ABTS) begin
+        abts_received(port, item);
+        return;
+      end
       if (item.kind == KIND_COMMAND) begin
         item.command.sent = 1;
         item.command.eop_time = now_ns();
@@ -840,6 +991,8 @@ package tqe_model_pkg;
       item.cut = 1;
       if (item.kind == KIND_COMMAND)
         item.command.dropped = 1;
+      if (item.kind == KIND_ABTS)
+        item.abort.cut = 1;
       if (item.kind == KIND_DATA && item.frame.admitted) begin
         item.frame.cuttable = 1;
         item.frame.maybe_absent = 1;
@@ -946,6 +1099,279 @@ package tqe_model_pkg;
       snapshot(queue, 1);
     endfunction
 
+    // an ABTS read whole at its port
+    function void abts_received(int port, tqe_rx_item item);
+      tqe_abort abort;
+      abort = item.abort;
+      abort.eop_time = now_ns();
+      if (abort.bad_crc)
+        count_crc_errors[port]++;
+      if (abort.fc_type != TYPE_BASIC_LINK || item.bytes.size() != ABTS_FRAME_BYTES) begin
+        count_rx_drops[port]++;
+        abort.dropped = 1;
+        return;
+      end
+      if (abort.bad_crc) begin
+        abort.dropped = 1;
+        return;
+      end
+      abort.passed = 1;
+      abort_decision(port, abort);
+      abort_expect[port].push_back(abort);
+    endfunction
+
+    // the exchange that an ABTS names, committed or with a tag the host knows
+    function tqe_command find_exchange(int port, tqe_abort abort);
+      tqe_command command;
+      int tag;
+      tag = int'(abort.rxid[7:0]);
+      refresh_tags();
+      command = tag_command[tag];
+      if (command != null && tag_state[tag] != TAG_FREE && command.port == port && command.sid == abort.sid &&
+          command.oxid == abort.oxid)
+        return command;
+      foreach (pending[port][index]) begin
+        command = pending[port][index];
+        if (command.sid == abort.sid && command.oxid == abort.oxid &&
+            (command.xrdy_tag == tag || command.known_tag == tag))
+          return command;
+      end
+      return null;
+    endfunction
+
+    // the reply an abort must get, as far as the bench can tell at the ABTS's last word
+    function void abort_decision(int port, tqe_abort abort);
+      tqe_command command;
+      tqe_dma_item closing;
+      int tag;
+      abort.optional = link_down[port] || now_ns() < sweep_until[port];
+      foreach (xrdy_expect[port][index])
+        if (!xrdy_expect[port][index].optional)
+          abort.transfer_readies.push_back(xrdy_expect[port][index]);
+      abort.expected = REPLY_REJECT;
+      abort.reason = abort.rxid == 16'hFFFF ? REASON_UNABLE : REASON_INVALID;
+      if (abort.rxid >= 16'h0100)
+        return;
+      command = find_exchange(port, abort);
+      if (command == null)
+        return;
+      tag = int'(abort.rxid[7:0]);
+      abort.command = command;
+      if (command.responded)
+        return;
+      // a read goes on: BA_RJT, unable while its tag is held, invalid once it is freed
+      if (!command.write) begin
+        abort.reason = command.completed ? REASON_EITHER : REASON_UNABLE;
+        return;
+      end
+      command.abort_sent = 1;
+      if (command.aborts_open.size() != 0) begin
+        abort.earlier = command.aborts_open[command.aborts_open.size() - 1];
+        abort.expected = REPLY_EITHER;
+      end
+      else begin
+        abort.expected = command.completed ? REPLY_EITHER : REPLY_ACCEPT;
+        if (!command.orphaned) begin
+          if (command.write) begin
+            closing = new();
+            closing.abort = 1;
+            closing.optional = 1;
+            closing.tag = tag;
+            closing.owner = abort;
+            dma_expect[tag].push_back(closing);
+            abort.closes = 1;
+          end
+          // a frame not yet on dma_ may meet its lookup after the abort and be dropped
+          foreach (dma_expect[tag][index])
+            if (!dma_expect[tag][index].abort && dma_expect[tag][index].frame.delivered == 0 &&
+                !dma_expect[tag][index].frame.maybe_absent) begin
+              dma_expect[tag][index].frame.maybe_absent = 1;
+              counters_exact = 0;
+            end
+          // a response not yet seen is dropped if the abort reads the tag first
+          foreach (rsp_expect[port][index])
+            if (rsp_expect[port][index].command == command) begin
+              rsp_expect[port][index].optional = 1;
+              rsp_expect[port][index].loose = 1;
+            end
+        end
+      end
+      command.aborts_open.push_back(abort);
+    endfunction
+
+    // the exchange is aborted: no response, later frames dropped, tag freed at the completion
+    function void abort_accepted(tqe_command command);
+      int port;
+      int tag;
+      bit listed;
+      port = command.port;
+      command.aborted = 1;
+      command.failed = 1;
+      command.orphaned = 1;
+      listed = 0;
+      foreach (silenced[port][index])
+        if (silenced[port][index] == command)
+          listed = 1;
+      if (!listed)
+        silenced[port].push_back(command);
+      for (int index = rsp_expect[port].size() - 1; index >= 0; index--)
+        if (rsp_expect[port][index].command == command)
+          rsp_expect[port].delete(index);
+      tag = command.tag;
+      if (tag >= 0 && tag_command[tag] == command && tag_state[tag] == TAG_RELEASING &&
+          tag_free_at[tag] > now_ns() + 300.0 * core_period && !closing_pending(tag))
+        tag_free_at[tag] = now_ns() + 300.0 * core_period;
+    endfunction
+
+    // a closing beat still owed to the tag, apart from one of the command given
+    function bit closing_pending(int tag, tqe_command command = null);
+      foreach (dma_expect[tag][index])
+        if (dma_expect[tag][index].abort && !dma_expect[tag][index].optional &&
+            (command == null || dma_expect[tag][index].owner == null ||
+             dma_expect[tag][index].owner.command != command))
+          return 1;
+      return 0;
+    endfunction
+
+    function int exchange_tag(tqe_command command);
+      if (command.tag >= 0)
+        return command.tag;
+      if (command.xrdy_tag >= 0)
+        return command.xrdy_tag;
+      return command.known_tag;
+    endfunction
+
+    function bit bytes_same(const ref bytes_t first, const ref bytes_t second);
+      if (first.size() != second.size())
+        return 0;
+      foreach (first[index])
+        if (first[index] != second[index])
+          return 0;
+      return 1;
+    endfunction
+
+    function string bytes_text(const ref bytes_t data);
+      string text;
+      text = "";
+      foreach (data[index])
+        text = {text, $sformatf("%02h", data[index])};
+      return text;
+    endfunction
+
+    // a BA_ACC or BA_RJT seen on mac_tx_
+    function void tx_reply(tqe_tx_frame frame);
+      tqe_abort abort;
+      bytes_t expected_bytes;
+      bytes_t other_bytes;
+      bit accept;
+      bit unable;
+      int port;
+      int found;
+      port = frame.port;
+      accept = frame.r_ctl == R_CTL_BA_ACC;
+      if (accept)
+        replies_accept++;
+      else
+        replies_reject++;
+      // a BA_RJT is judged against both reasons here and against the abort's below
+      unable = !accept && frame.bytes.size() > 25 && frame.bytes[25] == 8'h09;
+      expected_bytes = reply_frame(accept, frame.d_id, port_fcid[port], frame.ox_id, frame.rx_id, unable);
+      other_bytes = reply_frame(accept, frame.d_id, fcid_other[port], frame.ox_id, frame.rx_id, unable);
+      if (!bytes_same(frame.bytes, expected_bytes) &&
+          !(now_ns() < fcid_other_until[port] && bytes_same(frame.bytes, other_bytes)))
+        fail($sformatf("%s not as specified: %s is %s, expected %s", accept ? "BA_ACC" : "BA_RJT", frame.describe(),
+                       bytes_text(frame.bytes), bytes_text(expected_bytes)));
+      found = -1;
+      foreach (abort_expect[port][index]) begin
+        abort = abort_expect[port][index];
+        if (abort.sid == frame.d_id && abort.oxid == frame.ox_id && abort.rxid == frame.rx_id) begin
+          found = index;
+          break;
+        end
+        if (!abort.optional)
+          break;
+      end
+      if (found < 0) begin
+        if (tx_cut_allowed(port)) begin
+          note($sformatf("reply leaving at a reset not matched: %s", frame.describe()));
+          return;
+        end
+        fail($sformatf("reply not expected here: %s%s", frame.describe(), abort_expect[port].size() == 0 ? "" :
+                       $sformatf(", expected the reply to %s", abort_expect[port][0].describe())));
+        return;
+      end
+      // replies passed over were dropped with the link
+      for (int index = 0; index < found; index++)
+        void'(abort_expect[port].pop_front());
+      abort = abort_expect[port].pop_front();
+      abort.replied = 1;
+      abort.reply_time = now_ns();
+      foreach (abort.transfer_readies[index])
+        foreach (xrdy_expect[port][position])
+          if (xrdy_expect[port][position] == abort.transfer_readies[index] &&
+              !abort.transfer_readies[index].optional) begin
+            fail($sformatf("%s: reply left before the transfer-ready of an earlier command (%s)", abort.describe(),
+                           abort.transfer_readies[index].describe()));
+            break;
+          end
+      if (!accept && abort.reason != REASON_EITHER && unable != (abort.reason == REASON_UNABLE))
+        fail($sformatf("%s: BA_RJT with reason %s, expected %s", abort.describe(), unable ? "0x09" : "0x03",
+                       abort.reason == REASON_UNABLE ? "0x09 0x00" : "0x03 0x03"));
+      resolve_abort(abort, accept);
+    endfunction
+
+    function void resolve_abort(tqe_abort abort, bit accept);
+      tqe_command command;
+      int tag;
+      abort.decided = 1;
+      abort.accepted = accept;
+      if (accept && abort.expected == REPLY_REJECT)
+        fail($sformatf("%s: BA_ACC, expected BA_RJT%s", abort.describe(),
+                       abort.command == null ? "" : $sformatf(" (%s)", abort.command.describe())));
+      if (!accept && abort.expected == REPLY_ACCEPT)
+        fail($sformatf("%s: BA_RJT, expected BA_ACC for %s", abort.describe(), abort.command.describe()));
+      command = abort.command;
+      if (command == null)
+        return;
+      tag = int'(abort.rxid[7:0]);
+      foreach (command.aborts_open[index])
+        if (command.aborts_open[index] == abort) begin
+          command.aborts_open.delete(index);
+          break;
+        end
+      if (accept) begin
+        if (command.responded)
+          fail($sformatf("%s: BA_ACC after the response of %s", abort.describe(), command.describe()));
+        abort_accepted(command);
+        if (abort.closes && !abort.closing_seen)
+          foreach (dma_expect[tag][index])
+            if (dma_expect[tag][index].owner == abort)
+              dma_expect[tag][index].optional = 0;
+      end
+      else begin
+        if (abort.closing_seen)
+          fail($sformatf("%s: BA_RJT after an abort closing beat for tag %0d", abort.describe(), tag));
+        if (abort.closes) begin
+          foreach (dma_expect[tag][index])
+            if (dma_expect[tag][index].owner == abort) begin
+              dma_expect[tag].delete(index);
+              break;
+            end
+          release_after_data(tag);
+        end
+        if (command.write && !command.orphaned && !command.responded && !abort.optional && !command.uncertain)
+          fail($sformatf("%s: BA_RJT before the response of %s", abort.describe(), command.describe()));
+      end
+      // a later ABTS of the same exchange follows this decision
+      foreach (command.aborts_open[index])
+        if (command.aborts_open[index].earlier == abort) begin
+          if (!accept)
+            command.aborts_open[index].expected = REPLY_REJECT;
+          else if (!command.completed)
+            command.aborts_open[index].expected = REPLY_ACCEPT;
+        end
+    endfunction
+
     // an entry taken by the back-end
     function tqe_command sq_entry(logic [511:0] data, realtime valid_time);
       tqe_command command;
@@ -1025,12 +1451,27 @@ package tqe_model_pkg;
           fail($sformatf("%s: tag %0d given while a data frame with it is still forwarded", command.describe(), tag));
           break;
         end
+      if (closing_pending(tag, command))
+        fail($sformatf("%s: tag %0d given while its abort closing beat has not been taken on dma_", command.describe(),
+                       tag));
       if (tag_strict)
         for (int lower = 0; lower < tag; lower++)
           if (tag_state[lower] != TAG_IN_USE && tag_free_at[lower] <= command.eop_time) begin
             fail($sformatf("%s: tag %0d given while tag %0d was free", command.describe(), tag, lower));
             break;
           end
+      if (command.known_tag >= 0 && command.known_tag != tag)
+        fail($sformatf("%s: committed with tag %0d, expected the lowest free tag %0d", command.describe(), tag,
+                       command.known_tag));
+      if (abort_closed_command[tag] != command) begin
+        abort_closed[tag] = 0;
+        abort_closed_command[tag] = null;
+      end
+      foreach (silenced[port][index])
+        if (exchange_tag(silenced[port][index]) == tag && silenced[port][index] != command) begin
+          silenced[port].delete(index);
+          break;
+        end
       command.committed = 1;
       command.tag = tag;
       command.sq_time = now_ns();
@@ -1073,6 +1514,9 @@ package tqe_model_pkg;
       if (entry.command != null && entry.command != command)
         fail($sformatf("back-end completion for tag %0d does not belong to %s", tag, command.describe()));
       command.completed = 1;
+      foreach (command.aborts_open[index])
+        if (command.aborts_open[index].expected == REPLY_ACCEPT)
+          command.aborts_open[index].expected = REPLY_EITHER;
       // a completion that meets the link going down may free the tag before the abort sweep reaches it
       if (command.orphaned && now_ns() < port_reset_start[command.port] + 40.0 * core_period)
         foreach (dma_expect[tag][index])
@@ -1080,8 +1524,10 @@ package tqe_model_pkg;
             dma_expect[tag][index].optional = 1;
       tag_state[tag] = TAG_RELEASING;
       tag_free_at[tag] = 1.0e30;
-      if (command.orphaned)
+      if (command.orphaned && !closing_pending(tag))
         tag_free_at[tag] = now_ns() + 300.0 * core_period;
+      dma_tag_bytes[tag] = 0;
+      dma_tag_closed[tag] = 0;
       completion = new();
       completion.command = command;
       completion.status = entry.status;
@@ -1144,7 +1590,8 @@ package tqe_model_pkg;
             full_low = 1;
           tail_try = (tail_try == 10'(size - 1)) ? 10'd0 : tail_try + 1;
         end
-        loose = queue_uncertain[queue] || command.uncertain;
+        // with an abort undecided the response and its pointer update may go either way
+        loose = queue_uncertain[queue] || command.uncertain || command.aborts_open.size() != 0;
         if (extended_fixed || !(full_low && full_high)) begin
           extended = extended_fixed || full_high;
         end
@@ -1166,7 +1613,7 @@ package tqe_model_pkg;
         queue_head[queue] = head_next;
         if (head_next == 0)
           queue_phase[queue] = !queue_phase[queue];
-        if (command.orphaned || loose) begin
+        if ((command.orphaned && !command.aborted) || loose) begin
           queue_uncertain[queue] = 1;
         end
         else if (extended) begin
@@ -1198,7 +1645,7 @@ package tqe_model_pkg;
         expect_item.status = status;
         expect_item.command = command;
         expect_item.loose = loose;
-        expect_item.optional = command.uncertain || link_down[port];
+        expect_item.optional = command.uncertain || link_down[port] || command.aborts_open.size() != 0;
         rsp_expect[port].push_back(expect_item);
         match_response(port);
       end
@@ -1221,6 +1668,10 @@ package tqe_model_pkg;
           return;
         end
         fail($sformatf("transmit frame with a bad CRC: %s", frame.describe()));
+        return;
+      end
+      if (frame.r_ctl == R_CTL_BA_ACC || frame.r_ctl == R_CTL_BA_RJT) begin
+        tx_reply(frame);
         return;
       end
       // a whole frame may still leave in the first cycles of a reset
@@ -1249,6 +1700,12 @@ package tqe_model_pkg;
           responses_extended++;
         else
           responses_short++;
+        foreach (silenced[port][index])
+          if (silenced[port][index].sid == frame.d_id && silenced[port][index].oxid == frame.ox_id &&
+              exchange_tag(silenced[port][index]) == int'(frame.rx_id)) begin
+            fail($sformatf("response for an exchange that got a BA_ACC: %s", frame.describe()));
+            return;
+          end
         rsp_seen[port].push_back(frame);
         match_response(port);
         process_completions();
@@ -1327,6 +1784,7 @@ package tqe_model_pkg;
       end
       command.xrdy_seen = 1;
       command.xrdy_tag = int'(frame.rx_id);
+      command.xrdy_time = now_ns();
       if (command.committed && command.tag != int'(frame.rx_id))
         fail($sformatf("%s: transfer-ready carries tag %0d", command.describe(), frame.rx_id));
     endfunction
@@ -1496,6 +1954,10 @@ package tqe_model_pkg;
       int remaining;
       logic [31:0] keep_expected;
       bit error_expected;
+      if (tkeep == 0 && tlast && tuser[32])
+        dma_tag_closed[tid] = 1;
+      else
+        dma_tag_bytes[tid] += $countones(tkeep);
       found = -1;
       foreach (dma_expect[tid][index]) begin
         item = dma_expect[tid][index];
@@ -1527,8 +1989,43 @@ package tqe_model_pkg;
         return;
       end
       item = dma_expect[tid][found];
+      // the closing beat of a write aborted with its entry still in the top comes before its commit is seen
+      if (abort_closed[tid] && !(item.abort && item.owner != null && item.owner.command != null &&
+                                 item.owner.command != abort_closed_command[tid]))
+        fail($sformatf("DMA beat for tag %0d after its abort closing beat (offset %0d keep %h last %0d error %0d)", tid,
+                       tuser[31:0], tkeep, tlast, tuser[32]));
       if (item.abort) begin
         dma_aborts++;
+        if (tuser[31:0] != 0)
+          fail($sformatf("abort closing beat for tag %0d with offset %0d, expected 0", tid, tuser[31:0]));
+        if (item.owner != null) begin
+          // every frame admitted before the abort has ended; the rest were dropped at their lookup
+          for (int index = found - 1; index >= 0; index--)
+            if (!dma_expect[tid][index].abort) begin
+              frame = dma_expect[tid][index].frame;
+              if (frame.delivered > 0)
+                fail($sformatf("%s: abort closing beat for tag %0d inside the frame at offset %0d",
+                               item.owner.describe(), tid, frame.offset));
+              else if (!frame.maybe_absent)
+                fail($sformatf("%s: abort closing beat for tag %0d before the frame at offset %0d",
+                               item.owner.describe(), tid, frame.offset));
+              frame.done = 1;
+              dma_expect[tid].delete(index);
+              found--;
+            end
+          item.owner.closing_seen = 1;
+          // a closing beat is sent only for an abort that orphaned the write, so its reply is a BA_ACC
+          foreach (item.owner.command.aborts_open[index])
+            if (item.owner.command.aborts_open[index] == item.owner) begin
+              item.owner.command.aborts_open.delete(index);
+              break;
+            end
+          if (item.owner.decided && !item.owner.accepted)
+            fail($sformatf("%s: abort closing beat for tag %0d after its BA_RJT", item.owner.describe(), tid));
+          abort_closed[tid] = 1;
+          abort_closed_command[tid] = item.owner.command;
+          abort_accepted(item.owner.command);
+        end
         dma_expect[tid].delete(found);
         release_after_data(tid);
         return;
@@ -1578,9 +2075,12 @@ package tqe_model_pkg;
 
     // a tag is freed only after the last frame forwarded with it has ended
     function void release_after_data(int tid);
-      if (tag_state[tid] == TAG_RELEASING && tag_command[tid] != null && tag_command[tid].responded &&
-          dma_expect[tid].size() == 0)
+      if (tag_state[tid] != TAG_RELEASING || tag_command[tid] == null || dma_expect[tid].size() != 0)
+        return;
+      if (tag_command[tid].responded)
         tag_free_at[tid] = now_ns() + 40.0 * core_period;
+      else if (tag_command[tid].orphaned && tag_free_at[tid] > 1.0e29)
+        tag_free_at[tid] = now_ns() + 300.0 * core_period;
     endfunction
 
     function void close_frame(int tid, tqe_data_frame frame);
@@ -1610,15 +2110,23 @@ package tqe_model_pkg;
         tqe_command command;
         command = tag_command[tag];
         if (tag_state[tag] == TAG_IN_USE && command != null && command.port == port) begin
+          bit closing_owned;
           command.failed = 1;
           command.orphaned = 1;
           command.stale = 1;
+          closing_owned = 0;
           foreach (dma_expect[tag][index])
             if (!dma_expect[tag][index].abort) begin
               dma_expect[tag][index].frame.cuttable = 1;
               dma_expect[tag][index].frame.maybe_absent = 1;
             end
-          if (command.write) begin
+            else if (dma_expect[tag][index].owner != null) begin
+              // the abort or the sweep, whichever reads the tag first, gives the one closing beat
+              dma_expect[tag][index].owner = null;
+              dma_expect[tag][index].optional = 0;
+              closing_owned = 1;
+            end
+          if (command.write && !command.aborted && !closing_owned) begin
             tqe_dma_item abort_item;
             abort_item = new();
             abort_item.abort = 1;
@@ -1656,12 +2164,22 @@ package tqe_model_pkg;
       foreach (completions[index])
         if (completions[index].command.port == port)
           completions[index].command.uncertain = 1;
+      // replies not yet seen may be flushed, and an abort decided after the sweep finds the tag orphaned
+      foreach (abort_expect[port][index]) begin
+        abort_expect[port][index].optional = 1;
+        if (abort_expect[port][index].command != null) begin
+          abort_expect[port][index].expected = REPLY_EITHER;
+          abort_expect[port][index].reason = REASON_EITHER;
+        end
+      end
       counters_exact = 0;
     endfunction
 
     function void port_reset_end_event(int port);
       port_in_reset[port] = 0;
       port_reset_end[port] = now_ns();
+      if (!core_in_reset)
+        sweep_until[port] = now_ns() + 100.0 * core_period;
       link_down[port] = 0;
     endfunction
 
@@ -1873,6 +2391,12 @@ package tqe_model_pkg;
             if (report)
               fail($sformatf("never committed: %s", pending[port][index].describe()));
           end
+        foreach (abort_expect[port][index])
+          if (!abort_expect[port][index].optional) begin
+            count++;
+            if (report)
+              fail($sformatf("never answered: %s", abort_expect[port][index].describe()));
+          end
       end
       for (int tag = 0; tag < TAG_COUNT; tag++)
         foreach (dma_expect[tag][index]) begin
@@ -1915,6 +2439,9 @@ package tqe_model_pkg;
         for (int index = rsp_expect[port].size() - 1; index >= 0; index--)
           if (rsp_expect[port][index].optional)
             rsp_expect[port].delete(index);
+        for (int index = abort_expect[port].size() - 1; index >= 0; index--)
+          if (abort_expect[port][index].optional)
+            abort_expect[port].delete(index);
         for (int index = pending[port].size() - 1; index >= 0; index--)
           if (pending[port][index].uncertain || pending[port][index].maybe_reject) begin
             pending[port][index].dropped = 1;

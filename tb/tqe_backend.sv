@@ -31,8 +31,12 @@ module tqe_backend (
   function automatic bit ready_to_complete(tqe_command waiting);
     if (waiting.cpl_hold)
       return 0;
-    if (waiting.cpl_wait_data && !waiting.orphaned && !waiting.uncertain &&
+    if (waiting.cpl_wait_data && !waiting.orphaned && !waiting.uncertain && !waiting.abort_sent &&
         (waiting.frames_queued < waiting.frames_planned || waiting.frames_closed < waiting.frames_queued))
+      return 0;
+    // a back-end that completes a write only once the DMA engine has its data or its closing beat
+    if (model.backend_waits_dma && waiting.write && waiting.length != 0 && waiting.tag >= 0 &&
+        !model.dma_tag_closed[waiting.tag] && model.dma_tag_bytes[waiting.tag] < longint'(waiting.length))
       return 0;
     if (waiting.cpl_ready_time == 0)
       waiting.cpl_ready_time = now_ns();

@@ -35,6 +35,21 @@ module tqe_host (
     model.rx_queue[port].push_back(model.other_item(bytes));
   endfunction
 
+  // an ABTS goes out in turn with the port's command IUs
+  function automatic tqe_abort send_abort(int port, logic [23:0] sid, logic [15:0] oxid, logic [15:0] rxid);
+    tqe_abort abort;
+    abort = model.new_abort(port, sid, oxid, rxid);
+    model.rx_queue[port].push_back(model.abort_item(abort));
+    return abort;
+  endfunction
+
+  // the host's own abort of an exchange, with the RX_ID that its transfer-ready gave
+  function automatic tqe_abort abort_exchange(tqe_command command);
+    command.abort_sent = 1;
+    return send_abort(command.port, command.sid, command.oxid, command.xrdy_tag >= 0 ? 16'(command.xrdy_tag) :
+                      16'hFFFF);
+  endfunction
+
   function automatic void send_data_frame(tqe_data_frame frame);
     model.rx_data_queue[frame.port].push_back(model.data_item(frame));
     frames_sent++;
@@ -87,7 +102,8 @@ module tqe_host (
         for (int index = 0; index < writes[port].size(); index++) begin
           tqe_command command;
           command = writes[port][index];
-          if (command.dropped || command.rejected || command.orphaned || command.uncertain) begin
+          if (command.dropped || command.rejected || command.orphaned || command.uncertain ||
+              command.abort_sent) begin
             command.frames_planned = command.frames_queued;
             writes[port].delete(index);
             index--;

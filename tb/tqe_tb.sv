@@ -448,8 +448,11 @@ module tqe_tb;
     case (test_name)
       "workload": u_tests.workload();
       "latency": u_tests.latency();
-      "pointer": u_tests.pointer();
-      // the sign-off's bench takes at most twelve runs, so three runs follow another in one
+      // the sign-off's bench takes at most twelve runs, so some runs carry a second one
+      "pointer": begin
+        u_tests.pointer();
+        u_tests.latency();
+      end
       "reset_port": begin
         u_tests.reset_port();
         u_tests.reset_rx();
@@ -470,6 +473,21 @@ module tqe_tb;
       "turns": u_tests.turns();
       "responses": u_tests.responses();
       "random": u_tests.random_mix();
+      "abort": u_tests.abort_cases(1, u_tests.ABORT_CASES);
+      "abort_queued": u_tests.abort_cases(1, 1);
+      "abort_partial": u_tests.abort_cases(2, 2);
+      "abort_backend": u_tests.abort_cases(3, 3);
+      "abort_lost_frame": u_tests.abort_cases(4, 4);
+      "abort_twice": u_tests.abort_cases(5, 5);
+      "abort_other": u_tests.abort_cases(6, 6);
+      "abort_malformed": u_tests.abort_cases(7, 7);
+      "abort_order": u_tests.abort_cases(8, 8);
+      "abort_race": u_tests.abort_cases(9, 9);
+      "abort_reset": u_tests.abort_cases(10, 10);
+      "abort_many": u_tests.abort_cases(11, 11);
+      "abort_free": u_tests.abort_cases(12, 12);
+      "abort_read": u_tests.abort_cases(13, 13);
+      "abort_commit_hold": u_tests.abort_cases(14, 14);
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");

@@ -1670,4 +1670,1369 @@ module tqe_tests;
     stop_traffic();
   endtask
 
+  // exchange aborts
+  task automatic wait_reply(tqe_abort abort, input int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!abort.replied) begin
+      @(posedge tqe_tb.clk_core);
+      if (++waited > limit) begin
+        model.fail($sformatf("%s: no reply within %0d core cycles", abort.describe(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // the reply that the case calls for, within limit cycles of the ABTS's last word
+  task automatic expect_reply(tqe_abort abort, input bit accept, input int limit = 400);
+    int waited;
+    waited = 0;
+    while (!abort.passed && !abort.cut && !abort.dropped) begin
+      @(posedge tqe_tb.clk_core);
+      if (++waited > 20000) begin
+        model.fail($sformatf("%s was never sent", abort.describe()));
+        return;
+      end
+    end
+    wait_reply(abort, limit);
+    if (abort.replied && abort.accepted != accept)
+      model.fail($sformatf("%s: %s, the case calls for %s", abort.describe(), abort.accepted ? "BA_ACC" : "BA_RJT",
+                           accept ? "BA_ACC" : "BA_RJT"));
+  endtask
+
+  // an ABTS that must get no reply
+  task automatic expect_silence(tqe_abort abort, input int settle = 600);
+    int waited;
+    waited = 0;
+    while (!abort.passed && !abort.cut && !abort.dropped && waited < 20000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(settle);
+    if (abort.replied)
+      model.fail($sformatf("%s: answered, the case calls for no reply", abort.describe()));
+  endtask
+
+  task automatic wait_completed(tqe_command command, input int limit = 6000);
+    int waited;
+    waited = 0;
+    while (!command.completed) begin
+      cycles(1);
+      if (++waited > limit) begin
+        model.fail($sformatf("%s never completed at the back-end", command.describe()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_xrdy(tqe_command command, input int limit = 6000);
+    int waited;
+    waited = 0;
+    while (!command.xrdy_seen) begin
+      cycles(1);
+      if (++waited > limit) begin
+        model.fail($sformatf("%s: no transfer-ready", command.describe()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_closing(tqe_abort abort, input int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!abort.closing_seen) begin
+      cycles(1);
+      if (++waited > limit) begin
+        model.fail($sformatf("%s: no abort closing beat", abort.describe()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_frame(tqe_data_frame frame, input int limit = 6000);
+    int waited;
+    waited = 0;
+    while (!frame.done) begin
+      cycles(1);
+      if (++waited > limit) begin
+        model.fail($sformatf("data frame at offset %0d never ended on dma_", frame.offset));
+        return;
+      end
+    end
+  endtask
+
+  // a write whose data the test sends itself, its completion held
+  function automatic tqe_command held_write(int port, int queue, int length, int which = 0);
+    tqe_command command;
+    command = tqe_tb.u_host.write_command(port, queue, length, which);
+    command.frames_planned = 0;
+    command.frame_payload = 2048;
+    command.cpl_hold = 1;
+    command.cpl_delay = 0;
+    return command;
+  endfunction
+
+  function automatic tqe_data_frame send_frame(tqe_command command, int index, int length);
+    tqe_data_frame frame;
+    frame = model.new_data_frame(command, index, length);
+    command.frames_queued++;
+    command.frames_planned = command.frames_queued;
+    tqe_tb.u_host.send_data_frame(frame);
+    return frame;
+  endfunction
+
+  // an aborted completion still moves the head and, being extended, the sequence number
+  task automatic check_queue(input int queue);
+    if (model.queue_uncertain[queue])
+      model.fail($sformatf("queue %0d left uncertain by the bench, so its pointers go unchecked", queue));
+    tqe_tb.u_reg.check(reg_queue_ptr(queue));
+    tqe_tb.u_reg.check(reg_queue_rsn(queue));
+  endtask
+
+  task automatic check_tags(input int expected);
+    logic [31:0] value;
+    tqe_tb.u_reg.read(REG_TAGS_IN_USE, value);
+    if (value != expected)
+      model.fail($sformatf("TAGS_IN_USE reads %0d, expected %0d", value, expected));
+  endtask
+
+  // a command whose submission entry is still in the top
+  task automatic abort_queued();
+    tqe_command write;
+    tqe_command read;
+    tqe_command after;
+    tqe_abort abort;
+    tqe_abort unknown;
+    tqe_abort by_tag;
+    prelude();
+    tqe_tb.configure_queue(0, 0, 4);
+    cycles(300);
+    model.sq_ready_percent = 0;
+    write = tqe_tb.u_host.write_command(0, 0, 4096);
+    write.known_tag = 0;
+    write.cpl_delay = 0;
+    tqe_tb.u_host.issue(write);
+    read = tqe_tb.u_host.read_command(0, 0, 512);
+    read.known_tag = 1;
+    read.cpl_delay = 0;
+    tqe_tb.u_host.issue(read);
+    wait_xrdy(write);
+    cycles(40);
+    if (write.committed || read.committed)
+      model.fail("a submission entry left while be_sq_ready was low");
+
+    abort = tqe_tb.u_host.abort_exchange(write);
+    expect_reply(abort, 1);
+    wait_closing(abort);
+    // the host cannot name the read: rejected, and the read goes on
+    unknown = tqe_tb.u_host.send_abort(0, read.sid, read.oxid, 16'hFFFF);
+    expect_reply(unknown, 0);
+    // named by its tag, which the bench is sure of, a read is still not aborted
+    by_tag = tqe_tb.u_host.send_abort(0, read.sid, read.oxid, 16'd1);
+    expect_reply(by_tag, 0);
+    cycles(100);
+    check_tags(2);
+
+    // the entries still leave with their tags, and the completions send nothing
+    model.sq_ready_percent = 100;
+    wait_committed(write);
+    wait_committed(read);
+    wait_completed(write);
+    wait_responded(read);
+    cycles(400);
+    check_tags(0);
+    check_queue(0);
+    after = tqe_tb.u_host.write_command(0, 0, 2048);
+    after.known_tag = 0;
+    tqe_tb.u_host.issue(after);
+    wait_responded(after);
+    check_queue(0);
+  endtask
+
+  // a write partly forwarded: the frame on dma_ ends whole before the closing beat
+  task automatic abort_partial();
+    tqe_command write;
+    tqe_command other;
+    tqe_data_frame first;
+    tqe_data_frame second;
+    tqe_data_frame late;
+    tqe_abort abort;
+    int waited;
+    prelude();
+    tqe_tb.configure_queue(1, 0, 4);
+    cycles(300);
+    write = held_write(0, 1, 6144);
+    tqe_tb.u_host.issue(write);
+    wait_committed(write);
+    wait_xrdy(write);
+    first = send_frame(write, 0, 2048);
+    wait_frame(first);
+    // a short frame, so that all of it and the ABTS fit into the port and the merge while dma_ holds it
+    second = send_frame(write, 1, 160);
+    waited = 0;
+    while (second.delivered == 0 && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    model.dma_ready_percent = 0;
+    cycles(4);
+    // another port's write waits on dma_ behind the held beat
+    other = tqe_tb.u_host.write_command(1, 1, 1024);
+    tqe_tb.u_host.issue(other);
+    abort = tqe_tb.u_host.abort_exchange(write);
+    wait_reply(abort);
+    if (second.done || second.delivered == 0)
+      model.fail($sformatf("%s: reply with %0d bytes of the held frame taken on dma_, not inside the frame",
+                           abort.describe(), second.delivered));
+    cycles(200);
+    if (abort.closing_seen)
+      model.fail($sformatf("%s: abort closing beat while a frame of the tag was held on dma_", abort.describe()));
+    model.dma_ready_percent = 100;
+    wait_frame(second);
+    wait_closing(abort);
+    if (second.delivered != 160)
+      model.fail($sformatf("the frame in flight at the abort delivered %0d of 160 bytes", second.delivered));
+
+    // the host's later frame is dropped and counted
+    late = send_frame(write, 2, 2048);
+    while (!late.started)
+      cycles(1);
+    cycles(400);
+    tqe_tb.u_reg.check(REG_DATA_DROPS);
+    check_tags(1);
+    write.cpl_hold = 0;
+    wait_completed(write);
+    wait_responded(other);
+    cycles(400);
+    check_tags(0);
+    check_queue(1);
+  endtask
+
+  // commands already at the back-end
+  task automatic abort_backend();
+    tqe_command write;
+    tqe_command read;
+    tqe_command after;
+    tqe_abort abort;
+    prelude();
+    tqe_tb.configure_queue(2, 0, 3);
+    cycles(300);
+    write = tqe_tb.u_host.write_command(3, 2, 4096);
+    write.cpl_hold = 1;
+    tqe_tb.u_host.issue(write);
+    read = tqe_tb.u_host.read_command(0, 2, 4096);
+    read.cpl_hold = 1;
+    tqe_tb.u_host.issue(read);
+    wait_committed(write);
+    wait_committed(read);
+    while (write.frames_closed < 2)
+      cycles(1);
+    cycles(50);
+
+    abort = tqe_tb.u_host.abort_exchange(write);
+    expect_reply(abort, 1);
+    wait_closing(abort);
+    abort = tqe_tb.u_host.send_abort(0, read.sid, read.oxid, 16'(read.tag));
+    expect_reply(abort, 0);
+    cycles(300);
+    if (abort.closes || model.abort_closed[read.tag])
+      model.fail("abort closing beat for a read");
+    check_tags(2);
+    read.cpl_hold = 0;
+    wait_responded(read);
+    cycles(400);
+    check_tags(1);
+    write.cpl_hold = 0;
+    wait_completed(write);
+    cycles(400);
+    check_tags(0);
+    check_queue(2);
+
+    // the freed tags serve the next commands
+    after = tqe_tb.u_host.read_command(3, 2, 512);
+    after.known_tag = 0;
+    tqe_tb.u_host.issue(after);
+    wait_responded(after);
+    check_queue(2);
+  endtask
+
+  // the R2-4 case: a data frame lost to a corrupted RX_ID, then the host's ABTS
+  task automatic abort_lost_frame();
+    tqe_command write;
+    tqe_command after;
+    tqe_data_frame first;
+    tqe_data_frame corrupted;
+    tqe_abort abort;
+    prelude();
+    tqe_tb.configure_queue(3, 0, 2);
+    cycles(300);
+    write = held_write(0, 3, 4096);
+    tqe_tb.u_host.issue(write);
+    wait_committed(write);
+    wait_xrdy(write);
+    first = send_frame(write, 0, 2048);
+    corrupted = model.new_data_frame(write, 1, 2048);
+    corrupted.rxid = 16'(write.tag) | 16'h0400;
+    write.frames_queued++;
+    write.frames_planned = write.frames_queued;
+    tqe_tb.u_host.send_data_frame(corrupted);
+    wait_frame(first);
+    while (!corrupted.started)
+      cycles(1);
+    cycles(400);
+    tqe_tb.check_counters();
+    check_tags(1);
+
+    // the host's ABTS timer expires
+    abort = tqe_tb.u_host.abort_exchange(write);
+    expect_reply(abort, 1);
+    wait_closing(abort);
+    cycles(200);
+    check_tags(1);
+    write.cpl_hold = 0;
+    wait_completed(write);
+    cycles(400);
+    check_tags(0);
+    check_queue(3);
+    tqe_tb.check_counters();
+    after = tqe_tb.u_host.write_command(0, 3, 4096);
+    after.known_tag = write.tag;
+    tqe_tb.u_host.issue(after);
+    wait_responded(after);
+    check_queue(3);
+  endtask
+
+  // a second ABTS for an exchange, before and after the first is decided
+  task automatic abort_twice();
+    tqe_command write;
+    tqe_abort first;
+    tqe_abort second;
+    tqe_abort third;
+    int aborts_before;
+    prelude();
+    tqe_tb.configure_queue(4, 0, 2);
+    cycles(300);
+    for (int round = 0; round < 2; round++) begin
+      write = tqe_tb.u_host.write_command(2, 4, 2048);
+      write.cpl_hold = 1;
+      tqe_tb.u_host.issue(write);
+      wait_committed(write);
+      while (write.frames_closed < 1)
+        cycles(1);
+      aborts_before = model.dma_aborts;
+      first = tqe_tb.u_host.abort_exchange(write);
+      if (round == 0)
+        expect_reply(first, 1);
+      second = tqe_tb.u_host.send_abort(2, write.sid, write.oxid, 16'(write.tag));
+      expect_reply(first, 1);
+      expect_reply(second, 1, 800);
+      cycles(400);
+      if (model.dma_aborts != aborts_before + 1)
+        model.fail($sformatf("%0d abort closing beats for two ABTS of one write", model.dma_aborts - aborts_before));
+      write.cpl_hold = 0;
+      wait_completed(write);
+      cycles(400);
+      third = tqe_tb.u_host.send_abort(2, write.sid, write.oxid, 16'(write.tag));
+      expect_reply(third, 0);
+      check_tags(0);
+      check_queue(4);
+    end
+
+    // two writes of one port aborted back to back while the first closing beat waits on dma_tready
+    begin
+      tqe_command pair[2];
+      tqe_abort pair_aborts[2];
+      foreach (pair[index]) begin
+        pair[index] = tqe_tb.u_host.write_command(2, 4, 2048);
+        pair[index].cpl_hold = 1;
+        tqe_tb.u_host.issue(pair[index]);
+      end
+      foreach (pair[index]) begin
+        wait_committed(pair[index]);
+        while (pair[index].frames_closed < 1)
+          cycles(1);
+      end
+      cycles(50);
+      foreach (pair[index])
+        closings[pair[index].tag] = 0;
+      model.dma_ready_percent = 0;
+      cycles(4);
+      foreach (pair[index])
+        pair_aborts[index] = tqe_tb.u_host.abort_exchange(pair[index]);
+      cycles(400);
+      model.dma_ready_percent = 100;
+      foreach (pair[index])
+        expect_reply(pair_aborts[index], 1, 4000);
+      cycles(400);
+      foreach (pair[index])
+        if (closings[pair[index].tag] != 1)
+          model.fail($sformatf("%s: %0d abort closing beats for tag %0d, expected one", pair_aborts[index].describe(),
+                               closings[pair[index].tag], pair[index].tag));
+      foreach (pair[index])
+        pair[index].cpl_hold = 0;
+      foreach (pair[index])
+        wait_completed(pair[index]);
+      cycles(400);
+      check_tags(0);
+      check_queue(4);
+    end
+  endtask
+
+  // ABTS naming an exchange it does not own: another host, another OX_ID, another port, a free tag, or
+  // no tag at all
+  task automatic abort_other();
+    tqe_command mine;
+    tqe_command theirs;
+    tqe_abort abort;
+    logic [15:0] rx_ids[4];
+    prelude();
+    tqe_tb.configure_queue(5, 0, 2);
+    cycles(300);
+    mine = held_write(0, 5, 4096, 0);
+    theirs = held_write(0, 5, 4096, 1);
+    theirs.oxid = mine.oxid;
+    tqe_tb.u_host.issue(mine);
+    tqe_tb.u_host.issue(theirs);
+    wait_committed(mine);
+    wait_committed(theirs);
+    wait_xrdy(mine);
+    wait_xrdy(theirs);
+
+    abort = tqe_tb.u_host.send_abort(0, theirs.sid, mine.oxid, 16'(mine.tag));
+    expect_reply(abort, 0);
+    abort = tqe_tb.u_host.send_abort(0, mine.sid, theirs.oxid, 16'(theirs.tag));
+    expect_reply(abort, 0);
+    abort = tqe_tb.u_host.send_abort(0, mine.sid, mine.oxid ^ 16'h0001, 16'(mine.tag));
+    expect_reply(abort, 0);
+    abort = tqe_tb.u_host.send_abort(1, mine.sid, mine.oxid, 16'(mine.tag));
+    expect_reply(abort, 0);
+    abort = tqe_tb.u_host.send_abort(0, mine.sid, mine.oxid, 16'd200);
+    expect_reply(abort, 0);
+    rx_ids = '{16'hFFFF, 16'hFFFE, 16'h0100, 16'h8000};
+    foreach (rx_ids[index]) begin
+      abort = tqe_tb.u_host.send_abort(0, mine.sid, mine.oxid, rx_ids[index] | 16'(mine.tag));
+      expect_reply(abort, 0);
+    end
+    cycles(200);
+    check_tags(2);
+
+    // both exchanges go on unchanged
+    void'(send_frame(mine, 0, 2048));
+    void'(send_frame(theirs, 0, 2048));
+    void'(send_frame(theirs, 1, 2048));
+    void'(send_frame(mine, 1, 2048));
+    mine.cpl_hold = 0;
+    theirs.cpl_hold = 0;
+    mine.cpl_wait_data = 1;
+    theirs.cpl_wait_data = 1;
+    wait_responded(mine);
+    wait_responded(theirs);
+    tqe_tb.u_reg.check(REG_DATA_DROPS);
+    check_queue(5);
+  endtask
+
+  // ABTS frames the port must not pass on, and one cut by a sop: no reply, and the counts the spec gives
+  task automatic abort_malformed();
+    tqe_command write;
+    tqe_command read;
+    tqe_abort abort;
+    tqe_abort silent[$];
+    bytes_t header;
+    bytes_t payload;
+    int extra[3] = '{1, 4, 16};
+    prelude();
+    tqe_tb.configure_queue(6, 0, 2);
+    cycles(300);
+    write = held_write(0, 6, 2048);
+    tqe_tb.u_host.issue(write);
+    wait_committed(write);
+    wait_xrdy(write);
+
+    abort = tqe_tb.u_host.send_abort(0, write.sid, write.oxid, 16'(write.tag));
+    abort.bad_crc = 1;
+    model.rx_queue[0][model.rx_queue[0].size() - 1] = model.abort_item(abort);
+    silent.push_back(abort);
+    foreach (extra[index]) begin
+      abort = tqe_tb.u_host.send_abort(0, write.sid, write.oxid, 16'(write.tag));
+      abort.extra_bytes = extra[index];
+      model.rx_queue[0][model.rx_queue[0].size() - 1] = model.abort_item(abort);
+      silent.push_back(abort);
+    end
+    abort = tqe_tb.u_host.send_abort(0, write.sid, write.oxid, 16'(write.tag));
+    abort.fc_type = TYPE_FC_NVME;
+    model.rx_queue[0][model.rx_queue[0].size() - 1] = model.abort_item(abort);
+    silent.push_back(abort);
+    // other basic link services of the same size
+    header = fc_header(8'h80, 24'h010100, write.sid, 8'h00, 24'h090000, write.oxid, 16'(write.tag), 0);
+    tqe_tb.u_host.send_other(0, build_frame(header, payload, 0));
+    header = fc_header(8'h83, 24'h010100, write.sid, 8'h00, 24'h090000, write.oxid, 16'(write.tag), 0);
+    tqe_tb.u_host.send_other(0, build_frame(header, payload, 0));
+    header = fc_header(8'h01, 24'h010100, write.sid, 8'h00, 24'h090000, write.oxid, 16'(write.tag), 0);
+    tqe_tb.u_host.send_other(0, build_frame(header, payload, 0));
+    // cut after its first word by the next frame's sop
+    abort = tqe_tb.u_host.send_abort(0, write.sid, write.oxid, 16'(write.tag));
+    model.rx_queue[0][model.rx_queue[0].size() - 1].cut_words = 1;
+    silent.push_back(abort);
+    read = tqe_tb.u_host.read_command(0, 6, 512);
+    tqe_tb.u_host.issue(read);
+    wait_responded(read);
+    foreach (silent[index])
+      expect_silence(silent[index], 0);
+    cycles(600);
+    foreach (silent[index])
+      if (silent[index].replied)
+        model.fail($sformatf("%s: answered, the case calls for no reply", silent[index].describe()));
+    tqe_tb.check_counters();
+
+    // the write goes on unchanged
+    void'(send_frame(write, 0, 2048));
+    write.cpl_hold = 0;
+    write.cpl_wait_data = 1;
+    wait_responded(write);
+    check_queue(6);
+  endtask
+
+  // replies take their place among the port's transfer-readys and responses
+  task automatic abort_order();
+    tqe_command early[$];
+    tqe_command target;
+    tqe_command late;
+    tqe_command command;
+    tqe_abort abort;
+    prelude();
+    tqe_tb.configure_queue(7, 0, 2);
+    cycles(300);
+    model.tx_ready_percent[2] = 0;
+    for (int index = 0; index < 2; index++) begin
+      command = (index % 2) ? held_write(2, 7, 1024) : tqe_tb.u_host.read_command(2, 7, 512);
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      early.push_back(command);
+    end
+    target = held_write(2, 7, 1024);
+    tqe_tb.u_host.issue(target);
+    foreach (early[index])
+      wait_committed(early[index]);
+    wait_committed(target);
+    foreach (early[index])
+      if (!early[index].write)
+        wait_completed(early[index]);
+    cycles(300);
+
+    // the host names the tag the bench saw on be_sq_, since the transfer-ready is held
+    abort = tqe_tb.u_host.send_abort(2, target.sid, target.oxid, 16'(target.tag));
+    target.abort_sent = 1;
+    while (!abort.passed)
+      cycles(1);
+    cycles(300);
+    late = tqe_tb.u_host.read_command(2, 7, 512);
+    late.cpl_delay = 0;
+    tqe_tb.u_host.issue(late);
+    cycles(600);
+    model.tx_ready_percent[2] = 100;
+    expect_reply(abort, 1, 4000);
+    wait_responded(late);
+    foreach (early[index]) begin
+      if (early[index].write && (!early[index].xrdy_seen || early[index].xrdy_time > abort.reply_time))
+        model.fail($sformatf("%s: transfer-ready not ahead of the reply queued after it", early[index].describe()));
+      if (!early[index].write && (!early[index].responded || early[index].responded_time > abort.reply_time))
+        model.fail($sformatf("%s: response not ahead of the reply queued after it", early[index].describe()));
+    end
+    if (!target.xrdy_seen || target.xrdy_time > abort.reply_time)
+      model.fail($sformatf("%s: its own transfer-ready did not leave ahead of the reply", target.describe()));
+    if (late.responded_time < abort.reply_time)
+      model.fail($sformatf("%s: response queued after the reply left ahead of it", late.describe()));
+    foreach (early[index])
+      early[index].cpl_hold = 0;
+    target.cpl_hold = 0;
+    wait_completed(target);
+  endtask
+
+  // ABTS against a completion: before it, in the same cycles, and after the response left
+  task automatic abort_race();
+    tqe_command command;
+    tqe_abort abort;
+    int accepted;
+    int rejected;
+    int queue;
+    prelude();
+    for (int queue_index = 16; queue_index < 48; queue_index++)
+      tqe_tb.configure_queue(queue_index, 0, 2);
+    cycles(300);
+    accepted = 0;
+    rejected = 0;
+    queue = 16;
+    for (int offset = -30; offset <= 30; offset += 3) begin
+      command = tqe_tb.u_host.write_command(1, queue, 1024);
+      command.cpl_hold = 1;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      queue++;
+      wait_committed(command);
+      if (command.write)
+        while (command.frames_closed < 1)
+          cycles(1);
+      cycles(20);
+      if (offset < 0) begin
+        command.cpl_hold = 0;
+        cycles(-offset);
+      end
+      abort = tqe_tb.u_host.send_abort(1, command.sid, command.oxid, 16'(command.tag));
+      command.abort_sent = 1;
+      if (offset >= 0) begin
+        while (!abort.passed)
+          cycles(1);
+        cycles(offset);
+        command.cpl_hold = 0;
+      end
+      wait_reply(abort);
+      wait_completed(command);
+      cycles(300);
+      if ((offset == -30 && abort.accepted) || (offset == 30 && !abort.accepted))
+        model.fail($sformatf("%s: %s with the completion released %0d cycles %s the ABTS", abort.describe(),
+                             abort.accepted ? "BA_ACC" : "BA_RJT", offset < 0 ? -offset : offset,
+                             offset < 0 ? "before" : "after"));
+      if (abort.accepted) begin
+        accepted++;
+        if (command.responded)
+          model.fail($sformatf("%s: response and BA_ACC both sent", command.describe()));
+      end
+      else begin
+        rejected++;
+        if (!command.responded || command.responded_time > abort.reply_time)
+          model.fail($sformatf("%s: BA_RJT without the response ahead of it", command.describe()));
+      end
+    end
+    $display("FIGURE abort_race_accepted %0d", accepted);
+    $display("FIGURE abort_race_rejected %0d", rejected);
+
+    // the response is queued, or on mac_tx_, when the ABTS arrives: it leaves whole, then BA_RJT
+    for (int started = 0; started < 2; started++) begin
+      model.tx_ready_percent[1] = started ? 3 : 0;
+      command = tqe_tb.u_host.read_command(1, queue, 512);
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      queue++;
+      wait_completed(command);
+      if (started)
+        while (!tqe_tb.u_tx1.in_frame)
+          cycles(1);
+      else
+        cycles(300);
+      abort = tqe_tb.u_host.send_abort(1, command.sid, command.oxid, 16'(command.tag));
+      command.abort_sent = 1;
+      while (!abort.passed)
+        cycles(1);
+      cycles(200);
+      model.tx_ready_percent[1] = 100;
+      expect_reply(abort, 0, 4000);
+      if (!command.responded || command.responded_time > abort.reply_time)
+        model.fail($sformatf("%s: the response did not leave ahead of the BA_RJT", command.describe()));
+    end
+  endtask
+
+  // ABTS and port resets
+  task automatic abort_reset();
+    tqe_command write;
+    tqe_command probe;
+    tqe_abort abort;
+    tqe_rx_item item;
+    int word;
+    int waited;
+    int aborts_before;
+    prelude();
+    for (int queue = 8; queue < 16; queue++)
+      tqe_tb.configure_queue(queue, 0, 2);
+    cycles(300);
+
+    // cut by the reset after its first word: no reply, and the sweep orphans the write
+    write = tqe_tb.u_host.write_command(1, 8, 2048);
+    write.cpl_hold = 1;
+    tqe_tb.u_host.issue(write);
+    wait_committed(write);
+    while (write.frames_closed < 1)
+      cycles(1);
+    cycles(50);
+    aborts_before = model.dma_aborts;
+    model.rx_rate[1] = 2;
+    abort = tqe_tb.u_host.abort_exchange(write);
+    waited = 0;
+    item = receive_item(1, word);
+    while (item == null || item.kind != KIND_ABTS || word != 1) begin
+      port_cycles(1, 1);
+      item = receive_item(1, word);
+      if (++waited > 4000) begin
+        model.fail("port 1 never started the ABTS");
+        break;
+      end
+    end
+    tqe_tb.pulse_resets(6'b000010, 160.0);
+    model.rx_rate[1] = 100;
+    if (!abort.cut)
+      model.fail($sformatf("%s was not cut by the port reset", abort.describe()));
+    probe = tqe_tb.u_host.read_command(1, 9, 512);
+    tqe_tb.u_host.issue(probe);
+    wait_responded(probe);
+    cycles(200);
+    if (abort.replied)
+      model.fail($sformatf("%s: answered although the port reset cut it", abort.describe()));
+    if (model.dma_aborts != aborts_before + 1)
+      model.fail($sformatf("%0d abort closing beats for the write orphaned by the reset",
+                           model.dma_aborts - aborts_before));
+
+    // back after the reset: the sweep's orphan is still held, BA_ACC and no second closing beat
+    abort = tqe_tb.u_host.abort_exchange(write);
+    expect_reply(abort, 1);
+    cycles(300);
+    if (model.dma_aborts != aborts_before + 1)
+      model.fail("a second abort closing beat for a tag orphaned by the sweep");
+    write.cpl_hold = 0;
+    wait_completed(write);
+    cycles(400);
+    quiet();
+    model.settle();
+    tqe_tb.rebase_counters();
+
+    // the reset meets the ABTS on its way to the top, in the top, or as its reply leaves
+    for (int delay = 0; delay < 20; delay += 4) begin
+      write = tqe_tb.u_host.write_command(1, 10 + delay % 6, 2048);
+      write.cpl_hold = 1;
+      tqe_tb.u_host.issue(write);
+      wait_committed(write);
+      while (write.frames_closed < 1)
+        cycles(1);
+      cycles(50);
+      aborts_before = model.dma_aborts;
+      abort = tqe_tb.u_host.abort_exchange(write);
+      while (!abort.passed && !abort.cut)
+        port_cycles(1, 1);
+      port_cycles(1, delay);
+      tqe_tb.pulse_resets(6'b000010, 160.0);
+      probe = tqe_tb.u_host.read_command(1, 9, 512);
+      tqe_tb.u_host.issue(probe);
+      wait_responded(probe);
+      cycles(300);
+      if (model.dma_aborts != aborts_before + 1)
+        model.fail($sformatf("%0d abort closing beats for a write orphaned by an ABTS and a port reset",
+                             model.dma_aborts - aborts_before));
+      write.cpl_hold = 0;
+      wait_completed(write);
+      quiet();
+      model.settle();
+      tqe_tb.rebase_counters();
+      if (abort.replied)
+        $display("note: reset %0d port cycles after the ABTS, %s came through", delay,
+                 abort.accepted ? "BA_ACC" : "BA_RJT");
+    end
+
+    // an ABTS of another port waits out port 2's sweep and is answered after it
+    write = tqe_tb.u_host.write_command(1, 9, 2048);
+    write.cpl_hold = 1;
+    tqe_tb.u_host.issue(write);
+    wait_committed(write);
+    while (write.frames_closed < 1)
+      cycles(1);
+    fork
+      tqe_tb.pulse_resets(6'b000100, 160.0);
+    join_none
+    cycles(4);
+    abort = tqe_tb.u_host.abort_exchange(write);
+    expect_reply(abort, 1, 3000);
+    write.cpl_hold = 0;
+    wait_completed(write);
+    quiet();
+    model.settle();
+    tqe_tb.rebase_counters();
+    probe = tqe_tb.u_host.write_command(1, 9, 4096);
+    tqe_tb.u_host.issue(probe);
+    wait_responded(probe);
+  endtask
+
+  // more aborts than tags, then every tag free and every port taking commands
+  task automatic abort_many();
+    tqe_command round[$];
+    tqe_command held[$];
+    tqe_command command;
+    tqe_abort aborts[$];
+    logic [31:0] value;
+    int total;
+    int waited;
+    prelude();
+    for (int queue = 0; queue < 4; queue++)
+      tqe_tb.configure_queue(queue, 0, 3);
+    cycles(300);
+    total = 0;
+    model.backend_waits_dma = 1;
+    for (int pass = 0; pass < 10; pass++) begin
+      round.delete();
+      aborts.delete();
+      // every third pass aborts with the entries still in the top
+      model.sq_ready_percent = pass % 3 == 1 ? 0 : 100;
+      for (int index = 0; index < 32; index++) begin
+        if ((index + pass) % 8 == 0) begin
+          command = tqe_tb.u_host.read_command(index % 4, index % 4, 512);
+        end
+        else begin
+          command = tqe_tb.u_host.write_command(index % 4, index % 4, 1024);
+          command.frame_payload = 512;
+          command.frames_planned = 1;
+        end
+        // a write has 512 of its bytes sent, so only its closing beat lets the back-end complete it
+        command.cpl_hold = !command.write;
+        command.cpl_delay = 0;
+        tqe_tb.u_host.issue(command);
+        round.push_back(command);
+      end
+      foreach (round[index]) begin
+        if (pass % 3 != 1)
+          wait_committed(round[index]);
+        // the host sends data only once the entry has reached the back-end
+        if (round[index].write) begin
+          wait_xrdy(round[index]);
+          if (pass % 3 == 1)
+            continue;
+          waited = 0;
+          while (round[index].frames_closed < 1 && waited < 6000) begin
+            cycles(1);
+            waited++;
+          end
+          if (round[index].frames_closed < 1)
+            model.fail($sformatf("pass %0d: %s, its data frame never ended", pass, round[index].describe()));
+        end
+      end
+      foreach (round[index])
+        if (round[index].write) begin
+          aborts.push_back(tqe_tb.u_host.abort_exchange(round[index]));
+        end
+        else begin
+          aborts.push_back(tqe_tb.u_host.send_abort(round[index].port, round[index].sid, round[index].oxid,
+                                                    pass % 3 == 1 ? 16'hFFFF : 16'(round[index].tag)));
+          round[index].abort_sent = 1;
+        end
+      foreach (aborts[index])
+        expect_reply(aborts[index], round[index].write, 4000);
+      if (pass % 3 == 1) begin
+        cycles(200);
+        foreach (round[index])
+          if (round[index].committed)
+            model.fail($sformatf("%s: entry left while be_sq_ready was low", round[index].describe()));
+        model.sq_ready_percent = 100;
+      end
+      foreach (round[index])
+        round[index].cpl_hold = 0;
+      foreach (round[index])
+        wait_completed(round[index]);
+      foreach (round[index])
+        if (round[index].write)
+          total++;
+      cycles(100);
+    end
+    $display("FIGURE aborts_accepted %0d", total);
+    if (total <= 256)
+      model.fail($sformatf("only %0d write exchanges aborted, fewer than the tags", total));
+    cycles(400);
+    check_tags(0);
+    tqe_tb.u_reg.read(REG_REJECTS, value);
+    if (value != 0)
+      model.fail($sformatf("REJECTS reads %0d after the aborts", value));
+    for (int queue = 0; queue < 4; queue++)
+      check_queue(queue);
+
+    // every tag free
+    for (int index = 0; index < 256; index++) begin
+      command = tqe_tb.u_host.read_command(index % 4, 4, 512);
+      command.cpl_hold = 1;
+      tqe_tb.u_host.issue(command);
+      held.push_back(command);
+    end
+    foreach (held[index]) begin
+      wait_committed(held[index]);
+      if (!held[index].committed)
+        model.fail($sformatf("%s: not committed after the aborts", held[index].describe()));
+    end
+    check_tags(256);
+    tqe_tb.u_reg.read(REG_REJECTS, value);
+    if (value != 0)
+      model.fail($sformatf("REJECTS reads %0d after 256 commands on free tags", value));
+
+    // a command rejected for lack of a tag cannot be aborted: BA_RJT, and the reject's response still leaves
+    command = tqe_tb.u_host.read_command(1, 5, 512);
+    tqe_tb.u_host.issue(command);
+    aborts.delete();
+    aborts.push_back(tqe_tb.u_host.send_abort(1, command.sid, command.oxid, 16'hFFFF));
+    expect_reply(aborts[0], 0, 1000);
+    wait_responded(command);
+    if (!command.rejected)
+      model.fail($sformatf("%s: not rejected with every tag in use", command.describe()));
+    foreach (held[index])
+      held[index].cpl_hold = 0;
+    quiet();
+
+    // every port still takes a command, and the write's data
+    held.delete();
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      command = tqe_tb.u_host.write_command(port, port, 4096);
+      tqe_tb.u_host.issue(command);
+      held.push_back(command);
+    end
+    foreach (held[index])
+      wait_responded(held[index]);
+    for (int queue = 0; queue < 4; queue++)
+      check_queue(queue);
+    model.backend_waits_dma = 0;
+  endtask
+
+  // tag watch at the pins: abort closing beats of every tag, submission entries of one tag
+  int closings[TAG_COUNT];
+  int watch_tag = -1;
+  real watch_closings[$];
+  real watch_entries[$];
+  int entries_seen;
+
+  always @(posedge tqe_tb.clk_core) begin
+    if (tqe_tb.be_sq_valid && tqe_tb.be_sq_ready) begin
+      entries_seen++;
+      if (watch_tag >= 0 && tqe_tb.be_sq_data[23:16] == 8'(watch_tag))
+        watch_entries.push_back(now_ns());
+    end
+    if (tqe_tb.dma_tvalid && tqe_tb.dma_tready && tqe_tb.dma_tkeep == 0 && tqe_tb.dma_tlast && tqe_tb.dma_tuser[32])
+    begin
+      closings[tqe_tb.dma_tid]++;
+      if (watch_tag >= 0 && tqe_tb.dma_tid == 8'(watch_tag))
+        watch_closings.push_back(now_ns());
+    end
+  end
+
+  function automatic void watch(int tag);
+    watch_tag = tag;
+    watch_closings.delete();
+    watch_entries.delete();
+  endfunction
+
+  // between the completion and the closing beat nothing may carry the tag, and no closing beat may follow
+  // its next commit
+  function automatic void check_watched(string what, real completed_at);
+    real closed_at;
+    real next_entry;
+    tqe_command command;
+    if (watch_closings.size() != 1) begin
+      model.fail($sformatf("%s: %0d abort closing beats for tag %0d, expected one", what, watch_closings.size(),
+                           watch_tag));
+      if (watch_closings.size() == 0)
+        return;
+    end
+    closed_at = watch_closings[0];
+    next_entry = 1.0e30;
+    foreach (watch_entries[index])
+      if (watch_entries[index] > completed_at) begin
+        if (watch_entries[index] < closed_at)
+          model.fail($sformatf("%s: be_sq_ entry with tag %0d at %0.1f ns, before its closing beat at %0.1f ns", what,
+                               watch_tag, watch_entries[index], closed_at));
+        if (watch_entries[index] < next_entry)
+          next_entry = watch_entries[index];
+      end
+    foreach (watch_closings[index])
+      if (watch_closings[index] > next_entry)
+        model.fail($sformatf("%s: abort closing beat for tag %0d after the tag's next commit", what, watch_tag));
+    foreach (model.commands[serial]) begin
+      command = model.commands[serial];
+      if (command.xrdy_tag == watch_tag && command.xrdy_time > completed_at && command.xrdy_time < closed_at)
+        model.fail($sformatf("%s: transfer-ready with RX_ID %0d for %s before the closing beat", what, watch_tag,
+                             command.describe()));
+    end
+  endfunction
+
+  // a write's closing beat held by dma_tready across its completion, after an ABTS and after a port reset
+  task automatic abort_free();
+    tqe_command write;
+    tqe_command other;
+    tqe_data_frame other_frame;
+    tqe_command later[$];
+    tqe_command command;
+    tqe_abort abort;
+    real completed_at;
+    int waited;
+    int committed;
+    prelude();
+    tqe_tb.configure_queue(48, 0, 3);
+    tqe_tb.configure_queue(49, 0, 3);
+    cycles(300);
+    for (int variant = 0; variant < 2; variant++) begin
+      check_tags(0);
+      write = held_write(variant, 48, 4096);
+      write.known_tag = 0;
+      tqe_tb.u_host.issue(write);
+      wait_committed(write);
+      wait_xrdy(write);
+      // another tag's beat holds the output register, so the closing beat cannot be loaded
+      other = held_write(3, 48, 2048);
+      other.known_tag = 1;
+      tqe_tb.u_host.issue(other);
+      wait_committed(other);
+      wait_xrdy(other);
+      other_frame = send_frame(other, 0, 2048);
+      waited = 0;
+      while (other_frame.delivered == 0 && waited < 4000) begin
+        cycles(1);
+        waited++;
+      end
+      watch(0);
+      model.dma_ready_percent = 0;
+      cycles(4);
+      if (variant == 0) begin
+        abort = tqe_tb.u_host.abort_exchange(write);
+        expect_reply(abort, 1);
+      end
+      else begin
+        tqe_tb.pulse_resets(6'b000010, 160.0);
+        cycles(1500);
+      end
+      write.cpl_hold = 0;
+      wait_completed(write);
+      completed_at = now_ns();
+      cycles(100);
+      check_tags(2);
+
+      // the lowest free tag is 1 while the closing beat of tag 0 waits
+      later.delete();
+      for (int index = 0; index < 3; index++) begin
+        // the test sends no data for these writes, which would wait on dma_ ahead of the next command IU
+        command = index == 1 ? tqe_tb.u_host.read_command(2, 49, 512) : held_write(2, 49, 2048);
+        // after a port reset the sweep can hold the commits until tag 0 is free again
+        command.known_tag = variant == 0 ? 2 + index : -1;
+        command.cpl_hold = 1;
+        tqe_tb.u_host.issue(command);
+        later.push_back(command);
+        if (variant == 0)
+          wait_committed(command);
+      end
+      cycles(300);
+      // a sweep may hold commits until its closing beat has left
+      committed = 0;
+      foreach (later[index])
+        committed += later[index].committed;
+      if (variant == 1)
+        $display("note: %0d of 3 commands committed while the sweep's closing beat waited", committed);
+      check_tags(2 + committed);
+      if (watch_closings.size() != 0)
+        model.fail("abort closing beat taken while dma_tready was low");
+
+      model.dma_ready_percent = 100;
+      waited = 0;
+      while (watch_closings.size() == 0 && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      command = tqe_tb.u_host.read_command(3, 49, 512);
+      command.known_tag = committed == 3 ? 0 : -1;
+      tqe_tb.u_host.issue(command);
+      wait_responded(command);
+      other.cpl_hold = 0;
+      wait_responded(other);
+      foreach (later[index])
+        later[index].cpl_hold = 0;
+      foreach (later[index])
+        wait_responded(later[index]);
+      cycles(400);
+      check_watched(variant == 0 ? "abort_free after an ABTS" : "abort_free after a port reset", completed_at);
+      watch(-1);
+      check_tags(0);
+      if (variant == 1) begin
+        quiet();
+        model.settle();
+        tqe_tb.rebase_counters();
+      end
+      check_queue(49);
+    end
+  endtask
+
+  // reads and commands without data are not aborted; a write without data is
+  task automatic abort_read();
+    tqe_command read;
+    tqe_command none;
+    tqe_command empty;
+    tqe_abort abort;
+    int aborts_before;
+    prelude();
+    tqe_tb.configure_queue(50, 0, 3);
+    cycles(300);
+    read = tqe_tb.u_host.read_command(0, 50, 4096);
+    read.cpl_hold = 1;
+    tqe_tb.u_host.issue(read);
+    none = tqe_tb.u_host.flush_command(1, 50);
+    none.cpl_hold = 1;
+    tqe_tb.u_host.issue(none);
+    wait_committed(read);
+    wait_committed(none);
+    cycles(50);
+    check_tags(2);
+    aborts_before = model.dma_aborts;
+
+    abort = tqe_tb.u_host.send_abort(0, read.sid, read.oxid, 16'(read.tag));
+    while (!abort.passed)
+      cycles(1);
+    abort.expected = REPLY_REJECT;
+    abort.reason = REASON_UNABLE;
+    expect_reply(abort, 0);
+    abort = tqe_tb.u_host.send_abort(1, none.sid, none.oxid, 16'(none.tag));
+    while (!abort.passed)
+      cycles(1);
+    abort.expected = REPLY_REJECT;
+    abort.reason = REASON_UNABLE;
+    expect_reply(abort, 0);
+    cycles(300);
+    if (model.dma_aborts != aborts_before)
+      model.fail("abort closing beat for a read or a command without data");
+    check_tags(2);
+    read.cpl_hold = 0;
+    none.cpl_hold = 0;
+    wait_responded(read);
+    wait_responded(none);
+    cycles(400);
+    check_tags(0);
+    check_queue(50);
+
+    // a write of length 0 has the write flag
+    empty = tqe_tb.u_host.write_command(2, 50, 0);
+    empty.cpl_hold = 1;
+    tqe_tb.u_host.issue(empty);
+    wait_committed(empty);
+    cycles(50);
+    abort = tqe_tb.u_host.send_abort(2, empty.sid, empty.oxid, 16'(empty.tag));
+    empty.abort_sent = 1;
+    expect_reply(abort, 1);
+    wait_closing(abort);
+    cycles(100);
+    check_tags(1);
+    empty.cpl_hold = 0;
+    wait_completed(empty);
+    cycles(400);
+    check_tags(0);
+    if (empty.responded)
+      model.fail($sformatf("%s: response after a BA_ACC", empty.describe()));
+    check_queue(50);
+  endtask
+
+  // an ABTS that waits on the builder's hold of its tag, and the host reusing the pair behind it
+  task automatic abort_commit_hold();
+    tqe_command backlog[$];
+    tqe_command write;
+    tqe_command reuse;
+    tqe_command command;
+    tqe_data_frame frame;
+    tqe_abort abort;
+    logic [31:0] value;
+    int room;
+    int entries_before;
+    int waited;
+    prelude();
+    tqe_tb.configure_queue(51, 0, 8);
+    tqe_tb.configure_queue(52, 0, 8);
+    cycles(300);
+
+    // responses that port 0's transmit path holds with p0_tx_ready low
+    model.tx_ready_percent[0] = 0;
+    for (int index = 0; index < 16; index++) begin
+      command = tqe_tb.u_host.read_command(0, 52, 512);
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      backlog.push_back(command);
+    end
+    foreach (backlog[index])
+      wait_completed(backlog[index]);
+    cycles(200);
+    tqe_tb.u_reg.read(REG_TAGS_IN_USE, value);
+    room = 16 - int'(value);
+    model.tx_ready_percent[0] = 100;
+    foreach (backlog[index])
+      wait_responded(backlog[index]);
+    quiet();
+    backlog.delete();
+
+    write = held_write(0, 51, 8192);
+    tqe_tb.u_host.issue(write);
+    wait_committed(write);
+    wait_xrdy(write);
+    model.tx_ready_percent[0] = 0;
+    for (int index = 0; index < room; index++) begin
+      command = tqe_tb.u_host.read_command(0, 52, 512);
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      backlog.push_back(command);
+    end
+    foreach (backlog[index])
+      wait_completed(backlog[index]);
+    cycles(200);
+    check_tags(1);
+    // the builder reads the completion and holds the tag with the response it cannot queue
+    write.cpl_hold = 0;
+    wait_completed(write);
+    cycles(200);
+    tqe_tb.u_reg.read(REG_TAGS_IN_USE, value);
+    if (value != 1)
+      model.fail($sformatf("abort_commit_hold: %0d tags in use with the response held, the case needs 1", value));
+    write.builder_hold = 1;
+
+    // a short frame of the tag enters the top during the hold and stays there, since dma_tready is low
+    model.dma_ready_percent = 0;
+    cycles(4);
+    frame = send_frame(write, 0, 160);
+    while (!frame.started)
+      cycles(1);
+    cycles(100);
+    abort = tqe_tb.u_host.abort_exchange(write);
+    waited = 0;
+    while (!abort.passed && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (!abort.passed)
+      model.fail($sformatf("%s never reached the top", abort.describe()));
+    abort.expected = REPLY_REJECT;
+    abort.reason = REASON_INVALID;
+    cycles(100);
+    model.tx_ready_percent[0] = 100;
+    wait_responded(write);
+    reuse = tqe_tb.u_host.write_command(0, 51, 2048);
+    reuse.sid = write.sid;
+    reuse.oxid = write.oxid;
+    entries_before = entries_seen;
+    tqe_tb.u_host.issue(reuse);
+    cycles(600);
+    if (reuse.committed || entries_seen != entries_before)
+      model.fail("abort_commit_hold: a command was committed while the abort waited on the builder's hold");
+    if (abort.replied)
+      model.fail($sformatf("%s: answered while the builder held its tag", abort.describe()));
+
+    model.dma_ready_percent = 100;
+    wait_frame(frame);
+    expect_reply(abort, 0, 4000);
+    wait_responded(reuse);
+    if (!reuse.xrdy_seen || reuse.xrdy_time < abort.reply_time)
+      model.fail($sformatf("%s: transfer-ready ahead of the BA_RJT, so committed before the abort was decided",
+                           reuse.describe()));
+    if (reuse.orphaned || reuse.aborted)
+      model.fail($sformatf("%s: aborted by the earlier exchange's ABTS", reuse.describe()));
+    $display("note: the reused pair got tag %0d, the aborted exchange had %0d", reuse.tag, write.tag);
+    cycles(400);
+    check_tags(0);
+    check_queue(51);
+  endtask
+
+  // Each abort case runs in a process of its own, started by its number, so that the simulator builds it
+  // apart from the other cases instead of inlining every case into one routine.
+  localparam int ABORT_CASES = 14;
+  int abort_case;
+  int abort_done;
+
+  initial begin
+    abort_case = 0;
+    abort_done = 0;
+  end
+
+  task automatic abort_cases(input int first, input int last);
+    for (int number = first; number <= last; number++) begin
+      abort_case = number;
+      wait (abort_done == number);
+    end
+  endtask
+
+  initial forever begin
+    wait (abort_case == 1);
+    abort_queued();
+    abort_done = 1;
+    wait (abort_case != 1);
+  end
+
+  initial forever begin
+    wait (abort_case == 2);
+    abort_partial();
+    abort_done = 2;
+    wait (abort_case != 2);
+  end
+
+  initial forever begin
+    wait (abort_case == 3);
+    abort_backend();
+    abort_done = 3;
+    wait (abort_case != 3);
+  end
+
+  initial forever begin
+    wait (abort_case == 4);
+    abort_lost_frame();
+    abort_done = 4;
+    wait (abort_case != 4);
+  end
+
+  initial forever begin
+    wait (abort_case == 5);
+    abort_twice();
+    abort_done = 5;
+    wait (abort_case != 5);
+  end
+
+  initial forever begin
+    wait (abort_case == 6);
+    abort_other();
+    abort_done = 6;
+    wait (abort_case != 6);
+  end
+
+  initial forever begin
+    wait (abort_case == 7);
+    abort_malformed();
+    abort_done = 7;
+    wait (abort_case != 7);
+  end
+
+  initial forever begin
+    wait (abort_case == 8);
+    abort_order();
+    abort_done = 8;
+    wait (abort_case != 8);
+  end
+
+  initial forever begin
+    wait (abort_case == 9);
+    abort_race();
+    abort_done = 9;
+    wait (abort_case != 9);
+  end
+
+  initial forever begin
+    wait (abort_case == 10);
+    abort_reset();
+    abort_done = 10;
+    wait (abort_case != 10);
+  end
+
+  initial forever begin
+    wait (abort_case == 11);
+    abort_many();
+    abort_done = 11;
+    wait (abort_case != 11);
+  end
+
+  initial forever begin
+    wait (abort_case == 12);
+    abort_free();
+    abort_done = 12;
+    wait (abort_case != 12);
+  end
+
+  initial forever begin
+    wait (abort_case == 13);
+    abort_read();
+    abort_done = 13;
+    wait (abort_case != 13);
+  end
+
+  initial forever begin
+    wait (abort_case == 14);
+    abort_commit_hold();
+    abort_done = 14;
+    wait (abort_case != 14);
+  end
+
 endmodule

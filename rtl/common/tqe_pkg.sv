@@ -11,6 +11,10 @@ package tqe_pkg;
   localparam logic [7:0] R_CTL_COMMAND = 8'h06;
   localparam logic [7:0] R_CTL_RESPONSE = 8'h07;
   localparam logic [7:0] TYPE_FC_NVME = 8'h28;
+  localparam logic [7:0] R_CTL_ABTS = 8'h81;
+  localparam logic [7:0] R_CTL_BA_ACC = 8'h84;
+  localparam logic [7:0] R_CTL_BA_RJT = 8'h85;
+  localparam logic [7:0] TYPE_BASIC_LINK = 8'h00;
   localparam logic [23:0] F_CTL_TRANSFER_READY = 24'h890000;
   localparam logic [23:0] F_CTL_RESPONSE = 24'h990000;
 

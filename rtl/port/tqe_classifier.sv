@@ -16,6 +16,8 @@ module tqe_classifier (
   output logic [2:0]   cmd_index,
   output logic         cmd_close,
   input  logic         cmd_take,
+  output logic         abts_offer,
+  input  logic         abts_take,
 
   output logic         wrd_offer,
   output logic         wrd_header,
@@ -67,11 +69,16 @@ module tqe_classifier (
   logic [7:0]  frame_type;
   logic        is_command;
   logic        is_data;
+  logic        is_abts;
+  logic        abts_next;
+  logic        abts_word;
+  logic        abts_good;
 
   assign r_ctl = fifo_data[7:0];
   assign frame_type = fifo_data[71:64];
   assign is_command = r_ctl == tqe_pkg::R_CTL_COMMAND && frame_type == tqe_pkg::TYPE_FC_NVME;
   assign is_data = r_ctl == tqe_pkg::R_CTL_DATA && frame_type == tqe_pkg::TYPE_FC_NVME;
+  assign is_abts = r_ctl == tqe_pkg::R_CTL_ABTS && frame_type == tqe_pkg::TYPE_BASIC_LINK;
 
   // frame cut by a reset of the mac side or by a new sop
   assign cut = open && (fifo_peer_down || (fifo_valid && fifo_sop));
@@ -94,6 +101,13 @@ module tqe_classifier (
   assign wrd_header = index == 8'd1;
   assign wrd_limit = index == LIMIT_INDEX;
 
+  // An ABTS runs in the drop class and is passed on at word 1 if that ends it
+  // at 28 bytes. abts_next marks word 1 as the next word, to keep the word
+  // index off the path to the cmd_ beat register's clock gate.
+  assign abts_word = fifo_valid && open && abts_next && !fifo_sop && !fifo_peer_down;
+  assign abts_good = fifo_eop && fifo_empty == 4'd4;
+  assign abts_offer = abts_word && abts_good;
+
   always_comb begin
     pop = 1'b0;
     if (fifo_valid && !cut) begin
@@ -106,7 +120,7 @@ module tqe_classifier (
           CLASS_DATA:
             pop = data_reject ? !wrd_hold : wrd_take;
           default:
-            pop = 1'b1;
+            pop = !abts_offer || abts_take;
         endcase
       end
     end
@@ -144,6 +158,13 @@ module tqe_classifier (
       end
       index <= start ? 8'd1 : index + 8'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      abts_next <= 1'b0;
+    else if (pop)
+      abts_next <= start && is_abts && !fifo_eop;
   end
 
   // header fields
@@ -184,7 +205,7 @@ module tqe_classifier (
       CLASS_DATA:
         dropped = data_reject;
       CLASS_DROP:
-        dropped = 1'b1;
+        dropped = !abts_offer;
       default:
         dropped = 1'b0;
     endcase

@@ -7,6 +7,8 @@ module tqe_cmd_path (
   input  logic [2:0]   index,
   input  logic         close,
   output logic         take,
+  input  logic         abts_offer,
+  output logic         abts_take,
   input  logic [127:0] word_data,
   input  logic         word_eop,
   input  logic [3:0]   word_empty,
@@ -43,12 +45,14 @@ module tqe_cmd_path (
   logic         fields_load;
   logic         fields_clk;
   logic         data_clk;
+  logic         load_abts;
 
   logic         write_flag;
   logic         read_flag;
   logic [6:0]   queue;
   logic [31:0]  length;
   logic [127:0] summary;
+  logic [127:0] abts_beat;
 
   assign out_free = !cmd_valid || cmd_ready;
 
@@ -149,6 +153,13 @@ module tqe_cmd_path (
           take = 1'b1;
       endcase
     end
+    else if (abts_offer) begin
+      if (out_free) begin
+        send = 1'b1;
+        send_last = 1'b1;
+        send_error = word_error;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -209,16 +220,32 @@ module tqe_cmd_path (
     sid
   };
 
+  // ABTS beat: S_ID, OX_ID and RX_ID from word 1, marker in the top bit. An
+  // ABTS never meets a command word or a close, so its load and take skip
+  // their priority and stay short from cmd_ready.
+  assign load_abts = abts_offer && !fill && out_free;
+  assign abts_take = load_abts;
+
+  assign abts_beat = {
+    1'b1,
+    71'd0,
+    word_data[23:16],
+    word_data[31:24],
+    word_data[7:0],
+    word_data[15:8],
+    sid
+  };
+
   // beat register
   tqe_clock_gate u_data_gate (
     .clk     (clk),
-    .enable  (load_summary || load_word),
+    .enable  (load_summary || load_word || load_abts),
     .scan_en (scan_en),
     .gclk    (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    cmd_data <= load_summary ? summary : word_data;
+    cmd_data <= load_summary ? summary : abts_offer ? abts_beat : word_data;
   end
 
 endmodule

@@ -85,6 +85,8 @@ module tqe_port #(
   logic [2:0]   cmd_index;
   logic         cmd_close;
   logic         cmd_take;
+  logic         abts_offer;
+  logic         abts_take;
   logic         wrd_offer;
   logic         wrd_header;
   logic         wrd_limit;
@@ -177,6 +179,8 @@ module tqe_port #(
     .cmd_index      (cmd_index),
     .cmd_close      (cmd_close),
     .cmd_take       (cmd_take),
+    .abts_offer     (abts_offer),
+    .abts_take      (abts_take),
     .wrd_offer      (wrd_offer),
     .wrd_header     (wrd_header),
     .wrd_limit      (wrd_limit),
@@ -198,6 +202,8 @@ module tqe_port #(
     .index      (cmd_index),
     .close      (cmd_close),
     .take       (cmd_take),
+    .abts_offer (abts_offer),
+    .abts_take  (abts_take),
     .word_data  (rx_read_data),
     .word_eop   (rx_read_eop),
     .word_empty (rx_read_empty),

@@ -35,11 +35,15 @@ module tqe_tx_builder
   logic [15:0]  responder;
   logic         response;
   logic         extended;
+  logic         link_service;
+  logic         service_reject;
+  logic         service_refuse;
   logic [31:0]  first_field;
   logic [31:0]  second_field;
   logic [127:0] completion;
 
   logic [7:0]   routing;
+  logic [7:0]   frame_type;
   logic [23:0]  frame_control;
   logic [63:0]  payload_head;
   logic [127:0] word;
@@ -86,6 +90,9 @@ module tqe_tx_builder
     responder <= txr_data[55:40];
     response <= txr_data[56];
     extended <= txr_data[57] && txr_data[56];
+    link_service <= txr_data[57] && !txr_data[56];
+    service_reject <= txr_data[58];
+    service_refuse <= txr_data[59];
     first_field <= txr_data[95:64];
     second_field <= txr_data[127:96];
   end
@@ -102,12 +109,19 @@ module tqe_tx_builder
   end
 
   // frame words
-  assign routing = response ? R_CTL_RESPONSE : R_CTL_TRANSFER_READY;
-  assign frame_control = response ? F_CTL_RESPONSE : F_CTL_TRANSFER_READY;
+  assign routing = link_service ? (service_reject ? R_CTL_BA_RJT : R_CTL_BA_ACC) :
+                   response ? R_CTL_RESPONSE : R_CTL_TRANSFER_READY;
+  assign frame_type = link_service ? TYPE_BASIC_LINK : TYPE_FC_NVME;
+  assign frame_control = (response || link_service) ? F_CTL_RESPONSE : F_CTL_TRANSFER_READY;
 
-  // payload bytes 0 to 7: offset and burst, zero, or the IU length and sequence
+  // payload bytes 0 to 7: offset and burst, zero, or the IU length and sequence;
+  // BA_ACC gives OX_ID and RX_ID, BA_RJT its reason, unable to perform (0x09,
+  // 0x00) or logical error with invalid OX_ID-RX_ID combination (0x03, 0x03)
   always_comb begin
-    if (!response)
+    if (link_service)
+      payload_head = service_reject ? (service_refuse ? 64'h00000000_00000900 : 64'h00000000_00030300) :
+                     {responder[7:0], responder[15:8], originator[7:0], originator[15:8], 32'd0};
+    else if (!response)
       payload_head = {byte_swap(second_field), byte_swap(first_field)};
     else if (extended)
       payload_head = {byte_swap(first_field), 32'h08000000};
@@ -118,21 +132,21 @@ module tqe_tx_builder
   always_comb begin
     case (word_index)
       2'd0:
-        word = {32'd0, frame_control[7:0], frame_control[15:8], frame_control[23:16], TYPE_FC_NVME,
+        word = {32'd0, frame_control[7:0], frame_control[15:8], frame_control[23:16], frame_type,
                 cfg_fcid[7:0], cfg_fcid[15:8], cfg_fcid[23:16], 8'd0,
                 destination[7:0], destination[15:8], destination[23:16], routing};
       2'd1:
         word = {payload_head, 32'd0, responder[7:0], responder[15:8], originator[7:0], originator[15:8]};
       2'd2:
-        word = {completion[63:0], 32'd0, extended ? byte_swap(second_field) : 32'd0};
+        word = {completion[63:0], 32'd0, extended ? byte_swap(second_field) : link_service ? 32'hFFFF0000 : 32'd0};
       default:
         word = {64'd0, completion[127:64]};
     endcase
   end
 
   assign sop = word_index == 2'd0;
-  assign last_word = extended ? word_index == 2'd3 : word_index == 2'd2;
-  assign empty = extended ? 4'd8 : 4'd12;
+  assign last_word = extended ? word_index == 2'd3 : (link_service && service_reject) ? word_index == 2'd1 : word_index == 2'd2;
+  assign empty = extended ? 4'd8 : (link_service && service_reject) ? 4'd4 : 4'd12;
 
   assign fifo_valid = emitting;
   assign fifo_data = {sop, last_word, last_word ? empty : 4'd0, word};

@@ -53,6 +53,18 @@ module tqe_cmd_arbiter (
   output logic [15:0]  xrdy_oxid,
   output logic [7:0]   xrdy_tag,
   output logic [31:0]  xrdy_length,
+  output logic         xrdy_reply,
+
+  // abort lookups in the tracker
+  output logic         abts_valid,
+  input  logic         abts_ready,
+  output logic [1:0]   abts_port,
+  output logic [23:0]  abts_sid,
+  output logic [15:0]  abts_oxid,
+  output logic [7:0]   abts_tag,
+  input  logic         abts_done,
+  input  logic         abts_match,
+  input  logic         abts_unable,
 
   output logic         cnt_reject
 );
@@ -98,9 +110,19 @@ module tqe_cmd_arbiter (
     end
   end
 
+  // An ABTS arrives as one beat with the top bit set. While an abort is
+  // undecided, no other last beat is taken, neither an ABTS nor a command's,
+  // so that a command taken after the abort is committed only after the
+  // abort has read the tracker.
+  logic       abts_beat;
+  logic       abts_pending;
+  logic       abts_load;
+
+  assign abts_beat = select_data[127] & (beat == 3'd0);
+
   // a last beat waits until its commit can place its requests
   assign room = ~rej_valid & ~xrdy_valid & ~commit_hold;
-  assign accept = ~rst & ~ptr_init_busy & select_valid & (~select_last | room);
+  assign accept = ~rst & ~ptr_init_busy & select_valid & (~select_last | (room & ~abts_pending));
   assign cmd_ready = accept ? select : 4'b0000;
 
   logic staged;
@@ -212,12 +234,83 @@ module tqe_cmd_arbiter (
   assign ptr_arr_valid = good;
   assign ptr_arr_queue = header_queue;
 
+  // abort lookup and reply
+  // An RX_ID of 256 or more names no tag and is rejected without a lookup.
+  // A lookup is asked for one cycle after the beat, once the response
+  // builder has compared its own tags with this one.
+  logic       abts_take;
+  logic       abts_known;
+  logic       abts_start;
+  logic       abts_reply;
+  logic       abts_reject;
+  logic       abts_refuse;
+  logic [7:0] abts_rxid_high;
+  logic       abts_clk;
+
+  assign abts_take = accept & select_last & abts_beat & ~select_error;
+  assign abts_known = select_data[55:48] == 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abts_pending <= 1'b0;
+      abts_start <= 1'b0;
+      abts_valid <= 1'b0;
+      abts_reply <= 1'b0;
+    end else begin
+      if (abts_take)
+        abts_pending <= 1'b1;
+      else if (abts_load)
+        abts_pending <= 1'b0;
+      abts_start <= abts_take & abts_known;
+      if (abts_start)
+        abts_valid <= 1'b1;
+      else if (abts_ready)
+        abts_valid <= 1'b0;
+      if (abts_take)
+        abts_reply <= ~abts_known;
+      else if (abts_done)
+        abts_reply <= 1'b1;
+      else if (abts_load)
+        abts_reply <= 1'b0;
+    end
+  end
+
+  // A BA_RJT is a refusal (unable to perform) for RX_ID 0xFFFF and for a
+  // matching exchange that is not a write, and otherwise a logical error.
+  always_ff @(posedge clk) begin
+    if (abts_take) begin
+      abts_reject <= 1'b1;
+      abts_refuse <= select_data[55:40] == 16'hFFFF;
+    end else if (abts_done) begin
+      abts_reject <= ~abts_match;
+      abts_refuse <= abts_unable;
+    end
+  end
+
+  tqe_clock_gate u_abts_gate (
+    .clk     (clk),
+    .enable  (abts_take),
+    .scan_en (scan_en),
+    .gclk    (abts_clk)
+  );
+
+  always_ff @(posedge abts_clk) begin
+    abts_port <= port_index;
+    abts_sid <= select_data[23:0];
+    abts_oxid <= select_data[39:24];
+    abts_tag <= select_data[47:40];
+    abts_rxid_high <= select_data[55:48];
+  end
+
   // requests toward the response side
   logic xrdy_load;
   logic xrdy_clk;
   logic rej_clk;
 
   assign xrdy_load = commit_valid & header_transfer;
+
+  // a reply takes the register in a cycle without a staged last beat
+  assign abts_load = abts_reply & ~xrdy_valid & ~staged;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,6 +322,8 @@ module tqe_cmd_arbiter (
         xrdy_valid <= 1'b1;
       else if (xrdy_ready)
         xrdy_valid <= 1'b0;
+      if (abts_load)
+        xrdy_valid <= 1'b1;
       if (reject)
         rej_valid <= 1'b1;
       else if (rej_ready)
@@ -239,17 +334,21 @@ module tqe_cmd_arbiter (
 
   tqe_clock_gate u_xrdy_gate (
     .clk     (clk),
-    .enable  (xrdy_load),
+    .enable  (xrdy_load | abts_load),
     .scan_en (scan_en),
     .gclk    (xrdy_clk)
   );
 
+  // A reply has no length, so its length field carries the refusal flag in
+  // bit 9, the high byte of its RX_ID in bits 8 to 1 and the BA_RJT flag in
+  // bit 0.
   always_ff @(posedge xrdy_clk) begin
-    xrdy_port <= header_port;
-    xrdy_sid <= header_sid;
-    xrdy_oxid <= header_oxid;
-    xrdy_tag <= tag_next;
-    xrdy_length <= header_length;
+    xrdy_port <= staged ? header_port : abts_port;
+    xrdy_sid <= staged ? header_sid : abts_sid;
+    xrdy_oxid <= staged ? header_oxid : abts_oxid;
+    xrdy_tag <= staged ? tag_next : abts_tag;
+    xrdy_length <= staged ? header_length : {22'd0, abts_refuse, abts_rxid_high, abts_reject};
+    xrdy_reply <= ~staged;
   end
 
   tqe_clock_gate u_rej_gate (

@@ -39,6 +39,7 @@ module tqe_merge #(
   // tag free check
   input  logic [7:0]   free_tag,
   output logic         free_ready,
+  input  logic         close_hold,
 
   // completion check
   input  logic [7:0]   cpl_tag,
@@ -205,8 +206,9 @@ module tqe_merge #(
     fail_tag <= next_tag;
   end
 
-  // a tag is not freed while a lane or the output register holds its frame
-  assign free_ready = ~|free_hit & ~(dma_tvalid & (dma_tid == free_tag));
+  // a tag is not freed while a lane or the output register holds its frame,
+  // or while its closing beat waits
+  assign free_ready = ~|free_hit & ~(dma_tvalid & (dma_tid == free_tag)) & ~close_hold;
 
   // the same for the tag of the completion that waits to be read
   assign cpl_clear = ~|cpl_hit & ~(dma_tvalid & (dma_tid == cpl_tag));

@@ -65,6 +65,9 @@ module tqe_rsp_builder (
   output logic [7:0]   cpl_tag,
   input  logic         cpl_clear,
 
+  input  logic [7:0]   abts_tag,
+  output logic         abts_hold,
+
   output logic         cnt_stray
 );
 
@@ -332,5 +335,24 @@ module tqe_rsp_builder (
   end
 
   assign free_valid = free_pending;
+
+  // The tracker holds an abort lookup back while this builder holds its tag,
+  // from the tracker request for the completion until the tag is freed, so
+  // that a response read first has been queued and its tag freed when the
+  // abort reads. Registered, hence the request is counted as well.
+  logic lookup_hold;
+  logic response_hold;
+  logic free_hold;
+
+  assign lookup_hold = ((lookup_state != LOOKUP_IDLE) | trk_req_valid) & (cq_data[103:96] == abts_tag);
+  assign response_hold = (response_state != RESPONSE_EMPTY) & ~response_reject & (response_tag == abts_tag);
+  assign free_hold = free_pending & (free_tag == abts_tag);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      abts_hold <= 1'b0;
+    else
+      abts_hold <= lookup_hold | response_hold | free_hold;
+  end
 
 endmodule

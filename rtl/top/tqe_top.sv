@@ -451,6 +451,18 @@ module tqe_top (
   logic [15:0]  xrdy_oxid;
   logic [7:0]   xrdy_tag;
   logic [31:0]  xrdy_length;
+  logic         xrdy_reply;
+
+  logic         abts_valid;
+  logic         abts_ready;
+  logic [1:0]   abts_port;
+  logic [23:0]  abts_sid;
+  logic [15:0]  abts_oxid;
+  logic [7:0]   abts_tag;
+  logic         abts_done;
+  logic         abts_match;
+  logic         abts_unable;
+  logic         abts_hold;
 
   logic         cnt_reject;
   logic         cnt_data_drop;
@@ -498,6 +510,16 @@ module tqe_top (
     .xrdy_oxid     (xrdy_oxid),
     .xrdy_tag      (xrdy_tag),
     .xrdy_length   (xrdy_length),
+    .xrdy_reply    (xrdy_reply),
+    .abts_valid    (abts_valid),
+    .abts_ready    (abts_ready),
+    .abts_port     (abts_port),
+    .abts_sid      (abts_sid),
+    .abts_oxid     (abts_oxid),
+    .abts_tag      (abts_tag),
+    .abts_done     (abts_done),
+    .abts_match    (abts_match),
+    .abts_unable   (abts_unable),
     .cnt_reject    (cnt_reject)
   );
 
@@ -560,6 +582,7 @@ module tqe_top (
   logic        abort_valid;
   logic        abort_ready;
   logic [7:0]  abort_tag;
+  logic        close_hold;
 
   tqe_tracker u_tracker (
     .clk            (clk_core),
@@ -604,6 +627,18 @@ module tqe_top (
     .abort_valid    (abort_valid),
     .abort_ready    (abort_ready),
     .abort_tag      (abort_tag),
+    .free_tag       (free_tag),
+    .close_hold     (close_hold),
+    .abts_valid     (abts_valid),
+    .abts_ready     (abts_ready),
+    .abts_port      (abts_port),
+    .abts_sid       (abts_sid),
+    .abts_oxid      (abts_oxid),
+    .abts_tag       (abts_tag),
+    .abts_hold      (abts_hold),
+    .abts_done      (abts_done),
+    .abts_match     (abts_match),
+    .abts_unable    (abts_unable),
     .sweep_ports    (sweep_ports)
   );
 
@@ -636,6 +671,7 @@ module tqe_top (
     .fail_tag      (fail_tag),
     .free_tag      (free_tag),
     .free_ready    (free_ready),
+    .close_hold    (close_hold),
     .cpl_tag       (cpl_tag),
     .cpl_clear     (cpl_clear),
     .cnt_data_drop (cnt_data_drop),
@@ -788,6 +824,8 @@ module tqe_top (
     .free_tag         (free_tag),
     .cpl_tag          (cpl_tag),
     .cpl_clear        (cpl_clear),
+    .abts_tag         (abts_tag),
+    .abts_hold        (abts_hold),
     .cnt_stray        (cnt_stray)
   );
 
@@ -822,6 +860,7 @@ module tqe_top (
       .xrdy_oxid    (xrdy_oxid),
       .xrdy_tag     (xrdy_tag),
       .xrdy_length  (xrdy_length),
+      .xrdy_reply   (xrdy_reply),
       .rsp_valid    (queue_rsp_valid[port]),
       .rsp_ready    (queue_rsp_ready[port]),
       .rsp_sid      (rsp_sid),

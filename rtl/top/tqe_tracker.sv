@@ -53,6 +53,22 @@ module tqe_tracker (
   input  logic         abort_ready,
   output logic [7:0]   abort_tag,
 
+  // tag free check against the closing beat
+  input  logic [7:0]   free_tag,
+  output logic         close_hold,
+
+  // abort lookups of the arbiter, held until answered
+  input  logic         abts_valid,
+  output logic         abts_ready,
+  input  logic [1:0]   abts_port,
+  input  logic [23:0]  abts_sid,
+  input  logic [15:0]  abts_oxid,
+  input  logic [7:0]   abts_tag,
+  input  logic         abts_hold,
+  output logic         abts_done,
+  output logic         abts_match,
+  output logic         abts_unable,
+
   // commits wait while a port is swept
   output logic [3:0]   sweep_ports
 );
@@ -85,8 +101,24 @@ module tqe_tracker (
   logic [SOURCES-1:0] pick;
   logic       slot_free;
 
+  // An abort lookup takes the sweep's turn while no sweep runs, and no sweep
+  // starts until the abort has marked its tag. The tag is marked one cycle
+  // after its read data, so no read issues in the abort's data cycle: the
+  // next read sees the mark, and data_tag still holds the aborted tag when
+  // it is marked. A lookup also waits while a closing beat is pending, so
+  // the one closing-beat register is never loaded twice.
+  logic       abts_read;
+  logic       abts_slot;
+  logic       abts_data;
+  logic       abts_hit;
+  logic       abts_mark;
+  logic       abts_busy;
+
+  assign abts_busy = abts_slot | abts_data | abts_done;
+  assign abts_read = abts_valid & ~abts_hold & ~abts_busy & ~sweep_active & ~abort_valid;
+
   assign commit_down = (commit_valid & ~link_up[commit_port]) ? 4'(1) << commit_port : 4'd0;
-  assign sweep_start = sweep_active ? 4'd0 : sweep_request & (~sweep_request + 1'b1);
+  assign sweep_start = (sweep_active | abts_busy | abts_read) ? 4'd0 : sweep_request & (~sweep_request + 1'b1);
   assign sweep_read = sweep_active & ~sweep_wait & ~sweep_index[8] & ~abort_valid;
   assign sweep_ports = sweep_request | (sweep_active ? 4'(1) << sweep_port : 4'd0);
 
@@ -130,11 +162,12 @@ module tqe_tracker (
   logic [23:0]        slot_sid;
   logic               issue;
 
-  assign request = {sweep_read, trk_req_valid, look_valid};
-  assign issue = slot_valid & ~commit_valid;
+  assign request = {sweep_read | abts_read, trk_req_valid, look_valid};
+  assign issue = slot_valid & ~commit_valid & ~abts_data;
   assign slot_free = ~slot_valid | issue;
   assign look_ready = slot_free ? pick[3:0] : 4'b0000;
   assign trk_req_ready = slot_free & pick[BUILDER];
+  assign abts_ready = slot_free & pick[SWEEP] & abts_read;
 
   tqe_round_robin #(
     .WIDTH (SOURCES)
@@ -153,9 +186,9 @@ module tqe_tracker (
   always_comb begin
     pick_tag = pick[BUILDER] ? trk_req_tag : 8'd0;
     if (pick[SWEEP])
-      pick_tag = sweep_index[7:0];
-    pick_oxid = '0;
-    pick_sid = '0;
+      pick_tag = sweep_active ? sweep_index[7:0] : abts_tag;
+    pick_oxid = pick[SWEEP] ? abts_oxid : 16'd0;
+    pick_sid = pick[SWEEP] ? abts_sid : 24'd0;
     for (int lane = 0; lane < 4; lane++) begin
       if (pick[lane]) begin
         pick_tag = pick_tag | look_tag[8*lane +: 8];
@@ -269,8 +302,36 @@ module tqe_tracker (
         lane = lane | 2'(index);
   end
 
-  assign sweep_done = data_valid & data_source[SWEEP];
+  assign sweep_done = data_valid & data_source[SWEEP] & ~abts_data;
   assign sweep_hit = sweep_done & flag_in_use & ~flag_orphan & (flag_port == sweep_port);
+
+  // abort lookup: tag in use on the ABTS's port with its S_ID and OX_ID; only
+  // a write is orphaned, any other match is refused
+  assign abts_hit = abts_data & flag_in_use & row_match & (flag_port == abts_port);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abts_slot <= 1'b0;
+      abts_data <= 1'b0;
+      abts_done <= 1'b0;
+      abts_mark <= 1'b0;
+    end else begin
+      if (abts_ready)
+        abts_slot <= 1'b1;
+      else if (issue)
+        abts_slot <= 1'b0;
+      abts_data <= abts_slot & issue;
+      abts_done <= abts_data;
+      abts_mark <= abts_hit & flag_write & ~flag_orphan;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abts_data) begin
+      abts_match <= abts_hit & flag_write;
+      abts_unable <= abts_hit & ~flag_write;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -279,17 +340,23 @@ module tqe_tracker (
     end else begin
       if (sweep_hit)
         orphan[data_tag] <= 1'b1;
+      if (abts_mark)
+        orphan[data_tag] <= 1'b1;
       if (commit_valid)
         orphan[commit_tag] <= 1'b0;
       if (sweep_hit & flag_write)
         abort_valid <= 1'b1;
       else if (abort_ready)
         abort_valid <= 1'b0;
+      if (abts_mark)
+        abort_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (sweep_hit)
+      failed[data_tag] <= 1'b1;
+    if (abts_mark)
       failed[data_tag] <= 1'b1;
     if (fail_valid)
       failed[fail_tag] <= 1'b1;
@@ -297,7 +364,16 @@ module tqe_tracker (
       failed[commit_tag] <= 1'b0;
     if (sweep_hit & flag_write)
       abort_tag <= data_tag;
+    if (abts_mark)
+      abort_tag <= data_tag;
   end
+
+  // A tag is not freed while its closing beat waits, nor in the cycles in
+  // which a sweep or abort read of it can still set one, so that the tag is
+  // never committed again ahead of that beat.
+  assign close_hold = (abort_valid & (abort_tag == free_tag))
+                    | (data_valid & data_source[SWEEP] & (data_tag == free_tag))
+                    | (abts_mark & (data_tag == free_tag));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -14,6 +14,7 @@ module tqe_txr_queue #(
   input  logic [15:0]  xrdy_oxid,
   input  logic [7:0]   xrdy_tag,
   input  logic [31:0]  xrdy_length,
+  input  logic         xrdy_reply,
 
   input  logic         rsp_valid,
   output logic         rsp_ready,
@@ -72,7 +73,10 @@ module tqe_txr_queue #(
   assign push = xrdy_take | rsp_take;
 
   // header: sid, oxid, tag, reject, kind, extended, length
-  assign header_in = xrdy_valid ? {xrdy_sid, xrdy_oxid, xrdy_tag, 1'b0, 1'b0, 1'b0, xrdy_length}
+  // An abort reply is an entry of kind 0 with the extended bit. Its length
+  // field holds the refusal flag in bit 9, the high byte of its RX_ID in bits
+  // 8 to 1 and the BA_RJT flag in bit 0, and goes out as zero.
+  assign header_in = xrdy_valid ? {xrdy_sid, xrdy_oxid, xrdy_tag, 1'b0, 1'b0, xrdy_reply, xrdy_length}
                                 : {rsp_sid, rsp_oxid, rsp_tag, rsp_reject, 1'b1, rsp_extended, rsp_length};
   assign response_in = {rsp_rsn, rsp_status, rsp_phase, rsp_cid, rsp_queue, rsp_head, rsp_dw1, rsp_dw0};
 
@@ -117,6 +121,7 @@ module tqe_txr_queue #(
   logic [RESPONSE_BITS-1:0] head_response;
   logic                     head_valid;
   logic                     head_kind;
+  logic                     head_reply;
   logic                     second_beat;
   logic                     advance;
   logic                     load;
@@ -126,6 +131,7 @@ module tqe_txr_queue #(
   assign head_response = response_entry[response_read];
   assign head_valid = header_count != '0;
   assign head_kind = head[33];
+  assign head_reply = head[32] & ~head_kind;
 
   assign advance = ~txr_valid | txr_ready;
   assign load = link_up & advance & head_valid;
@@ -139,12 +145,15 @@ module tqe_txr_queue #(
     if (second_beat)
       beat = head_kind ? {head_response[112:98], head_response[97], head_response[96:81], 9'd0, head_response[80:74], 6'd0, head_response[73:64], head_response[63:0]} : 128'd0;
     else
-      beat = {head[31:0],
+      beat = {head[31:10],
+              head_reply ? 10'd0 : head[9:0],
               head_kind ? head_response[144:113] : 32'd0,
-              6'd0,
+              4'd0,
+              head[9] & head_reply,
+              head[0] & head_reply,
               head[32],
               head_kind,
-              head[34] ? 16'hFFFF : {8'd0, head[42:35]},
+              head[34] ? 16'hFFFF : {head_reply ? head[8:1] : 8'd0, head[42:35]},
               head[58:43],
               head[82:59]};
   end
