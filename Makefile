@@ -7,8 +7,6 @@ include mk/flow.mk
 # the folder whose level folders hold the layouts that the checks and measurements read
 LAYOUT_BUILD ?= $(BUILD)
 
-include mk/eco.mk
--include mk/eco_flow.mk
 -include mk/sim.mk
 -include mk/model.mk
 -include mk/checks.mk
@@ -18,13 +16,12 @@ include mk/eco.mk
 
 SIGNOFF_LEVELS := tqe_port tqe_top
 
-.PHONY: help lock ci ci-signoff ci-eco ci-early ci-checks signoff signoff-1.5 signoff-checks feed-points feed-points-selftest \
+.PHONY: help lock ci ci-signoff ci-early ci-checks signoff signoff-checks feed-points feed-points-selftest \
   measure-ir measure-ir-selftest FORCE
 
 help:
 	@echo "make ci          checks run on every landing"
-	@echo "make signoff     release 1.6: release 1.5 from a clean checkout, its ECO, then sign-off"
-	@echo "make signoff-1.5 release 1.5 alone from a clean checkout, then sign-off"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
 	@echo "make sim         the testbench's runs"
 	@echo "make model       the protocol models"
 
@@ -36,13 +33,6 @@ ci-signoff: lock
 	@set -e; for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants; \
 	done
-
-# function checks and the four-state reset check of the ECO's patched sources at both levels
-ci-eco: lock eco-source
-	@set -e; for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$${level}_eco.toml --only lock,design,bench,coverage,mutants; \
-	done
-	$(MAKE) x-check $(eco_settings)
 
 # constraints and taps of the placed partition, and constraints of the synthesized top
 ci-early: ci-flow synth-top
@@ -57,7 +47,7 @@ ci-checks: ci-flow
 	$(MAKE) equivalence-port
 	$(MAKE) x-check
 
-ci: ci-signoff ci-eco ci-flow ci-early ci-checks
+ci: ci-signoff ci-flow ci-early ci-checks
 
 # Feed points of the IR-drop analysis, from the finished layouts' grids: the committed copies must
 # equal what the layouts give.
@@ -82,9 +72,7 @@ feed-points-selftest: $(BUILD)/tqe_top/final.def $(BUILD)/tqe_port/final.def
 	@echo "feed points selftest: pass (the top without M9 straps failed)"
 
 # static IR drop of each rail summed over the levels, from their sign-off runs
-# SIGNOFF_SUFFIX picks the configurations of the release: none for 1.5, _eco for 1.6.
-SIGNOFF_SUFFIX ?=
-IR_RUNS := $(foreach level,$(SIGNOFF_LEVELS),--run $(level)=$(BUILD)/signoff/$(level)$(SIGNOFF_SUFFIX))
+IR_RUNS := $(foreach level,$(SIGNOFF_LEVELS),--run $(level)=$(BUILD)/signoff/$(level))
 measure-ir:
 	@mkdir -p $(LAYOUT_BUILD)/measure
 	python3 measure/ir_levels.py $(IR_RUNS) | tee $(LAYOUT_BUILD)/measure/ir_levels.log; test $${PIPESTATUS[0]} = 0
@@ -103,25 +91,18 @@ measure-ir-selftest:
 	  { echo "selftest FAIL: the drop was not named"; exit 1; }
 	@echo "IR selftest: pass (the 2.95% drop failed its share and the sum)"
 
-# Release 1.6 is release 1.5 rebuilt from a clean checkout with the ECO on its routed databases.
-# make signoff builds both and runs the sign-off command and the project's own checks and
-# measurements on the ECO's layouts and patched sources; make signoff-1.5 does the same on release
-# 1.5 alone. Each part runs even when one before it fails, and the target fails at the end.
-# SIGNOFF_RUN_FLAGS=--release runs the sign-off command at the release bars.
+# every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+# and measurements on the finished layouts; each part runs even when one before it fails, and the
+# target fails at the end. SIGNOFF_RUN_FLAGS=--release runs the sign-off command at the release bars.
 SIGNOFF_RUN_FLAGS ?=
-# more of the project's own runs, as a release sets them
-SIGNOFF_MORE_CHECKS ?=
-signoff: signoff-inputs signoff-inputs-eco
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-checks $(eco_settings)
-
-signoff-1.5: signoff-inputs
+signoff: signoff-inputs
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-checks
 
 # the checks alone, on layouts already built; the partition's run comes first, as the top's reads it
 signoff-checks:
 	@failed=0; \
 	$(MAKE) feed-points || failed=1; \
-	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$${level}$(SIGNOFF_SUFFIX).toml $(SIGNOFF_RUN_FLAGS) || failed=1; done; \
+	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_RUN_FLAGS) || failed=1; done; \
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) check-floorplan LEVEL=$$level FLOORPLAN_STAGE=final || failed=1; done; \
 	$(MAKE) check-overflow || failed=1; \
 	$(MAKE) scan-shift-routed || failed=1; \
@@ -129,5 +110,4 @@ signoff-checks:
 	$(MAKE) measure-port || failed=1; \
 	$(MAKE) measure-top || failed=1; \
 	$(MAKE) measure-ir || failed=1; \
-	for target in $(SIGNOFF_MORE_CHECKS); do $(MAKE) $$target || failed=1; done; \
 	test $$failed = 0

@@ -1,9 +1,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_LEVELS := tqe_port tqe_top
-# release 1.6: the ECO's layouts, and the offsets that make signoff measured on them
-HANDOFF_LAYOUTS := $(ECO)
-HANDOFF_OFFSETS := $(HANDOFF_LAYOUTS)/measure/tqe_top/offsets.rst
+HANDOFF_OFFSETS := $(BUILD)/measure/tqe_top/offsets.rst
 
 # the kit's library of each corner, whose operating conditions the views take
 handoff_kit_lib_ss := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -15,7 +13,7 @@ handoff_kit_lib_ff := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_22012
 # top views
 # As at the partition, each corner is written in a session of its own from constraints without
 # the driving cells, and the partitions and macros are read by their views of the same corner.
-TOP_VIEWS := $(HANDOFF_LAYOUTS)/tqe_top/views
+TOP_VIEWS := $(BUILD)/tqe_top/views
 TOP_LEF := $(TOP_VIEWS)/tqe_top.lef
 TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/tqe_top_$(corner).lib)
 
@@ -23,23 +21,21 @@ $(TOP_VIEWS)/tqe_top.views.sdc: $(tqe_top_sdc)
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-top_view_environment = $(call flow_environment,tqe_top_eco) SDC_FILE=$(TOP_VIEWS)/tqe_top.views.sdc
+top_view_environment = $(call flow_environment,tqe_top) SDC_FILE=$(TOP_VIEWS)/tqe_top.views.sdc
 
-$(TOP_VIEWS)/views.stamp: $(HANDOFF_LAYOUTS)/tqe_top/finish.odb $(HANDOFF_LAYOUTS)/tqe_top/final.spef flow/tqe_top/views.tcl \
+$(TOP_VIEWS)/views.stamp: $(BUILD)/tqe_top/finish.odb $(BUILD)/tqe_top/final.spef flow/tqe_top/views.tcl \
     flow/tqe_top/settings.tcl $(FLOW_COMMON) $(TOP_VIEWS)/tqe_top.views.sdc \
-    $(sort $(tqe_top_eco_libs_ss) $(tqe_top_eco_libs_tt) $(tqe_top_eco_libs_ff)) FORCE
+    $(sort $(tqe_top_libs_ss) $(tqe_top_libs_tt) $(tqe_top_libs_ff)) FORCE
 	$(call stamp,$(PNR_STAMP))
 
-# The sessions run on the ECO's top, so they see BUILD as the folder of its layouts.
-$(TOP_LEF) $(TOP_LIBS): private override BUILD := $(HANDOFF_LAYOUTS)
 $(TOP_LEF) $(TOP_LIBS) &: $(TOP_VIEWS)/views.stamp
 	rm -f $(TOP_LEF) $(TOP_LIBS)
 	$(call run_pnr,tqe_top,flow/tqe_top/views.tcl,views_ss,$(top_view_environment) VIEW_CORNER=ss)
-	$(call scan_log,$(HANDOFF_LAYOUTS)/tqe_top/logs/views_ss.log)
+	$(call scan_log,$(BUILD)/tqe_top/logs/views_ss.log)
 	$(call run_pnr,tqe_top,flow/tqe_top/views.tcl,views_tt,$(top_view_environment) VIEW_CORNER=tt)
-	$(call scan_log,$(HANDOFF_LAYOUTS)/tqe_top/logs/views_tt.log)
+	$(call scan_log,$(BUILD)/tqe_top/logs/views_tt.log)
 	$(call run_pnr,tqe_top,flow/tqe_top/views.tcl,views_ff,$(top_view_environment) VIEW_CORNER=ff)
-	$(call scan_log,$(HANDOFF_LAYOUTS)/tqe_top/logs/views_ff.log)
+	$(call scan_log,$(BUILD)/tqe_top/logs/views_ff.log)
 
 handoff-views-top: $(TOP_LEF) $(TOP_LIBS)
 
@@ -69,28 +65,28 @@ $(HANDOFF)/$(1)/$(1)_$(2).lib: $(3) $(handoff_kit_lib_$(2)) checks/handoff/liber
 	mv $$@.new $$@
 endef
 
-handoff_lef_tqe_port := $(ECO_PORT_LEF)
+handoff_lef_tqe_port := $(PORT_LEF)
 handoff_lef_tqe_top := $(TOP_LEF)
-handoff_lib_tqe_port = $(ECO_PORT_VIEWS)/tqe_port_$(1).lib
+handoff_lib_tqe_port = $(PORT_VIEWS)/tqe_port_$(1).lib
 handoff_lib_tqe_top = $(TOP_VIEWS)/tqe_top_$(1).lib
-handoff_views_target_tqe_port := eco-views-port
+handoff_views_target_tqe_port := views-port
 handoff_views_target_tqe_top := handoff-views-top
 handoff_suffix_tqe_port := port
 handoff_suffix_tqe_top := top
 
 # $(call handoff_level,level)
 define handoff_level
-$(call handoff_copy,$(1)/$(1).gds,$(HANDOFF_LAYOUTS)/$(1)/final.gds,eco-layout-$(handoff_suffix_$(1)))
+$(call handoff_copy,$(1)/$(1).gds,$(BUILD)/$(1)/final.gds,gds-$(handoff_suffix_$(1)))
 $(call handoff_copy,$(1)/$(1).lef,$(handoff_lef_$(1)),$(handoff_views_target_$(1)))
 $(call handoff_liberty,$(1),ss,$(call handoff_lib_$(1),ss),$(handoff_views_target_$(1)))
 $(call handoff_liberty,$(1),tt,$(call handoff_lib_$(1),tt),$(handoff_views_target_$(1)))
 $(call handoff_liberty,$(1),ff,$(call handoff_lib_$(1),ff),$(handoff_views_target_$(1)))
-$(call handoff_copy,$(1)/$(1).v,$(HANDOFF_LAYOUTS)/$(1)/final.v,eco-layout-$(handoff_suffix_$(1)))
-$(call handoff_copy,$(1)/$(1).spef,$(HANDOFF_LAYOUTS)/$(1)/final.spef,eco-layout-$(handoff_suffix_$(1)))
-$(call handoff_copy,$(1)/$(1).odb,$(HANDOFF_LAYOUTS)/$(1)/finish.odb,eco-layout-$(handoff_suffix_$(1)))
+$(call handoff_copy,$(1)/$(1).v,$(BUILD)/$(1)/final.v,finish-$(handoff_suffix_$(1)))
+$(call handoff_copy,$(1)/$(1).spef,$(BUILD)/$(1)/final.spef,finish-$(handoff_suffix_$(1)))
+$(call handoff_copy,$(1)/$(1).odb,$(BUILD)/$(1)/finish.odb,finish-$(handoff_suffix_$(1)))
 $(call handoff_copy,$(1)/$(1).func.sdc,constraints/$(1).func.sdc,handoff)
 $(call handoff_copy,$(1)/$(1).shift.sdc,constraints/$(1).shift.sdc,handoff)
-$(call handoff_copy,$(1)/$(1).func.final.sdc,$(HANDOFF_LAYOUTS)/$(1)/final.sdc,eco-layout-$(handoff_suffix_$(1)))
+$(call handoff_copy,$(1)/$(1).func.final.sdc,$(BUILD)/$(1)/final.sdc,finish-$(handoff_suffix_$(1)))
 endef
 
 # the finished layout's own constraints, written with it
@@ -98,7 +94,7 @@ $(BUILD)/%/final.sdc: $(BUILD)/%/finish.odb
 	@test -f $@
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
-$(eval $(call handoff_copy,tqe_top/offsets.rst,$(HANDOFF_OFFSETS),eco-measure-offsets))
+$(eval $(call handoff_copy,tqe_top/offsets.rst,$(HANDOFF_OFFSETS),measure-offsets))
 
 $(HANDOFF)/README.rst: checks/handoff/README.template.rst
 	@mkdir -p $(dir $@)
@@ -118,7 +114,7 @@ handoff: $(HANDOFF)/manifest.tsv
 
 # read-back of what stands in the folder; it builds nothing
 handoff_read_back = $(PYTHON_EXE) checks/handoff/read_back.py \
-  $(foreach level,$(HANDOFF_LEVELS),--def $(level)=$(HANDOFF_LAYOUTS)/$(level)/final.def) \
+  $(foreach level,$(HANDOFF_LEVELS),--def $(level)=$(BUILD)/$(level)/final.def) \
   $(foreach corner,$(HANDOFF_CORNERS),--kit $(corner)=$(handoff_kit_lib_$(corner)))
 
 handoff-check:

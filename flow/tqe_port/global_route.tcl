@@ -26,7 +26,7 @@ global_route -end_incremental -congestion_report_file $reports_dir/global_route.
 
 # Cells on the nets through each edge still over the reserve are moved a little where that
 # relieves it. The moves change the partition's timing views and with them the top's placement.
-set relief [relieve_congestion $reports_dir/global_route.congestion.rpt $relief_rounds $relief_cells $relief_setup_loss]
+set relief [relieve_edges $reports_dir/global_route.congestion.rpt $relief_rounds $relief_cells $relief_setup_loss]
 write_overflow_report $reports_dir/global_route.overflow.txt $relief
 
 estimate_parasitics -global_routing

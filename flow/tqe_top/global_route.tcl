@@ -60,7 +60,7 @@ for {set pass 1} {$pass <= $reroute_passes && $edges > 0} {incr pass} {
 
 # The passes end with single tracks over the reserve where every neighbouring edge is as full.
 # Cells on the nets through each such edge are moved a little where that relieves it.
-set relief [relieve_congestion $congestion_report $relief_rounds $relief_cells $relief_setup_loss]
+set relief [relieve_edges $congestion_report $relief_rounds $relief_cells $relief_setup_loss]
 write_overflow_report $reports_dir/global_route.overflow.txt $relief
 
 estimate_parasitics -global_routing
