@@ -206,8 +206,9 @@ specification and the RTL of release 1.6 follow the fixes below.
        first request, and a closing beat is lost.
      - low
      - An abort that orphans a write waits until the closing-beat path is free, and its reply waits with
-       it. The BA_ACC is sent without waiting for the back-end's completion. The top holds every abort
-       while any closing beat is pending.
+       it. The BA_ACC is sent without waiting for the back-end's completion. An abort with RX_ID below
+       256 reads the tracker only once no closing beat waits to be placed on ``dma_``, and one with RX_ID
+       256 or more does not wait.
      - bench run ``test=abort_twice``, assertion that the closing-beat request is never loaded while it
        is valid and not taken
    * - A-8

@@ -47,6 +47,8 @@ edge above the partitions holds the register block, the pointer table and the ke
 Each of the four MACs connects on the west edge, level with its own partition. The DMA engine and the
 back-end connect on the east edge, where the back-end completions take the south third, the DMA stream
 the middle third and the back-end submissions the north third, each opposite the logic that serves it.
+``dma_`` connects to the DMA engine point to point, and nothing between them may remove null bytes,
+since the abort closing beat has none.
 The constraints load every output with 5 fF, which allows one pin buffer and about 25 um of M4 to M6
 wire, and time every input as driven by a ``BUFx2_ASAP7_75t_R`` (Constraints, section Variation,
 drivers and loads). A neighbour's pins must therefore lie within
@@ -311,8 +313,9 @@ synchronizer in its own domain and then acts as a synchronous reset, so the doma
 while the reset is asserted. Each reset must be asserted for at least 160 ns, which covers 16 cycles
 of ``clk_reg`` (Interface specification, section Clocks and resets). At power-up a domain's outputs are
 undefined until an asserted reset has passed its synchronizer, at most two cycles of its clock. Each
-reset may also be asserted alone, with the outcomes below. No port accepts a transfer while the logic
-behind it is in reset, and a crossing holds ``ready`` low on its far side until both of its sides are
+reset may also be asserted alone, with the outcomes below. No port accepts or offers a transfer while
+the logic behind it is in reset, except that the word held on ``mac_tx_`` at ``rst_core_n`` stays
+offered until it is taken. A crossing holds ``ready`` low on its far side until both of its sides are
 out of reset.
 
 The constraints give each reset an input delay of 0 on its own clock, bound the wire from the pin to

@@ -52,7 +52,8 @@ Clocks and resets
      - 
      - active low, asynchronous to every clock
 
-In scan shift mode every clock runs at 10 ns and ``scan_en`` is 1.
+In scan shift mode every clock runs at 10 ns and ``scan_en`` is 1. ``clk_pN`` may stop while port N is
+idle, and ``rst_pN_n`` is then asserted, with the clock running, before the port is used again.
 
 Each reset is synchronized into its own domain by two flip-flops and then acts as a synchronous reset.
 The two flip-flops carry the asserted level as 1. Until an asserted reset has passed them, at most two
@@ -512,7 +513,8 @@ The top sends a transmit request on ``txr_`` as two beats.
 Beat 1 carries the 16-byte completion entry of a response, and zero for a transfer-ready or a reply.
 The top never sets bit 57 in a transfer-ready request, nor bit 59 without bit 58.
 
-The partition builds one frame from each request. S_ID is ``cfg_fcid``, and CS_CTL, SEQ_ID, DF_CTL,
+The partition builds one frame from each request. S_ID is ``cfg_fcid`` as it is when the frame's first
+word enters the transmit crossing, and CS_CTL, SEQ_ID, DF_CTL,
 SEQ_CNT and the parameter field are 0. TYPE is 0x28, and 0x00 for BA_ACC and BA_RJT.
 
 .. list-table::
@@ -659,7 +661,7 @@ as SQ head, the host's command identifier and the queue's phase. The
 status is the back-end's, except that a failed tag with a back-end status of 0 gets Data Transfer Error
 (SCT 0, SC 0x04, DNR 0). The response is extended when any of these holds:
 
-- the queue's ratio count plus one reaches its programmed ratio,
+- the queue's ratio count plus one is at least its programmed ratio,
 - the status, apart from the phase bit, is not 0,
 - DW0 or DW1 is not 0,
 - the command is a Fabrics or fused command,
@@ -670,7 +672,8 @@ A port forwards a data frame from the cycle in which its first beat enters the t
 last beat is taken on ``dma_``. The tag is freed after the response is queued, once no port is
 forwarding a data frame of the tag and the tag's abort closing beat, if it has one, has been taken on
 ``dma_``. Otherwise a closing beat held back by ``dma_tready`` could reach the DMA engine after the tag
-has been committed to a new command. A data frame of the tag admitted between the completion and the
+has been committed to a new command. The tag is freed in the cycle after the response is queued, or in
+the cycle after the last of those holds ends, and a commit can take it from the cycle after that. A data frame of the tag admitted between the completion and the
 free is still forwarded, but no longer changes the response.
 
 Exchange abort
@@ -762,8 +765,9 @@ read at a time, so an abort falls either before or after each of them.
   exactly one abort closing beat.
 - Aborts and the sweep share one path for abort closing beats. An abort that orphans a write waits
   until that path is free, which is when the previous closing beat has been placed on ``dma_``, and its
-  reply waits with it. The top holds every abort, whatever its decision, while any abort closing beat
-  is pending, so a reply can be delayed by ``dma_tready``.
+  reply waits with it. An abort with RX_ID below 256 reads the tracker only once no abort closing beat
+  waits to be placed on ``dma_``, so its reply, and the commands of every port, can be delayed by
+  ``dma_tready``. An abort with RX_ID 256 or more does not wait.
 
 Abort cases
 ^^^^^^^^^^^
@@ -879,7 +883,8 @@ One request is granted in each core cycle, with arrivals first, then completions
 accesses. Every update sees the result of every update granted before it, also on the same queue in
 back-to-back cycles. A register read returns the row as left by the updates granted before it. After
 ``rst_core_n`` the top clears every row in 128 cycles, during which ``cmd_ready`` of every partition and
-``be_cq_ready`` are 0.
+``be_cq_ready`` are 0. A QUEUE_CFG, QUEUE_PTR or QUEUE_RSN access waits until the clear has ended, so a
+write made during it is kept.
 
 Transmit request order
 ----------------------
@@ -963,7 +968,8 @@ addresses read as 0, and writes to them are ignored. All counters are 32 bits, w
      - RW
      - response sequence number
 
-``Q`` is 0 to 127. A QUEUE_PTR write ignores bits ``[31:21]``. Pointers left at or beyond a newly
+``Q`` is 0 to 127. Bits outside the fields read as 0, and writes to them are ignored. A QUEUE_PTR
+write ignores bits ``[31:21]``. Pointers left at or beyond a newly
 written size count on to 1,023 and wrap to 0 without inverting the phase, and the 90% rule is then
 undefined, so software writes QUEUE_PTR after changing a queue's size. A QUEUE_CFG write takes effect for every update granted after it reaches the core
 domain. A QUEUE_PTR or QUEUE_RSN access is one request of the pointer pipeline, ordered with commands and
@@ -973,7 +979,8 @@ is free within the priority rule, and both outcomes are correct.
 Resets of one domain
 --------------------
 
-No port accepts a transfer while the logic behind it is in reset, and a crossing holds ``ready`` low on
+No port accepts or offers a transfer while the logic behind it is in reset, except that the word held
+on ``mac_tx_`` at ``rst_core_n`` stays offered until it is taken (table below). A crossing holds ``ready`` low on
 its far side until both of its sides are out of reset.
 
 .. list-table::
@@ -1015,6 +1022,7 @@ Throughput and latency
 ----------------------
 
 Each MAC stream can carry a word in every ``clk_pN`` cycle, and the 64GFC line rate is 89% of that.
-With the DMA engine and back-end always ready, every port keeps its ``mac_rx_ready`` high at line rate
-on all four ports at once, at every accepted ``PORT_FIFO_DEPTH`` from 6 to 12. A command IU's last word
-at a MAC pin gives ``be_sq_valid`` within 20 core cycles without contention.
+With the DMA engine and back-end always ready, every port keeps its ``mac_rx_ready`` high at line rate,
+whatever the mix of frames, on all four ports at once, at every accepted ``PORT_FIFO_DEPTH`` from 6 to
+12. A command IU's last word at a MAC pin gives ``be_sq_valid`` within 20 core cycles without
+contention.

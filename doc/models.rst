@@ -202,19 +202,17 @@ at the time of writing and must be added to it.
    command therefore waits until the top has committed or rejected that command. This is why the
    arbiter must never wait for a tag.
 #. The back-end may complete a write before all its data has arrived. The admission check then drops
-   the write's later frames, because the tag is free or belongs to another exchange. (missing)
+   the write's later frames, because the tag is free or belongs to another exchange.
 #. A command IU that is already in the top's staging register when its port's reset starts is dropped
    without a tag or a response, or is committed as failed and orphaned. Otherwise its transfer-ready
    reaches the host after the link returns. (missing)
 #. Every transmit request that was queued for a port before its reset is dropped, however long the
-   reset is. The specification now drops requests only as they reach the head of the queue while
-   ``sts_link_up`` is 0. A queue that holds more requests than the minimum reset length drains (144 core
-   cycles against up to 256 transfer-ready requests and responses) then delivers old requests to a host
-   whose exchanges have ended. Either the whole queue is flushed when the reset starts, or
-   ``sts_link_up`` stays 0 until the queue is empty. (specification to change)
+   reset is. The whole queue is flushed when ``sts_link_up`` falls, since a queue that drained only
+   while the link is down could hold more requests than the minimum reset length drains (144 core
+   cycles against up to 256 transfer-ready requests and responses) and deliver old requests to a host
+   whose exchanges have ended.
 #. A response, a reject's included, enters its port's transmit queue in the order in which its
-   completion update was granted in the pointer pipeline. The specification says how builder responses
-   and transfer-ready requests are ordered, but not where a reject's response joins the queue. (missing)
+   completion update was granted in the pointer pipeline.
 #. The tag is freed after the response is queued and only when no port forwards a frame with it, as
    specified.
 #. A failed tag that is not orphaned still admits later frames of its write, as specified. With one

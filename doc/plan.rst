@@ -177,8 +177,8 @@ Data flow
 ---------
 
 Receive frames enter a partition on ``mac_rx_``, pass an input register and the CRC-32 checker, and are
-written with their check result into a flop FIFO of ``PORT_FIFO_DEPTH`` words, whose Gray pointers cross
-through two-flop synchronizers. On the core side the classifier parses the header and sends command IUs
+written with their check result into a flop FIFO of ``PORT_FIFO_DEPTH`` words, whose Johnson-counter pointers
+cross through two-flop synchronizers. On the core side the classifier parses the header and sends command IUs
 to the top on ``cmd_`` as five beats, and write data, stripped and realigned, on ``wrd_``.
 
 The top registers each partition interface in a slice at the partition's east edge, and the write-data
