@@ -45,8 +45,12 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_po
 set_layout_estimate -figures [list leak_price [setting SYNTH_LEAK_PRICE 0.04]]
 
 # registers pair with the RTL by name for the sign-off checks
+# A level may let registers that are constant from reset go (keep_constant_registers 0 in its make
+# settings), with their names still paired for the others.
 set_register_policy keep
-set_keep_registers
+if {[setting SYNTH_KEEP_CONSTANT_REGISTERS 1]} {
+  set_keep_registers
+}
 set_design_rules -same_polarity -keep_macros
 
 set sources {}

@@ -23,6 +23,7 @@ define run_synth
 	env SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_FILE_LIST=$(2) SYNTH_SDC=$(3) \
 	  SYNTH_MACRO_LIBS="$(strip $(4))" SYNTH_MACRO_LEFS="$(strip $(5))" SYNTH_BLACKBOXES="$(strip $(6))" \
 	  SYNTH_INCLUDE_DIRS="$(strip $(7))" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_KEEP_CONSTANT_REGISTERS=$(if $(filter 0,$($(1)_keep_constant_registers)),0,1) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/logs/synth.log; exit 1; }
