@@ -319,6 +319,8 @@ Frames on the MAC streams
 A frame on a MAC stream runs from the word with ``sop`` to the word with ``eop`` (both on one word for a
 one-word frame). It holds the 24-byte Fibre Channel header, the payload and the 4-byte CRC, without
 start- and end-of-frame delimiters. ``empty`` gives the unused bytes at the top of the last word, 0 to 15.
+Every frame that a partition sends is a whole number of 4-byte words long, so bits 0 and 1 of
+``mac_tx_empty`` are always 0.
 
 .. list-table:: Header fields used
    :header-rows: 1
