@@ -74,6 +74,11 @@ read_rtl {*}$rtl_options {*}$sources
 
 read_sdc -read_dir [setting SDC_HELPER_DIR /opt/signoff] [setting SYNTH_SDC]
 
+# registers that stay whatever their contents, such as output registers of constant bits
+foreach pattern [setting SYNTH_KEEP_CELLS] {
+  set_dont_touch [get_cells $pattern]
+}
+
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out_dir/stages
 
 report_results > $out_dir/reports/results.txt

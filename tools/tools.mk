@@ -24,6 +24,7 @@ define run_synth
 	  SYNTH_MACRO_LIBS="$(strip $(4))" SYNTH_MACRO_LEFS="$(strip $(5))" SYNTH_BLACKBOXES="$(strip $(6))" \
 	  SYNTH_INCLUDE_DIRS="$(strip $(7))" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  SYNTH_KEEP_CONSTANT_REGISTERS=$(if $(filter 0,$($(1)_keep_constant_registers)),0,1) \
+	  SYNTH_KEEP_CELLS="$($(1)_keep_cells)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/logs/synth.log; exit 1; }
