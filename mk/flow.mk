@@ -23,7 +23,10 @@ tqe_port_sdc := constraints/tqe_port.func.sdc
 tqe_port_blackboxes :=
 tqe_port_synth_libs :=
 tqe_port_synth_lefs :=
+# The transmit byte count's two low bits are constant 0, since frames are whole words. Their
+# registers go but for the MAC's output stage, which keeps every output of the partition registered.
 tqe_port_keep_constant_registers := 0
+tqe_port_keep_cells := u_tx_mac.mac_tx_empty*
 tqe_port_lefs :=
 tqe_port_libs_ss :=
 tqe_port_libs_tt :=
@@ -68,7 +71,7 @@ $(BUILD)/$(1)/synth/files.f: $$($(1)_json) FORCE
 
 $(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/synth/files.f $$($(1)_sources) $$($(1)_sdc) $$($(1)_synth_libs) \
     tools/synth.tcl FORCE
-	$$(call stamp,$$(SYNTH_VERSION) $$(SYNTH_SETTINGS) $$($(1)_keep_constant_registers) $$($(1)_blackboxes) $$($(1)_includes))
+	$$(call stamp,$$(SYNTH_VERSION) $$(SYNTH_SETTINGS) $$($(1)_keep_constant_registers) $$($(1)_keep_cells) $$($(1)_blackboxes) $$($(1)_includes))
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth.stamp
 	$$(call run_synth,$(1),$(BUILD)/$(1)/synth/files.f,$$($(1)_sdc),$$($(1)_synth_libs),$$($(1)_synth_lefs),$$($(1)_blackboxes),$$($(1)_includes))

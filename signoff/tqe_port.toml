@@ -87,8 +87,3 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 scheme = "reset"
 from = ["rst_core_n", "rst_mac_n"]
 reason = "asynchronous reset inputs, each synchronized in its own domain and then used synchronously"
-
-[[allow]]
-what = "constant_output"
-names = ["mac_tx_empty[0]", "mac_tx_empty[1]"]
-reason = "every frame that the partition sends is a whole number of 4-byte words long, so the two low bits of its empty count are 0, as the interface specification states, and synthesis removes their constant registers"
