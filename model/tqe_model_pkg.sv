@@ -599,6 +599,10 @@ package tqe_model_pkg;
     tqe_dma_item dma_expect[TAG_COUNT][$];
     int dma_ready_percent;
     int sq_ready_percent;
+    // dma_tready falls after the abort closing beat of this tag is taken
+    int dma_stop_tag;
+    // frames of an earlier exchange that a commit of their tag obliges the top to drop
+    tqe_data_frame stale_frames[TAG_COUNT][$];
 
     // aborts: expected replies per port, exchanges that must send no response, tags closed on dma_
     tqe_abort abort_expect[PORT_COUNT][$];
@@ -614,6 +618,8 @@ package tqe_model_pkg;
     tqe_command backend_waiting[$];
     tqe_cq_entry cq_queue[$];
     bit backend_reorder;
+    // each entry's delay runs from the cycle in which the back-end took it, not from its turn
+    bit backend_overlap;
 
     // counters as the registers should show them
     int count_rejects;
@@ -654,6 +660,7 @@ package tqe_model_pkg;
       end
       dma_ready_percent = 100;
       sq_ready_percent = 100;
+      dma_stop_tag = -1;
       counters_exact = 1;
       tag_strict = 1;
       rsn_step_exact = -1;
@@ -691,6 +698,7 @@ package tqe_model_pkg;
         tag_command[tag] = null;
         tag_free_at[tag] = 0;
         dma_expect[tag].delete();
+        stale_frames[tag].delete();
         abort_closed[tag] = 0;
         abort_closed_command[tag] = null;
         dma_tag_bytes[tag] = 0;
@@ -932,7 +940,8 @@ package tqe_model_pkg;
         expect_item.tag = tag;
         dma_expect[tag].push_back(expect_item);
       end
-      else if (tag_state[tag] == TAG_RELEASING) begin
+      else if (tag_state[tag] == TAG_RELEASING && command != null && command.port == port &&
+               command.oxid == frame.oxid && command.sid == frame.sid) begin
         fail($sformatf("bench sent a data frame for releasing tag %0d", tag));
       end
       else begin
@@ -1454,6 +1463,20 @@ package tqe_model_pkg;
       if (closing_pending(tag, command))
         fail($sformatf("%s: tag %0d given while its abort closing beat has not been taken on dma_", command.describe(),
                        tag));
+      // a frame of the earlier exchange that has not reached dma_ is dropped at its lookup, and counted
+      for (int index = dma_expect[tag].size() - 1; index >= 0; index--)
+        if (!dma_expect[tag][index].abort && dma_expect[tag][index].frame.delivered == 0 &&
+            dma_expect[tag][index].frame.command != command) begin
+          tqe_data_frame frame;
+          frame = dma_expect[tag][index].frame;
+          if (!frame.maybe_absent)
+            count_data_drops++;
+          if (frame.command != null)
+            frame.command.frames_closed++;
+          frame.done = 1;
+          stale_frames[tag].push_back(frame);
+          dma_expect[tag].delete(index);
+        end
       if (tag_strict)
         for (int lower = 0; lower < tag; lower++)
           if (tag_state[lower] != TAG_IN_USE && tag_free_at[lower] <= command.eop_time) begin
@@ -1969,6 +1992,9 @@ package tqe_model_pkg;
           continue;
         end
         frame = item.frame;
+        // a closing beat passes over the frames before it, which the abort branch then judges
+        if (tkeep == 0 && tlast && tuser[32] && !frame.cuttable)
+          continue;
         if (tuser[31:0] == frame.offset + 32'(frame.delivered)) begin
           found = index;
           break;
@@ -1977,6 +2003,17 @@ package tqe_model_pkg;
           break;
       end
       if (found < 0) begin
+        foreach (stale_frames[tid][index])
+          if (tuser[31:0] >= stale_frames[tid][index].offset &&
+              tuser[31:0] < stale_frames[tid][index].offset + 32'(stale_frames[tid][index].payload.size())) begin
+            fail($sformatf("DMA beat for tag %0d offset %0d last %0d error %0d carries a frame of %s%s%s", tid,
+                           tuser[31:0], tlast, tuser[32],
+                           stale_frames[tid][index].command == null ? "an earlier exchange" :
+                           stale_frames[tid][index].command.describe(), " that the top had to drop, the tag being ",
+                           tag_command[tid] == null ? "free" : {tag_state[tid] == TAG_IN_USE ? "in use" : "released",
+                           " by ", tag_command[tid].describe()}));
+            return;
+          end
         if (dma_expect[tid].size() == 0)
           fail($sformatf("DMA beat for tag %0d with nothing expected (offset %0d keep %h last %0d error %0d)",
                          tid, tuser[31:0], tkeep, tlast, tuser[32]));
@@ -1996,6 +2033,10 @@ package tqe_model_pkg;
                        tuser[31:0], tkeep, tlast, tuser[32]));
       if (item.abort) begin
         dma_aborts++;
+        if (tid == dma_stop_tag) begin
+          dma_ready_percent = 0;
+          dma_stop_tag = -1;
+        end
         if (tuser[31:0] != 0)
           fail($sformatf("abort closing beat for tag %0d with offset %0d, expected 0", tid, tuser[31:0]));
         if (item.owner != null) begin
@@ -2009,6 +2050,8 @@ package tqe_model_pkg;
               else if (!frame.maybe_absent)
                 fail($sformatf("%s: abort closing beat for tag %0d before the frame at offset %0d",
                                item.owner.describe(), tid, frame.offset));
+              else
+                stale_frames[tid].push_back(frame);
               frame.done = 1;
               dma_expect[tid].delete(index);
               found--;

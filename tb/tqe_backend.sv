@@ -39,7 +39,7 @@ module tqe_backend (
         !model.dma_tag_closed[waiting.tag] && model.dma_tag_bytes[waiting.tag] < longint'(waiting.length))
       return 0;
     if (waiting.cpl_ready_time == 0)
-      waiting.cpl_ready_time = now_ns();
+      waiting.cpl_ready_time = model.backend_overlap ? waiting.sq_time : now_ns();
     return now_ns() >= waiting.cpl_ready_time + waiting.cpl_delay * model.core_period;
   endfunction
 
