@@ -970,7 +970,7 @@ module tqe_tests;
     end
 
     // core reset in each core cycle of the same crossing
-    for (int offset = 0; offset < 24; offset += 2) begin
+    for (int offset = 0; offset < 24; offset++) begin
       command = tqe_tb.u_host.read_command(1, 0, 512);
       tqe_tb.u_host.issue(command);
       while (command.eop_time == 0)
