@@ -71,12 +71,22 @@ $(SIM_BUILD)/depth%/obj/Vtqe_tb: $(SIM_BUILD)/depth%/tqe_port.sv $(SIM_FILES) mk
 sim-depth: $(foreach depth,$(SIM_DEPTHS),$(SIM_BUILD)/depth$(depth)/obj/Vtqe_tb)
 	@failed=0; for depth in $(SIM_DEPTHS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-depth-one DEPTH=$$depth || failed=1; \
-	done; test $$failed = 0
+	done; \
+	awk '$$1 == "FIGURE" && $$2 == "line_rate_pct" { if (!found || $$3 < value) value = $$3; found = 1 } \
+	  END { print "line_rate_pct " (found ? value : "missing") ", lowest over the phases at depths $(SIM_DEPTHS)" }' \
+	  $(foreach depth,$(SIM_DEPTHS),$(SIM_BUILD)/depth$(depth)/workload.log); \
+	test $$failed = 0
 
-# line_rate_pct must reach 100 at every accepted depth
+# line_rate_pct, the lowest over the workload's phases, must reach 100 at every accepted depth; the line
+# rate is reported even when the run fails
 sim-depth-one: $(SIM_BUILD)/depth$(DEPTH)/obj/Vtqe_tb
-	$(call sim_run,$(SIM_BUILD)/depth$(DEPTH),workload)
-	@awk '$$1 == "FIGURE" && $$2 == "line_rate_pct" { found = 1; value = $$3 } \
+	-$(call sim_run,$(SIM_BUILD)/depth$(DEPTH),workload)
+	@awk '$$1 == "FIGURE" && $$2 ~ /^line_rate_pct_[a-z]/ && $$2 !~ /_p[0-9]$$/ { \
+	    phases = phases sprintf("%s%s %s", phases == "" ? "" : ", ", substr($$2, 15), $$3) } \
+	  $$1 == "FIGURE" && $$2 == "line_rate_pct" { found = 1; value = $$3 } \
 	  END { if (!found) { print "depth $(DEPTH): no line_rate_pct"; exit 1 } \
-	        if (value < 100) { print "depth $(DEPTH): line_rate_pct " value " below 100"; exit 1 } \
-	        print "depth $(DEPTH): line_rate_pct " value }' $(SIM_BUILD)/depth$(DEPTH)/workload.log
+	        print "depth $(DEPTH): line_rate_pct " value " (" phases ")"; \
+	        if (value < 100) { print "depth $(DEPTH): line_rate_pct " value " below 100"; exit 1 } }' \
+	  $(SIM_BUILD)/depth$(DEPTH)/workload.log
+	@test "$$(grep -v '^- ' $(SIM_BUILD)/depth$(DEPTH)/workload.log | tail -n 1)" = "BENCH PASS" && \
+	  ! grep -q 'BENCH FAIL' $(SIM_BUILD)/depth$(DEPTH)/workload.log

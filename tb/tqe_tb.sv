@@ -447,6 +447,9 @@ module tqe_tb;
     #2ps;
     case (test_name)
       "workload": u_tests.workload();
+      "mixed_rate": u_tests.mixed_rate();
+      "command_rate": u_tests.command_rate();
+      "small_write_rate": u_tests.small_write_rate();
       "latency": u_tests.latency();
       // the sign-off's bench takes at most twelve runs, so some runs carry a second one
       "pointer": begin

@@ -155,23 +155,38 @@ module tqe_tests;
     cycles(4);
   endtask
 
-  // workload: every port at line rate, 2 KB data frames between commands
-  task automatic workload();
-    int window;
-    real percent[PORT_COUNT];
-    real lowest;
-    longint stalls;
-    longint starved;
-    prelude();
-    for (int queue = 0; queue < 8; queue++)
-      tqe_tb.configure_queue(queue, 0, 4);
-    for (int port = 0; port < PORT_COUNT; port++)
-      model.rx_rate[port] = 89;
-    start_traffic(6, 8, 0, 1);
-    port_cycles(0, 700);
+  // line rate: the slowest port's share of 89% of its cycles over a window, for each phase of the workload
+  real port_lowest[PORT_COUNT];
+  real rate_lowest;
+  longint stalls_total;
 
-    window = 2000;
-    $display("FIGURE window_start_ns %0.0f", now_ns());
+  task automatic clear_windows();
+    tqe_tb.u_rx0.window_cycles = 0;
+    tqe_tb.u_rx0.window_accepted = 0;
+    tqe_tb.u_rx0.window_stalls = 0;
+    tqe_tb.u_rx0.window_starved = 0;
+    tqe_tb.u_rx1.window_cycles = 0;
+    tqe_tb.u_rx1.window_accepted = 0;
+    tqe_tb.u_rx1.window_stalls = 0;
+    tqe_tb.u_rx1.window_starved = 0;
+    tqe_tb.u_rx2.window_cycles = 0;
+    tqe_tb.u_rx2.window_accepted = 0;
+    tqe_tb.u_rx2.window_stalls = 0;
+    tqe_tb.u_rx2.window_starved = 0;
+    tqe_tb.u_rx3.window_cycles = 0;
+    tqe_tb.u_rx3.window_accepted = 0;
+    tqe_tb.u_rx3.window_stalls = 0;
+    tqe_tb.u_rx3.window_starved = 0;
+    tqe_tb.u_dma.window_beats = 0;
+    tqe_tb.u_dma.window_cycles = 0;
+  endtask
+
+  task automatic line_rate_window(input string phase, input int window);
+    real percent[PORT_COUNT];
+    longint stalls[PORT_COUNT];
+    longint starved;
+    real lowest;
+    clear_windows();
     tqe_tb.u_rx0.measure_left = window;
     tqe_tb.u_rx1.measure_left = window;
     tqe_tb.u_rx2.measure_left = window;
@@ -179,34 +194,144 @@ module tqe_tests;
     tqe_tb.u_dma.measuring = 1;
     port_cycles(0, window + 20);
     tqe_tb.u_dma.measuring = 0;
-    $display("FIGURE window_end_ns %0.0f", now_ns());
-    stop_traffic();
 
     percent[0] = 100.0 * real'(tqe_tb.u_rx0.window_accepted) / (0.89 * real'(tqe_tb.u_rx0.window_cycles));
     percent[1] = 100.0 * real'(tqe_tb.u_rx1.window_accepted) / (0.89 * real'(tqe_tb.u_rx1.window_cycles));
     percent[2] = 100.0 * real'(tqe_tb.u_rx2.window_accepted) / (0.89 * real'(tqe_tb.u_rx2.window_cycles));
     percent[3] = 100.0 * real'(tqe_tb.u_rx3.window_accepted) / (0.89 * real'(tqe_tb.u_rx3.window_cycles));
-    stalls = tqe_tb.u_rx0.window_stalls + tqe_tb.u_rx1.window_stalls + tqe_tb.u_rx2.window_stalls +
-             tqe_tb.u_rx3.window_stalls;
+    stalls[0] = tqe_tb.u_rx0.window_stalls;
+    stalls[1] = tqe_tb.u_rx1.window_stalls;
+    stalls[2] = tqe_tb.u_rx2.window_stalls;
+    stalls[3] = tqe_tb.u_rx3.window_stalls;
     starved = tqe_tb.u_rx0.window_starved + tqe_tb.u_rx1.window_starved + tqe_tb.u_rx2.window_starved +
               tqe_tb.u_rx3.window_starved;
     lowest = percent[0];
     for (int port = 0; port < PORT_COUNT; port++) begin
       if (percent[port] < lowest)
         lowest = percent[port];
-      $display("FIGURE line_rate_pct_p%0d %0.1f", port, percent[port]);
+      if (percent[port] < port_lowest[port])
+        port_lowest[port] = percent[port];
     end
-    $display("FIGURE line_rate_pct %0.1f", lowest);
-    $display("FIGURE rx_stall_cycles %0d", stalls);
-    $display("FIGURE dma_beats_per_100_cycles %0.1f",
-             100.0 * real'(tqe_tb.u_dma.window_beats) / real'(tqe_tb.u_dma.window_cycles));
+    if (lowest < rate_lowest)
+      rate_lowest = lowest;
+    stalls_total += stalls[0] + stalls[1] + stalls[2] + stalls[3];
+    $display("FIGURE line_rate_pct_%s %0.1f", phase, lowest);
+    $display("FIGURE rx_stall_cycles_%s %0d", phase, stalls[0] + stalls[1] + stalls[2] + stalls[3]);
     if (starved != 0)
-      model.fail($sformatf("the workload left %0d line-rate slots without a word to offer", starved));
-    if (stalls != 0)
-      model.fail($sformatf("mac_rx_ready fell in %0d cycles at line rate", stalls));
+      model.fail($sformatf("%s phase left %0d line-rate slots without a word to offer", phase, starved));
+    if (stalls[0] + stalls[1] + stalls[2] + stalls[3] != 0)
+      model.fail($sformatf("%s phase: mac_rx_ready fell at line rate in %0d, %0d, %0d and %0d cycles of ports 0 to 3",
+                           phase, stalls[0], stalls[1], stalls[2], stalls[3]));
     for (int port = 0; port < PORT_COUNT; port++)
       if (percent[port] < 99.95)
-        model.fail($sformatf("port %0d accepted %0.1f%% of the line rate", port, percent[port]));
+        model.fail($sformatf("%s phase: port %0d accepted %0.1f%% of the line rate", phase, port, percent[port]));
+  endtask
+
+  // workload: every port at line rate with mixed traffic, then command IUs alone, then small writes
+  task automatic workload();
+    for (int port = 0; port < PORT_COUNT; port++)
+      port_lowest[port] = 1000.0;
+    rate_lowest = 1000.0;
+    stalls_total = 0;
+    mixed_rate();
+    command_rate();
+    small_write_rate();
+    for (int port = 0; port < PORT_COUNT; port++)
+      $display("FIGURE line_rate_pct_p%0d %0.1f", port, port_lowest[port]);
+    $display("FIGURE line_rate_pct %0.1f", rate_lowest);
+    $display("FIGURE rx_stall_cycles %0d", stalls_total);
+  endtask
+
+  // 8 KB writes as 2 KB data frames between command IUs, 4 KB reads and flushes
+  task automatic mixed_rate();
+    prelude();
+    for (int queue = 0; queue < 8; queue++)
+      tqe_tb.configure_queue(queue, 0, 4);
+    for (int port = 0; port < PORT_COUNT; port++)
+      model.rx_rate[port] = 89;
+    start_traffic(6, 8, 0, 1);
+    port_cycles(0, 700);
+    $display("FIGURE window_start_ns %0.0f", now_ns());
+    line_rate_window("mixed", 2000);
+    $display("FIGURE window_end_ns %0.0f", now_ns());
+    $display("FIGURE dma_beats_per_100_cycles %0.1f",
+             100.0 * real'(tqe_tb.u_dma.window_beats) / real'(tqe_tb.u_dma.window_cycles));
+    stop_traffic();
+    quiet();
+  endtask
+
+  // 124-byte command IUs back to back on all four ports, reads and commands without data; 120 of them
+  // outlast the window on each port
+  task automatic command_rate();
+    tqe_command command;
+    prelude();
+    for (int queue = 0; queue < 8; queue++)
+      tqe_tb.configure_queue(queue, 0, 4);
+    for (int port = 0; port < PORT_COUNT; port++)
+      model.rx_rate[port] = 89;
+    model.backend_overlap = 1;
+    model.backend_reorder = 1;
+    cycles(300);
+    for (int index = 0; index < 120; index++)
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        if (index % 2 == 0)
+          command = tqe_tb.u_host.read_command(port, model.rng.below(8), 4096);
+        else
+          command = tqe_tb.u_host.flush_command(port, model.rng.below(8));
+        command.cpl_delay = model.rng.range(5, 30);
+        tqe_tb.u_host.issue(command);
+      end
+    line_rate_window("commands", 1000);
+    quiet();
+    model.backend_overlap = 0;
+    model.backend_reorder = 0;
+  endtask
+
+  // small writes: a read command IU and a 2,140-byte data frame of an open write in turn on every port, the
+  // slots of all four ports starting together
+  task automatic small_write_rate();
+    tqe_command open_writes[PORT_COUNT][$];
+    tqe_command command;
+    tqe_data_frame frame;
+    prelude();
+    for (int queue = 0; queue < 8; queue++)
+      tqe_tb.configure_queue(queue, 0, 4);
+    for (int port = 0; port < PORT_COUNT; port++)
+      model.rx_rate[port] = 89;
+    model.backend_overlap = 1;
+    model.backend_reorder = 1;
+    cycles(300);
+    for (int index = 0; index < 30; index++)
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        command = tqe_tb.u_host.write_command(port, model.rng.below(8), DATA_PAYLOAD_MAX);
+        command.frame_payload = DATA_PAYLOAD_MAX;
+        command.frames_planned = 0;
+        command.cpl_hold = 1;
+        command.cpl_delay = model.rng.range(5, 30);
+        tqe_tb.u_host.issue(command);
+        open_writes[port].push_back(command);
+      end
+    for (int port = 0; port < PORT_COUNT; port++)
+      foreach (open_writes[port][index])
+        wait_xrdy(open_writes[port][index]);
+    cycles(100);
+
+    for (int index = 0; index < 30; index++)
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        command = open_writes[port][index];
+        frame = model.new_data_frame(command, 0, DATA_PAYLOAD_MAX);
+        command.frames_queued = 1;
+        command.frames_planned = 1;
+        command.cpl_hold = 0;
+        tqe_tb.u_host.send_data_frame(frame);
+        command = tqe_tb.u_host.read_command(port, model.rng.below(8), 4096);
+        command.cpl_delay = model.rng.range(5, 30);
+        tqe_tb.u_host.issue(command);
+      end
+    line_rate_window("small_writes", 4500);
+    quiet();
+    model.backend_overlap = 0;
+    model.backend_reorder = 0;
   endtask
 
   // latency from a command IU's last word to be_sq_valid
