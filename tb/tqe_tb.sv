@@ -466,15 +466,29 @@ module tqe_tb;
       end
       "tx_close": u_tests.tx_close();
       "reset_rx": u_tests.reset_rx();
-      "reset_reg": u_tests.reset_reg();
+      "reset_reg": begin
+        u_tests.reset_reg();
+        u_tests.directed(2);
+      end
       "reset_min": u_tests.reset_min();
-      "errors": u_tests.errors();
+      "errors": begin
+        u_tests.errors();
+        u_tests.directed(3);
+      end
       "tags": begin
         u_tests.tags();
         u_tests.turns();
+        u_tests.directed(4);
       end
       "turns": u_tests.turns();
-      "responses": u_tests.responses();
+      "responses": begin
+        u_tests.responses();
+        u_tests.directed(1);
+      end
+      "tx_stall": u_tests.directed(1);
+      "reset_held": u_tests.directed(2);
+      "data_order": u_tests.directed(3);
+      "drop_free": u_tests.directed(4);
       "random": u_tests.random_mix();
       "abort": u_tests.abort_cases(1, u_tests.ABORT_CASES);
       "abort_queued": u_tests.abort_cases(1, 1);

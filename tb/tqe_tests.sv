@@ -3044,6 +3044,412 @@ module tqe_tests;
     check_queue(51);
   endtask
 
+  // directed: a MAC that takes no transmit word on port 3 must not hold the commands and responses of the
+  // other ports
+  task automatic tx_stall();
+    tqe_command stalled[$];
+    tqe_command others[$];
+    tqe_command command;
+    tqe_command first_late;
+    realtime issued_at[$];
+    longint stalls_before;
+    int late;
+    model.tx_ready_percent[3] = 0;
+    model.backend_overlap = 1;
+    model.backend_reorder = 1;
+    prelude();
+    for (int queue = 0; queue < 4; queue++)
+      tqe_tb.configure_queue(queue, 0, 4);
+    cycles(300);
+
+    // writes and commands without data on port 3, whose transfer-readies and responses cannot leave
+    for (int index = 0; index < 12; index++) begin
+      if (index % 2 == 0)
+        command = tqe_tb.u_host.write_command(3, 3, model.rng.range(1, 500));
+      else
+        command = tqe_tb.u_host.flush_command(3, 3);
+      command.cpl_delay = model.rng.range(5, 40);
+      tqe_tb.u_host.issue(command);
+      stalled.push_back(command);
+    end
+    cycles(600);
+
+    // ports 0 to 2 at 60% of the word rate, one command every 30 core cycles
+    for (int port = 0; port < 3; port++)
+      model.rx_rate[port] = 60;
+    stalls_before = tqe_tb.u_rx0.stalls + tqe_tb.u_rx1.stalls + tqe_tb.u_rx2.stalls;
+    for (int index = 0; index < 24; index++) begin
+      case (index % 3)
+        0: command = tqe_tb.u_host.read_command(index % 3, index % 3, 4096);
+        1: command = tqe_tb.u_host.write_command(index % 3, index % 3, 1024);
+        default: command = tqe_tb.u_host.flush_command(index % 3, index % 3);
+      endcase
+      command.cpl_delay = model.rng.range(5, 40);
+      tqe_tb.u_host.issue(command);
+      others.push_back(command);
+      issued_at.push_back(now_ns());
+      cycles(30);
+    end
+
+    // each gets its response within 1,500 core cycles of being sent
+    late = 0;
+    first_late = null;
+    foreach (others[index]) begin
+      while (!others[index].responded && now_ns() < issued_at[index] + 1500.0 * model.core_period)
+        cycles(1);
+      if (!others[index].responded) begin
+        late++;
+        if (first_late == null)
+          first_late = others[index];
+      end
+    end
+    if (late != 0) begin
+      string state;
+      state = first_late.completed ? "completed" : (first_late.committed ? "committed" : "not committed");
+      model.fail($sformatf("p3_tx_ready low: %0d of %0d commands of ports 0 to 2 %s, the first %s (%s)", late,
+                           others.size(), "without a response 1,500 core cycles after they were sent",
+                           first_late.describe(), state));
+    end
+    if (tqe_tb.u_rx0.stalls + tqe_tb.u_rx1.stalls + tqe_tb.u_rx2.stalls != stalls_before)
+      model.fail($sformatf("p3_tx_ready low: mac_rx_ready of ports 0 to 2 fell in %0d cycles at 60%% of the word rate",
+                           tqe_tb.u_rx0.stalls + tqe_tb.u_rx1.stalls + tqe_tb.u_rx2.stalls - stalls_before));
+
+    // port 3's own exchanges complete once its MAC takes words again
+    model.tx_ready_percent[3] = 100;
+    foreach (stalled[index])
+      wait_responded(stalled[index]);
+    foreach (others[index])
+      wait_responded(others[index]);
+    for (int port = 0; port < 3; port++)
+      model.rx_rate[port] = 100;
+    model.backend_overlap = 0;
+    model.backend_reorder = 0;
+  endtask
+
+  // directed: a command IU that waits in the top while its port is reset, and a completion that the
+  // response builder holds across its port's reset, send nothing after the reset
+  task automatic reset_held();
+    tqe_command command;
+    tqe_command probe;
+    tqe_rx_item item;
+    int word;
+    int waited;
+    int port;
+    int other;
+    prelude();
+    for (int queue = 0; queue < 8; queue++)
+      tqe_tb.configure_queue(queue, 0, 2);
+    cycles(300);
+
+    // the IU reaches the top as another port's sweep begins, and its own port goes down while it waits
+    for (int round = 0; round < 8; round++) begin
+      port = round % PORT_COUNT;
+      other = (port + 1 + round / PORT_COUNT) % PORT_COUNT;
+      command = tqe_tb.u_host.write_command(port, port, 2048);
+      tqe_tb.u_host.issue(command);
+      waited = 0;
+      item = receive_item(port, word);
+      while (item == null || item.command != command || word < 2 + round % 3) begin
+        port_cycles(port, 1);
+        item = receive_item(port, word);
+        if (++waited > 4000) begin
+          model.fail($sformatf("port %0d never sent the command IU to hold", port));
+          break;
+        end
+      end
+      tqe_tb.pulse_resets(6'(1 << other), 160.0);
+      #((20.0 + 13.0 * round) * 1ns);
+      tqe_tb.pulse_resets(6'(1 << port), 160.0 + 34.0 * round);
+      probe = tqe_tb.u_host.write_command(port, 4 + port, 1024);
+      tqe_tb.u_host.issue(probe);
+      wait_responded(probe);
+      quiet();
+      model.settle();
+      for (int queue = port; queue < 8; queue += 4) begin
+        tqe_tb.u_reg.write(reg_queue_ptr(queue), 0);
+        tqe_tb.u_reg.write(reg_queue_rsn(queue), 0);
+      end
+    end
+    tqe_tb.rebase_counters();
+
+    // the builder holds a response of port 1 behind a full transmit path and reads port 2's completion
+    // behind it, then port 2 is reset
+    held_completion(1, 2);
+    held_completion(3, 0);
+  endtask
+
+  task automatic held_completion(input int full_port, input int reset_port);
+    tqe_command backlog[$];
+    tqe_command victims[$];
+    tqe_command command;
+    logic [31:0] value;
+    int released;
+    bit holding;
+    model.tx_ready_percent[full_port] = 0;
+    for (int index = 0; index < 14; index++) begin
+      command = tqe_tb.u_host.flush_command(full_port, full_port);
+      command.cpl_hold = 1;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      backlog.push_back(command);
+    end
+    command = tqe_tb.u_host.write_command(reset_port, reset_port, 4096);
+    command.frames_planned = 0;
+    command.cpl_hold = 1;
+    tqe_tb.u_host.issue(command);
+    victims.push_back(command);
+    for (int index = 0; index < 2; index++) begin
+      command = tqe_tb.u_host.flush_command(reset_port, reset_port);
+      command.cpl_hold = 1;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      victims.push_back(command);
+    end
+    foreach (backlog[index])
+      wait_committed(backlog[index]);
+    foreach (victims[index])
+      wait_committed(victims[index]);
+    wait_xrdy(victims[0]);
+
+    // completions of the full port one at a time, until one keeps its tag: its response waits in the builder
+    released = 0;
+    holding = 0;
+    while (!holding && released < backlog.size()) begin
+      backlog[released].cpl_hold = 0;
+      wait_completed(backlog[released]);
+      released++;
+      cycles(150);
+      tqe_tb.u_reg.read(REG_TAGS_IN_USE, value);
+      holding = int'(value) > backlog.size() + victims.size() - released;
+    end
+    if (!holding) begin
+      model.fail($sformatf("port %0d: no response held in the builder after %0d completions", full_port, released));
+      model.tx_ready_percent[full_port] = 100;
+      return;
+    end
+    victims[1].cpl_hold = 0;
+    wait_completed(victims[1]);
+    cycles(300);
+    tqe_tb.pulse_resets(6'(1 << reset_port), 200.0);
+    cycles(1500);
+    model.tx_ready_percent[full_port] = 100;
+    foreach (backlog[index])
+      backlog[index].cpl_hold = 0;
+    victims[0].cpl_hold = 0;
+    victims[2].cpl_hold = 0;
+    foreach (backlog[index])
+      wait_responded(backlog[index]);
+    quiet();
+    model.settle();
+    for (int queue = 0; queue < 4; queue++) begin
+      tqe_tb.u_reg.write(reg_queue_ptr(queue), 0);
+      tqe_tb.u_reg.write(reg_queue_rsn(queue), 0);
+    end
+    tqe_tb.rebase_counters();
+  endtask
+
+  // directed: a data frame that came before a command IU or an ABTS on its port is looked up before them;
+  // port 3's frame fills its merge lane while dma_tready is low, so the small frame behind it waits in the top
+  task automatic data_order();
+    for (int fill = 4; fill <= 9; fill++)
+      data_order_case(0, 16 * fill);
+    for (int fill = 6; fill <= 9; fill++)
+      data_order_case(1, 16 * fill);
+  endtask
+
+  task automatic data_order_case(input bit abort_case, input int fill_bytes);
+    tqe_command write;
+    tqe_command filler;
+    tqe_command reuse;
+    tqe_data_frame fill;
+    tqe_data_frame late;
+    tqe_abort abort;
+    logic [31:0] drops_before;
+    logic [31:0] value;
+    string case_name;
+    int waited;
+    case_name = abort_case ? "abort" : "early completion";
+    prelude();
+    model.counters_exact = 1;
+    tqe_tb.configure_queue(0, 0, 4);
+    cycles(300);
+    write = held_write(3, 0, 4096);
+    write.known_tag = 0;
+    write.cpl_wait_data = 0;
+    tqe_tb.u_host.issue(write);
+    filler = held_write(3, 0, 2048);
+    tqe_tb.u_host.issue(filler);
+    wait_xrdy(write);
+    wait_xrdy(filler);
+    tqe_tb.u_reg.read(REG_DATA_DROPS, drops_before);
+
+    model.dma_ready_percent = 0;
+    cycles(4);
+    fill = send_frame(filler, 0, fill_bytes);
+    late = send_frame(write, 0, 32);
+    waited = 0;
+    while ((!late.started || tqe_tb.u_rx3.item != null) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(60);
+
+    if (!abort_case) begin
+      // the back-end completes the write early, and the host reuses the pair after the response
+      write.cpl_hold = 0;
+      waited = 0;
+      while (!write.responded && waited < 600) begin
+        cycles(1);
+        waited++;
+      end
+      reuse = null;
+      if (write.responded) begin
+        reuse = held_write(3, 0, 2048);
+        reuse.sid = write.sid;
+        reuse.oxid = write.oxid;
+        tqe_tb.u_host.issue(reuse);
+        while (reuse.eop_time == 0)
+          cycles(1);
+        cycles(60);
+      end
+      model.dma_ready_percent = 100;
+      wait_responded(write);
+      if (reuse == null) begin
+        reuse = held_write(3, 0, 2048);
+        reuse.sid = write.sid;
+        reuse.oxid = write.oxid;
+        tqe_tb.u_host.issue(reuse);
+      end
+    end
+    else begin
+      // an ABTS behind the frame; the pair is reused the moment the closing beat is taken
+      abort = tqe_tb.u_host.abort_exchange(write);
+      waited = 0;
+      while (!abort.replied && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      // a top that holds the ABTS behind the frame's lookup answers once dma_ moves
+      if (!abort.replied) begin
+        model.dma_ready_percent = 100;
+        wait_reply(abort);
+      end
+      write.cpl_hold = 0;
+      wait_completed(write);
+      if (abort.accepted && !abort.closing_seen) begin
+        model.dma_stop_tag = 0;
+        model.dma_ready_percent = 100;
+        wait_closing(abort);
+      end
+      if (!abort.accepted)
+        wait_responded(write);
+      reuse = held_write(3, 0, 2048);
+      reuse.sid = write.sid;
+      reuse.oxid = write.oxid;
+      tqe_tb.u_host.issue(reuse);
+      while (reuse.eop_time == 0)
+        cycles(1);
+      cycles(60);
+      model.dma_stop_tag = -1;
+      model.dma_ready_percent = 100;
+    end
+
+    wait_frame(fill);
+    wait_xrdy(reuse);
+    cycles(200);
+    tqe_tb.u_reg.read(REG_DATA_DROPS, value);
+    if (late.delivered == 0 && value != drops_before + 1)
+      model.fail($sformatf("%s, %0d-byte fill: the frame sent before was neither forwarded nor counted (%s %0d)",
+                           case_name, fill_bytes, "DATA_DROPS rose by", value - drops_before));
+    send_frame(reuse, 0, 2048);
+    reuse.cpl_hold = 0;
+    filler.cpl_hold = 0;
+    wait_responded(reuse);
+    wait_responded(filler);
+    quiet();
+  endtask
+
+  // directed: frames that admission drops for a tag committed on another port do not hold the tag's free
+  task automatic drop_free();
+    tqe_command write;
+    tqe_command reader;
+    tqe_command command;
+    tqe_data_frame frame;
+    prelude();
+    tqe_tb.configure_queue(0, 0, 4);
+    cycles(300);
+    model.rx_rate[1] = 89;
+    write = held_write(1, 0, 8 * 2048);
+    write.known_tag = 0;
+    write.cpl_wait_data = 0;
+    tqe_tb.u_host.issue(write);
+    wait_xrdy(write);
+    write.cpl_hold = 0;
+    wait_responded(write);
+    cycles(60);
+    reader = tqe_tb.u_host.read_command(2, 0, 512);
+    reader.known_tag = 0;
+    reader.cpl_hold = 1;
+    reader.cpl_delay = 0;
+    tqe_tb.u_host.issue(reader);
+    wait_committed(reader);
+
+    // the late data of the early-completed write names tag 0, which now belongs to the read on port 2
+    for (int index = 0; index < 8; index++)
+      frame = send_frame(write, index, 2048);
+    cycles(200);
+    reader.cpl_hold = 0;
+    wait_responded(reader);
+    cycles(45);
+    command = tqe_tb.u_host.read_command(0, 0, 512);
+    command.known_tag = 0;
+    tqe_tb.u_host.issue(command);
+    wait_responded(command);
+    model.rx_rate[1] = 100;
+  endtask
+
+  // the directed cases run in processes of their own, as the abort cases do
+  int directed_case;
+  int directed_done;
+
+  initial begin
+    directed_case = 0;
+    directed_done = 0;
+  end
+
+  task automatic directed(input int number);
+    directed_case = number;
+    wait (directed_done == number);
+  endtask
+
+  initial forever begin
+    wait (directed_case == 1);
+    tx_stall();
+    directed_done = 1;
+    wait (directed_case != 1);
+  end
+
+  initial forever begin
+    wait (directed_case == 2);
+    reset_held();
+    directed_done = 2;
+    wait (directed_case != 2);
+  end
+
+  initial forever begin
+    wait (directed_case == 3);
+    data_order();
+    directed_done = 3;
+    wait (directed_case != 3);
+  end
+
+  initial forever begin
+    wait (directed_case == 4);
+    drop_free();
+    directed_done = 4;
+    wait (directed_case != 4);
+  end
+
   // Each abort case runs in a process of its own, started by its number, so that the simulator builds it
   // apart from the other cases instead of inlining every case into one routine.
   localparam int ABORT_CASES = 14;
