@@ -32,7 +32,9 @@ Structure
      - MAC transmit sink with programmable back-pressure. Collects frames and passes them to the model
    * - ``tb/tqe_backend.sv``
      - Back-end: takes ``be_sq_`` entries and returns completions on ``be_cq_`` with the tag, a delay,
-       status, DW0, DW1 and transferred length set per command
+       status, DW0, DW1 and transferred length set per command. The delay runs either from the entry's
+       turn, in arrival order, or from the cycle in which the entry was taken, with completions in any
+       order
    * - ``tb/tqe_dma_sink.sv``
      - DMA engine: takes ``dma_`` beats with programmable back-pressure
    * - ``tb/tqe_reg_driver.sv``
@@ -73,13 +75,17 @@ Where the specification leaves an order free, the model accepts each allowed out
   an exchange that a port reset ended may leave the port after the reset. The run then lets traffic
   settle, sets the affected pointer rows again, reads the counters as a new base and continues with
   exact checks.
+- The model admits a data frame at its first word on the MAC, before the top looks it up. When its tag
+  is committed to a new command before the frame has reached ``dma_``, the frame must be dropped and
+  counted in DATA_DROPS, and a beat of it on ``dma_`` fails.
 
 Runs
 ----
 
-Each row is a test. A run of the bench selects one with ``+test``, and the ``reset_port``,
-``reset_core`` and ``tags`` runs each go on to a second test after the first (named in the rows
-below), since the sign-off command's bench takes at most twelve runs.
+Each row is a test. A run of the bench selects one with ``+test``. Since the sign-off command's bench
+takes at most twelve runs, the ``reset_port``, ``reset_core``, ``reset_reg``, ``errors``, ``tags`` and
+``responses`` runs go on to further tests after the first, each after a full reset (named in the rows
+below). A test that follows another in a run can also be selected alone by its own name.
 
 .. list-table::
    :header-rows: 1
@@ -88,11 +94,15 @@ below), since the sign-off command's bench takes at most twelve runs.
      - Stimulus
      - Checks and figures
    * - ``+test=workload``
-     - All four ports offer a word in 89% of their cycles, 8 KB writes as 2,048-byte data frames between
-       command IUs, 4 KB reads and flushes, with the DMA engine, back-end and MAC transmit always ready
-       and register reads throughout
-     - ``FIGURE line_rate_pct`` and one per port, ``FIGURE rx_stall_cycles``. Fails when a port drops
-       ``mac_rx_ready`` at line rate or the bench leaves a slot empty
+     - All four ports offer a word in 89% of their cycles, with the DMA engine, back-end and MAC
+       transmit always ready, in three phases. Mixed: 8 KB writes as 2,048-byte data frames between
+       command IUs, 4 KB reads and flushes, with register reads throughout. Commands: 124-byte command
+       IUs alone, reads and commands without data. Small writes: a read command IU and a 2,140-byte
+       data frame of an open write in turn. The phases ``mixed_rate``, ``command_rate`` and
+       ``small_write_rate`` can be run alone
+     - ``FIGURE line_rate_pct``, the lowest over the phases, one per port and one per phase, and
+       ``FIGURE rx_stall_cycles`` in total and per phase. Fails when a port drops ``mac_rx_ready`` at
+       line rate or the bench leaves a slot empty
    * - ``+test=latency``
      - Single read commands on each port in turn at varied phases, no other traffic
      - ``FIGURE latency_cycles``, at most 20
@@ -129,9 +139,9 @@ below), since the sign-off command's bench takes at most twelve runs.
        traffic checks hold
    * - ``+test=reset_min``
      - Every reset alone and all together at exactly 160 ns from the state that traffic left. A port
-       reset at each port cycle of a write command crossing, a core reset at every second core cycle of
-       a command crossing, a port reset at each port cycle of a response crossing, a register reset at
-       each register cycle of an access
+       reset at each of 12 port cycles of a write command crossing, a core reset at each of 24 core
+       cycles of a read command crossing, a port reset at each of 14 port cycles of a response crossing,
+       a register reset at each of 6 register cycles of an access
      - After each reset a write on every port completes with every check
    * - ``+test=errors``
      - Design-review and protocol-model cases on write data and classification (see the test plan),
@@ -174,6 +184,38 @@ below), since the sign-off command's bench takes at most twelve runs.
        ``eop``, and then a command IU
      - The cut command is not committed. The later command and port 1's command complete. RX_FRAMES of
        port 0 rises by exactly one, CRC_ERRORS and RX_DROPS not at all
+   * - ``+test=tx_stall`` (run after responses in the ``responses`` run)
+     - ``p3_tx_ready`` low from the reset. Twelve commands on port 3, writes of 1 to 500 bytes and
+       commands without data. 600 core cycles later, 24 commands on ports 0 to 2, one every 30 core
+       cycles, at 60% of the word rate. The back-end completes each entry 5 to 40 core cycles after
+       taking it, in any order. Then ``p3_tx_ready`` returns
+     - Every command of ports 0 to 2 gets its response within 1,500 core cycles of being sent, and
+       ``mac_rx_ready`` of ports 0 to 2 never falls. Port 3's exchanges complete once its MAC takes
+       words again
+   * - ``+test=reset_held`` (run after reset_reg in the ``reset_reg`` run)
+     - Eight rounds: a write command IU is two to four words into port P when ``rst_pQ_n`` of another
+       port is pulsed for 160 ns, and ``rst_pP_n`` is pulsed 20 to 111 ns after Q's release for 160 to
+       398 ns, then a write on P. Twice more: port A's ``pA_tx_ready`` is held low while 14 of its
+       commands without data complete one at a time until TAGS_IN_USE shows a response held in the
+       response builder, a command of port B completes behind it, ``rst_pB_n`` is pulsed for 200 ns,
+       and ``pA_tx_ready`` returns 1,500 core cycles later (A and B are ports 1 and 2, then 3 and 0)
+     - No transfer-ready or response of an exchange received before a port's reset leaves that port
+       after the reset. Port B's write gets its abort closing beat
+   * - ``+test=data_order`` (run after errors in the ``errors`` run)
+     - A write W with tag 0 and a second write on port 3. With ``dma_tready`` low, a frame of the
+       second write of 64 to 144 bytes and then a 32-byte frame F of W, so that F waits inside the top.
+       Six cases: the back-end completes W before F has reached ``dma_``, and the host reuses W's S_ID
+       and OX_ID for a new write once W's response has left. Four cases: an ABTS for W follows F, and
+       the host reuses the pair once the abort closing beat has been taken, with ``dma_tready`` held
+       low again after that beat until the new write has arrived
+     - F is either forwarded as W's data, before the free or before the closing beat, or dropped and
+       counted in DATA_DROPS. No beat of F leaves ``dma_`` once the tag is committed to the new write
+   * - ``+test=drop_free`` (run after turns in the ``tags`` run)
+     - A write on port 1 takes tag 0 and completes before its data. A read on port 2 then takes tag 0,
+       and the write's eight 2,048-byte frames follow with RX_ID 0 at 89% of the word rate. The read
+       completes, and 45 core cycles after its response a command arrives on port 0
+     - The frames are dropped and counted. The command takes tag 0 while the dropped frames still pass
+       through port 1
    * - ``+test=turns`` (run after tags in the ``tags`` run)
      - Four times: port 3's transmit path is filled behind ``p3_tx_ready`` until the response builder
        holds a response and further completions wait, every other tag is taken, and a command on port
@@ -248,10 +290,30 @@ Line rate and latency
 
 Each receive driver adds 89 to a credit every port cycle and presents a word when the credit reaches
 100, so it offers exactly 89 words in every 100 cycles. While a word waits for ``mac_rx_ready`` the
-credit stops at one word, so a stall loses offered slots instead of being made up later. After 700 port
-cycles of warm-up the drivers count 2,000 port cycles each. ``line_rate_pct`` is the number of words
-taken in the window over 0.89 times the window's cycles, in percent, on the slowest port, and reads
-100.0 exactly when no word waited and no slot was empty.
+credit stops at one word, so a stall loses offered slots instead of being made up later. A phase's
+line rate is the number of words taken in its window over 0.89 times the window's cycles, in percent,
+on the slowest port, and reads 100.0 exactly when no word waited and no slot was empty. Each phase
+starts after a full reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Traffic of each port
+     - Window
+   * - mixed
+     - 8 KB writes, 4 KB reads and flushes, at most six open commands
+     - 2,000 port cycles after 700 of warm-up
+   * - commands
+     - 120 command IUs queued at once on all four ports
+     - 1,000 port cycles from the first word
+   * - small_writes
+     - 30 writes whose transfer-readies have left, then 30 rounds of a read command IU and a write's
+       2,140-byte data frame queued at once on all four ports
+     - 4,500 port cycles from the first word
+
+The queued words outlast the windows of the commands and small_writes phases. ``line_rate_pct`` is
+the lowest over the three phases.
 
 Latency is counted from the rising ``clk_pN`` edge that takes a command IU's last word to the
 ``clk_core`` edge that raises ``be_sq_valid`` for its entry, rounded up to whole core cycles.
@@ -259,8 +321,10 @@ Latency is counted from the rising ``clk_pN`` edge that takes a command IU's las
 FIFO depth
 ----------
 
-``make sim-depth`` runs the workload at ``PORT_FIFO_DEPTH`` 6, 8 and 12 and requires ``line_rate_pct``
-of at least 100 at each. The simulator takes a ``defparam`` of one level only, so each depth is built
+``make sim-depth`` runs the workload, all three phases, at ``PORT_FIFO_DEPTH`` 6, 8 and 12 and requires
+``line_rate_pct`` of at least 100 at each. It prints each depth's phases, also when the run fails, and
+the lowest ``line_rate_pct`` over phases and depths. The sign-off figure comes from the workload run at
+the partition's own depth of 12, since the bench cannot override the parameter. The simulator takes a ``defparam`` of one level only, so each depth is built
 from a copy of the partition's source with its default changed, in ``build/sim/depthN``. ``make sim``
 runs every run on the sources as they stand, as the sign-off bench does, and ``make sim-one TEST=name``
 one of them (``TEST=random+seed=1`` for a run with more plusargs). Our own builds start every flop and
@@ -278,6 +342,12 @@ Test plan
    * - Four ports at line rate with 2,048-byte data frames, per-beat merge
      - DR-1
      - workload, sim-depth
+   * - Four ports at line rate with command IUs alone, and with a command IU and a data frame in turn
+     - Throughput and latency
+     - workload, sim-depth
+   * - A MAC that holds ``pN_tx_ready`` low: the other ports' commands are committed and answered
+     - Throughput and latency
+     - tx_stall
    * - Bad CRC in a data frame: error bit on its last beat, Data Transfer Error in the response
      - DR-2
      - errors
@@ -398,6 +468,19 @@ Test plan
        leaves after it (reset drops every queued request)
      - Protocol models, exchange
      - reset_port
+   * - Command IU waiting in the top through another port's sweep while its own port is reset, and a
+       completion held in the response builder while its port is reset: nothing of them leaves after
+       the reset
+     - Resets of one domain, Protocol models, exchange
+     - reset_held
+   * - Data frame waiting inside the top ahead of a command IU or an ABTS of its port: looked up before
+       them, never admitted to a new exchange with the same S_ID, OX_ID and tag
+     - Commands and tags, Order of an abort
+     - data_order
+   * - Frames dropped by admission for a tag of another port: the tag is freed at once after the
+       response is queued, and the next command takes it
+     - Commands and tags
+     - drop_free
    * - Reject and an extended completion of one queue on one port at the same time: sequence numbers
        rise by one in the order sent (response queued in grant order)
      - Protocol models, exchange
@@ -419,27 +502,48 @@ Test plan
 Results
 -------
 
-All runs were made with ``make sim`` and ``make sim-depth`` in the simulator (Verilator 5.046). The
-``sim-depth`` results are from the RTL while it was still changing. ``make sim`` was last run on the
-frozen RTL with its twelve runs, which hold the fifteen tests and together take about 26 s when they
-pass. The sign-off command's bench takes at most twelve runs, so tx_close, reset_rx and turns each
-follow another test in one run, after a full reset. Runs that fail wait
-out their time-outs and take longer.
+All runs were made with ``make sim`` and ``make sim-depth`` in the simulator (Verilator 5.046) on the
+current RTL. The twelve runs hold every test of the table above and together take about 32 s of the
+simulator, against 23 s for the same runs before the workload phases, the directed tests tx_stall,
+reset_held, data_order and drop_free and the full core-reset stepping of reset_min were added (both
+measured one after the other on one machine). Runs that fail wait out their time-outs and take
+longer.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Outcome
-     - Figures
+     - Figures and failing checks
    * - workload at depth 6, 8 and 12
-     - pass
-     - ``line_rate_pct`` 100.0 on every port, no stall cycle, 86.1 DMA beats per 100 core cycles
-   * - latency
+     - fail
+     - ``line_rate_pct`` 75.2, 75.5 and 76.0. Mixed 100.0 at every depth, with 86.1 DMA beats per 100
+       core cycles. Commands 75.2, 75.5 and 76.0, with ``mac_rx_ready`` low in about 320 of the 1,000
+       window cycles of every port. Small writes 99.9, 99.9 and 100.0, with 22 and 11 stall cycles at
+       depths 6 and 8
+   * - latency (in the ``pointer`` run)
      - pass
      - ``latency_cycles`` 11 or 12, depending on the random start state
-   * - pointer, reset_port (with reset_rx), reset_core (with tx_close), reset_reg, reset_min, errors,
-       tags (with turns), responses, random (seeds 1 and 2)
+   * - responses, then tx_stall
+     - fail
+     - responses passes. tx_stall: none of the 24 commands of ports 0 to 2 has a response 1,500 core
+       cycles after it was sent, the first of them completed at the back-end
+   * - reset_reg, then reset_held
+     - fail
+     - reset_reg passes. reset_held: the transfer-ready and the response of the held command IU leave
+       after the port's reset in six of the eight rounds, and the held completion's response leaves
+       after the reset in both cases
+   * - errors, then data_order
+     - fail
+     - errors passes. data_order: the 32-byte frame leaves ``dma_`` as the new write's data, without
+       being counted in DATA_DROPS, behind fills of 80 to 128 bytes after an early completion and of
+       112 and 128 bytes after an ABTS
+   * - tags, then turns, then drop_free
+     - fail
+     - tags and turns pass. drop_free: the command on port 0 is committed with tag 1 while tag 0 is
+       free
+   * - pointer, abort, reset_port (with reset_rx), reset_core (with tx_close), reset_min, random
+       (seeds 1 and 2)
      - pass
      -
 
