@@ -14,15 +14,22 @@ module tqe_cmd_arbiter (
   input  logic         ptr_init_busy,
   output logic         cmd_open,
 
-  // the tracker is sweeping a port
+  // the tracker is sweeping a port; no beat enters and nothing is committed
   input  logic         commit_hold,
+
+  // link state, and the link with the sweep as the transmit queues see it
+  input  logic [3:0]   link_up,
+  input  logic [3:0]   port_open,
+
+  // write data of the port that is not yet looked up
+  input  logic [3:0]   data_hold,
 
   // free list
   input  logic         tag_available,
   input  logic [7:0]   tag_next,
   output logic         tag_take,
 
-  // commit, in the cycle after the last beat
+  // commit, in the cycle after the pick
   output logic         commit_valid,
   output logic [7:0]   commit_tag,
   output logic [1:0]   commit_port,
@@ -46,14 +53,14 @@ module tqe_cmd_arbiter (
   output logic [6:0]   rej_queue,
   output logic [15:0]  rej_cid,
 
-  output logic         xrdy_valid,
-  input  logic         xrdy_ready,
-  output logic [1:0]   xrdy_port,
-  output logic [23:0]  xrdy_sid,
-  output logic [15:0]  xrdy_oxid,
-  output logic [7:0]   xrdy_tag,
-  output logic [31:0]  xrdy_length,
-  output logic         xrdy_reply,
+  // transfer-ready requests and abort replies, one register per port
+  output logic [3:0]   xrdy_valid,
+  input  logic [3:0]   xrdy_ready,
+  output logic [95:0]  xrdy_sid,
+  output logic [63:0]  xrdy_oxid,
+  output logic [31:0]  xrdy_tag,
+  output logic [127:0] xrdy_length,
+  output logic [3:0]   xrdy_reply,
 
   // abort lookups in the tracker
   output logic         abts_valid,
@@ -71,184 +78,283 @@ module tqe_cmd_arbiter (
 
   localparam logic [7:0] OPCODE_FABRICS = 8'h7F;
 
-  // port selection, held for the five beats of one IU
-  logic [3:0]   pick;
-  logic [3:0]   locked;
-  logic         busy;
+  // Each port assembles its IU in its own staging register, beats 0 to 3
+  // there and the last beat left at the head of its slice. A whole IU or an
+  // ABTS is picked round robin, and committed or taken in the next cycle.
+  // No pick is made in a commit cycle, so commits are at least two cycles
+  // apart and the free list has settled for each of them.
+  logic         go;
   logic [3:0]   select;
-  logic         select_valid;
-  logic [127:0] select_data;
-  logic         select_last;
-  logic         select_error;
-  logic [2:0]   beat;
-  logic         room;
-  logic         accept;
+  logic         select_abts;
+  logic         pick_open;
+  logic [3:0]   pick;
+  logic [3:0]   candidate;
+  logic [3:0]   abts_shape;
+  logic [3:0]   dead;
+  logic         abts_pending;
+  logic         rej_held;
+
+  logic [23:0]  port_sid [4];
+  logic [15:0]  port_oxid [4];
+  logic [6:0]   port_queue [4];
+  logic [15:0]  port_cid [4];
+  logic [31:0]  port_length [4];
+  logic [3:0]   port_write;
+  logic [3:0]   port_ext;
+  logic [3:0]   port_transfer;
+  logic [383:0] port_entry [4];
+
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    logic [127:0] beat_data;
+    logic [2:0]   count;
+    logic         bad;
+    logic         stale;
+    logic         down;
+    logic         final_beat;
+    logic         whole;
+    logic         drop;
+    logic         store;
+    logic         chosen;
+    logic         header_clk;
+
+    assign beat_data = cmd_data[128*port +: 128];
+    assign down = ~link_up[port];
+    assign final_beat = cmd_valid[port] & cmd_last[port];
+    assign abts_shape[port] = (count == 3'd0) & beat_data[127];
+    assign whole = (count == 3'd4) | abts_shape[port];
+    assign chosen = go & select[port];
+
+    // A last beat that ends no good IU or ABTS leaves at once. So does an IU
+    // or ABTS that was in this register or at the slice head while its
+    // port's link was down, because it came before the port's reset.
+    assign drop = final_beat & (~whole | cmd_error[port] | bad | stale | down);
+    assign store = cmd_valid[port] & ~cmd_last[port];
+    assign dead[port] = stale | down;
+
+    // a last beat waits for its own port's request register only
+    assign candidate[port] = final_beat & whole & ~cmd_error[port] & ~bad & ~stale & ~down & ~data_hold[port]
+                           & (abts_shape[port] | ~port_transfer[port] | ~xrdy_valid[port]);
+
+    assign cmd_ready[port] = store | drop | chosen;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count <= 3'd0;
+        bad <= 1'b0;
+        stale <= 1'b0;
+      end else begin
+        if (drop | chosen) begin
+          count <= 3'd0;
+          bad <= 1'b0;
+        end else if (store) begin
+          count <= count + 3'(count != 3'd4);
+          bad <= bad | cmd_error[port] | (count == 3'd4);
+        end
+        stale <= ~(drop | chosen) & (stale | (down & ((count != 3'd0) | cmd_valid[port])));
+      end
+    end
+
+    // header summary, from beat 0
+    tqe_clock_gate u_header_gate (
+      .clk     (clk),
+      .enable  (store & (count == 3'd0)),
+      .scan_en (scan_en),
+      .gclk    (header_clk)
+    );
+
+    logic [23:0] sid;
+    logic [15:0] oxid;
+    logic [6:0]  queue;
+    logic [15:0] cid;
+    logic [31:0] length;
+    logic        write;
+    logic        ext;
+    logic        transfer;
+
+    always_ff @(posedge header_clk) begin
+      sid <= beat_data[23:0];
+      oxid <= beat_data[39:24];
+      queue <= beat_data[46:40];
+      cid <= beat_data[63:48];
+      length <= beat_data[95:64];
+      write <= beat_data[96];
+      ext <= (beat_data[105:98] == OPCODE_FABRICS) | (beat_data[107:106] != 2'b00);
+      transfer <= beat_data[96] & (beat_data[95:64] != 32'd0);
+    end
+
+    assign port_sid[port] = sid;
+    assign port_oxid[port] = oxid;
+    assign port_queue[port] = queue;
+    assign port_cid[port] = cid;
+    assign port_length[port] = length;
+    assign port_write[port] = write;
+    assign port_ext[port] = ext;
+    assign port_transfer[port] = transfer;
+
+    // entry quarters 0 to 2, from beats 1 to 3; the command identifier in
+    // quarter 0 is replaced by the tag, so it is not kept
+    for (genvar quarter = 0; quarter < 3; quarter++) begin : g_quarter
+      localparam int LOW = (quarter == 0) ? 32 : 0;
+
+      logic             quarter_clk;
+      logic [127:LOW]   bits;
+
+      tqe_clock_gate u_quarter_gate (
+        .clk     (clk),
+        .enable  (store & (count == 3'(quarter + 1))),
+        .scan_en (scan_en),
+        .gclk    (quarter_clk)
+      );
+
+      always_ff @(posedge quarter_clk) begin
+        bits <= beat_data[127:LOW];
+      end
+
+      assign port_entry[port][128*quarter + LOW +: 128 - LOW] = bits;
+    end
+
+    logic [15:0] low_bits;
+    logic        low_clk;
+
+    tqe_clock_gate u_low_gate (
+      .clk     (clk),
+      .enable  (store & (count == 3'd1)),
+      .scan_en (scan_en),
+      .gclk    (low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_bits <= beat_data[15:0];
+    end
+
+    assign port_entry[port][31:0] = {16'd0, low_bits};
+  end
+
+  // pick
+  assign pick_open = ~rst & ~ptr_init_busy & ~go & ~rej_held & ~commit_hold & ~abts_pending;
 
   tqe_round_robin #(
     .WIDTH (4)
   ) u_port_arbiter (
     .clk     (clk),
     .rst     (rst),
-    .request (cmd_valid),
-    .advance (~busy & accept),
+    .request (candidate),
+    .advance (pick_open),
     .pick    (pick)
   );
 
-  assign select = busy ? locked : pick;
-  assign select_valid = |(select & cmd_valid);
-
-  always_comb begin
-    select_data = '0;
-    select_last = 1'b0;
-    select_error = 1'b0;
-    for (int port = 0; port < 4; port++) begin
-      if (select[port]) begin
-        select_data = select_data | cmd_data[128*port +: 128];
-        select_last = select_last | cmd_last[port];
-        select_error = select_error | cmd_error[port];
-      end
-    end
-  end
-
-  // An ABTS arrives as one beat with the top bit set. While an abort is
-  // undecided, no other last beat is taken, neither an ABTS nor a command's,
-  // so that a command taken after the abort is committed only after the
-  // abort has read the tracker.
-  logic       abts_beat;
-  logic       abts_pending;
-  logic       abts_load;
-
-  assign abts_beat = select_data[127] & (beat == 3'd0);
-
-  // a last beat waits until its commit can place its requests
-  assign room = ~rej_valid & ~xrdy_valid & ~commit_hold;
-  assign accept = ~rst & ~ptr_init_busy & select_valid & (~select_last | (room & ~abts_pending));
-  assign cmd_ready = accept ? select : 4'b0000;
-
-  logic staged;
-  logic staged_error;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= 1'b0;
-      beat <= 3'd0;
-      staged <= 1'b0;
+      go <= 1'b0;
       cmd_open <= 1'b0;
     end else begin
-      if (accept) begin
-        busy <= ~select_last;
-        beat <= select_last ? 3'd0 : beat + 3'(beat != 3'd4);
-      end
-      staged <= accept & select_last;
-      cmd_open <= ~ptr_init_busy & room;
+      go <= pick_open & |candidate;
+      cmd_open <= ~ptr_init_busy & ~commit_hold;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~busy & accept)
-      locked <= select;
-    if (accept & select_last)
-      staged_error <= select_error | (beat != 3'd4);
+    select <= pick;
+    select_abts <= |(pick & abts_shape);
   end
 
-  // header summary, from beat 0
-  logic [1:0]  port_index;
-  logic [1:0]  header_port;
-  logic [23:0] header_sid;
-  logic [15:0] header_oxid;
-  logic [6:0]  header_queue;
-  logic [15:0] header_cid;
-  logic [31:0] header_length;
-  logic        header_write;
-  logic        header_ext;
-  logic        header_transfer;
-  logic        header_clk;
+  // selected IU
+  logic [127:0] select_beat;
+  logic [383:0] select_entry;
+  logic [23:0]  select_sid;
+  logic [15:0]  select_oxid;
+  logic [6:0]   select_queue;
+  logic [15:0]  select_cid;
+  logic [31:0]  select_length;
+  logic         select_write;
+  logic         select_ext;
+  logic         select_transfer;
+  logic         select_dead;
 
   always_comb begin
-    port_index = 2'd0;
-    for (int port = 0; port < 4; port++)
-      if (select[port])
-        port_index = port_index | 2'(port);
-  end
-
-  tqe_clock_gate u_header_gate (
-    .clk     (clk),
-    .enable  (accept & (beat == 3'd0)),
-    .scan_en (scan_en),
-    .gclk    (header_clk)
-  );
-
-  always_ff @(posedge header_clk) begin
-    header_port <= port_index;
-    header_sid <= select_data[23:0];
-    header_oxid <= select_data[39:24];
-    header_queue <= select_data[46:40];
-    header_cid <= select_data[63:48];
-    header_length <= select_data[95:64];
-    header_write <= select_data[96];
-    header_ext <= (select_data[105:98] == OPCODE_FABRICS) | (select_data[107:106] != 2'b00);
-    header_transfer <= select_data[96] & (select_data[95:64] != 32'd0);
-  end
-
-  // submission entry quarters, from beats 1 to 4
-  logic [511:0] entry;
-
-  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
-    logic quarter_clk;
-    logic [127:0] bits;
-
-    tqe_clock_gate u_quarter_gate (
-      .clk     (clk),
-      .enable  (accept & (beat == 3'(quarter + 1))),
-      .scan_en (scan_en),
-      .gclk    (quarter_clk)
-    );
-
-    always_ff @(posedge quarter_clk) begin
-      bits <= select_data;
+    select_beat = '0;
+    select_entry = '0;
+    select_sid = '0;
+    select_oxid = '0;
+    select_queue = '0;
+    select_cid = '0;
+    select_length = '0;
+    select_write = 1'b0;
+    select_ext = 1'b0;
+    select_transfer = 1'b0;
+    select_dead = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      if (select[port]) begin
+        select_beat = select_beat | cmd_data[128*port +: 128];
+        select_entry = select_entry | port_entry[port];
+        select_sid = select_sid | port_sid[port];
+        select_oxid = select_oxid | port_oxid[port];
+        select_queue = select_queue | port_queue[port];
+        select_cid = select_cid | port_cid[port];
+        select_length = select_length | port_length[port];
+        select_write = select_write | port_write[port];
+        select_ext = select_ext | port_ext[port];
+        select_transfer = select_transfer | port_transfer[port];
+        select_dead = select_dead | dead[port];
+      end
     end
-
-    assign entry[128*quarter +: 128] = bits;
   end
 
   // commit or reject
-  logic good;
+  logic live;
   logic reject;
+  logic abts_take;
 
-  assign good = staged & ~staged_error;
-  assign commit_valid = good & tag_available;
-  assign reject = good & ~tag_available;
+  assign live = go & ~select_dead;
+  assign commit_valid = live & ~select_abts & tag_available;
+  assign reject = live & ~select_abts & ~tag_available;
+  assign abts_take = live & select_abts;
   assign tag_take = commit_valid;
 
   assign commit_tag = tag_next;
-  assign commit_port = header_port;
-  assign commit_write = header_write;
-  assign commit_ext = header_ext;
-  assign commit_sid = header_sid;
-  assign commit_oxid = header_oxid;
-  assign commit_queue = header_queue;
-  assign commit_cid = header_cid;
-  assign commit_length = header_length;
-  assign commit_entry = {entry[511:32], 8'h00, tag_next, entry[15:0]};
+  assign commit_port = {select[3] | select[2], select[3] | select[1]};
+  assign commit_write = select_write;
+  assign commit_ext = select_ext;
+  assign commit_sid = select_sid;
+  assign commit_oxid = select_oxid;
+  assign commit_queue = select_queue;
+  assign commit_cid = select_cid;
+  assign commit_length = select_length;
+  assign commit_entry = {select_beat, select_entry[383:32], 8'h00, tag_next, select_entry[15:0]};
 
-  assign ptr_arr_valid = good;
-  assign ptr_arr_queue = header_queue;
+  // A reject counts as an arrival when the response builder takes it, so a
+  // reject dropped with its port's link counts as neither. No commit falls
+  // in that cycle, because nothing is picked while a reject waits.
+  logic rej_arrival;
+
+  assign ptr_arr_valid = commit_valid | rej_arrival;
+  assign ptr_arr_queue = rej_arrival ? rej_queue : select_queue;
 
   // abort lookup and reply
   // An RX_ID of 256 or more names no tag and is rejected without a lookup.
   // A lookup is asked for one cycle after the beat, once the response
   // builder has compared its own tags with this one.
-  logic       abts_take;
   logic       abts_known;
   logic       abts_start;
   logic       abts_reply;
   logic       abts_reject;
   logic       abts_refuse;
+  logic       abts_stale;
+  logic       abts_dead;
+  logic       abts_finish;
+  logic       abts_load;
+  logic [3:0] abts_target;
   logic [7:0] abts_rxid_high;
   logic       abts_clk;
 
-  assign abts_take = accept & select_last & abts_beat & ~select_error;
-  assign abts_known = select_data[55:48] == 8'd0;
+  assign abts_known = select_beat[55:48] == 8'd0;
+  assign abts_target = 4'b0001 << abts_port;
+
+  // the reply waits for its port's request register, and is dropped when
+  // the port has counted as down since the beat was taken
+  assign abts_dead = abts_stale | ~|(abts_target & port_open);
+  assign abts_finish = abts_reply & (abts_dead | ~|(abts_target & xrdy_valid));
+  assign abts_load = abts_finish & ~abts_dead;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -256,10 +362,11 @@ module tqe_cmd_arbiter (
       abts_start <= 1'b0;
       abts_valid <= 1'b0;
       abts_reply <= 1'b0;
+      abts_stale <= 1'b0;
     end else begin
       if (abts_take)
         abts_pending <= 1'b1;
-      else if (abts_load)
+      else if (abts_finish)
         abts_pending <= 1'b0;
       abts_start <= abts_take & abts_known;
       if (abts_start)
@@ -270,8 +377,12 @@ module tqe_cmd_arbiter (
         abts_reply <= ~abts_known;
       else if (abts_done)
         abts_reply <= 1'b1;
-      else if (abts_load)
+      else if (abts_finish)
         abts_reply <= 1'b0;
+      if (abts_take)
+        abts_stale <= 1'b0;
+      else if (abts_pending)
+        abts_stale <= abts_dead;
     end
   end
 
@@ -280,7 +391,7 @@ module tqe_cmd_arbiter (
   always_ff @(posedge clk) begin
     if (abts_take) begin
       abts_reject <= 1'b1;
-      abts_refuse <= select_data[55:40] == 16'hFFFF;
+      abts_refuse <= select_beat[55:40] == 16'hFFFF;
     end else if (abts_done) begin
       abts_reject <= ~abts_match;
       abts_refuse <= abts_unable;
@@ -295,60 +406,86 @@ module tqe_cmd_arbiter (
   );
 
   always_ff @(posedge abts_clk) begin
-    abts_port <= port_index;
-    abts_sid <= select_data[23:0];
-    abts_oxid <= select_data[39:24];
-    abts_tag <= select_data[47:40];
-    abts_rxid_high <= select_data[55:48];
+    abts_port <= commit_port;
+    abts_sid <= select_beat[23:0];
+    abts_oxid <= select_beat[39:24];
+    abts_tag <= select_beat[47:40];
+    abts_rxid_high <= select_beat[55:48];
   end
 
-  // requests toward the response side
-  logic xrdy_load;
-  logic xrdy_clk;
+  // request registers; one held while its port counts as down is dropped
+  for (genvar port = 0; port < 4; port++) begin : g_request
+    logic commit_load;
+    logic reply_load;
+    logic request_clk;
+
+    assign commit_load = commit_valid & select[port] & port_transfer[port];
+    assign reply_load = abts_load & abts_target[port];
+
+    logic        valid;
+    logic [23:0] sid;
+    logic [15:0] oxid;
+    logic [7:0]  tag;
+    logic [31:0] length;
+    logic        reply;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        valid <= 1'b0;
+      else if (~port_open[port])
+        valid <= 1'b0;
+      else if (commit_load | reply_load)
+        valid <= 1'b1;
+      else if (xrdy_ready[port])
+        valid <= 1'b0;
+    end
+
+    tqe_clock_gate u_request_gate (
+      .clk     (clk),
+      .enable  (commit_load | reply_load),
+      .scan_en (scan_en),
+      .gclk    (request_clk)
+    );
+
+    // A reply has no length, so its length field carries the refusal flag
+    // in bit 9, the high byte of its RX_ID in bits 8 to 1 and the BA_RJT
+    // flag in bit 0.
+    always_ff @(posedge request_clk) begin
+      sid <= reply_load ? abts_sid : port_sid[port];
+      oxid <= reply_load ? abts_oxid : port_oxid[port];
+      tag <= reply_load ? abts_tag : tag_next;
+      length <= reply_load ? {22'd0, abts_refuse, abts_rxid_high, abts_reject} : port_length[port];
+      reply <= reply_load;
+    end
+
+    assign xrdy_valid[port] = valid;
+    assign xrdy_sid[24*port +: 24] = sid;
+    assign xrdy_oxid[16*port +: 16] = oxid;
+    assign xrdy_tag[8*port +: 8] = tag;
+    assign xrdy_length[32*port +: 32] = length;
+    assign xrdy_reply[port] = reply;
+  end
+
+  // reject register, offered only while its port is open
+  logic rej_open;
   logic rej_clk;
 
-  assign xrdy_load = commit_valid & header_transfer;
-
-  // a reply takes the register in a cycle without a staged last beat
-  assign abts_load = abts_reply & ~xrdy_valid & ~staged;
+  assign rej_open = |((4'b0001 << rej_port) & port_open);
+  assign rej_valid = rej_held & rej_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      xrdy_valid <= 1'b0;
-      rej_valid <= 1'b0;
+      rej_held <= 1'b0;
+      rej_arrival <= 1'b0;
       cnt_reject <= 1'b0;
     end else begin
-      if (xrdy_load)
-        xrdy_valid <= 1'b1;
-      else if (xrdy_ready)
-        xrdy_valid <= 1'b0;
-      if (abts_load)
-        xrdy_valid <= 1'b1;
       if (reject)
-        rej_valid <= 1'b1;
-      else if (rej_ready)
-        rej_valid <= 1'b0;
-      cnt_reject <= reject;
+        rej_held <= 1'b1;
+      else if (rej_ready | ~rej_open)
+        rej_held <= 1'b0;
+      rej_arrival <= rej_valid & rej_ready;
+      cnt_reject <= rej_valid & rej_ready;
     end
-  end
-
-  tqe_clock_gate u_xrdy_gate (
-    .clk     (clk),
-    .enable  (xrdy_load | abts_load),
-    .scan_en (scan_en),
-    .gclk    (xrdy_clk)
-  );
-
-  // A reply has no length, so its length field carries the refusal flag in
-  // bit 9, the high byte of its RX_ID in bits 8 to 1 and the BA_RJT flag in
-  // bit 0.
-  always_ff @(posedge xrdy_clk) begin
-    xrdy_port <= staged ? header_port : abts_port;
-    xrdy_sid <= staged ? header_sid : abts_sid;
-    xrdy_oxid <= staged ? header_oxid : abts_oxid;
-    xrdy_tag <= staged ? tag_next : abts_tag;
-    xrdy_length <= staged ? header_length : {22'd0, abts_refuse, abts_rxid_high, abts_reject};
-    xrdy_reply <= ~staged;
   end
 
   tqe_clock_gate u_rej_gate (
@@ -359,11 +496,11 @@ module tqe_cmd_arbiter (
   );
 
   always_ff @(posedge rej_clk) begin
-    rej_port <= header_port;
-    rej_sid <= header_sid;
-    rej_oxid <= header_oxid;
-    rej_queue <= header_queue;
-    rej_cid <= header_cid;
+    rej_port <= commit_port;
+    rej_sid <= select_sid;
+    rej_oxid <= select_oxid;
+    rej_queue <= select_queue;
+    rej_cid <= select_cid;
   end
 
 endmodule

@@ -26,6 +26,7 @@ module tqe_merge #(
   output logic [95:0]  look_sid,
   input  logic [3:0]   look_done,
   input  logic         look_admit,
+  output logic [3:0]   look_open,
 
   // abort closing beats from the tracker
   input  logic         abort_valid,
@@ -114,7 +115,8 @@ module tqe_merge #(
       .cpl_tag     (cpl_tag),
       .cpl_hit     (cpl_hit[port]),
       .abort_tag   (abort_tag),
-      .abort_hit   (abort_hit[port])
+      .abort_hit   (abort_hit[port]),
+      .look_open   (look_open[port])
     );
   end
 

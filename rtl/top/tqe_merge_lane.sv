@@ -47,7 +47,10 @@ module tqe_merge_lane #(
   input  logic [7:0]   cpl_tag,
   output logic         cpl_hit,
   input  logic [7:0]   abort_tag,
-  output logic         abort_hit
+  output logic         abort_hit,
+
+  // a frame in the lane whose lookup has not been answered
+  output logic         look_open
 );
 
   localparam int INDEX = $clog2(DEPTH);
@@ -252,6 +255,8 @@ module tqe_merge_lane #(
     assign entry_last[index] = last;
     assign entry_error[index] = error;
   end
+
+  assign look_open = |(record_valid & ~record_done);
 
   // held tags
   always_comb begin

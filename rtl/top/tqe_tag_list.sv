@@ -39,7 +39,7 @@ module tqe_tag_list (
   end
 
   // the search runs one cycle behind a take, so the cycle after a take has
-  // no tag; commits are at least five cycles apart
+  // no tag; the arbiter never commits in that cycle
   tqe_first_set u_search (
     .clk          (clk),
     .rst          (rst),

@@ -370,6 +370,8 @@ module tqe_top (
   logic [127:0] wrd_offset;
   logic [3:0]   wrd_valid;
   logic [3:0]   wrd_ready;
+  logic [3:0]   look_open;
+  logic [3:0]   data_hold;
 
   for (genvar port = 0; port < 4; port++) begin : g_wrd_slice
     localparam int STAGES = (port == 0 || port == 3) ? 2 : 1;
@@ -406,6 +408,30 @@ module tqe_top (
             wrd_empty[4*port +: 4], wrd_data[128*port +: 128]} = stage_data[STAGES];
     assign wrd_valid[port] = stage_valid[STAGES];
     assign stage_ready[STAGES] = wrd_ready[port];
+
+    // A frame is looked up when its first beat enters the merge, so the
+    // port's last command beat and its ABTS wait while a first beat is in
+    // these slices or a lookup of the lane is unanswered. A frame that came
+    // before them on the port is then looked up before they pass.
+    logic       first_in;
+    logic       first_out;
+    logic [2:0] firsts;
+    logic       hold;
+
+    assign first_in = stage_valid[0] & stage_ready[0] & port_wrd_first[port];
+    assign first_out = wrd_valid[port] & wrd_ready[port] & wrd_first[port];
+
+    always_ff @(posedge clk_core) begin
+      if (rst) begin
+        firsts <= 3'd0;
+        hold <= 1'b0;
+      end else begin
+        firsts <= firsts + 3'(first_in) - 3'(first_out);
+        hold <= (firsts != 3'd0) | look_open[port];
+      end
+    end
+
+    assign data_hold[port] = hold;
   end
 
   // command side
@@ -444,14 +470,13 @@ module tqe_top (
   logic [6:0]   rej_queue;
   logic [15:0]  rej_cid;
 
-  logic         xrdy_valid;
-  logic         xrdy_ready;
-  logic [1:0]   xrdy_port;
-  logic [23:0]  xrdy_sid;
-  logic [15:0]  xrdy_oxid;
-  logic [7:0]   xrdy_tag;
-  logic [31:0]  xrdy_length;
-  logic         xrdy_reply;
+  logic [3:0]   xrdy_valid;
+  logic [3:0]   xrdy_ready;
+  logic [95:0]  xrdy_sid;
+  logic [63:0]  xrdy_oxid;
+  logic [31:0]  xrdy_tag;
+  logic [127:0] xrdy_length;
+  logic [3:0]   xrdy_reply;
 
   logic         abts_valid;
   logic         abts_ready;
@@ -478,8 +503,11 @@ module tqe_top (
     .cmd_last      (cmd_last),
     .cmd_error     (cmd_error),
     .ptr_init_busy (ptr_init_busy),
-    .commit_hold   (|sweep_ports),
     .cmd_open      (cmd_open),
+    .commit_hold   (|sweep_ports),
+    .link_up       (port_link_up),
+    .port_open     (port_open),
+    .data_hold     (data_hold),
     .tag_available (tag_available),
     .tag_next      (tag_next),
     .tag_take      (tag_take),
@@ -505,7 +533,6 @@ module tqe_top (
     .rej_cid       (rej_cid),
     .xrdy_valid    (xrdy_valid),
     .xrdy_ready    (xrdy_ready),
-    .xrdy_port     (xrdy_port),
     .xrdy_sid      (xrdy_sid),
     .xrdy_oxid     (xrdy_oxid),
     .xrdy_tag      (xrdy_tag),
@@ -664,6 +691,7 @@ module tqe_top (
     .look_sid      (look_sid),
     .look_done     (look_done),
     .look_admit    (look_admit),
+    .look_open     (look_open),
     .abort_valid   (abort_valid),
     .abort_ready   (abort_ready),
     .abort_tag     (abort_tag),
@@ -829,23 +857,17 @@ module tqe_top (
     .cnt_stray        (cnt_stray)
   );
 
-  // transmit requests, one queue per port
-  logic [3:0] queue_xrdy_valid;
-  logic [3:0] queue_xrdy_ready;
+  // transmit requests, one queue per port; transfer-readies and replies
+  // come from the arbiter's own register for the port
   logic [3:0] queue_rsp_valid;
   logic [3:0] queue_rsp_ready;
 
   tqe_txr_router u_txr_router (
-    .xrdy_valid       (xrdy_valid),
-    .xrdy_ready       (xrdy_ready),
-    .xrdy_port        (xrdy_port),
-    .rsp_valid        (rsp_valid),
-    .rsp_ready        (rsp_ready),
-    .rsp_port         (rsp_port),
-    .queue_xrdy_valid (queue_xrdy_valid),
-    .queue_xrdy_ready (queue_xrdy_ready),
-    .queue_rsp_valid  (queue_rsp_valid),
-    .queue_rsp_ready  (queue_rsp_ready)
+    .rsp_valid       (rsp_valid),
+    .rsp_ready       (rsp_ready),
+    .rsp_port        (rsp_port),
+    .queue_rsp_valid (queue_rsp_valid),
+    .queue_rsp_ready (queue_rsp_ready)
   );
 
   for (genvar port = 0; port < 4; port++) begin : g_txr_queue
@@ -854,13 +876,13 @@ module tqe_top (
       .rst          (rst),
       .scan_en      (scan_en),
       .link_up      (port_open[port]),
-      .xrdy_valid   (queue_xrdy_valid[port]),
-      .xrdy_ready   (queue_xrdy_ready[port]),
-      .xrdy_sid     (xrdy_sid),
-      .xrdy_oxid    (xrdy_oxid),
-      .xrdy_tag     (xrdy_tag),
-      .xrdy_length  (xrdy_length),
-      .xrdy_reply   (xrdy_reply),
+      .xrdy_valid   (xrdy_valid[port]),
+      .xrdy_ready   (xrdy_ready[port]),
+      .xrdy_sid     (xrdy_sid[24*port +: 24]),
+      .xrdy_oxid    (xrdy_oxid[16*port +: 16]),
+      .xrdy_tag     (xrdy_tag[8*port +: 8]),
+      .xrdy_length  (xrdy_length[32*port +: 32]),
+      .xrdy_reply   (xrdy_reply[port]),
       .rsp_valid    (queue_rsp_valid[port]),
       .rsp_ready    (queue_rsp_ready[port]),
       .rsp_sid      (rsp_sid),
