@@ -628,8 +628,10 @@ dropped and counted. The order after a port reset is given in Resets of one doma
 Commands and tags
 -----------------
 
-A good command IU (``cmd_error`` 0) is committed in the cycle after its last beat reaches the top's
-staging register. Committing takes the lowest free tag of 256, writes the tracker row (S_ID, OX_ID,
+Each port assembles its command IUs in a staging register of its own in the top. A good command IU
+(``cmd_error`` 0) is committed at the earliest in the cycle after its last beat reaches the staging
+register. The ports' IUs are committed in turn, round robin, at most one every two core cycles.
+Committing takes the lowest free tag of 256, writes the tracker row (S_ID, OX_ID,
 port, queue, host command identifier, data length, write flag, and an extended-response flag set for a
 Fabrics command, opcode 0x7F, or a fused one, fuse not 0), writes the submission entry, and requests a
 tail update for the queue. A write with a nonzero data length also queues a transfer-ready request for
@@ -639,15 +641,23 @@ dropped without a tag or a response.
 When a rejected command and a back-end completion wait for the response builder in the same cycle,
 they are taken in turn, the completion first after reset. With no free tag the command is rejected: it still counts as an arrival and a completion for its queue,
 and an extended response with status Command Interrupted (SCT 0, SC 0x21, DNR 0), DW0 and DW1 zero and
-transferred length zero is sent with RX_ID 0xFFFF. The arbiter never waits for a tag.
+transferred length zero is sent with RX_ID 0xFFFF. The arbiter never waits for a tag. A rejected
+command counts as its queue's arrival when the response builder takes it, and no command is committed
+while it waits for the builder. A rejected command whose port counts as down before then is dropped,
+and counts as neither an arrival nor a completion.
 
 A write-data frame is admitted at its first beat if its tag is in use, was committed on the same port
 with the same OX_ID and S_ID, is a write, and is not orphaned. Otherwise the whole frame is dropped and
 counted. An admitted frame with ``wrd_error`` marks its tag failed. The back-end may complete a write
 before all of its data has arrived. Its later frames are then dropped by this check, or, if one is in
-flight at the completion, the tag is held until that frame ends.
+flight at the completion, the tag is held until that frame ends. A port's command IU is committed, and
+its ABTS taken, only after every write-data frame that the port received before it has been looked up,
+so a frame is never checked against a command or an abort that came after it.
 
-A command whose port's link is down when it would be committed is dropped without a tag or a response.
+A command IU or an ABTS that is in its port's staging register, from its first beat until it is
+committed or taken, in a cycle in which the port's link is down came before the port's reset. It is
+dropped without a tag, a response or a reply, and so is a command whose port's link is down when it
+would be committed.
 The host reuses an S_ID and OX_ID pair only after the exchange's response, a BA_ACC for the exchange or a
 link reset, and sends write data only after a transfer-ready.
 
@@ -678,7 +688,8 @@ Exchange abort
 
 A host aborts an exchange with an ABTS, which names the exchange by S_ID, OX_ID and RX_ID. The top
 answers every abort beat with ``cmd_error`` 0 with one reply on the port that received it, unless the
-port counts as down when the reply is queued, or ``rst_core_n`` is asserted first. The reply is a BA_ACC
+port counts as down at any time from the top taking the beat until the reply is queued, or
+``rst_core_n`` is asserted first. The reply is a BA_ACC
 when the top holds the exchange as a write and has ended it, and a BA_RJT otherwise. It carries the
 ABTS's S_ID as D_ID and its OX_ID and RX_ID unchanged. An abort beat with ``cmd_error`` 1 is dropped
 without a reply, and the host's ABTS timer recovers. An abort makes no pointer-table update and has no
@@ -888,8 +899,11 @@ Each port has one queue of transmit requests, filled in the order in which commi
 requests, the response builder queues responses and aborts queue their replies. A reply therefore leaves
 after the transfer-ready of every command committed before its abort was decided. Responses, those of
 rejected commands included, enter the queue in the order in which their completion updates were
-granted, so response sequence numbers leave each port in increasing order. When a partition's ``sts_link_up`` falls, its queue is
-flushed at once, and while it is 0 every new request for that port is dropped. A port also counts as
+granted, so response sequence numbers leave each port in increasing order. Transfer-ready requests and
+replies reach the queue through a register of their port, which holds one request until the queue
+takes it. The next command IU of that port that needs the register waits, and the other ports go on. A
+request in the register is dropped when its port counts as down. When a partition's ``sts_link_up``
+falls, its queue is flushed at once, and while it is 0 every new request for that port is dropped. A port also counts as
 down until the top has orphaned every tag it held. A ``txr_`` beat offered to a partition whose link
 goes down may be withdrawn without a transfer, and the partition discards a request of which it took
 only the first beat.
