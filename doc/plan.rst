@@ -182,11 +182,16 @@ through two-flop synchronizers. On the core side the classifier parses the heade
 to the top on ``cmd_`` as five beats, and write data, stripped and realigned, on ``wrd_``.
 
 The top registers each partition interface in a slice at the partition's east edge, and the write-data
-streams of ports 0 and 3 pass one more slice on their way to the merge. The arbiter grants one command
-IU at a time, round robin, into a 512-bit staging register. A good IU is committed in one cycle: a tag
-is taken from the free list, the four submission-buffer macros and the two tracker macros are written,
-and the pointer table gets an arrival. The submission buffer is read in order to the back-end through a
-512-bit output register.
+streams of ports 0 and 3 pass one more slice on their way to the merge. Each port assembles its
+command IUs in a staging register of its own, beats 0 to 3 in flops and the last beat at the head of
+the port's slice, so the beats of the four ports are taken in parallel. The arbiter picks a whole IU or
+an ABTS round robin and commits it in the next cycle, and makes no pick in a commit cycle, so the top
+commits up to one IU every two cycles against one every 4.5 at line rate on all ports. A commit takes a
+tag from the free list, writes the four submission-buffer macros and the two tracker macros, and gives
+the pointer table an arrival. A write's transfer-ready request waits in a register of its port until
+that port's transmit queue takes it, so a slow port holds only its own commands. A port's last beat
+also waits while a write-data frame that the port received before it has not been looked up. The
+submission buffer is read in order to the back-end through a 512-bit output register.
 
 Completions enter the completion buffer. The response builder reads each one, reads the tracker, asks
 the pointer pipeline for a completion update, and queues a transfer request on the port's transmit
@@ -242,7 +247,7 @@ contention.
      - 2
    * - boundary register slice
      - 1
-   * - arbitration, staging
+   * - arbitration (pick)
      - 1
    * - entry write
      - 1
@@ -284,7 +289,7 @@ the clock trunks and the M4 to M6 transitions, the west macro column (MY), a cen
 13.4 um, the east macro column (R0) and a 5 um strip for the east port buffers. The macro pins face the
 channel. The west column holds submission-buffer macros 0 and 1 and the two tracker macros, and the
 east column holds submission-buffer macros 2 and 3 and the completion buffer, so each column is 252 um
-tall. The staging register and the 512-bit read register sit in the channel opposite the ``be_sq_``
+tall. The staging registers and the 512-bit read register sit in the channel opposite the ``be_sq_``
 pins, the merge opposite the ``dma_`` pins, and the completion path opposite the ``be_cq_`` pins.
 
 The macros block M1 to M4, and M5 and M7 run north to south, so signals cross a macro column on M6

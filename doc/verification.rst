@@ -168,10 +168,10 @@ below), since the sign-off command's bench takes at most twelve runs.
        of the 32 bytes offered, without the final complement. Exactly one closing word, and the next
        frame starts with ``sop`` and leaves whole
    * - ``+test=reset_rx`` (run after reset_port in the ``reset_port`` run)
-     - ``rst_p2_n`` for 160 ns, so that the tag sweep holds the last beat of a command on port 1 and
-       with it the arbiter. A command IU on port 0 is then open in its classifier when ``rst_p0_n`` is
-       pulsed for 160 ns. After the reset, port 0 sends three words without ``sop``, the last with
-       ``eop``, and then a command IU
+     - ``rst_p2_n`` for 160 ns, so that the tag sweep holds the commit of a command on port 1 and
+       keeps the command inputs closed. A command IU on port 0 is then open in its classifier when
+       ``rst_p0_n`` is pulsed for 160 ns. After the reset, port 0 sends three words without ``sop``, the
+       last with ``eop``, and then a command IU
      - The cut command is not committed. The later command and port 1's command complete. RX_FRAMES of
        port 0 rises by exactly one, CRC_ERRORS and RX_DROPS not at all
    * - ``+test=turns`` (run after tags in the ``tags`` run)
@@ -489,9 +489,9 @@ it while passing on the RTL.
        later. The specification bounds the flush only by the minimum reset length
    * - top
      - ``tqe_tag_list``, ``settling`` stuck at 0
-     - Free. A commit needs five accepted beats of one command IU, so two tags are never taken closer
-       than five core cycles apart and the search has always settled. After a core reset the
-       pointer-table clear holds every commit for 128 cycles
+     - Free. The arbiter makes no pick in a commit cycle, so two tags are never taken in consecutive
+       cycles and the search has always settled. After a core reset the pointer-table clear holds every
+       commit for 128 cycles
    * - top
      - ``u_tracker.u_length``, macro enable stuck at 1
      - Free. The macro's output is used only in the cycle after a read issue, when it holds that read in

@@ -12,8 +12,10 @@ module tqe_sq_buffer (
 );
 
   // Pointers carry a ninth bit, because every tag can hold an entry. A read
-  // is issued only into an empty output register, which at one entry per three
-  // cycles is well above the commit rate of one per five.
+  // is issued only into an empty output register and never in a commit
+  // cycle. One entry per three cycles is above the line-rate commit rate of
+  // one per 4.5, and commits come at most every other cycle, so a burst
+  // waits here.
   logic [8:0]   write_pointer;
   logic [8:0]   read_pointer;
   logic         pending;
