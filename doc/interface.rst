@@ -654,10 +654,10 @@ flight at the completion, the tag is held until that frame ends. A port's comman
 its ABTS taken, only after every write-data frame that the port received before it has been looked up,
 so a frame is never checked against a command or an abort that came after it.
 
-A command IU or an ABTS that is in its port's staging register, from its first beat until it is
-committed or taken, in a cycle in which the port's link is down came before the port's reset. It is
-dropped without a tag, a response or a reply, and so is a command whose port's link is down when it
-would be committed.
+A command IU or an ABTS is dropped without a tag, a response or a reply when its port's link is down
+in any cycle from the arrival of its first beat in the staging register until it is committed or taken,
+because it came before the port's reset. So is a command whose port's link is down when it would be
+committed.
 The host reuses an S_ID and OX_ID pair only after the exchange's response, a BA_ACC for the exchange or a
 link reset, and sends write data only after a transfer-ready.
 
