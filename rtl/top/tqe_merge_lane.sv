@@ -253,15 +253,19 @@ module tqe_merge_lane #(
     assign entry_error[index] = error;
   end
 
-  // held tags
+  // held tags: a frame whose lookup answered drop is only drained and holds none
+  logic [DEPTH-1:0] record_holds;
+
+  assign record_holds = record_valid & (~record_done | record_admit);
+
   always_comb begin
     free_hit = 1'b0;
     cpl_hit = 1'b0;
     abort_hit = 1'b0;
     for (int index = 0; index < DEPTH; index++) begin
-      free_hit = free_hit | (record_valid[index] & (record_tag[index] == free_tag));
-      cpl_hit = cpl_hit | (record_valid[index] & (record_tag[index] == cpl_tag));
-      abort_hit = abort_hit | (record_valid[index] & (record_tag[index] == abort_tag));
+      free_hit = free_hit | (record_holds[index] & (record_tag[index] == free_tag));
+      cpl_hit = cpl_hit | (record_holds[index] & (record_tag[index] == cpl_tag));
+      abort_hit = abort_hit | (record_holds[index] & (record_tag[index] == abort_tag));
     end
   end
 
