@@ -11,10 +11,17 @@ module tqe_cq_buffer (
 
   output logic [127:0] cq_data,
   output logic         cq_valid,
-  input  logic         cq_ready
+  input  logic         cq_ready,
+
+  // entries the response builder sets aside come back to the tail
+  input  logic [127:0] back_data,
+  input  logic         back_valid,
+  input  logic         back_new,
+  output logic         back_ready,
+  output logic         room
 );
 
-  // input register
+  // input register; the bits the builder uses as marks are cleared
   logic         accept;
   logic         input_valid;
   logic [127:0] input_data;
@@ -30,29 +37,45 @@ module tqe_cq_buffer (
   );
 
   always_ff @(posedge input_clk) begin
-    input_data <= be_cq_data;
+    input_data <= {be_cq_data[127:113], 9'd0, be_cq_data[103:0]};
   end
 
-  // the macro takes one access a cycle and a write always wins
+  // The macro takes one access a cycle: the input register first, then an
+  // entry coming back, then a read. Held counts every entry in the macro,
+  // the input register, the read and the output register, so an entry taken
+  // from the head always finds its place again. The back-end may fill all
+  // 256, one completion per tag, and a reject to be set aside takes one as
+  // soon as it waits for its write.
   logic [7:0]   write_pointer;
   logic [7:0]   read_pointer;
   logic [8:0]   stored;
   logic [8:0]   stored_next;
+  logic [8:0]   held;
+  logic [8:0]   held_next;
+  logic [8:0]   held_ahead;
   logic         write;
+  logic         returned;
+  logic         consumed;
   logic         read;
   logic         read_pending;
   logic [127:0] read_data;
 
-  assign write = input_valid;
-  assign read = ~input_valid & (stored != 9'd0) & ~read_pending & (~cq_valid | cq_ready);
+  assign back_ready = back_valid & ~input_valid;
+  assign write = input_valid | back_valid;
+  assign read = ~write & (stored != 9'd0) & ~read_pending & (~cq_valid | cq_ready);
   assign stored_next = stored + {8'd0, write} - {8'd0, read};
+  assign returned = back_ready & ~back_new;
+  assign consumed = cq_valid & cq_ready & ~returned;
+  assign held_next = held + {8'd0, accept} + {8'd0, back_ready & back_new} - {8'd0, consumed};
+  assign held_ahead = held_next + {8'd0, back_valid & back_new & ~back_ready};
+  assign room = held < 9'd254;
 
   tqe_sram_256x128 u_entries (
     .clk        (clk),
     .enable     (write | read),
     .write      (write),
     .address    (write ? write_pointer : read_pointer),
-    .write_data (input_data),
+    .write_data (input_valid ? input_data : back_data),
     .read_data  (read_data)
   );
 
@@ -63,17 +86,18 @@ module tqe_cq_buffer (
       write_pointer <= 8'd0;
       read_pointer <= 8'd0;
       stored <= 9'd0;
+      held <= 9'd0;
       read_pending <= 1'b0;
       cq_valid <= 1'b0;
     end else begin
       input_valid <= accept;
-      // room for the entry in the input register and one more behind it
-      be_cq_ready <= ~ptr_init_busy & (stored_next + {8'd0, accept} < 9'd255);
+      be_cq_ready <= ~ptr_init_busy & (held_ahead < 9'd256);
       if (write)
         write_pointer <= write_pointer + 8'd1;
       if (read)
         read_pointer <= read_pointer + 8'd1;
       stored <= stored_next;
+      held <= held_next;
       read_pending <= read;
       if (read_pending)
         cq_valid <= 1'b1;

@@ -7,6 +7,14 @@ module tqe_rsp_builder (
   input  logic         cq_valid,
   output logic         cq_ready,
 
+  output logic [127:0] back_data,
+  output logic         back_valid,
+  output logic         back_new,
+  input  logic         back_ready,
+  input  logic         cq_room,
+
+  input  logic [3:0]   port_open,
+
   output logic         trk_req_valid,
   input  logic         trk_req_ready,
   output logic [7:0]   trk_req_tag,
@@ -58,6 +66,9 @@ module tqe_rsp_builder (
   output logic         rsp_phase,
   output logic [14:0]  rsp_status,
 
+  input  logic [3:0]   txr_room,
+  output logic [3:0]   txr_reserve,
+
   output logic         free_valid,
   input  logic         free_ready,
   output logic [7:0]   free_tag,
@@ -66,6 +77,7 @@ module tqe_rsp_builder (
   input  logic         cpl_clear,
 
   input  logic [7:0]   abts_tag,
+  input  logic [1:0]   abts_port,
   output logic         abts_hold,
 
   output logic         cnt_stray
@@ -73,6 +85,53 @@ module tqe_rsp_builder (
 
   localparam logic [14:0] STATUS_DATA_TRANSFER_ERROR = 15'h0004;
   localparam logic [14:0] STATUS_COMMAND_INTERRUPTED = 15'h0021;
+
+  // Entries that come back from this builder are marked in the bits the
+  // back-end's completion leaves unused (the buffer clears them on entry).
+  // A completion set aside carries its final status, bit 112 and its place
+  // in its port's order in bits 111 to 104. A reject set aside carries bit
+  // 104 and its fields in the low bits.
+  logic       head_fresh;
+  logic       head_returned;
+  logic       head_reject;
+  logic [7:0] head_seq;
+  logic [1:0] head_port;
+  logic [2:0] head_life;
+
+  assign head_fresh = ~cq_data[112] & ~cq_data[104];
+  assign head_returned = cq_data[112];
+  assign head_reject = ~cq_data[112] & cq_data[104];
+  assign head_seq = head_reject ? cq_data[72:65] : cq_data[111:104];
+  assign head_life = cq_data[75:73];
+
+  // order of the entries set aside, per port
+  logic [7:0] next_defer [4];
+  logic [7:0] next_serve [4];
+  logic [8:0] pending [4];
+  logic [8:0] stale [4];
+  logic [2:0] life [4];
+  logic [3:0] open_was;
+  logic       stale_any;
+  logic       seq_match;
+
+  always_comb begin
+    stale_any = 1'b0;
+    seq_match = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      stale_any = stale_any | (stale[port] != 9'd0);
+      seq_match = seq_match | ((pending[port] != 9'd0) & port_open[port] & txr_room[port] & (cq_data[111:104] == next_serve[port]));
+    end
+  end
+
+  // response stage state
+  typedef enum logic [1:0] {
+    RESPONSE_EMPTY,
+    RESPONSE_POINTER,
+    RESPONSE_WAIT,
+    RESPONSE_EMIT
+  } response_state_t;
+
+  response_state_t response_state;
 
   // lookup: the completion at the buffer head and its tracker row
   typedef enum logic [1:0] {
@@ -83,6 +142,8 @@ module tqe_rsp_builder (
 
   lookup_state_t lookup_state;
   logic          drained;
+  logic          read_wanted;
+  logic          lookup_down;
   logic          tracker_in_use;
   logic          tracker_failed;
   logic          tracker_orphan;
@@ -94,12 +155,22 @@ module tqe_rsp_builder (
   logic [15:0]   tracker_cid;
   logic [31:0]   tracker_length;
   logic          tracker_clk;
+  logic          stash_valid;
+  logic          stash_reject;
+  logic          head_stashed;
+  logic          reject_stashed;
 
-  // The tracker row is read only once no port forwards a data frame of the
-  // completion's tag, so that an error at the frame's end is in the row. The
-  // check is registered, and taken again for every new completion.
+  assign head_stashed = stash_valid & ~stash_reject;
+  assign reject_stashed = stash_valid & stash_reject;
+
+  // A new completion's row is read only once no port forwards a data frame
+  // of its tag, so that an error at the frame's end is in the row. The check
+  // is registered, and taken again for every new completion. A completion
+  // that comes back is read again only when it may be sent now, or while a
+  // port still has entries from before its reset.
   assign cpl_tag = cq_data[103:96];
-  assign trk_req_valid = (lookup_state == LOOKUP_IDLE) & cq_valid & drained;
+  assign read_wanted = head_fresh ? drained : head_returned & (seq_match | stale_any);
+  assign trk_req_valid = (lookup_state == LOOKUP_IDLE) & cq_valid & ~head_stashed & read_wanted;
   assign trk_req_tag = cq_data[103:96];
 
   tqe_clock_gate u_tracker_gate (
@@ -128,27 +199,86 @@ module tqe_rsp_builder (
   logic        completion_forced;
 
   assign backend_status = cq_data[127:113];
-  assign completion_status = (tracker_failed & (backend_status == 15'd0)) ? STATUS_DATA_TRANSFER_ERROR : backend_status;
+  assign completion_status = head_returned ? backend_status
+                           : (tracker_failed & (backend_status == 15'd0)) ? STATUS_DATA_TRANSFER_ERROR : backend_status;
   assign completion_forced = (completion_status != 15'd0)
                            | (cq_data[63:0] != 64'd0)
                            | tracker_ext
                            | (cq_data[95:64] != tracker_length);
 
-  // response stage
-  typedef enum logic [1:0] {
-    RESPONSE_EMPTY,
-    RESPONSE_POINTER,
-    RESPONSE_WAIT,
-    RESPONSE_EMIT
-  } response_state_t;
+  // what becomes of the entry at the head
+  logic head_looked;
+  logic head_direct;
+  logic stray;
+  logic completion_down;
+  logic completion_drop;
+  logic completion_live;
+  logic completion_serve;
+  logic completion_defer;
+  logic completion_rotate;
+  logic ring_down;
+  logic ring_serve;
+  logic ring_rotate;
+  logic head_skip;
+  logic head_stage;
+  logic head_stash;
+  logic head_offer;
+  logic stage_free;
 
-  response_state_t response_state;
-  logic            stray;
-  logic            completion_offer;
-  logic            take_completion;
+  assign head_looked = lookup_state == LOOKUP_READY;
+  assign head_direct = (lookup_state == LOOKUP_IDLE) & cq_valid & (head_reject | (head_returned & ~read_wanted));
+  assign head_port = head_reject ? cq_data[64:63] : tracker_port;
+
+  assign stray = head_looked & ~tracker_in_use;
+  assign completion_down = tracker_orphan | lookup_down | ~port_open[tracker_port];
+  assign completion_drop = head_looked & tracker_in_use & completion_down;
+  assign completion_live = head_looked & tracker_in_use & ~completion_down;
+  assign completion_serve = completion_live & txr_room[tracker_port]
+                          & (head_fresh ? pending[tracker_port] == 9'd0
+                                        : (pending[tracker_port] != 9'd0) & (head_seq == next_serve[tracker_port]));
+  assign completion_defer = completion_live & head_fresh & ~completion_serve;
+  assign completion_rotate = completion_live & head_returned & ~completion_serve;
+
+  // a reject set aside before its port's last reset has another life count
+  // and lies outside the port's order window
+  logic [7:0] ring_distance;
+
+  assign ring_distance = head_seq - next_serve[head_port];
+  assign ring_down = head_direct & head_reject
+                   & ((head_life != life[head_port]) | ~port_open[head_port] | ({1'b0, ring_distance} >= pending[head_port]));
+  assign ring_serve = head_direct & head_reject & ~ring_down & txr_room[head_port]
+                    & (pending[head_port] != 9'd0) & (head_seq == next_serve[head_port]);
+  assign ring_rotate = head_direct & head_reject & ~ring_down & ~ring_serve;
+  assign head_skip = head_direct & head_returned;
+
+  assign stage_free = response_state == RESPONSE_EMPTY;
+  assign head_stage = completion_serve | completion_drop | ring_serve | ring_down;
+  assign head_stash = completion_defer | completion_rotate | ring_rotate | head_skip;
+  assign head_offer = ~head_stashed & (stray | (head_stage & stage_free) | (head_stash & ~stash_valid));
+
+  // what becomes of a new reject
+  logic reject_down_seen;
+  logic reject_down;
+  logic reject_serve;
+  logic reject_defer;
+  logic reject_offer;
+
+  assign reject_down = ~port_open[rej_port] | reject_down_seen;
+  assign reject_serve = ~reject_down & (pending[rej_port] == 9'd0) & txr_room[rej_port];
+  assign reject_defer = ~reject_down & ~reject_serve;
+  assign reject_offer = rej_valid & ~reject_stashed & (reject_defer ? ~stash_valid & cq_room : stage_free);
+
+  // response stage
+  logic            take_head;
   logic            take_reject;
   logic            prefer_reject;
+  logic            load_head;
+  logic            load_reject;
   logic            response_load;
+  logic            orphan_load;
+  logic            stash_load;
+  logic            reserve;
+  logic [1:0]      reserve_port;
   logic            response_orphan;
   logic            response_done;
   logic            free_pending;
@@ -157,28 +287,24 @@ module tqe_rsp_builder (
   logic            result_clk;
   logic            free_clk;
 
-  assign stray = (lookup_state == LOOKUP_READY) & ~tracker_in_use;
-  assign completion_offer = (lookup_state == LOOKUP_READY) & tracker_in_use;
+  // the head and a reject take turns when both can go
+  assign take_head = head_offer & ~(reject_offer & prefer_reject);
+  assign take_reject = reject_offer & ~(head_offer & ~prefer_reject);
 
-  // rejects and completions take turns when both wait
-  always_comb begin
-    take_completion = 1'b0;
-    take_reject = 1'b0;
-    if (response_state == RESPONSE_EMPTY) begin
-      if (completion_offer & rej_valid) begin
-        take_reject = prefer_reject;
-        take_completion = ~prefer_reject;
-      end else begin
-        take_reject = rej_valid;
-        take_completion = completion_offer;
-      end
-    end
-  end
+  assign load_head = take_head & head_stage;
+  assign load_reject = take_reject & ~reject_defer;
+  assign response_load = load_head | load_reject;
+  assign orphan_load = load_head ? completion_drop | ring_down : reject_down;
+  assign stash_load = (take_head & head_stash) | (take_reject & reject_defer);
 
-  assign response_load = take_completion | take_reject;
-  assign rej_ready = take_reject;
-  assign cq_ready = take_completion | stray;
-  assign cnt_stray = stray;
+  assign cq_ready = (take_head & (stray | head_stage)) | (head_stashed & back_ready);
+  assign rej_ready = load_reject | (reject_stashed & back_ready);
+  assign cnt_stray = take_head & stray;
+
+  // a transmit slot is reserved for every response that will be sent
+  assign reserve = (take_head & (completion_serve | ring_serve)) | (take_reject & reject_serve);
+  assign reserve_port = take_reject ? rej_port : head_port;
+  assign txr_reserve = reserve ? 4'(1) << reserve_port : 4'b0000;
 
   // a response leaves when the transmit queue takes it, and its tag is then
   // handed to the free register, so the next completion can start meanwhile
@@ -193,6 +319,7 @@ module tqe_rsp_builder (
       response_state <= RESPONSE_EMPTY;
       prefer_reject <= 1'b0;
       free_pending <= 1'b0;
+      stash_valid <= 1'b0;
     end else begin
       drained <= cq_valid & ~cq_ready & cpl_clear;
 
@@ -204,7 +331,7 @@ module tqe_rsp_builder (
           if (trk_rsp_valid)
             lookup_state <= LOOKUP_READY;
         default:
-          if (stray | take_completion)
+          if (cq_ready)
             lookup_state <= LOOKUP_IDLE;
       endcase
 
@@ -223,15 +350,103 @@ module tqe_rsp_builder (
             response_state <= RESPONSE_EMPTY;
       endcase
 
-      if (completion_offer & rej_valid & (response_state == RESPONSE_EMPTY))
+      if (head_offer & reject_offer)
         prefer_reject <= ~prefer_reject;
 
       if (response_done & ~rsp_reject)
         free_pending <= 1'b1;
       else if (free_ready)
         free_pending <= 1'b0;
+
+      if (stash_load)
+        stash_valid <= 1'b1;
+      else if (back_ready)
+        stash_valid <= 1'b0;
     end
   end
+
+  // A row, reject or response of a port is dropped once the port has been
+  // down in any cycle while it is held here, even if the port is up again.
+  always_ff @(posedge clk) begin
+    if (trk_rsp_valid)
+      lookup_down <= 1'b0;
+    else if (head_looked & ~port_open[tracker_port])
+      lookup_down <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reject_down_seen <= 1'b0;
+    else if (rej_ready)
+      reject_down_seen <= 1'b0;
+    else if (rej_valid & ~port_open[rej_port])
+      reject_down_seen <= 1'b1;
+  end
+
+  // order bookkeeping; a port that goes down turns its entries stale
+  logic [3:0] defer_port;
+  logic [3:0] serve_port;
+  logic [3:0] drop_port;
+  logic [1:0] defer_select;
+
+  assign defer_select = take_reject ? rej_port : tracker_port;
+  assign defer_port = ((take_head & completion_defer) | (take_reject & reject_defer)) ? 4'(1) << defer_select : 4'b0000;
+  assign serve_port = (take_head & ((completion_serve & head_returned) | ring_serve)) ? 4'(1) << head_port : 4'b0000;
+  assign drop_port = (take_head & ((completion_drop & head_returned) | ring_down)) ? 4'(1) << head_port : 4'b0000;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_was <= 4'b0000;
+      for (int port = 0; port < 4; port++) begin
+        life[port] <= 3'd0;
+        next_defer[port] <= 8'd0;
+        next_serve[port] <= 8'd0;
+        pending[port] <= 9'd0;
+        stale[port] <= 9'd0;
+      end
+    end else begin
+      open_was <= port_open;
+      for (int port = 0; port < 4; port++) begin
+        life[port] <= life[port] + {2'd0, open_was[port] & ~port_open[port]};
+        if (~port_open[port]) begin
+          pending[port] <= 9'd0;
+          stale[port] <= stale[port] + pending[port] - 9'(drop_port[port]);
+          next_serve[port] <= next_defer[port];
+        end else begin
+          pending[port] <= pending[port] + 9'(defer_port[port]) - 9'(serve_port[port]);
+          if (stale[port] != 9'd0)
+            stale[port] <= stale[port] - 9'(drop_port[port]);
+          next_defer[port] <= next_defer[port] + 8'(defer_port[port]);
+          next_serve[port] <= next_serve[port] + 8'(serve_port[port]);
+        end
+      end
+    end
+  end
+
+  // entry written back to the buffer
+  logic        stash_clk;
+  logic [23:0] stash_top;
+  logic [7:0]  stash_seq;
+  logic [2:0]  stash_life;
+
+  tqe_clock_gate u_stash_gate (
+    .clk     (clk),
+    .enable  (stash_load),
+    .scan_en (scan_en),
+    .gclk    (stash_clk)
+  );
+
+  always_ff @(posedge stash_clk) begin
+    stash_reject <= take_reject;
+    stash_top <= completion_defer ? {completion_status, 1'b1, next_defer[tracker_port]} : cq_data[127:104];
+    stash_seq <= next_defer[rej_port];
+    stash_life <= life[rej_port];
+  end
+
+  assign back_valid = stash_valid;
+  assign back_new = stash_reject;
+  assign back_data = stash_reject ? {23'd0, 1'b1, 28'd0, stash_life, stash_seq, rej_port, rej_cid, rej_queue, rej_oxid, rej_sid}
+                                  : {stash_top, cq_data[103:0]};
 
   // response fields
   logic [1:0]  response_port;
@@ -259,26 +474,33 @@ module tqe_rsp_builder (
   );
 
   always_ff @(posedge response_clk) begin
-    response_reject <= take_reject;
-    if (take_reject) begin
+    response_reject <= load_reject | head_reject;
+    if (load_reject) begin
       response_port <= rej_port;
       response_sid <= rej_sid;
       response_oxid <= rej_oxid;
       response_queue <= rej_queue;
       response_cid <= rej_cid;
-      response_orphan <= 1'b0;
-      response_forced <= 1'b1;
-      response_length <= 32'd0;
-      response_dw0 <= 32'd0;
-      response_dw1 <= 32'd0;
-      response_status <= STATUS_COMMAND_INTERRUPTED;
+    end else if (head_reject) begin
+      response_port <= cq_data[64:63];
+      response_sid <= cq_data[23:0];
+      response_oxid <= cq_data[39:24];
+      response_queue <= cq_data[46:40];
+      response_cid <= cq_data[62:47];
     end else begin
       response_port <= tracker_port;
       response_sid <= tracker_sid;
       response_oxid <= tracker_oxid;
       response_queue <= tracker_queue;
       response_cid <= tracker_cid;
-      response_orphan <= tracker_orphan;
+    end
+    if (load_reject | head_reject) begin
+      response_forced <= 1'b1;
+      response_length <= 32'd0;
+      response_dw0 <= 32'd0;
+      response_dw1 <= 32'd0;
+      response_status <= STATUS_COMMAND_INTERRUPTED;
+    end else begin
       response_forced <= completion_forced;
       response_length <= cq_data[95:64];
       response_dw0 <= cq_data[31:0];
@@ -286,6 +508,13 @@ module tqe_rsp_builder (
       response_status <= completion_status;
     end
     response_tag <= cq_data[103:96];
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_load)
+      response_orphan <= orphan_load;
+    else if (~stage_free & ~port_open[response_port])
+      response_orphan <= 1'b1;
   end
 
   tqe_clock_gate u_result_gate (
@@ -339,20 +568,24 @@ module tqe_rsp_builder (
   // The tracker holds an abort lookup back while this builder holds its tag,
   // from the tracker request for the completion until the tag is freed, so
   // that a response read first has been queued and its tag freed when the
-  // abort reads. Registered, hence the request is counted as well.
+  // abort reads. Registered, hence the request is counted as well. The tags
+  // set aside are not known one by one, so every abort of a port with
+  // entries set aside waits.
   logic lookup_hold;
   logic response_hold;
   logic free_hold;
+  logic aside_hold;
 
   assign lookup_hold = ((lookup_state != LOOKUP_IDLE) | trk_req_valid) & (cq_data[103:96] == abts_tag);
   assign response_hold = (response_state != RESPONSE_EMPTY) & ~response_reject & (response_tag == abts_tag);
   assign free_hold = free_pending & (free_tag == abts_tag);
+  assign aside_hold = pending[abts_port] != 9'd0;
 
   always_ff @(posedge clk) begin
     if (rst)
       abts_hold <= 1'b0;
     else
-      abts_hold <= lookup_hold | response_hold | free_hold;
+      abts_hold <= lookup_hold | response_hold | free_hold | aside_hold;
   end
 
 endmodule

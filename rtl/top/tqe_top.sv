@@ -733,6 +733,11 @@ module tqe_top (
   logic [127:0] cq_data;
   logic         cq_valid;
   logic         cq_ready;
+  logic [127:0] cq_back_data;
+  logic         cq_back_valid;
+  logic         cq_back_new;
+  logic         cq_back_ready;
+  logic         cq_room;
 
   tqe_cq_buffer u_cq_buffer (
     .clk           (clk_core),
@@ -744,7 +749,12 @@ module tqe_top (
     .be_cq_ready   (be_cq_ready),
     .cq_data       (cq_data),
     .cq_valid      (cq_valid),
-    .cq_ready      (cq_ready)
+    .cq_ready      (cq_ready),
+    .back_data     (cq_back_data),
+    .back_valid    (cq_back_valid),
+    .back_new      (cq_back_new),
+    .back_ready    (cq_back_ready),
+    .room          (cq_room)
   );
 
   logic        rsp_valid;
@@ -764,6 +774,8 @@ module tqe_top (
   logic [15:0] rsp_cid;
   logic        rsp_phase;
   logic [14:0] rsp_status;
+  logic [3:0]  txr_room;
+  logic [3:0]  txr_reserve;
 
   tqe_rsp_builder u_rsp_builder (
     .clk              (clk_core),
@@ -772,6 +784,12 @@ module tqe_top (
     .cq_data          (cq_data),
     .cq_valid         (cq_valid),
     .cq_ready         (cq_ready),
+    .back_data        (cq_back_data),
+    .back_valid       (cq_back_valid),
+    .back_new         (cq_back_new),
+    .back_ready       (cq_back_ready),
+    .cq_room          (cq_room),
+    .port_open        (port_open),
     .trk_req_valid    (trk_req_valid),
     .trk_req_ready    (trk_req_ready),
     .trk_req_tag      (trk_req_tag),
@@ -819,12 +837,15 @@ module tqe_top (
     .rsp_cid          (rsp_cid),
     .rsp_phase        (rsp_phase),
     .rsp_status       (rsp_status),
+    .txr_room         (txr_room),
+    .txr_reserve      (txr_reserve),
     .free_valid       (free_valid),
     .free_ready       (free_ready),
     .free_tag         (free_tag),
     .cpl_tag          (cpl_tag),
     .cpl_clear        (cpl_clear),
     .abts_tag         (abts_tag),
+    .abts_port        (abts_port),
     .abts_hold        (abts_hold),
     .cnt_stray        (cnt_stray)
   );
@@ -861,6 +882,8 @@ module tqe_top (
       .xrdy_tag     (xrdy_tag),
       .xrdy_length  (xrdy_length),
       .xrdy_reply   (xrdy_reply),
+      .rsp_reserve  (txr_reserve[port]),
+      .rsp_room     (txr_room[port]),
       .rsp_valid    (queue_rsp_valid[port]),
       .rsp_ready    (queue_rsp_ready[port]),
       .rsp_sid      (rsp_sid),

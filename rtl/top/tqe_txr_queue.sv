@@ -16,6 +16,8 @@ module tqe_txr_queue #(
   input  logic [31:0]  xrdy_length,
   input  logic         xrdy_reply,
 
+  input  logic         rsp_reserve,
+  output logic         rsp_room,
   input  logic         rsp_valid,
   output logic         rsp_ready,
   input  logic [23:0]  rsp_sid,
@@ -64,19 +66,33 @@ module tqe_txr_queue #(
   logic [HEADER_BITS-1:0]   header_in;
   logic [RESPONSE_BITS-1:0] response_in;
 
-  // a transfer-ready goes first when both come in one cycle, so commits
-  // never wait on responses
-  assign xrdy_ready = header_count != DEPTH[INDEX_BITS:0];
-  assign rsp_ready = (header_count != DEPTH[INDEX_BITS:0]) & (response_count != RESPONSE_DEPTH[RESPONSE_INDEX_BITS:0]) & ~xrdy_valid;
+  // The response builder reserves a header and a response entry before it
+  // asks for the completion update, and sends only what it has reserved, so
+  // it never waits on a full queue. A transfer-ready goes first when both
+  // come in one cycle, and never takes the reserved header.
+  logic reserved;
+
+  assign rsp_room = link_up & ~reserved & (header_count != DEPTH[INDEX_BITS:0]) & (response_count != RESPONSE_DEPTH[RESPONSE_INDEX_BITS:0]);
+  assign xrdy_ready = (header_count + {{INDEX_BITS{1'b0}}, reserved}) < DEPTH[INDEX_BITS:0];
   assign xrdy_take = xrdy_valid & xrdy_ready;
+  assign rsp_ready = reserved & ~xrdy_take;
   assign rsp_take = rsp_valid & rsp_ready;
   assign push = xrdy_take | rsp_take;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reserved <= 1'b0;
+    else if (~link_up | rsp_take)
+      reserved <= 1'b0;
+    else if (rsp_reserve)
+      reserved <= 1'b1;
+  end
 
   // header: sid, oxid, tag, reject, kind, extended, length
   // An abort reply is an entry of kind 0 with the extended bit. Its length
   // field holds the refusal flag in bit 9, the high byte of its RX_ID in bits
   // 8 to 1 and the BA_RJT flag in bit 0, and goes out as zero.
-  assign header_in = xrdy_valid ? {xrdy_sid, xrdy_oxid, xrdy_tag, 1'b0, 1'b0, xrdy_reply, xrdy_length}
+  assign header_in = xrdy_take ? {xrdy_sid, xrdy_oxid, xrdy_tag, 1'b0, 1'b0, xrdy_reply, xrdy_length}
                                 : {rsp_sid, rsp_oxid, rsp_tag, rsp_reject, 1'b1, rsp_extended, rsp_length};
   assign response_in = {rsp_rsn, rsp_status, rsp_phase, rsp_cid, rsp_queue, rsp_head, rsp_dw1, rsp_dw0};
 
