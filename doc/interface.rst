@@ -666,6 +666,9 @@ status is the back-end's, except that a failed tag with a back-end status of 0 g
 - the transferred length differs from the command's data length,
 - after the head update the submission queue holds at least ``size - floor(size/10)`` entries.
 
+A completion set aside for a full transmit queue (see Transmit request order) keeps the status decided
+at its first read. Its row is read again when it is taken up, and its head update is made then.
+
 A port forwards a data frame from the cycle in which its first beat enters the top's merge until its
 last beat is taken on ``dma_``. The tag is freed after the response is queued, once no port is
 forwarding a data frame of the tag and the tag's abort closing beat, if it has one, has been taken on
@@ -757,7 +760,8 @@ read at a time, so an abort falls either before or after each of them.
   exchange and replies BA_RJT. That BA_RJT leaves the port after the response. A host that aborts an
   exchange while its response is on the way therefore receives either a BA_ACC and no response, or the
   response followed by a BA_RJT, and must accept both. A response that has been queued is never
-  withdrawn.
+  withdrawn. An abort also waits while the response builder has completions or rejects of the abort's
+  port set aside for a full transmit queue.
 - Between an abort and the sweep of its port, the first to read the tag orphans it, and a write gets
   exactly one abort closing beat.
 - Aborts and the sweep share one path for abort closing beats. An abort that orphans a write waits
@@ -888,11 +892,18 @@ Each port has one queue of transmit requests, filled in the order in which commi
 requests, the response builder queues responses and aborts queue their replies. A reply therefore leaves
 after the transfer-ready of every command committed before its abort was decided. Responses, those of
 rejected commands included, enter the queue in the order in which their completion updates were
-granted, so response sequence numbers leave each port in increasing order. When a partition's ``sts_link_up`` falls, its queue is
-flushed at once, and while it is 0 every new request for that port is dropped. A port also counts as
-down until the top has orphaned every tag it held. A ``txr_`` beat offered to a partition whose link
-goes down may be withdrawn without a transfer, and the partition discards a request of which it took
-only the first beat.
+granted, so response sequence numbers leave each port in increasing order. The response builder asks
+for the completion update of a response that it will send only when the port's queue has room for it,
+and reserves that room. A completion or reject whose port's queue is full, or whose port already has one
+set aside, is set aside at the tail of the completion buffer, so the responses of other ports pass it. A
+port's responses keep the order in which their completions and rejects reached the response builder.
+
+When a partition's ``sts_link_up`` falls, its queue is flushed at once, and while it is 0 every new
+request for that port is dropped. A port also counts as down until the top has orphaned every tag it
+held. The response of a completion or reject that the top holds for a port is dropped if the port counts
+as down in any cycle while it is held, even when the port is up again before the response would be
+queued. A ``txr_`` beat offered to a partition whose link goes down may be withdrawn without a transfer,
+and the partition discards a request of which it took only the first beat.
 
 Registers
 ---------
@@ -1018,3 +1029,9 @@ Each MAC stream can carry a word in every ``clk_pN`` cycle, and the 64GFC line r
 With the DMA engine and back-end always ready, every port keeps its ``mac_rx_ready`` high at line rate
 on all four ports at once, at every accepted ``PORT_FIFO_DEPTH`` from 6 to 12. A command IU's last word
 at a MAC pin gives ``be_sq_valid`` within 20 core cycles without contention.
+
+A port whose MAC takes no transmit words holds only its own responses, which wait in the completion
+buffer with the back-end's completions. Each of its rejected commands takes one of the buffer's 256
+entries until its response is sent. Once every entry is taken, which needs every tag in use, the
+back-end's completions and the rejects that must be set aside wait, and the commands of every port wait
+with them until that port's MAC takes words again or its link goes down.

@@ -188,9 +188,11 @@ is taken from the free list, the four submission-buffer macros and the two track
 and the pointer table gets an arrival. The submission buffer is read in order to the back-end through a
 512-bit output register.
 
-Completions enter the completion buffer. The response builder reads each one, reads the tracker, asks
-the pointer pipeline for a completion update, and queues a transfer request on the port's transmit
-queue. Each partition builds the frame, passes it through its transmit FIFO and appends the CRC.
+Completions enter the completion buffer. The response builder reads each one, reads the tracker,
+reserves a place in the port's transmit queue, asks the pointer pipeline for a completion update, and
+queues the response there. A completion or reject that finds its port's queue full is written back to
+the tail of the completion buffer with its place in the port's order, and is taken up when it comes
+round again. Each partition builds the frame, passes it through its transmit FIFO and appends the CRC.
 
 The merge packs each port's 128-bit words into a 256-bit beat register and arbitrates per beat among
 the ports that hold a full beat or the last beat of a frame. At the MACs' peak the four ports offer
