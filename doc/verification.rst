@@ -180,7 +180,9 @@ below), since the sign-off command's bench takes at most twelve runs.
        3 is rejected. Releasing ``p3_tx_ready`` lets the waiting completion and the reject meet the
        response builder in one cycle
      - The completion's response leaves port 3 before the reject's at the first and third meeting, and
-       after it at the second and fourth
+       after it at the second and fourth. The response builder now sets aside the completions and the
+       reject of a full transmit queue in the order they arrive, so they no longer meet, the completion
+       leaves first every time, and the second and fourth meetings fail
    * - ``+test=abort_queued``
      - A write and a read committed on one port with ``be_sq_ready`` held low, then an ABTS for the
        write and for the read, by RX_ID 0xFFFF and by its tag
