@@ -191,8 +191,7 @@ same commands and options outside it.
 Decisions
 ---------
 
-The models rest on these rules. Those marked as missing are not stated in the interface specification
-at the time of writing and must be added to it.
+The models rest on these rules.
 
 #. A host reuses an S_ID and OX_ID pair only after it has the exchange's response or after the link
    drops, sends write data only after a transfer-ready, and treats a port reset as a link drop that
@@ -205,7 +204,7 @@ at the time of writing and must be added to it.
    the write's later frames, because the tag is free or belongs to another exchange.
 #. A command IU that is already in the top's staging register when its port's reset starts is dropped
    without a tag or a response, or is committed as failed and orphaned. Otherwise its transfer-ready
-   reaches the host after the link returns. (missing)
+   reaches the host after the link returns.
 #. Every transmit request that was queued for a port before its reset is dropped, however long the
    reset is. The whole queue is flushed when ``sts_link_up`` falls, since a queue that drained only
    while the link is down could hold more requests than the minimum reset length drains (144 core
