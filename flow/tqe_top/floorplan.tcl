@@ -91,11 +91,14 @@ foreach inst $partitions {
 }
 
 # The channels between partitions carry the wires that leave the partitions' east edges near their
-# corners; top cells placed there crowded M2, M4 and M6 at global route, so the channels get no rows.
+# corners; top cells placed there crowded M2, M4 and M6 at global route, so the channels get no rows,
+# from the west edge of the core on. Cells that the placer had set at a channel's west end (183 in
+# T20) had nets to the strips east and north, which ran through the channel and up the west margin and
+# overflowed both at global route (T20, T21).
 foreach lower [lrange $partitions 0 end-1] upper [lrange $partitions 1 end] {
   set low_box [$lower getBBox]
   set high_box [$upper getBBox]
-  cut_rows [expr {double([$low_box xMin]) / $dbu}] [expr {double([$low_box yMax]) / $dbu}] \
+  cut_rows 0 [expr {double([$low_box yMax]) / $dbu}] \
     [expr {double([$low_box xMax]) / $dbu + $macro_halo}] [expr {double([$high_box yMin]) / $dbu}]
 }
 
