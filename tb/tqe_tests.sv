@@ -1550,9 +1550,15 @@ module tqe_tests;
     tqe_tb.u_reg.check(REG_TAGS_IN_USE);
   endtask
 
-  // a reject and a completion waiting together for the response builder take turns, the completion
-  // first after reset
+  // a reject and a completion reach the response builder in turn or together
   task automatic turns();
+    turns_stalled();
+    turns_meeting();
+  endtask
+
+  // port 3's completion set aside behind its full transmit queue, then a reject of port 3: the
+  // completion reached the response builder first and leaves first
+  task automatic turns_stalled();
     tqe_command backlog[$];
     tqe_command fillers[$];
     tqe_command command;
@@ -1565,9 +1571,8 @@ module tqe_tests;
     tqe_tb.configure_queue(2, 0, 0);
     cycles(300);
     model.reject_race = 1;
-    for (int meeting = 0; meeting < 4; meeting++) begin
-      // port 3's transmit path fills until the builder holds a response and the completions behind it wait
-      // in the completion buffer, each still holding its tag
+    for (int round = 0; round < 2; round++) begin
+      // the builder holds a response of port 3 and the completions behind it wait, each with its tag
       model.tx_ready_percent[3] = 0;
       backlog.delete();
       for (int index = 0; index < 16; index++) begin
@@ -1586,10 +1591,10 @@ module tqe_tests;
         model.fail($sformatf("port 3 transmit backlog left %0d tags in use", held));
         return;
       end
-      // the oldest tag held is the builder's response, the next one the completion that waits
+      // the oldest tag held is the builder's response, the next one a completion set aside
       completion = backlog[17 - held];
 
-      // every other tag in use, then a command that is rejected
+      // every other tag in use, then a command of port 3 that is rejected
       fillers.delete();
       for (int index = 0; index < 256 - held; index++) begin
         command = tqe_tb.u_host.read_command(index % 3, 1, 512);
@@ -1606,20 +1611,134 @@ module tqe_tests;
         cycles(1);
       cycles(100);
 
-      // both wait; the builder frees and meets them in one cycle
       model.tx_ready_percent[3] = 100;
       wait_responded(completion);
       wait_responded(rejected);
       if (!rejected.rejected)
         model.fail($sformatf("%s: not rejected with every tag in use", rejected.describe()));
-      if ((meeting % 2 == 0) != (completion.responded_time < rejected.responded_time))
-        model.fail($sformatf("meeting %0d of a reject and a completion: %s first, expected the %s", meeting,
-                             completion.responded_time < rejected.responded_time ? "completion" : "reject",
-                             meeting % 2 == 0 ? "completion" : "reject"));
+      if (rejected.responded_time < completion.responded_time)
+        model.fail($sformatf("round %0d on a stalled port: the reject left before the completion set aside ahead of it",
+                             round));
       foreach (fillers[index])
         fillers[index].cpl_hold = 0;
       quiet();
     end
+    model.reject_race = 0;
+    tqe_tb.u_reg.check(REG_TAGS_IN_USE);
+    tqe_tb.u_reg.check(REG_REJECTS);
+  endtask
+
+  // outcomes of one meeting trial
+  localparam int TRIAL_COMMITTED = 0;
+  localparam int TRIAL_COMPLETION = 1;
+  localparam int TRIAL_REJECT = 2;
+
+  // With every tag in use, a held command of port 0 is completed a number of core cycles after the first
+  // word of a further command of port 0. Port 0's clock keeps one phase to the core clock, so the same
+  // offset gives the same cycles every time.
+  task automatic meeting_trial(ref tqe_command victims[$], input int offset, output int outcome);
+    tqe_command victim;
+    tqe_command command;
+    victim = victims.pop_front();
+    command = tqe_tb.u_host.read_command(0, 2, 512);
+    command.cpl_hold = 1;
+    command.cpl_delay = 0;
+    tqe_tb.u_host.issue(command);
+    while (tqe_tb.u_rx0.item == null || tqe_tb.u_rx0.item.command != command)
+      cycles(1);
+    cycles(offset);
+    victim.cpl_hold = 0;
+    wait_responded(victim);
+    wait_committed(command);
+    if (command.committed) begin
+      victims.push_back(command);
+      outcome = TRIAL_COMMITTED;
+      return;
+    end
+    wait_responded(command);
+    outcome = victim.responded_time < command.responded_time ? TRIAL_COMPLETION : TRIAL_REJECT;
+
+    // the freed tag held again
+    command = tqe_tb.u_host.read_command(0, 1, 512);
+    command.cpl_hold = 1;
+    command.cpl_delay = 0;
+    tqe_tb.u_host.issue(command);
+    wait_committed(command);
+    if (!command.committed)
+      model.fail($sformatf("%s: not committed to the tag just freed", command.describe()));
+    victims.push_back(command);
+  endtask
+
+  // A reject and a completion of port 0 with room in its transmit queue, the completion released later
+  // at each step. The last step whose completion leaves first, before the reject leads, is where both
+  // reach the response builder in one cycle, so repeating it must give the reject and then the
+  // completion.
+  task automatic turns_meeting();
+    string outcome_name[3] = '{"committed", "completion first", "reject first"};
+    tqe_command victims[$];
+    tqe_command fillers[$];
+    tqe_command command;
+    int outcome[$];
+    int again;
+    int meeting;
+    string sweep;
+    prelude();
+    tqe_tb.configure_queue(1, 0, 8);
+    tqe_tb.configure_queue(2, 0, 0);
+    cycles(300);
+    model.reject_race = 1;
+
+    // every tag in use, 16 of them by port 0
+    for (int index = 0; index < 256; index++) begin
+      command = tqe_tb.u_host.read_command(index < 16 ? 0 : 1 + index % 3, 1, 512);
+      command.cpl_hold = 1;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      if (index < 16)
+        victims.push_back(command);
+      else
+        fillers.push_back(command);
+    end
+    foreach (victims[index])
+      wait_committed(victims[index]);
+    foreach (fillers[index])
+      wait_committed(fillers[index]);
+    tqe_tb.u_reg.check(REG_TAGS_IN_USE);
+
+    // sweep until the reject leads
+    sweep = "";
+    for (int offset = 0; offset < 64; offset++) begin
+      meeting_trial(victims, offset, again);
+      outcome.push_back(again);
+      sweep = {sweep, $sformatf(" %0d", again)};
+      if (again == TRIAL_REJECT)
+        break;
+    end
+    model.note($sformatf("meeting sweep from offset 0 (0 committed, 1 completion first, 2 reject first):%s", sweep));
+    meeting = outcome.size() - 2;
+    if (outcome[$] != TRIAL_REJECT || meeting < 0 || outcome[meeting] != TRIAL_COMPLETION) begin
+      model.fail($sformatf("no offset up to %0d at which the completion leaves first and the reject leads one cycle later",
+                           outcome.size() - 1));
+    end
+    else begin
+      // the same meeting twice more
+      meeting_trial(victims, meeting, again);
+      model.note($sformatf("offset %0d again: %s", meeting, outcome_name[again]));
+      if (again != TRIAL_REJECT)
+        model.fail($sformatf("second meeting at offset %0d: %s, expected the reject first", meeting,
+                             outcome_name[again]));
+      meeting_trial(victims, meeting, again);
+      model.note($sformatf("offset %0d again: %s", meeting, outcome_name[again]));
+      if (again != TRIAL_COMPLETION)
+        model.fail($sformatf("third meeting at offset %0d: %s, expected the completion first", meeting,
+                             outcome_name[again]));
+    end
+
+    foreach (victims[index])
+      victims[index].cpl_hold = 0;
+    foreach (fillers[index])
+      fillers[index].cpl_hold = 0;
+    quiet();
     model.reject_race = 0;
     tqe_tb.u_reg.check(REG_TAGS_IN_USE);
     tqe_tb.u_reg.check(REG_REJECTS);
