@@ -260,8 +260,9 @@ module tqe_tests;
     quiet();
   endtask
 
-  // 124-byte command IUs back to back on all four ports, reads and commands without data; 120 of them
-  // outlast the window on each port
+  // 124-byte command IUs back to back on all four ports, reads and commands without data. The window runs
+  // well past the point at which a response builder slower than the arrivals would use up the 256 tags,
+  // and the 400 IUs of each port outlast it.
   task automatic command_rate();
     tqe_command command;
     prelude();
@@ -272,7 +273,7 @@ module tqe_tests;
     model.backend_overlap = 1;
     model.backend_reorder = 1;
     cycles(300);
-    for (int index = 0; index < 120; index++)
+    for (int index = 0; index < 400; index++)
       for (int port = 0; port < PORT_COUNT; port++) begin
         if (index % 2 == 0)
           command = tqe_tb.u_host.read_command(port, model.rng.below(8), 4096);
@@ -281,7 +282,7 @@ module tqe_tests;
         command.cpl_delay = model.rng.range(5, 30);
         tqe_tb.u_host.issue(command);
       end
-    line_rate_window("commands", 1000);
+    line_rate_window("commands", 3200);
     quiet();
     model.backend_overlap = 0;
     model.backend_reorder = 0;
