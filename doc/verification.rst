@@ -217,14 +217,18 @@ below). A test that follows another in a run can also be selected alone by its o
      - The frames are dropped and counted. The command takes tag 0 while the dropped frames still pass
        through port 1
    * - ``+test=turns`` (run after tags in the ``tags`` run)
-     - Four times: port 3's transmit path is filled behind ``p3_tx_ready`` until the response builder
-       holds a response and further completions wait, every other tag is taken, and a command on port
-       3 is rejected. Releasing ``p3_tx_ready`` lets the waiting completion and the reject meet the
-       response builder in one cycle
-     - The completion's response leaves port 3 before the reject's at the first and third meeting, and
-       after it at the second and fourth. The response builder now sets aside the completions and the
-       reject of a full transmit queue in the order they arrive, so they no longer meet, the completion
-       leaves first every time, and the second and fourth meetings fail
+     - Stalled port, twice: port 3's transmit path is filled behind ``p3_tx_ready`` until the response
+       builder holds a response and a completion waits behind it, every other tag is taken, a command
+       on port 3 is rejected, and ``p3_tx_ready`` returns. Meeting, after a reset: every tag is held,
+       16 of them by port 0, and a held command of port 0 is completed 0, 1, 2 and more core cycles
+       after the first word of a further command of port 0 is offered, until the reject leaves
+       first. The last step whose completion left first is then run twice more
+     - Stalled port: the completion, which reached the response builder first, leaves before the
+       reject. Meeting: the sweep reaches a step at which the reject leaves first, the step before it
+       left the completion first, and its two repeats leave the reject first and then the completion
+       first. Port 0's clock keeps one phase to ``clk_core``, so a step repeats its cycles exactly,
+       and only a step at which both wait for the response builder in one cycle can change its order
+       when repeated
    * - ``+test=abort_queued``
      - A write and a read committed on one port with ``be_sq_ready`` held low, then an ABTS for the
        write and for the read, by RX_ID 0xFFFF and by its tag
@@ -307,8 +311,8 @@ starts after a full reset.
      - 8 KB writes, 4 KB reads and flushes, at most six open commands
      - 2,000 port cycles after 700 of warm-up
    * - commands
-     - 120 command IUs queued at once on all four ports
-     - 1,000 port cycles from the first word
+     - 400 command IUs queued at once on all four ports
+     - 3,200 port cycles from the first word
    * - small_writes
      - 30 writes whose transfer-readies have left, then 30 rounds of a read command IU and a write's
        2,140-byte data frame queued at once on all four ports
@@ -316,6 +320,16 @@ starts after a full reset.
 
 The queued words outlast the windows of the commands and small_writes phases. ``line_rate_pct`` is
 the lowest over the three phases.
+
+Every command IU of the commands phase takes a tag, a back-end completion and a response, and the
+back-end completes each entry 5 to 30 core cycles after taking it. A 124-byte IU is eight words, so
+each port offers one IU every 9 port cycles and the four ports together one every 4.5 core cycles. A
+response builder that takes one completion every 7.4 core cycles falls behind by 0.087 commands per
+core cycle and has used up the 256 tags after about 2,940 core cycles, that is 1,470 port cycles or
+650 IUs into the phase. From then on commands are rejected and ``mac_rx_ready`` falls. The window of
+3,200 port cycles is more than twice that, and the 400 IUs of each port take at least 3,590 port
+cycles. Over the 6,400 core cycles of the window, any builder slower than about one completion every
+5.5 core cycles uses up the tags and fails the phase.
 
 Latency is counted from the rising ``clk_pN`` edge that takes a command IU's last word to the
 ``clk_core`` edge that raises ``be_sq_valid`` for its entry, rounded up to whole core cycles.
@@ -414,6 +428,10 @@ Test plan
        completion first after reset
      - Commands and tags
      - turns
+   * - A completion set aside behind a full transmit queue and a later reject of its port: they leave
+       in the order in which they reached the response builder
+     - Transmit request order
+     - turns
    * - Register reset in mid access
      - Resets of one domain
      - reset_reg, reset_min
@@ -504,12 +522,13 @@ Test plan
 Results
 -------
 
-All runs were made with ``make sim`` and ``make sim-depth`` in the simulator (Verilator 5.046) on the
-current RTL. The twelve runs hold every test of the table above and together take about 32 s of the
-simulator, against 23 s for the same runs before the workload phases, the directed tests tx_stall,
-reset_held, data_order and drop_free and the full core-reset stepping of reset_min were added (both
-measured one after the other on one machine). Runs that fail wait out their time-outs and take
-longer.
+The twelve runs of the bench were made on the current RTL in the simulator (Verilator 5.046), built by
+``make sim-build`` and run with the plusargs of ``make sim-one``, at the partition's own FIFO depth of
+12. ``make sim-depth`` was not run on these sources. The twelve runs hold every test of the table above
+and together take 30.6 s of the simulator, against 28.3 s for the same runs with the commands phase at
+120 IUs and 1,000 window cycles and the turns case before its rework (both measured one after the other
+on one machine). Runs that fail wait out their time-outs and take longer, and the workload run takes
+4.7 s here against 1.9 s before.
 
 .. list-table::
    :header-rows: 1
@@ -517,35 +536,23 @@ longer.
    * - Run
      - Outcome
      - Figures and failing checks
-   * - workload at depth 6, 8 and 12
+   * - workload
      - fail
-     - ``line_rate_pct`` 75.2, 75.5 and 76.0. Mixed 100.0 at every depth, with 86.1 DMA beats per 100
-       core cycles. Commands 75.2, 75.5 and 76.0, with ``mac_rx_ready`` low in about 320 of the 1,000
-       window cycles of every port. Small writes 99.9, 99.9 and 100.0, with 22 and 11 stall cycles at
-       depths 6 and 8
+     - ``line_rate_pct`` 47.9. Mixed 100.0, with 86.1 DMA beats per 100 core cycles. Commands 47.9,
+       with ``mac_rx_ready`` low in 6,661 window cycles over the four ports, once the tags have run
+       out. Small writes 100.0. From the first reject on, the model also reports responses of the
+       wrong kind and reject responses it did not expect, because it decides a reject at the IU's
+       arrival
    * - latency (in the ``pointer`` run)
      - pass
-     - ``latency_cycles`` 11 or 12, depending on the random start state
-   * - responses, then tx_stall
-     - fail
-     - responses passes. tx_stall: none of the 24 commands of ports 0 to 2 has a response 1,500 core
-       cycles after it was sent, the first of them completed at the back-end
-   * - reset_reg, then reset_held
-     - fail
-     - reset_reg passes. reset_held: the transfer-ready and the response of the held command IU leave
-       after the port's reset in six of the eight rounds, and the held completion's response leaves
-       after the reset in both cases
-   * - errors, then data_order
-     - fail
-     - errors passes. data_order: the 32-byte frame leaves ``dma_`` as the new write's data, without
-       being counted in DATA_DROPS, behind fills of 80 to 128 bytes after an early completion and of
-       112 and 128 bytes after an ABTS
+     - ``latency_cycles`` 11
    * - tags, then turns, then drop_free
-     - fail
-     - tags and turns pass. drop_free: the command on port 0 is committed with tag 1 while tag 0 is
-       free
-   * - pointer, abort, reset_port (with reset_rx), reset_core (with tx_close), reset_min, random
-       (seeds 1 and 2)
+     - pass
+     - turns, meeting part: committed at offsets 0 to 6, completion first at 7 to 14 and reject first
+       at 15. Offset 14 run twice more gives the reject first and then the completion first
+   * - pointer, abort, reset_port (with reset_rx), reset_core (with tx_close), reset_reg (with
+       reset_held), reset_min, errors (with data_order), responses (with tx_stall), random (seeds 1
+       and 2)
      - pass
      -
 
@@ -577,12 +584,15 @@ it while passing on the RTL.
        open, and the word with ``eop`` is counted in RX_FRAMES, CRC_ERRORS and RX_DROPS
    * - top
      - ``tqe_rsp_builder``, ``prefer_reject`` stuck at 1
-     - Killed by turns, whose first meeting then sends the reject first
+     - Killed by turns. The reject then leads already at the offset where the two meet, so the last
+       step of the sweep whose completion leaves first is one where the completion arrives first, and
+       its repeat sends the completion first where the reject must lead
    * - top
      - ``tqe_rsp_builder``, the lookup always leaving its ready state
-     - Killed by turns. The waiting completion then drops out of its ready state and looks up the
-       tracker row again, so it is not ready when the response builder frees, and the reject goes
-       first
+     - Free. Applied by hand, every run gives the same outcome as on the RTL. A completion behind a
+       full transmit queue is set aside instead of waiting in the ready state, and a completion that
+       loses its turn at a meeting and looks up its row again still leaves after the reject, as it
+       should
    * - partition
      - ``u_rx_fifo``, ``wr_ready`` ignoring ``wr_rst``
      - Free. In the first ``clk_mac`` cycle of a MAC reset one word enters the receive FIFO, but the
@@ -612,6 +622,8 @@ it while passing on the RTL.
        ``rd_valid`` is held at 0, so a load changes only data that is never shown. The read side's own
        request state lasts only while its reset is asserted, and the reset blocks the load by itself
 
-The check was then run once more at both levels with the fifteen runs (``--only bench,mutants``). The
-bench passed at both levels, and the survivors were exactly the six mutants marked free above, two at
-the partition level and four at the top level.
+The check was then run once more at both levels with the fifteen runs (``--only bench,mutants``),
+with the turns case that expected the stalled port's completion and reject to meet. The bench passed
+at both levels, and the survivors were exactly the six mutants marked free above other than the lookup
+mutant, two at the partition level and four at the top level. That turns case killed the lookup mutant,
+and the sign-off's mutant check has not been run with the current one.
