@@ -6,6 +6,9 @@ module tqe_rsp_builder (
   input  logic [127:0] cq_data,
   input  logic         cq_valid,
   output logic         cq_ready,
+  input  logic [7:0]   cq_next_tag,
+  input  logic         cq_next_valid,
+  input  logic         cq_next_fresh,
 
   output logic [127:0] back_data,
   output logic         back_valid,
@@ -113,6 +116,7 @@ module tqe_rsp_builder (
   logic [3:0] open_was;
   logic       stale_any;
   logic       seq_match;
+  logic [3:0] busy;
 
   always_comb begin
     stale_any = 1'b0;
@@ -123,16 +127,6 @@ module tqe_rsp_builder (
     end
   end
 
-  // response stage state
-  typedef enum logic [1:0] {
-    RESPONSE_EMPTY,
-    RESPONSE_POINTER,
-    RESPONSE_WAIT,
-    RESPONSE_EMIT
-  } response_state_t;
-
-  response_state_t response_state;
-
   // lookup: the completion at the buffer head and its tracker row
   typedef enum logic [1:0] {
     LOOKUP_IDLE,
@@ -141,9 +135,18 @@ module tqe_rsp_builder (
   } lookup_state_t;
 
   lookup_state_t lookup_state;
-  logic          drained;
+  lookup_state_t ahead_state;
+  logic          check_head;
+  logic          drained_head;
+  logic          drained_next;
   logic          read_wanted;
+  logic          head_request;
+  logic          ahead_request;
+  logic          head_arrival;
+  logic          ahead_arrival;
+  logic          ahead_ready;
   logic          lookup_down;
+  logic          ahead_down;
   logic          tracker_in_use;
   logic          tracker_failed;
   logic          tracker_orphan;
@@ -168,14 +171,26 @@ module tqe_rsp_builder (
   // is registered, and taken again for every new completion. A completion
   // that comes back is read again only when it may be sent now, or while a
   // port still has entries from before its reset.
-  assign cpl_tag = cq_data[103:96];
-  assign read_wanted = head_fresh ? drained : head_returned & (seq_match | stale_any);
-  assign trk_req_valid = (lookup_state == LOOKUP_IDLE) & cq_valid & ~head_stashed & read_wanted;
-  assign trk_req_tag = cq_data[103:96];
+  //
+  // Once the head's read has been asked for, the check and the read turn to
+  // the new completion behind it. Its row stays in the tracker's response
+  // register, which no other read changes, until the head leaves and the
+  // row is copied here.
+  assign check_head = lookup_state == LOOKUP_IDLE;
+  assign cpl_tag = check_head ? cq_data[103:96] : cq_next_tag;
+  assign read_wanted = head_fresh ? drained_head : head_returned & (seq_match | stale_any);
+  assign head_request = check_head & cq_valid & ~head_stashed & read_wanted;
+  assign ahead_request = ~check_head & (ahead_state == LOOKUP_IDLE) & cq_next_valid & cq_next_fresh & drained_next;
+  assign trk_req_valid = head_request | ahead_request;
+  assign trk_req_tag = cpl_tag;
+
+  assign head_arrival = trk_rsp_valid & (lookup_state == LOOKUP_WAIT);
+  assign ahead_arrival = trk_rsp_valid & (lookup_state != LOOKUP_WAIT);
+  assign ahead_ready = (ahead_state == LOOKUP_READY) | ahead_arrival;
 
   tqe_clock_gate u_tracker_gate (
     .clk     (clk),
-    .enable  (trk_rsp_valid),
+    .enable  (head_arrival | (cq_ready & ahead_ready)),
     .scan_en (scan_en),
     .gclk    (tracker_clk)
   );
@@ -232,7 +247,7 @@ module tqe_rsp_builder (
   assign stray = head_looked & ~tracker_in_use;
   assign completion_down = tracker_orphan | lookup_down | ~port_open[tracker_port];
   assign completion_drop = head_looked & tracker_in_use & completion_down;
-  assign completion_live = head_looked & tracker_in_use & ~completion_down;
+  assign completion_live = head_looked & tracker_in_use & ~completion_down & ~busy[tracker_port];
   assign completion_serve = completion_live & txr_room[tracker_port]
                           & (head_fresh ? pending[tracker_port] == 9'd0
                                         : (pending[tracker_port] != 9'd0) & (head_seq == next_serve[tracker_port]));
@@ -246,12 +261,11 @@ module tqe_rsp_builder (
   assign ring_distance = head_seq - next_serve[head_port];
   assign ring_down = head_direct & head_reject
                    & ((head_life != life[head_port]) | ~port_open[head_port] | ({1'b0, ring_distance} >= pending[head_port]));
-  assign ring_serve = head_direct & head_reject & ~ring_down & txr_room[head_port]
+  assign ring_serve = head_direct & head_reject & ~ring_down & ~busy[head_port] & txr_room[head_port]
                     & (pending[head_port] != 9'd0) & (head_seq == next_serve[head_port]);
-  assign ring_rotate = head_direct & head_reject & ~ring_down & ~ring_serve;
+  assign ring_rotate = head_direct & head_reject & ~ring_down & ~busy[head_port] & ~ring_serve;
   assign head_skip = head_direct & head_returned;
 
-  assign stage_free = response_state == RESPONSE_EMPTY;
   assign head_stage = completion_serve | completion_drop | ring_serve | ring_down;
   assign head_stash = completion_defer | completion_rotate | ring_rotate | head_skip;
   assign head_offer = ~head_stashed & (stray | (head_stage & stage_free) | (head_stash & ~stash_valid));
@@ -266,9 +280,10 @@ module tqe_rsp_builder (
   assign reject_down = ~port_open[rej_port] | reject_down_seen;
   assign reject_serve = ~reject_down & (pending[rej_port] == 9'd0) & txr_room[rej_port];
   assign reject_defer = ~reject_down & ~reject_serve;
-  assign reject_offer = rej_valid & ~reject_stashed & (reject_defer ? ~stash_valid & cq_room : stage_free);
+  assign reject_offer = rej_valid & ~reject_stashed & ~(busy[rej_port] & ~reject_down)
+                      & (reject_defer ? ~stash_valid & cq_room : stage_free);
 
-  // response stage
+  // response slots
   logic            take_head;
   logic            take_reject;
   logic            prefer_reject;
@@ -279,13 +294,26 @@ module tqe_rsp_builder (
   logic            stash_load;
   logic            reserve;
   logic [1:0]      reserve_port;
-  logic            response_orphan;
   logic            response_done;
   logic            free_pending;
   logic            free_room;
-  logic            response_clk;
-  logic            result_clk;
   logic            free_clk;
+
+  // Two slots, loaded, granted their completion update and emptied in
+  // order. A port has at most one slot, since its transmit queue reserves
+  // one response at a time, so a head or reject of a port with a slot
+  // waits here rather than being set aside.
+  logic       slot_valid [2];
+  logic       slot_asked [2];
+  logic       slot_result [2];
+  logic       slot_orphan [2];
+  logic       load_index;
+  logic       ask_index;
+  logic       result_index;
+  logic       emit_index;
+  logic       emit_ready;
+
+  assign stage_free = ~slot_valid[load_index];
 
   // the head and a reject take turns when both can go
   assign take_head = head_offer & ~(reject_offer & prefer_reject);
@@ -309,46 +337,65 @@ module tqe_rsp_builder (
   // a response leaves when the transmit queue takes it, and its tag is then
   // handed to the free register, so the next completion can start meanwhile
   assign free_room = rsp_reject | ~free_pending;
-  assign rsp_valid = (response_state == RESPONSE_EMIT) & ~response_orphan & free_room;
-  assign response_done = (response_state == RESPONSE_EMIT) & free_room & (response_orphan | rsp_ready);
+  assign emit_ready = slot_valid[emit_index] & slot_result[emit_index] & free_room;
+  assign rsp_valid = emit_ready & ~slot_orphan[emit_index];
+  assign response_done = emit_ready & (slot_orphan[emit_index] | rsp_ready);
+
+  assign ptr_cpl_valid = slot_valid[ask_index] & ~slot_asked[ask_index];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_state <= LOOKUP_IDLE;
-      drained <= 1'b0;
-      response_state <= RESPONSE_EMPTY;
+      ahead_state <= LOOKUP_IDLE;
+      drained_head <= 1'b0;
+      drained_next <= 1'b0;
       prefer_reject <= 1'b0;
       free_pending <= 1'b0;
       stash_valid <= 1'b0;
+      load_index <= 1'b0;
+      ask_index <= 1'b0;
+      result_index <= 1'b0;
+      emit_index <= 1'b0;
+      for (int slot = 0; slot < 2; slot++) begin
+        slot_valid[slot] <= 1'b0;
+        slot_asked[slot] <= 1'b0;
+        slot_result[slot] <= 1'b0;
+      end
     end else begin
-      drained <= cq_valid & ~cq_ready & cpl_clear;
+      drained_head <= cq_valid & ~cq_ready & check_head & cpl_clear;
+      drained_next <= cq_next_valid & ~cq_ready & ~check_head & (ahead_state == LOOKUP_IDLE) & cpl_clear;
 
-      case (lookup_state)
-        LOOKUP_IDLE:
-          if (trk_req_valid & trk_req_ready)
-            lookup_state <= LOOKUP_WAIT;
-        LOOKUP_WAIT:
-          if (trk_rsp_valid)
+      // the next completion's read becomes the head's when the head leaves
+      if (cq_ready) begin
+        ahead_state <= LOOKUP_IDLE;
+        if (ahead_ready)
+          lookup_state <= LOOKUP_READY;
+        else if ((ahead_state == LOOKUP_WAIT) | (ahead_request & trk_req_ready))
+          lookup_state <= LOOKUP_WAIT;
+        else
+          lookup_state <= LOOKUP_IDLE;
+      end else begin
+        case (lookup_state)
+          LOOKUP_IDLE:
+            if (head_request & trk_req_ready)
+              lookup_state <= LOOKUP_WAIT;
+          LOOKUP_WAIT:
+            if (trk_rsp_valid)
+              lookup_state <= LOOKUP_READY;
+          default:
             lookup_state <= LOOKUP_READY;
-        default:
-          if (cq_ready)
-            lookup_state <= LOOKUP_IDLE;
-      endcase
-
-      case (response_state)
-        RESPONSE_EMPTY:
-          if (response_load)
-            response_state <= RESPONSE_POINTER;
-        RESPONSE_POINTER:
-          if (ptr_cpl_ready)
-            response_state <= RESPONSE_WAIT;
-        RESPONSE_WAIT:
-          if (ptr_res_valid)
-            response_state <= RESPONSE_EMIT;
-        default:
-          if (response_done)
-            response_state <= RESPONSE_EMPTY;
-      endcase
+        endcase
+        case (ahead_state)
+          LOOKUP_IDLE:
+            if (ahead_request & trk_req_ready)
+              ahead_state <= LOOKUP_WAIT;
+          LOOKUP_WAIT:
+            if (ahead_arrival)
+              ahead_state <= LOOKUP_READY;
+          default:
+            ahead_state <= LOOKUP_READY;
+        endcase
+      end
 
       if (head_offer & reject_offer)
         prefer_reject <= ~prefer_reject;
@@ -362,16 +409,44 @@ module tqe_rsp_builder (
         stash_valid <= 1'b1;
       else if (back_ready)
         stash_valid <= 1'b0;
+
+      if (response_load) begin
+        slot_valid[load_index] <= 1'b1;
+        load_index <= ~load_index;
+      end
+      if (ptr_cpl_valid & ptr_cpl_ready) begin
+        slot_asked[ask_index] <= 1'b1;
+        ask_index <= ~ask_index;
+      end
+      if (ptr_res_valid) begin
+        slot_result[result_index] <= 1'b1;
+        result_index <= ~result_index;
+      end
+      if (response_done) begin
+        slot_valid[emit_index] <= 1'b0;
+        slot_asked[emit_index] <= 1'b0;
+        slot_result[emit_index] <= 1'b0;
+        emit_index <= ~emit_index;
+      end
     end
   end
 
   // A row, reject or response of a port is dropped once the port has been
   // down in any cycle while it is held here, even if the port is up again.
   always_ff @(posedge clk) begin
-    if (trk_rsp_valid)
+    if (cq_ready)
+      lookup_down <= (ahead_state == LOOKUP_READY) & (ahead_down | ~port_open[trk_rsp_port]);
+    else if (head_arrival)
       lookup_down <= 1'b0;
     else if (head_looked & ~port_open[tracker_port])
       lookup_down <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_arrival)
+      ahead_down <= 1'b0;
+    else if ((ahead_state == LOOKUP_READY) & ~port_open[trk_rsp_port])
+      ahead_down <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -448,108 +523,139 @@ module tqe_rsp_builder (
   assign back_data = stash_reject ? {23'd0, 1'b1, 28'd0, stash_life, stash_seq, rej_port, rej_cid, rej_queue, rej_oxid, rej_sid}
                                   : {stash_top, cq_data[103:0]};
 
-  // response fields
-  logic [1:0]  response_port;
-  logic [23:0] response_sid;
-  logic [15:0] response_oxid;
-  logic [7:0]  response_tag;
-  logic        response_reject;
-  logic        response_forced;
-  logic [31:0] response_length;
-  logic [31:0] response_dw0;
-  logic [31:0] response_dw1;
-  logic [6:0]  response_queue;
-  logic [15:0] response_cid;
-  logic [14:0] response_status;
-  logic        result_extended;
-  logic [31:0] result_rsn;
-  logic [9:0]  result_head;
-  logic        result_phase;
+  // slot fields
+  typedef struct packed {
+    logic [1:0]  port;
+    logic [23:0] sid;
+    logic [15:0] oxid;
+    logic [7:0]  tag;
+    logic        reject;
+    logic        forced;
+    logic [31:0] length;
+    logic [31:0] dw0;
+    logic [31:0] dw1;
+    logic [6:0]  queue;
+    logic [15:0] cid;
+    logic [14:0] status;
+  } response_t;
 
-  tqe_clock_gate u_response_gate (
-    .clk     (clk),
-    .enable  (response_load),
-    .scan_en (scan_en),
-    .gclk    (response_clk)
-  );
+  typedef struct packed {
+    logic        extended;
+    logic [31:0] rsn;
+    logic [9:0]  head;
+    logic        phase;
+  } result_t;
 
-  always_ff @(posedge response_clk) begin
-    response_reject <= load_reject | head_reject;
+  response_t load_fields;
+  response_t response [2];
+  result_t   result [2];
+
+  always_comb begin
+    load_fields.reject = load_reject | head_reject;
+    load_fields.tag = cq_data[103:96];
     if (load_reject) begin
-      response_port <= rej_port;
-      response_sid <= rej_sid;
-      response_oxid <= rej_oxid;
-      response_queue <= rej_queue;
-      response_cid <= rej_cid;
+      load_fields.port = rej_port;
+      load_fields.sid = rej_sid;
+      load_fields.oxid = rej_oxid;
+      load_fields.queue = rej_queue;
+      load_fields.cid = rej_cid;
     end else if (head_reject) begin
-      response_port <= cq_data[64:63];
-      response_sid <= cq_data[23:0];
-      response_oxid <= cq_data[39:24];
-      response_queue <= cq_data[46:40];
-      response_cid <= cq_data[62:47];
+      load_fields.port = cq_data[64:63];
+      load_fields.sid = cq_data[23:0];
+      load_fields.oxid = cq_data[39:24];
+      load_fields.queue = cq_data[46:40];
+      load_fields.cid = cq_data[62:47];
     end else begin
-      response_port <= tracker_port;
-      response_sid <= tracker_sid;
-      response_oxid <= tracker_oxid;
-      response_queue <= tracker_queue;
-      response_cid <= tracker_cid;
+      load_fields.port = tracker_port;
+      load_fields.sid = tracker_sid;
+      load_fields.oxid = tracker_oxid;
+      load_fields.queue = tracker_queue;
+      load_fields.cid = tracker_cid;
     end
     if (load_reject | head_reject) begin
-      response_forced <= 1'b1;
-      response_length <= 32'd0;
-      response_dw0 <= 32'd0;
-      response_dw1 <= 32'd0;
-      response_status <= STATUS_COMMAND_INTERRUPTED;
+      load_fields.forced = 1'b1;
+      load_fields.length = 32'd0;
+      load_fields.dw0 = 32'd0;
+      load_fields.dw1 = 32'd0;
+      load_fields.status = STATUS_COMMAND_INTERRUPTED;
     end else begin
-      response_forced <= completion_forced;
-      response_length <= cq_data[95:64];
-      response_dw0 <= cq_data[31:0];
-      response_dw1 <= cq_data[63:32];
-      response_status <= completion_status;
+      load_fields.forced = completion_forced;
+      load_fields.length = cq_data[95:64];
+      load_fields.dw0 = cq_data[31:0];
+      load_fields.dw1 = cq_data[63:32];
+      load_fields.status = completion_status;
     end
-    response_tag <= cq_data[103:96];
   end
 
-  always_ff @(posedge clk) begin
-    if (response_load)
-      response_orphan <= orphan_load;
-    else if (~stage_free & ~port_open[response_port])
-      response_orphan <= 1'b1;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic      response_clk;
+    logic      result_clk;
+    logic      orphan;
+    response_t fields;
+    result_t   outcome;
+
+    tqe_clock_gate u_response_gate (
+      .clk     (clk),
+      .enable  (response_load & (load_index == 1'(slot))),
+      .scan_en (scan_en),
+      .gclk    (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
+      fields <= load_fields;
+    end
+
+    always_ff @(posedge clk) begin
+      if (response_load & (load_index == 1'(slot)))
+        orphan <= orphan_load;
+      else if (slot_valid[slot] & ~port_open[fields.port])
+        orphan <= 1'b1;
+    end
+
+    tqe_clock_gate u_result_gate (
+      .clk     (clk),
+      .enable  (ptr_res_valid & (result_index == 1'(slot))),
+      .scan_en (scan_en),
+      .gclk    (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      outcome.extended <= ptr_res_extended;
+      outcome.rsn <= ptr_res_rsn;
+      outcome.head <= ptr_res_head;
+      outcome.phase <= ptr_res_phase;
+    end
+
+    assign response[slot] = fields;
+    assign result[slot] = outcome;
+    assign slot_orphan[slot] = orphan;
   end
 
-  tqe_clock_gate u_result_gate (
-    .clk     (clk),
-    .enable  (ptr_res_valid),
-    .scan_en (scan_en),
-    .gclk    (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    result_extended <= ptr_res_extended;
-    result_rsn <= ptr_res_rsn;
-    result_head <= ptr_res_head;
-    result_phase <= ptr_res_phase;
+  always_comb begin
+    busy = 4'b0000;
+    for (int slot = 0; slot < 2; slot++)
+      if (slot_valid[slot])
+        busy = busy | (4'(1) << response[slot].port);
   end
 
-  assign ptr_cpl_valid = response_state == RESPONSE_POINTER;
-  assign ptr_cpl_queue = response_queue;
-  assign ptr_cpl_forced = response_forced;
+  assign ptr_cpl_queue = response[ask_index].queue;
+  assign ptr_cpl_forced = response[ask_index].forced;
 
-  assign rsp_port = response_port;
-  assign rsp_sid = response_sid;
-  assign rsp_oxid = response_oxid;
-  assign rsp_tag = response_tag;
-  assign rsp_reject = response_reject;
-  assign rsp_extended = result_extended;
-  assign rsp_rsn = result_rsn;
-  assign rsp_length = response_length;
-  assign rsp_dw0 = response_dw0;
-  assign rsp_dw1 = response_dw1;
-  assign rsp_head = result_head;
-  assign rsp_queue = response_queue;
-  assign rsp_cid = response_cid;
-  assign rsp_phase = result_phase;
-  assign rsp_status = response_status;
+  assign rsp_port = response[emit_index].port;
+  assign rsp_sid = response[emit_index].sid;
+  assign rsp_oxid = response[emit_index].oxid;
+  assign rsp_tag = response[emit_index].tag;
+  assign rsp_reject = response[emit_index].reject;
+  assign rsp_extended = result[emit_index].extended;
+  assign rsp_rsn = result[emit_index].rsn;
+  assign rsp_length = response[emit_index].length;
+  assign rsp_dw0 = response[emit_index].dw0;
+  assign rsp_dw1 = response[emit_index].dw1;
+  assign rsp_head = result[emit_index].head;
+  assign rsp_queue = response[emit_index].queue;
+  assign rsp_cid = response[emit_index].cid;
+  assign rsp_phase = result[emit_index].phase;
+  assign rsp_status = response[emit_index].status;
 
   // tag free, after the response is queued or dropped
   tqe_clock_gate u_free_gate (
@@ -560,7 +666,7 @@ module tqe_rsp_builder (
   );
 
   always_ff @(posedge free_clk) begin
-    free_tag <= response_tag;
+    free_tag <= rsp_tag;
   end
 
   assign free_valid = free_pending;
@@ -572,20 +678,29 @@ module tqe_rsp_builder (
   // set aside are not known one by one, so every abort of a port with
   // entries set aside waits.
   logic lookup_hold;
+  logic ahead_hold;
+  logic request_hold;
   logic response_hold;
   logic free_hold;
   logic aside_hold;
 
-  assign lookup_hold = ((lookup_state != LOOKUP_IDLE) | trk_req_valid) & (cq_data[103:96] == abts_tag);
-  assign response_hold = (response_state != RESPONSE_EMPTY) & ~response_reject & (response_tag == abts_tag);
+  assign lookup_hold = (lookup_state != LOOKUP_IDLE) & (cq_data[103:96] == abts_tag);
+  assign ahead_hold = (ahead_state != LOOKUP_IDLE) & (cq_next_tag == abts_tag);
+  assign request_hold = trk_req_valid & (trk_req_tag == abts_tag);
   assign free_hold = free_pending & (free_tag == abts_tag);
   assign aside_hold = pending[abts_port] != 9'd0;
+
+  always_comb begin
+    response_hold = 1'b0;
+    for (int slot = 0; slot < 2; slot++)
+      response_hold = response_hold | (slot_valid[slot] & ~response[slot].reject & (response[slot].tag == abts_tag));
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
       abts_hold <= 1'b0;
     else
-      abts_hold <= lookup_hold | response_hold | free_hold | aside_hold;
+      abts_hold <= lookup_hold | ahead_hold | request_hold | response_hold | free_hold | aside_hold;
   end
 
 endmodule

@@ -761,6 +761,9 @@ module tqe_top (
   logic [127:0] cq_data;
   logic         cq_valid;
   logic         cq_ready;
+  logic [7:0]   cq_next_tag;
+  logic         cq_next_valid;
+  logic         cq_next_fresh;
   logic [127:0] cq_back_data;
   logic         cq_back_valid;
   logic         cq_back_new;
@@ -778,6 +781,9 @@ module tqe_top (
     .cq_data       (cq_data),
     .cq_valid      (cq_valid),
     .cq_ready      (cq_ready),
+    .cq_next_tag   (cq_next_tag),
+    .cq_next_valid (cq_next_valid),
+    .cq_next_fresh (cq_next_fresh),
     .back_data     (cq_back_data),
     .back_valid    (cq_back_valid),
     .back_new      (cq_back_new),
@@ -812,6 +818,9 @@ module tqe_top (
     .cq_data          (cq_data),
     .cq_valid         (cq_valid),
     .cq_ready         (cq_ready),
+    .cq_next_tag      (cq_next_tag),
+    .cq_next_valid    (cq_next_valid),
+    .cq_next_fresh    (cq_next_fresh),
     .back_data        (cq_back_data),
     .back_valid       (cq_back_valid),
     .back_new         (cq_back_new),
