@@ -913,8 +913,10 @@ rejected commands included, enter the queue in the order in which their completi
 granted, so response sequence numbers leave each port in increasing order. The response builder asks
 for the completion update of a response that it will send only when the port's queue has room for it,
 and reserves that room. A completion or reject whose port's queue is full, or whose port already has one
-set aside, is set aside at the tail of the completion buffer, so the responses of other ports pass it. A
-port's responses keep the order in which their completions and rejects reached the response builder.
+set aside, is set aside at the tail of the completion buffer, so the responses of other ports pass it.
+While the builder holds a response of a port that has not been queued or dropped, the next completion
+or reject of that port waits for it rather than being set aside. A port's responses keep the order in
+which their completions and rejects reached the response builder.
 Transfer-ready requests and replies reach the queue through a register of their port, which holds one
 request until the queue takes it. The next command IU of that port that needs the register waits, and
 the other ports go on. A request in the register is dropped when its port counts as down.
