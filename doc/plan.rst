@@ -193,11 +193,15 @@ that port's transmit queue takes it, so a slow port holds only its own commands.
 also waits while a write-data frame that the port received before it has not been looked up. The
 submission buffer is read in order to the back-end through a 512-bit output register.
 
-Completions enter the completion buffer. The response builder reads each one, reads the tracker,
-reserves a place in the port's transmit queue, asks the pointer pipeline for a completion update, and
-queues the response there. A completion or reject that finds its port's queue full is written back to
-the tail of the completion buffer with its place in the port's order, and is taken up when it comes
-round again. Each partition builds the frame, passes it through its transmit FIFO and appends the CRC.
+Completions enter the completion buffer, whose head and the entry behind it wait in two output
+registers. The response builder reads each one, reads the tracker, reserves a place in the port's
+transmit queue, asks the pointer pipeline for a completion update, and queues the response there. While
+the head waits, the builder checks and reads the tracker row of the completion behind it. It holds up to
+two responses, of different ports, between the completion update and the transmit queue, so the update
+of one overlaps the wait of the other. It takes a completion every 4 core cycles against one every 4.5
+at line rate. A completion or reject that finds its port's queue full is written back to the tail of the
+completion buffer with its place in the port's order, and is taken up when it comes round again. Each
+partition builds the frame, passes it through its transmit FIFO and appends the CRC.
 
 The merge packs each port's 128-bit words into a 256-bit beat register and arbitrates per beat among
 the ports that hold a full beat or the last beat of a frame. At the MACs' peak the four ports offer
