@@ -1,33 +1,42 @@
 name,figure,value
+tqe_port,bench_abort_race_accepted,9
+tqe_port,bench_abort_race_rejected,12
+tqe_port,bench_aborts_accepted,280
 tqe_port,bench_backlog_commits,11
-tqe_port,bench_commits,40
-tqe_port,bench_cycles,10617
+tqe_port,bench_commits,1880
+tqe_port,bench_cycles,30878
 tqe_port,bench_dma_beats_per_100_cycles,86.1
-tqe_port,bench_dma_frames,128
+tqe_port,bench_dma_frames,248
 tqe_port,bench_latency_cycles,11
 tqe_port,bench_line_rate_pct,100
+tqe_port,bench_line_rate_pct_commands,100
+tqe_port,bench_line_rate_pct_mixed,100
 tqe_port,bench_line_rate_pct_p0,100
 tqe_port,bench_line_rate_pct_p1,100
 tqe_port,bench_line_rate_pct_p2,100
 tqe_port,bench_line_rate_pct_p3,100
-tqe_port,bench_responses_extended,7
-tqe_port,bench_responses_short,33
+tqe_port,bench_line_rate_pct_small_writes,100
+tqe_port,bench_responses_extended,463
+tqe_port,bench_responses_short,1417
 tqe_port,bench_rx_stall_cycles,0
+tqe_port,bench_rx_stall_cycles_commands,0
+tqe_port,bench_rx_stall_cycles_mixed,0
+tqe_port,bench_rx_stall_cycles_small_writes,0
 tqe_port,bench_window_end_ns,7097
 tqe_port,bench_window_start_ns,2609
-tqe_port,cell_area_um2,3131.24
+tqe_port,cell_area_um2,3058.59
 tqe_port,core_area_um2,5233.58
 tqe_port,die_area_um2,5578.02
-tqe_port,excepted_endpoints,1520
+tqe_port,excepted_endpoints,1504
 tqe_port,exceptions,18
-tqe_port,hold_slack_ns,0.011391
+tqe_port,hold_slack_ns,0.010621
 tqe_port,max_delays_ns,16.6665
 tqe_port,period_ns,1.111
-tqe_port,power_mw,2.00893
-tqe_port,setup_slack_ns,0.258384
-tqe_port,synth_cells,13508
-tqe_port,timed_endpoints,21830
-tqe_port,wire_length_um,142558
+tqe_port,power_mw,2.02632
+tqe_port,setup_slack_ns,0.327366
+tqe_port,synth_cells,12866
+tqe_port,timed_endpoints,21770
+tqe_port,wire_length_um,137875
 tqe_port_eco,bench_abort_race_accepted,9
 tqe_port_eco,bench_abort_race_rejected,12
 tqe_port_eco,bench_aborts_accepted,280
