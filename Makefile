@@ -47,7 +47,9 @@ ci-checks: ci-flow
 	$(MAKE) equivalence-port
 	$(MAKE) x-check
 
-ci: ci-signoff ci-flow ci-early ci-checks
+# the workload's line rate at every accepted FIFO depth, which the sign-off bench, run at the
+# partition's own depth, cannot vary
+ci: ci-signoff sim-depth ci-flow ci-early ci-checks
 
 # Feed points of the IR-drop analysis, from the finished layouts' grids: the committed copies must
 # equal what the layouts give.
