@@ -1729,6 +1729,10 @@ package tqe_model_pkg;
             fail($sformatf("response for an exchange that got a BA_ACC: %s", frame.describe()));
             return;
           end
+        if (frame.rx_id < TAG_COUNT && stale_exchange(port, frame, tag_command[frame.rx_id])) begin
+          fail($sformatf("response of an exchange ended by the port reset leaves after it: %s", frame.describe()));
+          return;
+        end
         rsp_seen[port].push_back(frame);
         match_response(port);
         process_completions();
@@ -1785,6 +1789,12 @@ package tqe_model_pkg;
         if (list[index].d_id == frame.d_id && list[index].oxid == frame.ox_id)
           return 1;
       return 0;
+    endfunction
+
+    function bit stale_exchange(int port, tqe_tx_frame frame, tqe_command command);
+      return command != null && command.orphaned && command.stale && command.port == port &&
+             command.sid == frame.d_id && command.oxid == frame.ox_id && !port_in_reset[port] &&
+             frame.time_ns > port_reset_end[port] && port_reset_end[port] > port_reset_start[port];
     endfunction
 
     // nothing queued for an exchange that a port reset ended may leave after the reset

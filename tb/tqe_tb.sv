@@ -459,6 +459,7 @@ module tqe_tb;
       "reset_port": begin
         u_tests.reset_port();
         u_tests.reset_rx();
+        u_tests.directed(5);
       end
       "reset_core": begin
         u_tests.reset_core();
@@ -484,11 +485,14 @@ module tqe_tb;
       "responses": begin
         u_tests.responses();
         u_tests.directed(1);
+        u_tests.directed(6);
       end
       "tx_stall": u_tests.directed(1);
       "reset_held": u_tests.directed(2);
       "data_order": u_tests.directed(3);
       "drop_free": u_tests.directed(4);
+      "reset_sweep": u_tests.directed(5);
+      "dma_held_completion": u_tests.directed(6);
       "random": u_tests.random_mix();
       "abort": u_tests.abort_cases(1, u_tests.ABORT_CASES);
       "abort_queued": u_tests.abort_cases(1, 1);

@@ -3528,6 +3528,160 @@ module tqe_tests;
     model.rx_rate[1] = 100;
   endtask
 
+  // directed: completions of a port's old tags meet the sweep that follows its minimum-length reset; the
+  // port's tags sit above every other port's, so the sweep reaches them last
+  task automatic reset_sweep();
+    for (int port = 0; port < PORT_COUNT; port++)
+      sweep_case(port);
+  endtask
+
+  task automatic sweep_case(input int port);
+    tqe_command others[$];
+    tqe_command old[$];
+    tqe_command writes[$];
+    tqe_command command;
+    int other;
+    int done;
+    int waited;
+    prelude(160.0);
+    for (int queue = 0; queue < 5; queue++)
+      tqe_tb.configure_queue(queue, 0, 4);
+    cycles(300);
+
+    // low tags for the other ports, high tags for the port to reset
+    other = 0;
+    for (int index = 0; index < 132; index++) begin
+      other = (other + 1) % PORT_COUNT;
+      if (other == port)
+        other = (other + 1) % PORT_COUNT;
+      command = tqe_tb.u_host.flush_command(other, other);
+      command.cpl_hold = 1;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      others.push_back(command);
+    end
+    foreach (others[index])
+      wait_committed(others[index]);
+    for (int index = 0; index < 60; index++) begin
+      if (index % 2 == 0)
+        command = tqe_tb.u_host.flush_command(port, port);
+      else
+        command = tqe_tb.u_host.read_command(port, port, 512);
+      command.cpl_hold = 1;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      old.push_back(command);
+    end
+    foreach (old[index])
+      wait_committed(old[index]);
+
+    // two writes whose transfer-readies wait at the port's MAC
+    model.tx_ready_percent[port] = 0;
+    for (int index = 0; index < 2; index++) begin
+      command = held_write(port, port, 4096);
+      tqe_tb.u_host.issue(command);
+      writes.push_back(command);
+    end
+    wait_committed(writes[$]);
+    cycles(100);
+
+    tqe_tb.pulse_resets(6'(1 << port), 160.0);
+    model.tx_ready_percent[port] = 100;
+    cycles(30);
+
+    // the old tags complete while the sweep runs, then every other port's
+    foreach (old[index])
+      old[index].cpl_hold = 0;
+    waited = 0;
+    done = 0;
+    while (done < old.size() && waited < 2000) begin
+      cycles(1);
+      waited++;
+      done = 0;
+      foreach (old[index])
+        if (old[index].completed)
+          done++;
+    end
+    foreach (others[index])
+      others[index].cpl_hold = 0;
+    foreach (others[index])
+      wait_responded(others[index]);
+
+    // the writes complete once the sweep has given them their closing beats
+    cycles(1200);
+    foreach (writes[index])
+      writes[index].cpl_hold = 0;
+    quiet();
+    old = {old, writes};
+    foreach (old[index])
+      if (old[index].responded)
+        model.fail($sformatf("port %0d: response of %s, committed before the port's reset, left after it", port,
+                             old[index].describe()));
+    model.settle();
+
+    // a new exchange on the port
+    command = tqe_tb.u_host.read_command(port, 4, 512);
+    tqe_tb.u_host.issue(command);
+    wait_responded(command);
+    quiet();
+  endtask
+
+  // directed: the response builder waits only for data frames of the completion's own tag; a write's last
+  // beat is held on dma_ while a read on another port and then the write itself complete
+  task automatic dma_held_completion();
+    tqe_command write;
+    tqe_command reader;
+    tqe_data_frame frame;
+    int waited;
+    prelude();
+    tqe_tb.configure_queue(0, 0, 4);
+    tqe_tb.configure_queue(1, 0, 4);
+    cycles(300);
+    write = held_write(0, 0, 64);
+    write.cpl_wait_data = 0;
+    tqe_tb.u_host.issue(write);
+    reader = tqe_tb.u_host.read_command(1, 1, 512);
+    reader.cpl_hold = 1;
+    reader.cpl_delay = 0;
+    tqe_tb.u_host.issue(reader);
+    wait_xrdy(write);
+    wait_committed(reader);
+
+    // the frame's first beat is taken, its last one stays on dma_
+    frame = send_frame(write, 0, 64);
+    waited = 0;
+    while (frame.delivered == 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    model.dma_ready_percent = 0;
+    cycles(60);
+    if (frame.done)
+      model.fail("the write's last beat was taken with dma_tready low");
+
+    reader.cpl_hold = 0;
+    waited = 0;
+    while (!reader.responded && waited < 600) begin
+      cycles(1);
+      waited++;
+    end
+    if (!reader.responded)
+      model.fail($sformatf("%s: no response while a beat of tag %0d waits on dma_", reader.describe(),
+                           write.tag));
+
+    write.cpl_hold = 0;
+    wait_completed(write);
+    cycles(300);
+    if (write.responded && !frame.done)
+      model.fail($sformatf("%s: response sent while the last beat of its data frame waits on dma_",
+                           write.describe()));
+    model.dma_ready_percent = 100;
+    wait_frame(frame);
+    wait_responded(write);
+    wait_responded(reader);
+    quiet();
+  endtask
+
   // the directed cases run in processes of their own, as the abort cases do
   int directed_case;
   int directed_done;
@@ -3568,6 +3722,20 @@ module tqe_tests;
     drop_free();
     directed_done = 4;
     wait (directed_case != 4);
+  end
+
+  initial forever begin
+    wait (directed_case == 5);
+    reset_sweep();
+    directed_done = 5;
+    wait (directed_case != 5);
+  end
+
+  initial forever begin
+    wait (directed_case == 6);
+    dma_held_completion();
+    directed_done = 6;
+    wait (directed_case != 6);
   end
 
   // Each abort case runs in a process of its own, started by its number, so that the simulator builds it
