@@ -210,6 +210,22 @@ below). A test that follows another in a run can also be selected alone by its o
        low again after that beat until the new write has arrived
      - F is either forwarded as W's data, before the free or before the closing beat, or dropped and
        counted in DATA_DROPS. No beat of F leaves ``dma_`` once the tag is committed to the new write
+   * - ``+test=reset_sweep`` (run after reset_rx in the ``reset_port`` run)
+     - For each port P in turn, after a full reset: 132 commands without data of the other three ports
+       take tags 0 to 131, then 60 flushes and reads of P and two writes whose transfer-readies wait
+       behind ``pP_tx_ready`` low, all with their completions held. ``rst_pP_n`` is pulsed for 160 ns,
+       and 30 core cycles after its release the back-end completes P's flushes and reads, one per
+       cycle, while the sweep is still short of their tags. The other ports' commands complete next,
+       and the two writes 1,200 core cycles later
+     - No response or transfer-ready of P's old exchanges leaves P after the reset, every other
+       port's response leaves, each write gets one abort closing beat, and a new read on P completes
+   * - ``+test=dma_held_completion`` (run after tx_stall in the ``responses`` run)
+     - A 64-byte write W on port 0 and a read R on port 1, both with their completions held. Once the
+       first ``dma_`` beat of W's frame has been taken, ``dma_tready`` is held low, so the frame's last
+       beat waits on ``dma_``. The back-end completes R, then W, and ``dma_tready`` returns 300 core
+       cycles after W's completion
+     - R's response leaves within 600 core cycles while W's beat waits. W's response does not leave
+       before its last beat has been taken
    * - ``+test=drop_free`` (run after turns in the ``tags`` run)
      - A write on port 1 takes tag 0 and completes before its data. A read on port 2 then takes tag 0,
        and the write's eight 2,048-byte frames follow with RX_ID 0 at 89% of the word rate. The read
@@ -497,6 +513,14 @@ Test plan
        them, never admitted to a new exchange with the same S_ID, OX_ID and tag
      - Commands and tags, Order of an abort
      - data_order
+   * - Completions of a port's tags while the sweep after its 160 ns reset has not reached them, on
+       every port: no response of them leaves the port after the reset
+     - Transmit request order, Resets of one domain
+     - reset_sweep
+   * - Completion of one tag while another tag's last beat waits on ``dma_``: the response leaves.
+       Completion of the waiting tag: no response before the beat is taken
+     - Commands and tags
+     - dma_held_completion
    * - Frames dropped by admission for a tag of another port: the tag is freed at once after the
        response is queued, and the next command takes it
      - Commands and tags
@@ -522,13 +546,12 @@ Test plan
 Results
 -------
 
-The twelve runs of the bench were made on the current RTL in the simulator (Verilator 5.046), built by
-``make sim-build`` and run with the plusargs of ``make sim-one``, at the partition's own FIFO depth of
-12. ``make sim-depth`` was not run on these sources. The twelve runs hold every test of the table above
-and together take 30.6 s of the simulator, against 28.3 s for the same runs with the commands phase at
-120 IUs and 1,000 window cycles and the turns case before its rework (both measured one after the other
-on one machine). Runs that fail wait out their time-outs and take longer, and the workload run takes
-4.7 s here against 1.9 s before.
+The twelve runs of the bench were made on the current RTL in the simulator (Verilator 5.046) with
+``make sim``, at the partition's own FIFO depth of 12. ``make sim-depth`` was not run on these sources.
+The twelve runs hold every test of the table above and together take 34.4 s of the simulator, against
+35.2 s for the same runs before reset_sweep and dma_held_completion were added. Both figures were
+measured while a build of the bench shared the machine, so they are high and differ by less than their
+spread. The two new tests alone take 1.6 s and 0.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -537,12 +560,8 @@ on one machine). Runs that fail wait out their time-outs and take longer, and th
      - Outcome
      - Figures and failing checks
    * - workload
-     - fail
-     - ``line_rate_pct`` 47.9. Mixed 100.0, with 86.1 DMA beats per 100 core cycles. Commands 47.9,
-       with ``mac_rx_ready`` low in 6,661 window cycles over the four ports, once the tags have run
-       out. Small writes 100.0. From the first reject on, the model also reports responses of the
-       wrong kind and reject responses it did not expect, because it decides a reject at the IU's
-       arrival
+     - pass
+     - ``line_rate_pct`` 100.0 in each phase, with 86.1 DMA beats per 100 core cycles in the mixed phase
    * - latency (in the ``pointer`` run)
      - pass
      - ``latency_cycles`` 11
@@ -550,9 +569,9 @@ on one machine). Runs that fail wait out their time-outs and take longer, and th
      - pass
      - turns, meeting part: committed at offsets 0 to 6, completion first at 7 to 14 and reject first
        at 15. Offset 14 run twice more gives the reject first and then the completion first
-   * - pointer, abort, reset_port (with reset_rx), reset_core (with tx_close), reset_reg (with
-       reset_held), reset_min, errors (with data_order), responses (with tx_stall), random (seeds 1
-       and 2)
+   * - pointer, abort, reset_port (with reset_rx and reset_sweep), reset_core (with tx_close),
+       reset_reg (with reset_held), reset_min, errors (with data_order), responses (with tx_stall and
+       dma_held_completion), random (seeds 1 and 2)
      - pass
      -
 
@@ -621,9 +640,28 @@ it while passing on the RTL.
      - Free. While the read side acknowledges a flush, the pointer clear takes priority and
        ``rd_valid`` is held at 0, so a load changes only data that is never shown. The read side's own
        request state lasts only while its reset is asserted, and the reset blocks the load by itself
+   * - top
+     - ``tqe_top``, bit 2 of ``~sweep_ports`` stuck at 1 in ``port_open``
+     - Killed by reset_sweep. Port 2 then counts as up as soon as its link returns, so the completions
+       of its old tags that the sweep has not yet orphaned are answered, and 17 of their responses
+       leave port 2 after the reset
+   * - top
+     - ``tqe_merge``, ``dma_tid == cpl_tag`` inverted in ``cpl_clear``
+     - Killed by dma_held_completion. The response builder then waits on every beat held on ``dma_``
+       except those of the completion's own tag, so the read's response waits for the write's beat.
+       The write's own response was not seen to leave before its beat, so only the read's check fails
+   * - top
+     - ``tqe_round_robin`` of the command arbiter, the mask of ports after the last pick
+     - Survives. It can repick port 3 only if port 3 holds a whole IU again at the next pick, which
+       needs the picks held for at least the five beats of an IU (by a waiting reject, an undecided
+       abort or a sweep) while another port's IU also waits. No test sets this up
 
 The check was then run once more at both levels with the fifteen runs (``--only bench,mutants``),
 with the turns case that expected the stalled port's completion and reject to meet. The bench passed
 at both levels, and the survivors were exactly the six mutants marked free above other than the lookup
-mutant, two at the partition level and four at the top level. That turns case killed the lookup mutant,
-and the sign-off's mutant check has not been run with the current one.
+mutant, two at the partition level and four at the top level. That turns case killed the lookup mutant.
+
+A later top-level check on the twelve runs without reset_sweep and dma_held_completion caught 25 of 30
+mutants. Its survivors were the ``port_open``, ``cpl_clear`` and round robin rows above and the
+``settling`` and ``u_length`` rows, whose reasons still hold. The sign-off's mutant check has not been
+run with the two new tests.
