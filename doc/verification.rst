@@ -551,7 +551,9 @@ The twelve runs of the bench were made on the current RTL in the simulator (Veri
 The twelve runs hold every test of the table above and together take 34.4 s of the simulator, against
 35.2 s for the same runs before reset_sweep and dma_held_completion were added. Both figures were
 measured while a build of the bench shared the machine, so they are high and differ by less than their
-spread. The two new tests alone take 1.6 s and 0.1 s.
+spread. The two new tests alone take 1.6 s and 0.1 s. In the sign-off command's bench check, which
+passes, the same twelve runs take 38.7 s together, with reset_min at 7.3 s, abort at 6.4 s and
+reset_port at 5.5 s the longest, so the bench is close to its 40 s limit.
 
 .. list-table::
    :header-rows: 1
