@@ -6,8 +6,8 @@ operation, for limits, errors and mode changes, and for its budgets. A second re
 the cases R2-1 to R2-5. Each row gives the failing case, its severity, the fix now in the specification
 and the test or run that covers it. Every bench run named in the rows from DR-1 to R2-5 passes on the RTL
 at the commit of the partition's second sign-off run, except those of R2-4. The runs of R2-4, like those
-of rows A-1 to A-9, refer to the bench of release 1.6, and pass on its patched sources: the combined
-``test=abort`` run holds them, and it passed in the bench check of sign-off runs S35 and S38.
+of rows A-1 to A-9, are held by the combined ``test=abort`` run, which passes on the sources at the
+last commit (bench check of S48 and S49).
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +25,8 @@ of rows A-1 to A-9, refer to the bench of release 1.6, and pass on its patched s
      - critical
      - Each port packs its words into a 256-bit beat register, and the merge arbitrates per beat. Beats
        carry tag, offset and ``tlast`` of their own frame, and tags interleave on the DMA stream.
-     - bench run ``test=workload``: ``line_rate_pct`` 100.0; ``make sim-depth``: 100.0 at depths 6, 8 and
-       12
+     - bench run ``test=workload``, mixed phase: ``line_rate_pct`` 100.0; ``make sim-depth``: 100.0 at
+       depths 6, 8 and 12
    * - DR-2
      - A bit error turns RX_ID 17 into 21, and the data lands in another command's buffer with good
        status. A data frame's CRC result exists only at its last word, after most of it has left.

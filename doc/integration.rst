@@ -606,8 +606,8 @@ Open items
 ----------
 
 - Release 1.5 does not handle ABTS (Design review, R2-4). A write whose data frame is lost never
-  ends, and its tag stays allocated until the back-end completes the command. Release 1.6 adds the
-  exchange abort (below) and is not signed off yet.
+  ends, and its tag stays allocated until the back-end completes the command. The sources after it
+  add the exchange abort (below) and are not signed off yet.
 - A port reset holds the command commits of every port for up to about 1,000 core cycles during its
   sweep, and the other ports' receive streams can be held for that time.
 - The MAC input paths carry about 120 ps of hold padding at FF (M12), because the budgets let the
@@ -627,47 +627,36 @@ Open items
   across the hierarchy reads +6.9 ps at FF, on a scan-shift link between two of the top's own
   registers in the transmit-response queues (M12).
 
-Release 1.6
------------
+After release 1.5
+-----------------
 
-Release 1.6 adds the exchange abort of the interface specification (section Exchange abort) as a
-functional ECO on the release 1.5 layouts that this page describes. It is not signed off, and no
-release run of it has been made, so the figures on this page are release 1.5's (R7) unless they name
-another run. The figures below come from the ECO's layouts in the working build, E7 for the
-partition and E11 for the top, their sign-off runs S43 and S44, and the project's measurements on
-them (``runs/abts_eco.rst``); a release run must read them again. For the integrator it changes the
-following.
+This page describes release 1.5 (R7). Release 1.6 added the exchange abort (interface specification,
+section Exchange abort) as a functional ECO on release 1.5's layouts, at commit 50dfb44, and was not
+signed off (``runs/abts_eco.rst``). The sources at the last commit hold the abort and the mends of five
+defects of the top, and are laid out anew: the partition's new layout (P9) meets its targets, and the
+top's does not yet, since its global route ends about 100 edges over the router's reserve
+(``runs/new_layout.rst``). No views of these sources are handed off. For the integrator they change
+the following, as the interface specification states.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.6
-   * - outline, pins (shapes and order), supply straps, keep-out
-     - unchanged: the ECO's frozen check compares them with release 1.5's DEFs
-   * - placement
-     - unchanged but for the ECO's own cells, listed in the frozen tables of
-       ``signoff/tqe_port_eco.frozen.toml`` and ``signoff/tqe_top_eco.frozen.toml``
+     - Sources at the last commit
+   * - outline, pins, supply straps, keep-out
+     - the same outline and pin sides as release 1.5; a new layout places the pins again
    * - MAC streams
      - a 28-byte ABTS (R_CTL 0x81, TYPE 0x00) is taken, and BA_ACC (R_CTL 0x84, 40 bytes) or BA_RJT
-       (R_CTL 0x85, 32 bytes) is sent in reply, in order with the port's other frames
+       (R_CTL 0x85, 32 bytes) is sent in reply, in order with the port's other frames. A port whose
+       MAC takes no transmit words holds only its own commands and responses. Nothing of an exchange
+       from before a port's reset leaves that port after it
    * - DMA stream
      - an aborted write gets an abort closing beat, which can come before its submission entry
-       reaches the back-end; its tag is not reused before that beat has been taken
+       reaches the back-end, and its tag is not reused before that beat has been taken. A data frame
+       is checked against the commands and aborts that came before it on its port
    * - back-end
-     - must complete every entry that it takes; an aborted command's completion sends no response
-   * - partition views
-     - the ECO'd partition's views replace release 1.5's; its ports are the same
-   * - clock tree
-     - the merge-lane branch net ``clknet_0__19920_`` has the tree's non-default rule again; the
-       72 registers of the new clock gate arrive at 503 ps at SS, 142 ps after the earliest
-       ``clk_core`` register, over the skew limit (open)
-   * - timing at sign-off
-     - partition +34.8 ps setup and +11.0 ps hold; top +14.5 ps setup and +5.2 ps hold; flat
-       across the hierarchy +3.9 ps setup at SS and +6.5 ps hold at FF
-   * - IR drop at the bumps, summed over the levels
-     - 1.99% on VDD and 2.12% on VSS against 3% (S43, S44), as in release 1.5
-   * - size
-     - the partition holds 158 more placed instances and the top's own logic 2,787 more; the
-       partition's utilization is 60.1%
-
+     - must complete every entry that it takes; an aborted command's completion sends no response.
+       A stalled port's completions are taken up again after other ports' completions, so a
+       queue's head and sequence numbers follow the order in which responses are built
+   * - command rate
+     - command IUs alone keep every port at line rate, at every ``PORT_FIFO_DEPTH`` from 6 to 12

@@ -547,7 +547,9 @@ Results
 -------
 
 The twelve runs of the bench were made on the current RTL in the simulator (Verilator 5.046) with
-``make sim``, at the partition's own FIFO depth of 12. ``make sim-depth`` was not run on these sources.
+``make sim``, at the partition's own FIFO depth of 12. ``make sim-depth``, run on the sources before
+reset_sweep and dma_held_completion were added (neither is in the workload run), gave
+``line_rate_pct`` 100.0 in every phase at depths 6, 8 and 12.
 The twelve runs hold every test of the table above and together take 34.4 s of the simulator, against
 35.2 s for the same runs before reset_sweep and dma_held_completion were added. Both figures were
 measured while a build of the bench shared the machine, so they are high and differ by less than their

@@ -883,13 +883,6 @@ the global router's figure in tracks over its reserve, after the first route and
      - 3,051
      - 
 
-Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
-the macros, over the level's own core area), from the floorplan check at placement and on the final
-database. The plan judges the final figure, 58% and 52% with two points either side.
-
-.. list-table::
-   :header-rows: 1
-
    * - S43
      - ``tqe_top``, E11, ``--record``
      - 382072a
@@ -920,6 +913,184 @@ database. The plan judges the final figure, 58% and 52% with two points either s
      - 
      - 
      - 
+   * - P7
+     - ``tqe_port``, sources with the abort
+     - 9c28e66
+     - finished
+     - +223.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 3,166
+   * - T17
+     - ``tqe_top``, abort alone, on P7's views
+     - 9c28e66
+     - finished
+     - +133.0
+     - 0
+     - +3.4
+     - 7, 1
+     - 0
+     - 9,972
+   * - P8
+     - ``tqe_port``, constant registers removed
+     - 1cf2094
+     - finished
+     - +291.7
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 3,045
+   * - S46
+     - ``tqe_port``, P8
+     - 1cf2094
+     - SIGNOFF FAIL: structure (two constant outputs), record; 26 passed
+     - +296.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 3,045
+   * - T18
+     - ``tqe_top``, abort alone, on P8's views
+     - 64854db
+     - finished
+     - +79.6
+     - 0
+     - +6.3
+     - 5, 0
+     - 0
+     - 9,937
+   * - S47
+     - ``tqe_top``, T18
+     - 64854db
+     - SIGNOFF FAIL: crossings and constrained (the constant outputs), levels, record; 26 passed
+     - +81.3
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 9,937
+   * - P9
+     - ``tqe_port``, output registers of the constant bits kept
+     - c4ec716
+     - finished
+     - +319.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 3,059
+   * - T19
+     - ``tqe_top``, per-port command staging
+     - 1f99333
+     - stopped in global-route relief
+     - +36.4 (tree)
+     - 0
+     - 
+     - 59
+     - 
+     - 
+   * - T20
+     - ``tqe_top``, and the builder's set-aside
+     - dc3c01d
+     - stopped in global-route relief
+     - +33.6 (tree)
+     - 0
+     - 
+     - 419, 116, 142 edges
+     - 
+     - 10,648 (tree)
+   * - T21
+     - ``tqe_top``, T20 at placement density 0.58
+     - dc3c01d
+     - stopped in global-route relief
+     - 
+     - 
+     - 
+     - 154, 122, 145 edges
+     - 
+     - 
+   * - T22
+     - ``tqe_top``, T20 without the west strip's rows
+     - dc3c01d
+     - global route failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - T23
+     - ``tqe_top``, T20 without rows at the channels' west ends
+     - dc3c01d
+     - stopped in global-route relief
+     - 
+     - 
+     - 
+     - 273, 98, 115 edges
+     - 
+     - 
+   * - T24
+     - ``tqe_top``, T23 with a larger band at port 3's corner
+     - dc3c01d
+     - stopped in global-route relief
+     - +14.8 (tree)
+     - 0
+     - 
+     - 258, 98, 104 edges
+     - 
+     - 10,701 (tree)
+   * - S48
+     - ``tqe_port``, P9, ``--record``
+     - de6653f
+     - SIGNOFF PASS: 27 passed
+     - +327.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 3,059
+   * - T25
+     - ``tqe_top``, the builder's read-ahead
+     - de6653f
+     - stopped in global-route relief
+     - +34.1 (tree)
+     - 0
+     - 
+     - 181, 129 edges
+     - 
+     - 10,930 (tree)
+   * - S49
+     - ``tqe_top``, ``--only lock,design,bench,coverage,mutants``
+     - c9c76dd
+     - SIGNOFF FAIL: mutants 25 of 30 over all modules; lock, design, bench and coverage passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S50
+     - ``tqe_top``, ``--only lock,design,bench,coverage,mutants``
+     - 87a3f01
+     - SIGNOFF PARTIAL: the five checks passed, mutants 27 of 30 and 18 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
+the macros, over the level's own core area), from the floorplan check at placement and on the final
+database. The plan judges the final figure, 58% and 52% with two points either side.
+
+.. list-table::
+   :header-rows: 1
+
    * - Run
      - At placement
      - Final
@@ -950,6 +1121,12 @@ database. The plan judges the final figure, 58% and 52% with two points either s
    * - T16 (``tqe_top``)
      - 48.5% (17,776 of 36,668 um2)
      - 50.8% (18,642 of 36,668 um2)
+   * - P7 (``tqe_port``)
+     - 
+     - 60.5% (3,166 of 5,234 um2)
+   * - P9 (``tqe_port``)
+     - 55.8% (2,919 of 5,234 um2)
+     - 58.4% (3,059 of 5,234 um2)
 
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
 ``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in ``port_signoff_2.rst``, P4 and S4 in
@@ -961,4 +1138,5 @@ T11, S18 and M8 in ``top_overflow.rst``, the release run R4 with T11, S19, S20 a
 ``release_4.rst``, and T12a, S21, T12b, T13, T14, S22 to S24 and T15a in ``top_overflow.rst``, and the release run R5
 with T14, S25, S26 and M10 in ``release_5.rst``, T15b, T16, S27 to S29 and M11 in ``top_overflow.rst``, and
 the release runs R6 and R7 with P6, T16, S30 to S33 and M12 in ``release_6.rst``, and the ABTS ECO
-of release 1.6, E1 to E12, R8 and its sign-off runs S34 to S45, in ``abts_eco.rst``.
+of release 1.6, E1 to E12, R8 and its sign-off runs S34 to S45, in ``abts_eco.rst``, and the new
+layout of the mended sources, P7 to P9, T17 to T25, S46 to S50 and M13, in ``new_layout.rst``.
