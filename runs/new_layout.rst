@@ -16,8 +16,9 @@ working build; the figures are the flow's own unless the run is a sign-off.
 Partition
 ---------
 
-The first layout of the sources with the abort (P7) met timing with room to spare but failed the
-floorplan check's utilization: 60.5% on the final database against the plan's 58% +- 2. Its
+The first layout of the sources with the abort (P7) met timing with room to spare, but the flow's
+area report gave 60.5% utilization on the final database, over the plan's 58% +- 2 that the floorplan
+check holds it to (the check itself was not run on P7). Its
 synthesis kept 32 registers that are constant 0 from reset, the two low bits of the transmit byte
 count in the transmit FIFO's twelve rows, its read register and the MAC's output stages, because every
 frame that a partition sends is whole 4-byte words. Synthesis now lets constant registers go at the
