@@ -184,7 +184,10 @@ to the top on ``cmd_`` as five beats, and write data, stripped and realigned, on
 The top registers each partition interface in a slice at the partition's east edge, and the write-data
 streams of ports 0 and 3 pass one more slice on their way to the merge. Each port assembles its
 command IUs in a staging register of its own, beats 0 to 3 in flops and the last beat at the head of
-the port's slice, so the beats of the four ports are taken in parallel. The arbiter picks a whole IU or
+the port's slice, so the four ports' IUs are assembled in parallel. Ports 0 and 1 bring their beats to
+the staging registers on one 128-bit bus and ports 2 and 3 on another: in a commit cycle the picked
+port's last beat holds its pair's bus, and otherwise the pair's ports take turns on it. The arbiter
+picks a whole IU or
 an ABTS round robin and commits it in the next cycle, and makes no pick in a commit cycle, so the top
 commits up to one IU every two cycles against one every 4.5 at line rate on all ports. A commit takes a
 tag from the free list, writes the four submission-buffer macros and the two tracker macros, and gives

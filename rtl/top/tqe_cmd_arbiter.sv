@@ -83,6 +83,13 @@ module tqe_cmd_arbiter (
   // ABTS is picked round robin, and committed or taken in the next cycle.
   // No pick is made in a commit cycle, so commits are at least two cycles
   // apart and the free list has settled for each of them.
+  //
+  // Ports 0 and 1 share one beat bus from their slices, and ports 2 and 3
+  // another. In a commit or ABTS cycle the picked port's last beat holds its
+  // pair's bus; in any other cycle the pair's ports take turns to store a
+  // beat on it. At line rate a port brings at most five beats, one command
+  // IU of eight words, in sixteen core cycles, so a pair's bus is free in
+  // more than one cycle in three.
   logic         go;
   logic [3:0]   select;
   logic         select_abts;
@@ -104,6 +111,37 @@ module tqe_cmd_arbiter (
   logic [3:0]   port_transfer;
   logic [383:0] port_entry [4];
 
+  // beat buses of the port pairs
+  logic [3:0]   bus_grant;
+  logic [127:0] pair_beat [2];
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    localparam int LOW = 2 * pair;
+    localparam int HIGH = 2 * pair + 1;
+
+    logic low_wants;
+    logic high_wants;
+    logic high_on;
+    logic turn;
+
+    assign low_wants = cmd_valid[LOW] & ~cmd_last[LOW];
+    assign high_wants = cmd_valid[HIGH] & ~cmd_last[HIGH];
+    assign high_on = (go & select[HIGH]) | (~(go & select[LOW]) & high_wants & (~low_wants | turn));
+    assign bus_grant[LOW] = ~high_on;
+    assign bus_grant[HIGH] = high_on;
+    assign pair_beat[pair] = high_on ? cmd_data[128*HIGH +: 128] : cmd_data[128*LOW +: 128];
+
+    // The turn passes when both ports have a beat to store, which is never
+    // in a commit cycle of the pair, since the picked port's head is its
+    // last beat.
+    always_ff @(posedge clk) begin
+      if (rst)
+        turn <= 1'b0;
+      else if (low_wants & high_wants)
+        turn <= ~high_on;
+    end
+  end
+
   for (genvar port = 0; port < 4; port++) begin : g_port
     logic [127:0] beat_data;
     logic [2:0]   count;
@@ -117,10 +155,10 @@ module tqe_cmd_arbiter (
     logic         chosen;
     logic         header_clk;
 
-    assign beat_data = cmd_data[128*port +: 128];
+    assign beat_data = pair_beat[port / 2];
     assign down = ~link_up[port];
     assign final_beat = cmd_valid[port] & cmd_last[port];
-    assign abts_shape[port] = (count == 3'd0) & beat_data[127];
+    assign abts_shape[port] = (count == 3'd0) & cmd_data[128*port + 127];
     assign whole = (count == 3'd4) | abts_shape[port];
     assign chosen = go & select[port];
 
@@ -128,7 +166,7 @@ module tqe_cmd_arbiter (
     // or ABTS that was in this register or at the slice head while its
     // port's link was down, because it came before the port's reset.
     assign drop = final_beat & (~whole | cmd_error[port] | bad | stale | down);
-    assign store = cmd_valid[port] & ~cmd_last[port];
+    assign store = cmd_valid[port] & ~cmd_last[port] & bus_grant[port];
     assign dead[port] = stale | down;
 
     // a last beat waits for its own port's request register only
@@ -285,7 +323,7 @@ module tqe_cmd_arbiter (
     select_dead = 1'b0;
     for (int port = 0; port < 4; port++) begin
       if (select[port]) begin
-        select_beat = select_beat | cmd_data[128*port +: 128];
+        select_beat = select_beat | pair_beat[port / 2];
         select_entry = select_entry | port_entry[port];
         select_sid = select_sid | port_sid[port];
         select_oxid = select_oxid | port_oxid[port];
