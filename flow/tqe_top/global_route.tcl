@@ -58,9 +58,33 @@ for {set pass 1} {$pass <= $reroute_passes && $edges > 0} {incr pass} {
   }
 }
 
+# tracks over the reserve in a congestion report, from each edge's comment
+proc congestion_tracks {report} {
+  set tracks 0
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*comment: capacity:\d+ usage:\d+ congestion:(\d+)} $line -> over]} {
+      incr tracks $over
+    } elseif {[string match "*comment:*" $line]} {
+      close $channel
+      error "congestion report $report: unknown line '$line'"
+    }
+  }
+  close $channel
+  return $tracks
+}
+
 # The passes end with single tracks over the reserve where every neighbouring edge is as full.
-# Cells on the nets through each such edge are moved a little where that relieves it.
-set relief [relieve_edges $congestion_report $relief_rounds $relief_cells $relief_setup_loss]
+# Cells on the nets through each such edge are moved a little where that relieves it. An edge takes
+# up to 16 moves of each of relief_cells cells, at about half a second a trial, so the relief serves
+# the last few edges: with more edges over the reserve after the passes (98 on the shared beat
+# buses), one round would take hours, and the overflow stands as the passes leave it.
+if {$edges <= $relief_most_edges} {
+  set relief [relieve_edges $congestion_report $relief_rounds $relief_cells $relief_setup_loss]
+} else {
+  set relief [dict create overflow [congestion_tracks $congestion_report] edges $edges]
+  puts "relief left out: $edges edges over the reserve, more than $relief_most_edges"
+}
 write_overflow_report $reports_dir/global_route.overflow.txt $relief
 
 estimate_parasitics -global_routing

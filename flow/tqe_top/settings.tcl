@@ -120,6 +120,8 @@ set reroute_passes 5
 set relief_rounds 4
 set relief_cells 20
 set relief_setup_loss 5
+# most edges over the reserve that the relief takes on
+set relief_most_edges 20
 
 # ECO on extracted wires
 set eco_setup_margin 5
