@@ -2,6 +2,7 @@ source flow/common/load.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
 source flow/common/threshold.tcl
+source flow/common/macros.tcl
 source flow/tqe_top/settings.tcl
 
 # Sign-off wants a buffer between each port and its logic, and a setup repair after the tree took
@@ -33,9 +34,23 @@ set_placement_padding -global -left $legal_padding -right $legal_padding
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_opt_config -default_max_fanout $max_fanout
 
+# The west strip beside the partitions holds the MAC ports' buffers and the hold chains on their
+# inputs. Open to global placement, it took 175 of the pointer table's cells beside port 3 in the first
+# layout of the shared beat buses, and the ECO then legalized the hold chains of port 3's MAC inputs up
+# to 44 um from their pins, with slews up to 409 ps against 320. A blockage keeps the top's own logic
+# out of the strip in global placement alone; a soft one kept through legalization pushed 100 of port
+# 3's transmit buffers north of the partitions, and their wires overflowed the strip.
+set partition_top 0
+foreach inst [instances_of $partition_master] {
+  set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
+}
+set west_blockage [odb::dbBlockage_create [ord::get_db_block] 0 0 \
+  [expr {int(round($west_strip * [[ord::get_db_tech] getDbUnitsPerMicron]))}] $partition_top]
+$west_blockage setSoft
 global_placement -timing_driven -routability_driven -density $place_density \
   -routability_target_rc_metric $routability_target -pad_left $place_padding -pad_right $place_padding \
   -random_seed $place_seed
+odb::dbBlockage_destroy $west_blockage
 estimate_parasitics -placement
 puts "SLVT cap: [limit_slvt_share $slvt_limit_pct] cells to LVT"
 
