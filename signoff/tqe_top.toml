@@ -57,6 +57,11 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "registers are 32-bit words, so the byte address's two low bits are ignored, as the interface specification states"
 
+[[allow]]
+what = "unread_input"
+names = ["be_cq_data[104]", "be_cq_data[105]", "be_cq_data[106]", "be_cq_data[107]", "be_cq_data[108]", "be_cq_data[109]", "be_cq_data[110]", "be_cq_data[111]", "be_cq_data[112]"]
+reason = "the interface specification (Back-end interface) has the top ignore completion bits 104 to 112; the completion buffer clears them on entry and the response builder marks the entries that it sets aside in them"
+
 # crossings between clk_reg and clk_core
 [[crossing]]
 scheme = "synchroniser"
