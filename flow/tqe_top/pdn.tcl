@@ -32,7 +32,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.056 -pitch 16.2 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
+# M9 at half the pitch of M7 and M8: VSS's northmost bumps stand 42 um below the die's north edge,
+# against 17 um for VDD, and at 16.2 um the mended top's north strip dropped VSS by 2.03% at the
+# pointer table (S52). The kit bounds an M9 wire to 2 um, so the straps are doubled, not widened:
+# the drop read 1.61% on VDD and 1.71% on VSS (S54).
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 8.1 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
