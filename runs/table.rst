@@ -1083,6 +1083,146 @@ the global router's figure in tracks over its reserve, after the first route and
      - 
      - 
      - 
+   * - T26
+     - ``tqe_top``, shared beat buses
+     - 1a8d0ca
+     - finished
+     - +24.3
+     - 0
+     - +6.3
+     - 142, 373, 114
+     - 0
+     - 11,606
+   * - S51
+     - ``tqe_top``, ``--only lock,design,bench,coverage,mutants``
+     - e56942c
+     - SIGNOFF PARTIAL: the five checks passed, mutants 27 of 30 and 18 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - T27
+     - ``tqe_top``, T26 with the west strip blocked through legalization
+     - 1a8d0ca and the blockage (not committed)
+     - finished
+     - +67.7
+     - 0
+     - +5.8
+     - 94, 104, 150
+     - 0
+     - 11,434
+   * - T28
+     - ``tqe_top``, the west strip blocked in global placement alone
+     - 7b01ecd
+     - finished
+     - +63.5
+     - 0
+     - +6.3
+     - 58, 68, 56
+     - 0
+     - 11,447
+   * - T29
+     - ``tqe_top``, T28 with each port's slices held beside its partition
+     - 7b01ecd and the regions (not committed)
+     - stopped after the first global route
+     - 
+     - 
+     - 
+     - 6,051
+     - 
+     - 
+   * - T30
+     - ``tqe_top``, T29 with the merge lanes held to the strip and channel
+     - 7b01ecd and the regions (not committed)
+     - placement failed (DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - T31, T32
+     - ``tqe_top``, T28 with the merge lanes held to y 80 to 180 and 60 to 160 um
+     - 7b01ecd and the regions (not committed)
+     - global route failed (GRT-0116)
+     - -82.2, -84.4 (tree)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S52
+     - ``tqe_top``, T28
+     - 7b01ecd
+     - SIGNOFF FAIL: structure, ir, levels, record; 26 passed
+     - +67.2
+     - 0
+     - +4.4
+     - 
+     - 0
+     - 11,447
+   * - T33
+     - ``tqe_top``, T28 with M9 straps 3.2 um wide
+     - 7b01ecd and the straps (not committed)
+     - finished
+     - +63.5
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - S53
+     - ``tqe_top``, T33, ``--only ir``
+     - 7b01ecd and the straps (not committed)
+     - SIGNOFF PARTIAL: ir passed, 1.73% (VDD) and 1.72% (VSS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - T34
+     - ``tqe_top``, T28 with M9 straps at half the pitch
+     - 7b01ecd and the straps, as committed in 4e2f30b
+     - finished
+     - +63.3
+     - 0
+     - +6.3
+     - 58, 68, 56
+     - 
+     - 11,448
+   * - S54
+     - ``tqe_top``, T34, ``--only ir``
+     - 7b01ecd and the straps, as committed in 4e2f30b
+     - SIGNOFF PARTIAL: ir passed, 1.61% (VDD) and 1.71% (VSS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S55
+     - ``tqe_port``, P9, ``--record``, in ``make signoff``
+     - 4e2f30b
+     - SIGNOFF PASS: 27 passed
+     - +327.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 3,059
+   * - S56
+     - ``tqe_top``, T34, ``--record``, in ``make signoff``
+     - 4e2f30b
+     - SIGNOFF PASS: 29 passed
+     - +66.5
+     - 0
+     - +4.5
+     - 56 tracks on 49 edges
+     - 0
+     - 11,448
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -1127,6 +1267,12 @@ database. The plan judges the final figure, 58% and 52% with two points either s
    * - P9 (``tqe_port``)
      - 55.8% (2,919 of 5,234 um2)
      - 58.4% (3,059 of 5,234 um2)
+   * - T28 (``tqe_top``)
+     - 
+     - 55.0% (20,155 of 36,668 um2)
+   * - T34 (``tqe_top``, floorplan check in M14)
+     - 
+     - 55.0% (20,156 of 36,668 um2)
 
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
 ``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in ``port_signoff_2.rst``, P4 and S4 in
@@ -1139,4 +1285,4 @@ T11, S18 and M8 in ``top_overflow.rst``, the release run R4 with T11, S19, S20 a
 with T14, S25, S26 and M10 in ``release_5.rst``, T15b, T16, S27 to S29 and M11 in ``top_overflow.rst``, and
 the release runs R6 and R7 with P6, T16, S30 to S33 and M12 in ``release_6.rst``, and the ABTS ECO
 of release 1.6, E1 to E12, R8 and its sign-off runs S34 to S45, in ``abts_eco.rst``, and the new
-layout of the mended sources, P7 to P9, T17 to T25, S46 to S50 and M13, in ``new_layout.rst``.
+layout of the mended sources, P7 to P9, T17 to T34, S46 to S56, M13 and M14, in ``new_layout.rst``.
