@@ -179,10 +179,12 @@ The keep-out for the process monitor and thermal sensor is a 30 x 30 um square o
 60 um from the west corner. It has a placement blockage and routing obstructions on M1 to M7, and its
 cell rows are cut, so it holds no cell, rail or signal wire of the block. The floorplan check reads
 the final database for it (items keepout_empty and keepout_supply): on T16, the final DEF of release
-1.5, and on E11, the ECO'd top of release 1.6 in the working build, it found no cell, pin, signal
-wire or supply shape of M1 to M7 in the square. Only the top's M8 and M9 power straps cross it, two
-of each rail on each layer, 1.6 um wide, with their vias. The square touches the north edge,
-so wires to the monitor can enter it from the north without crossing the rest of the block.
+1.5, on E11, the ECO'd top of release 1.6 in the working build, and on T34, the layout of the sources
+at the last commit, it found no cell, pin, signal wire or supply shape of M1 to M7 in the square. Only
+the top's M8 and M9 power straps cross it, 1.6 um wide, with their vias: in T34 two of each rail on
+M8, and on M9 four of each rail, the westmost VSS strap only by its east 0.58 um. The square touches
+the north edge, so wires to the monitor can enter it from the north without crossing the rest of the
+block.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +199,8 @@ so wires to the monitor can enter it from the north without crossing the rest of
      - y 265.48 and 281.68
    * - M9
      - north to south
-     - x 67.88 and 84.08
-     - x 71.08 and 87.28
+     - x 59.78, 67.88, 75.98 and 84.08
+     - x 62.98, 71.08, 79.18 and 87.28
 
 Clocks
 ------
@@ -403,10 +405,10 @@ Power grid
 ----------
 
 The block's supplies are ``VDD`` and ``VSS``. It has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch,
-and a mesh of M7, M8 and M9 straps on a 16.2 um pitch over the whole die. The M7 straps (0.544 um wide)
-stand under the M9 straps and reach the partitions' M6 supply pins through stacked vias. The M9 straps
-are the block's supply pins and run the full height of the core. Positions are those of the final DEF
-of T4.
+and a mesh over the whole die of M7 and M8 straps on a 16.2 um pitch and M9 straps on half that pitch.
+The M7 straps (0.544 um wide) stand under every second M9 strap and reach the partitions' M6 supply
+pins through stacked vias. The M9 straps are the block's supply pins and run the full height of the
+core. Positions are strap centres in the final DEF of T34.
 
 .. list-table::
    :header-rows: 1
@@ -429,8 +431,8 @@ of T4.
      - north to south
      - 1.6
      - 1.6
-     - 16.2
-     - 13
+     - 8.1
+     - 26 VSS, 25 VDD
      - x 3.08, x 6.28
 
 The static drop may reach 3% of the supply on each rail. Because the drops of the two levels add, the
@@ -455,21 +457,21 @@ analysis again (``signoff/feed_points.py`` writes the feed points). The analysis
    * - ``tqe_port``
      - 1%
      - 54 points a rail, where the top's M7 straps cross its M6 pins
+     - 0.19%
      - 0.21%
-     - 0.23%
-     - S32
+     - S55
    * - ``tqe_top``
      - 2%
      - points on the M9 straps under the bumps
-     - 1.78%
-     - 1.89%
-     - S33
+     - 1.61%
+     - 1.71%
+     - S56
    * - both levels
      - 3%
      - 
-     - 1.99%
-     - 2.12%
-     - M12
+     - 1.80%
+     - 1.92%
+     - M14
 
 Port budgets
 ------------

@@ -557,6 +557,13 @@ spread. The two new tests alone take 1.6 s and 0.1 s. In the sign-off command's 
 passes, the same twelve runs take 38.7 s together, with reset_min at 7.3 s, abort at 6.4 s and
 reset_port at 5.5 s the longest, so the bench is close to its 40 s limit.
 
+The shared command beat buses (e56942c) changed no test. On them ``make sim`` passes all twelve runs
+with ``latency_cycles`` 11, ``make sim-depth`` gives 100.0 in every phase at depths 6, 8 and 12, and
+the sign-off command's function checks at the top (S51) pass with 99.0% of lines and 97.6% of branches
+covered, no line or branch of the arbiter among the uncovered ones, and 27 of 30 mutants caught (18 of
+20 in control logic), the same five surviving as before. The bench took 42 s of the sign-off command's
+bench check in S51, while a layout ran on the same machine, over its 40 s note.
+
 .. list-table::
    :header-rows: 1
 
