@@ -237,9 +237,10 @@ threads (T29 to T32 at 5) in copies of the working build:
   53.5% utilization after the tree, and the global route 98 edges (114 tracks) over the reserve after
   the reroute passes, against 129 in T25. The relief was left out from here on when more than 20 edges
   stay over the reserve (1a8d0ca): an edge takes up to 320 trial moves, and T26's relief left its
-  first two edges, at port 3's corners, as they were after about 15 minutes. T26 ran to the end: detailed route and ECO with no violation,
-  setup +24.3 ps and hold +6.3 ps, and 55.4% utilization, but 18 pins missed the 320 ps slew limit,
-  all on hold chains of port 3's MAC inputs, which the ECO had legalized up to 44 um from their pins.
+  first two edges, at port 3's corners, as they were after about 15 minutes. T26 ran to the end:
+  detailed route and ECO with no violation, setup +24.3 ps and hold +6.3 ps, and 55.4% utilization,
+  but 18 pins missed the 320 ps slew limit, all on hold chains of port 3's MAC inputs, which the ECO
+  had legalized up to 44 um from their pins.
   Global placement had put 175 of the pointer table's cells in the west strip beside port 3, the
   strip that holds the MAC ports' buffers and these chains.
 - **The west strip kept for the port buffers** (7b01ecd). A soft blockage over the west strip beside
@@ -247,7 +248,7 @@ threads (T29 to T32 at 5) in copies of the working build:
   (T27), it pushed 100 of port 3's transmit buffers north of the partitions, and their wires took the
   overflow to the west margin (114 edges after the first pass). Taken off after global placement
   (T28), it leaves the strip to the port buffers and their hold chains: 49 edges (56 tracks) over the
-  reserve after the passes, with the rest at port 3's two east corners, no slew miss, and the
+  reserve after the passes, most of them at port 3's two east corners, no slew miss, and the
   layout finished at setup +63.5 ps and hold +6.3 ps.
 - **Regions for the slices and the merge lanes.** Holding each port's slices to the strip beside its
   partition, as the plan draws them, made a wall at the regions' east edge: 5,421 edges over the
