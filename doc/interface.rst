@@ -1021,16 +1021,16 @@ its far side until both of its sides are out of reset.
      - Partition N's MAC side resets and its crossings flush. A command IU in flight toward the top ends
        with ``cmd_error``; a write-data frame ends with ``wrd_last`` and ``wrd_error``; the classifier
        then drops words until the next ``sop``. ``sts_link_up`` falls. The top marks every tag in use on
-       port N failed and orphaned, sends an abort closing beat to the DMA engine for each such write, and
-       drops port N's transmit requests, replies to ABTS included. An ABTS cut by the reset sends
+       port N failed and orphaned, sends an abort closing beat to the DMA engine for each such write that
+       the sweep reads before the response builder reads its completion, and drops port N's transmit
+       requests, replies to ABTS included. An ABTS cut by the reset sends
        nothing. Every tag of port N is orphaned by a sweep over the tracker rows that
        starts when the top sees ``sts_link_up`` fall and takes up to about 1,000 core cycles.
        While it runs, command commits and aborts of every port wait, so the other ports' receive streams can be held
        for that time; they lose no frame. Orphaned tags are freed at their back-end completions, whose responses are dropped, and the tag of a
-       write only once its abort closing beat has been taken on ``dma_``. That last condition is new in
-       release 1.6. In release 1.5 a closing beat held back by ``dma_tready`` could still wait when its
-       tag was freed, and then reach the DMA engine after the tag had been committed to a new command.
-       When a frame of an orphaned tag
+       write only once its abort closing beat has been taken on ``dma_``. A write whose completion the
+       response builder reads first is not orphaned: its response is dropped and its tag freed without a
+       closing beat, as for the first to read the tag in Order of an abort. When a frame of an orphaned tag
        was in flight, the DMA engine sees its cut last beat and the abort closing beat in either order,
        and both carry the error bit.
    * - ``rst_core_n``
