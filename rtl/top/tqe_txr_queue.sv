@@ -69,10 +69,13 @@ module tqe_txr_queue #(
   // The response builder reserves a header and a response entry before it
   // asks for the completion update, and sends only what it has reserved, so
   // it never waits on a full queue. A transfer-ready goes first when both
-  // come in one cycle, and never takes the reserved header.
+  // come in one cycle, and never takes the reserved header. The reservation
+  // counts a transfer-ready or reply waiting in the same cycle, since the
+  // reserved bit reaches xrdy_ready only one cycle later.
   logic reserved;
 
-  assign rsp_room = link_up & ~reserved & (header_count != DEPTH[INDEX_BITS:0]) & (response_count != RESPONSE_DEPTH[RESPONSE_INDEX_BITS:0]);
+  assign rsp_room = link_up & ~reserved & ((header_count + {{INDEX_BITS{1'b0}}, xrdy_valid}) < DEPTH[INDEX_BITS:0])
+                  & (response_count < RESPONSE_DEPTH[RESPONSE_INDEX_BITS:0]);
   assign xrdy_ready = (header_count + {{INDEX_BITS{1'b0}}, reserved}) < DEPTH[INDEX_BITS:0];
   assign xrdy_take = xrdy_valid & xrdy_ready;
   assign rsp_ready = reserved & ~xrdy_take;
