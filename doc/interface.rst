@@ -776,8 +776,11 @@ read at a time, so an abort falls either before or after each of them.
   exchange and replies BA_RJT. That BA_RJT leaves the port after the response. A host that aborts an
   exchange while its response is on the way therefore receives either a BA_ACC and no response, or the
   response followed by a BA_RJT, and must accept both. A response that has been queued is never
-  withdrawn. An abort also waits while the response builder has completions or rejects of the abort's
-  port set aside for a full transmit queue.
+  withdrawn.
+- A completion set aside for a full transmit queue does not hold its tag, since its row is read again
+  when it is taken up. An abort that reads meanwhile orphans a write and replies BA_ACC, and the
+  completion, taken up in its port's order, makes its head update and sends no response. So an abort on
+  a port whose MAC takes no transmit words does not wait for that MAC.
 - Between an abort and the sweep of its port, the first to read the tag orphans it, and a write gets
   exactly one abort closing beat.
 - Aborts and the sweep share one path for abort closing beats. An abort that orphans a write waits
@@ -919,7 +922,7 @@ or reject of that port waits for it rather than being set aside. A port's respon
 which their completions and rejects reached the response builder.
 Transfer-ready requests and replies reach the queue through a register of their port, which holds one
 request until the queue takes it. The next command IU of that port that needs the register waits, and
-the other ports go on. A request in the register is dropped when its port counts as down.
+so does the next ABTS, which needs it for its reply. The other ports go on. A request in the register is dropped when its port counts as down.
 
 When a partition's ``sts_link_up`` falls, its queue is flushed at once, and while it is 0 every new
 request for that port is dropped. A port also counts as down until the top has orphaned every tag it

@@ -169,9 +169,11 @@ module tqe_cmd_arbiter (
     assign store = cmd_valid[port] & ~cmd_last[port] & bus_grant[port];
     assign dead[port] = stale | down;
 
-    // a last beat waits for its own port's request register only
+    // A write's last beat and an ABTS wait for their own port's request
+    // register only. An abort taken while the register is full would stay
+    // undecided, and hold every port, until that port's MAC drains.
     assign candidate[port] = final_beat & whole & ~cmd_error[port] & ~bad & ~stale & ~down & ~data_hold[port]
-                           & (abts_shape[port] | ~port_transfer[port] | ~xrdy_valid[port]);
+                           & (~xrdy_valid[port] | (~abts_shape[port] & ~port_transfer[port]));
 
     assign cmd_ready[port] = store | drop | chosen;
 

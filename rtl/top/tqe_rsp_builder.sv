@@ -80,7 +80,6 @@ module tqe_rsp_builder (
   input  logic         cpl_clear,
 
   input  logic [7:0]   abts_tag,
-  input  logic [1:0]   abts_port,
   output logic         abts_hold,
 
   output logic         cnt_stray
@@ -225,10 +224,12 @@ module tqe_rsp_builder (
   logic head_looked;
   logic head_direct;
   logic stray;
+  logic completion_old;
   logic completion_down;
   logic completion_drop;
   logic completion_live;
   logic completion_serve;
+  logic completion_cancel;
   logic completion_defer;
   logic completion_rotate;
   logic ring_down;
@@ -244,13 +245,20 @@ module tqe_rsp_builder (
   assign head_direct = (lookup_state == LOOKUP_IDLE) & cq_valid & (head_reject | (head_returned & ~read_wanted));
   assign head_port = head_reject ? cq_data[64:63] : tracker_port;
 
+  // A completion set aside from before its port's last reset is dropped.
+  // The buffer keeps its order, so while a port has such entries left none
+  // of its later ones has reached the head. One of the port's current
+  // entries whose tag an abort has orphaned since is still taken in its
+  // turn, and makes its head update without a response.
   assign stray = head_looked & ~tracker_in_use;
-  assign completion_down = tracker_orphan | lookup_down | ~port_open[tracker_port];
+  assign completion_old = lookup_down | ~port_open[tracker_port] | (stale[tracker_port] != 9'd0);
+  assign completion_down = head_fresh ? tracker_orphan | lookup_down | ~port_open[tracker_port] : completion_old;
   assign completion_drop = head_looked & tracker_in_use & completion_down;
   assign completion_live = head_looked & tracker_in_use & ~completion_down & ~busy[tracker_port];
   assign completion_serve = completion_live & txr_room[tracker_port]
                           & (head_fresh ? pending[tracker_port] == 9'd0
                                         : (pending[tracker_port] != 9'd0) & (head_seq == next_serve[tracker_port]));
+  assign completion_cancel = completion_serve & head_returned & tracker_orphan;
   assign completion_defer = completion_live & head_fresh & ~completion_serve;
   assign completion_rotate = completion_live & head_returned & ~completion_serve;
 
@@ -322,15 +330,15 @@ module tqe_rsp_builder (
   assign load_head = take_head & head_stage;
   assign load_reject = take_reject & ~reject_defer;
   assign response_load = load_head | load_reject;
-  assign orphan_load = load_head ? completion_drop | ring_down : reject_down;
+  assign orphan_load = load_head ? completion_drop | completion_cancel | ring_down : reject_down;
   assign stash_load = (take_head & head_stash) | (take_reject & reject_defer);
 
   assign cq_ready = (take_head & (stray | head_stage)) | (head_stashed & back_ready);
-  assign rej_ready = load_reject | (reject_stashed & back_ready);
+  assign rej_ready = take_reject;
   assign cnt_stray = take_head & stray;
 
   // a transmit slot is reserved for every response that will be sent
-  assign reserve = (take_head & (completion_serve | ring_serve)) | (take_reject & reject_serve);
+  assign reserve = (take_head & ((completion_serve & ~completion_cancel) | ring_serve)) | (take_reject & reject_serve);
   assign reserve_port = take_reject ? rej_port : head_port;
   assign txr_reserve = reserve ? 4'(1) << reserve_port : 4'b0000;
 
@@ -498,11 +506,17 @@ module tqe_rsp_builder (
     end
   end
 
-  // entry written back to the buffer
+  // entry written back to the buffer; a reject is the builder's from the
+  // cycle it is taken, so its fields are held here until the write-back
   logic        stash_clk;
   logic [23:0] stash_top;
   logic [7:0]  stash_seq;
   logic [2:0]  stash_life;
+  logic [1:0]  stash_port;
+  logic [23:0] stash_sid;
+  logic [15:0] stash_oxid;
+  logic [6:0]  stash_queue;
+  logic [15:0] stash_cid;
 
   tqe_clock_gate u_stash_gate (
     .clk     (clk),
@@ -516,11 +530,16 @@ module tqe_rsp_builder (
     stash_top <= completion_defer ? {completion_status, 1'b1, next_defer[tracker_port]} : cq_data[127:104];
     stash_seq <= next_defer[rej_port];
     stash_life <= life[rej_port];
+    stash_port <= rej_port;
+    stash_sid <= rej_sid;
+    stash_oxid <= rej_oxid;
+    stash_queue <= rej_queue;
+    stash_cid <= rej_cid;
   end
 
   assign back_valid = stash_valid;
   assign back_new = stash_reject;
-  assign back_data = stash_reject ? {23'd0, 1'b1, 28'd0, stash_life, stash_seq, rej_port, rej_cid, rej_queue, rej_oxid, rej_sid}
+  assign back_data = stash_reject ? {23'd0, 1'b1, 28'd0, stash_life, stash_seq, stash_port, stash_cid, stash_queue, stash_oxid, stash_sid}
                                   : {stash_top, cq_data[103:0]};
 
   // slot fields
@@ -674,21 +693,19 @@ module tqe_rsp_builder (
   // The tracker holds an abort lookup back while this builder holds its tag,
   // from the tracker request for the completion until the tag is freed, so
   // that a response read first has been queued and its tag freed when the
-  // abort reads. Registered, hence the request is counted as well. The tags
-  // set aside are not known one by one, so every abort of a port with
-  // entries set aside waits.
+  // abort reads. Registered, hence the request is counted as well. A
+  // completion set aside does not hold its tag, since its row is read again
+  // when it is taken up.
   logic lookup_hold;
   logic ahead_hold;
   logic request_hold;
   logic response_hold;
   logic free_hold;
-  logic aside_hold;
 
   assign lookup_hold = (lookup_state != LOOKUP_IDLE) & (cq_data[103:96] == abts_tag);
   assign ahead_hold = (ahead_state != LOOKUP_IDLE) & (cq_next_tag == abts_tag);
   assign request_hold = trk_req_valid & (trk_req_tag == abts_tag);
   assign free_hold = free_pending & (free_tag == abts_tag);
-  assign aside_hold = pending[abts_port] != 9'd0;
 
   always_comb begin
     response_hold = 1'b0;
@@ -700,7 +717,7 @@ module tqe_rsp_builder (
     if (rst)
       abts_hold <= 1'b0;
     else
-      abts_hold <= lookup_hold | ahead_hold | request_hold | response_hold | free_hold | aside_hold;
+      abts_hold <= lookup_hold | ahead_hold | request_hold | response_hold | free_hold;
   end
 
 endmodule

@@ -882,7 +882,6 @@ module tqe_top (
     .cpl_tag          (cpl_tag),
     .cpl_clear        (cpl_clear),
     .abts_tag         (abts_tag),
-    .abts_port        (abts_port),
     .abts_hold        (abts_hold),
     .cnt_stray        (cnt_stray)
   );
