@@ -15,9 +15,16 @@ set before [layout_snapshot]
 global_route -start_incremental
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Sign-off's extraction makes the long clock wires to the partitions' MAC clock pins slower than this
+# stage's does (T35: 94.9 against 87.1 ps at port 0's pin at FF), so the partitions' MAC inputs are
+# held to a wider margin by more uncertainty at those pins while hold is repaired.
+set mac_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition_master"] -filter "name == clk_mac"]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $mac_clock_extraction_gap}] $mac_clock_pins
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+repair_timing -hold {*}[hold_missed_options $eco_hold_margin]
 set_dont_use $hold_cells
+unset_clock_uncertainty -hold $mac_clock_pins
 legalize_changed $before
 lassign [clear_changed_wires $before] changed_cells cleared_nets
 puts "eco: $changed_cells cells new, moved or resized, $cleared_nets nets to route again"

@@ -126,6 +126,10 @@ set relief_most_edges 20
 # ECO on extracted wires
 set eco_setup_margin 5
 set eco_hold_margin 6
+# the constraints' hold uncertainty, and what the MAC clock pins get on top of it in the ECO's hold
+# repair (ps)
+set hold_uncertainty 8
+set mac_clock_extraction_gap 10
 
 # finishing
 set filler_cells {}
