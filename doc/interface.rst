@@ -707,7 +707,9 @@ finds it bad, and the reply by TX_FRAMES.
 The arbiter takes an abort beat under the same conditions as the last beat of a command IU, and only
 once the reply of every earlier abort has been queued or dropped, so the top decides one abort at a time
 in the order in which it takes the beats. An abort is undecided from the cycle in which the arbiter takes
-its beat until its reply is queued or dropped. While an abort is undecided, the arbiter takes no last
+its beat until its reply enters its port's request register (Transmit request order) or is dropped.
+Since the arbiter takes an ABTS only while that register is empty, a reply that then waits there for a
+full transmit queue holds only its own port. While an abort is undecided, the arbiter takes no last
 beat of a command IU from any port, so an abort reads the tracker before any command IU taken after it
 is committed. The commands of every port can therefore wait as long as an abort does. An ABTS follows
 every earlier command IU of its port in the port's receive stream, so each of them has been committed,
@@ -921,7 +923,9 @@ While the builder holds a response of a port that has not been queued or dropped
 or reject of that port waits for it rather than being set aside. A port's responses keep the order in
 which their completions and rejects reached the response builder.
 Transfer-ready requests and replies reach the queue through a register of their port, which holds one
-request until the queue takes it. The next command IU of that port that needs the register waits, and
+request until the queue takes it. A place that frees in a full queue goes to the request in the
+register before the response builder can reserve it, so a write's transfer-ready always leaves ahead
+of its response. The next command IU of that port that needs the register waits, and
 so does the next ABTS, which needs it for its reply. The other ports go on. A request in the register is dropped when its port counts as down.
 
 When a partition's ``sts_link_up`` falls, its queue is flushed at once, and while it is 0 every new
@@ -1024,16 +1028,17 @@ its far side until both of its sides are out of reset.
      - Partition N's MAC side resets and its crossings flush. A command IU in flight toward the top ends
        with ``cmd_error``; a write-data frame ends with ``wrd_last`` and ``wrd_error``; the classifier
        then drops words until the next ``sop``. ``sts_link_up`` falls. The top marks every tag in use on
-       port N failed and orphaned, sends an abort closing beat to the DMA engine for each such write that
-       the sweep reads before the response builder reads its completion, and drops port N's transmit
-       requests, replies to ABTS included. An ABTS cut by the reset sends
+       port N failed and orphaned, sends an abort closing beat to the DMA engine for each such write whose tag
+       is still in use when the sweep reads its row, and drops port N's transmit requests, replies to ABTS included. An ABTS cut by the reset sends
        nothing. Every tag of port N is orphaned by a sweep over the tracker rows that
        starts when the top sees ``sts_link_up`` fall and takes up to about 1,000 core cycles.
        While it runs, command commits and aborts of every port wait, so the other ports' receive streams can be held
        for that time; they lose no frame. Orphaned tags are freed at their back-end completions, whose responses are dropped, and the tag of a
        write only once its abort closing beat has been taken on ``dma_``. A write whose completion the
-       response builder reads first is not orphaned: its response is dropped and its tag freed without a
-       closing beat, as for the first to read the tag in Order of an abort. When a frame of an orphaned tag
+       response builder has taken and dropped before the sweep reads its row, since the port counts as
+       down, has its tag freed without a closing beat, as for the first to read the tag in Order of an
+       abort. A write whose completion is set aside for a full transmit queue keeps its tag in use, so
+       the sweep orphans it and it gets its closing beat. When a frame of an orphaned tag
        was in flight, the DMA engine sees its cut last beat and the abort closing beat in either order,
        and both carry the error bit.
    * - ``rst_core_n``
@@ -1055,8 +1060,10 @@ Throughput and latency
 
 Each MAC stream can carry a word in every ``clk_pN`` cycle, and the 64GFC line rate is 89% of that.
 With the DMA engine and back-end always ready, every port keeps its ``mac_rx_ready`` high at line rate,
-whatever the mix of frames, on all four ports at once, at every accepted ``PORT_FIFO_DEPTH`` from 6 to
-12. A command IU's last word at a MAC pin gives ``be_sq_valid`` within 20 core cycles without
+whatever the mix of command IUs and data frames, on all four ports at once, at every accepted
+``PORT_FIFO_DEPTH`` from 6 to 12. ABTS frames are not held to this rate: the top decides one abort at a
+time, and a BA_ACC is longer than its ABTS, so a port's ``mac_rx_ready`` can fall during a burst of
+aborts. A command IU's last word at a MAC pin gives ``be_sq_valid`` within 20 core cycles without
 contention.
 
 A port whose MAC takes no transmit words holds only its own responses, which wait in the completion
