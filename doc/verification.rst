@@ -83,9 +83,9 @@ Runs
 ----
 
 Each row is a test. A run of the bench selects one with ``+test``. Since the sign-off command's bench
-takes at most twelve runs, the ``reset_port``, ``reset_core``, ``reset_reg``, ``errors``, ``tags`` and
-``responses`` runs go on to further tests after the first, each after a full reset (named in the rows
-below). A test that follows another in a run can also be selected alone by its own name.
+takes at most twelve runs, the ``pointer``, ``abort``, ``reset_port``, ``reset_core``, ``reset_reg``,
+``errors``, ``tags`` and ``responses`` runs go on to further tests after the first, each after a full
+reset (named in the rows below). A test that follows another in a run can also be selected alone by its own name.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +245,38 @@ below). A test that follows another in a run can also be selected alone by its o
        first. Port 0's clock keeps one phase to ``clk_core``, so a step repeats its cycles exactly,
        and only a step at which both wait for the response builder in one cycle can change its order
        when repeated
+   * - ``+test=last_place`` (run after dma_held_completion in the ``responses`` run)
+     - Port 0 with ``p0_tx_ready`` low takes held writes one at a time until one is not committed. That
+       count less two, ``FIGURE last_place_fillers`` (9 at depth 12), is the number of transfer-readies
+       that fill the partition and three of the four places of port 0's transmit request queue. Each
+       trial holds a read R, sends that many held writes with the MAC stalled, then a write's command
+       IU, and completes R 0 to 32 core cycles after the IU's first word. The MAC then takes words
+       again. A search by halves runs both offsets around the one where R's response stops taking the
+       last place first. The search is run again after a full reset with an ABTS carrying RX_ID 0xFFFF
+       in place of the write, so that a BA_RJT takes the register's turn
+     - R's extended response and every transfer-ready leave once, with their own fields, and the
+       fillers' transfer-readies leave before R's response and the request. Offset 0 sends the
+       response first and offset 32 the request first. Port 0's clock keeps one phase to ``clk_core``,
+       so each offset repeats its cycles
+   * - ``+test=reject_down`` (run after latency in the ``pointer`` run)
+     - Every tag held by reads of ports 0, 1 and 3, and ``p2_tx_ready`` low. Six rounds: twelve command
+       IUs on port 2 are rejected, their responses fill port 2's transmit path and the later ones are
+       set aside, one more command IU follows on port 2 for queue 16 + round, and ``rst_p2_n`` is
+       asserted for 160 ns from 1.5 to 4 core cycles after its last word, half a cycle later in each
+       round. Port 2's MAC and the reads are then released, and one read on port 0 is sent for each
+       round's queue
+     - At rest every round's queue and the rejects' queue read with tail and head equal. Each later
+       read's extended response carries the SQ head that follows the tail read back. TAGS_IN_USE 0
+   * - ``+test=abort_stall`` (run after the abort cases in the ``abort`` run)
+     - A 512-byte write W on port 3 gets its transfer-ready and data, and ``p3_tx_ready`` is held low 200
+       to 600 core cycles later. The back-end completes 12 reads and commands without data of port 3,
+       5 to 40 core cycles after taking them, and then W. 300 core cycles later port 3's host sends an
+       ABTS with W's tag as RX_ID. 20 to 200 core cycles after it come 18 commands on ports 0 to 2, one
+       every 30 core cycles, at 60% of the word rate. Then ``p3_tx_ready`` returns
+     - Every command of ports 0 to 2 gets its response within 1,500 core cycles of being sent, and
+       ``mac_rx_ready`` of ports 0 to 2 never falls. The longest of them, a 1,024-byte write, needs
+       about 350 core cycles without contention. Port 3's exchanges complete once its MAC takes words,
+       and the ABTS gets either a BA_ACC and no response of W, or W's response and then a BA_RJT
    * - ``+test=abort_queued``
      - A write and a read committed on one port with ``be_sq_ready`` held low, then an ABTS for the
        write and for the read, by RX_ID 0xFFFF and by its tag
@@ -537,6 +569,18 @@ Test plan
        the written row)
      - Protocol models, pointer
      - pointer
+   * - A request of a port's register and a response meeting at the last free place of its transmit
+       request queue: every frame leaves once, with its own fields, in the queue's order
+     - Transmit request order, Commands and tags
+     - last_place
+   * - A reject set aside as its port goes down: it counts as both an arrival and a completion or as
+       neither, so tail and head agree at rest
+     - Commands and tags, Pointer table
+     - reject_down
+   * - An ABTS on a port whose MAC takes no transmit words: the other ports' commands are committed and
+       answered, and only that port's requests wait
+     - Throughput and latency, Exchange abort
+     - abort_stall
    * - ABTS for a write in each of its stages, for a read and a command without data, for another
        exchange, with every RX_ID class, twice, around a completion, a port reset and tag exhaustion
      - Exchange abort, A-1 to A-8, R2-4
@@ -556,6 +600,12 @@ measured while a build of the bench shared the machine, so they are high and dif
 spread. The two new tests alone take 1.6 s and 0.1 s. In the sign-off command's bench check, which
 passes, the same twelve runs take 38.7 s together, with reset_min at 7.3 s, abort at 6.4 s and
 reset_port at 5.5 s the longest, so the bench is close to its 40 s limit.
+
+The tests last_place, reject_down and abort_stall were added to the responses, pointer and abort runs.
+On the current RTL each of them fails, alone and in its run, and the three runs fail with it (table
+below). Alone they take 0.76 s, 1.29 s and 0.50 s of the simulator, and last_place stops its searches at
+the first failing trial. With them the twelve runs took 46.9 s together, measured one after the other
+with a load average of about 3 from other jobs, so the figure is not comparable with the 34.4 s above.
 
 The shared command beat buses (e56942c) changed no test. On them ``make sim`` passes all twelve runs
 with ``latency_cycles`` 11, ``make sim-depth`` gives 100.0 in every phase at depths 6, 8 and 12, and
@@ -580,11 +630,25 @@ bench check in S51, while a layout ran on the same machine, over its 40 s note.
      - pass
      - turns, meeting part: committed at offsets 0 to 6, completion first at 7 to 14 and reject first
        at 15. Offset 14 run twice more gives the reject first and then the completion first
-   * - pointer, abort, reset_port (with reset_rx and reset_sweep), reset_core (with tx_close),
-       reset_reg (with reset_held), reset_min, errors (with data_order), responses (with tx_stall and
-       dma_held_completion), random (seeds 1 and 2)
+   * - reset_port (with reset_rx and reset_sweep), reset_core (with tx_close), reset_reg (with
+       reset_held), reset_min, errors (with data_order), random (seeds 1 and 2)
      - pass
      -
+   * - pointer (with latency and reject_down)
+     - fail
+     - reject_down only: ``queue 17 reads tail 0 and head 1 at rest after port 2's resets``, and the
+       same for queues 18 to 20, the rounds with the reset 2 to 3.5 core cycles after the last word.
+       The later reads on those queues carry SQ head 2 where 1 follows the tail
+   * - abort (with abort_stall)
+     - fail
+     - abort_stall only: ``18 of 18 commands of ports 0 to 2 without a response 1,500 core cycles
+       after they were sent``, the first not committed, and ``mac_rx_ready of ports 0 to 2 fell in 2551
+       cycles``
+   * - responses (with tx_stall, dma_held_completion and last_place)
+     - fail
+     - last_place only: at offset 14 of the transfer-ready search and offset 3 of the BA_RJT search,
+       R's response carries another command's completion entry (``completion SQ identifier 1,
+       expected 2``, command identifier, SQ head, DW0 and sequence number wrong), and the searches stop
 
 Mutant check
 ------------

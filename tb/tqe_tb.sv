@@ -455,6 +455,7 @@ module tqe_tb;
       "pointer": begin
         u_tests.pointer();
         u_tests.latency();
+        u_tests.directed(8);
       end
       "reset_port": begin
         u_tests.reset_port();
@@ -486,6 +487,7 @@ module tqe_tb;
         u_tests.responses();
         u_tests.directed(1);
         u_tests.directed(6);
+        u_tests.directed(7);
       end
       "tx_stall": u_tests.directed(1);
       "reset_held": u_tests.directed(2);
@@ -493,8 +495,14 @@ module tqe_tb;
       "drop_free": u_tests.directed(4);
       "reset_sweep": u_tests.directed(5);
       "dma_held_completion": u_tests.directed(6);
+      "last_place": u_tests.directed(7);
+      "reject_down": u_tests.directed(8);
+      "abort_stall": u_tests.directed(9);
       "random": u_tests.random_mix();
-      "abort": u_tests.abort_cases(1, u_tests.ABORT_CASES);
+      "abort": begin
+        u_tests.abort_cases(1, u_tests.ABORT_CASES);
+        u_tests.directed(9);
+      end
       "abort_queued": u_tests.abort_cases(1, 1);
       "abort_partial": u_tests.abort_cases(2, 2);
       "abort_backend": u_tests.abort_cases(3, 3);

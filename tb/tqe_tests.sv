@@ -3682,6 +3682,374 @@ module tqe_tests;
     quiet();
   endtask
 
+  // directed: a request of port 0's register and a response meet at the last free place of the port's
+  // transmit request queue, which holds three transfer-readies behind a stalled MAC
+  localparam int PLACE_RESPONSE_FIRST = 0;
+  localparam int PLACE_REQUEST_FIRST = 1;
+
+  task automatic last_place();
+    int capacity;
+    int fillers;
+    prelude();
+    tqe_tb.configure_queue(1, 0, 8);
+    tqe_tb.configure_queue(2, 0, 0);
+    cycles(300);
+    place_capacity(capacity);
+    // the partition takes capacity - 5 of them, the queue four and the register one
+    fillers = capacity - 2;
+    $display("FIGURE last_place_fillers %0d", fillers);
+    if (fillers < 3) begin
+      model.fail($sformatf("port 0 took only %0d held writes with its MAC stalled", capacity));
+      return;
+    end
+    place_search(0, fillers);
+
+    // the reply's search starts from a full reset
+    prelude();
+    tqe_tb.configure_queue(1, 0, 8);
+    tqe_tb.configure_queue(2, 0, 0);
+    cycles(300);
+    place_search(1, fillers);
+  endtask
+
+  // held writes on port 0 with its MAC stalled, one at a time, until one is not committed because the
+  // transfer-ready before it waits in the port's request register
+  task automatic place_capacity(output int capacity);
+    tqe_command held[$];
+    tqe_command command;
+    int waited;
+    model.tx_ready_percent[0] = 0;
+    capacity = 0;
+    for (int index = 0; index < 40; index++) begin
+      command = held_write(0, 1, 512);
+      tqe_tb.u_host.issue(command);
+      held.push_back(command);
+      waited = 0;
+      while (!command.committed && waited < 200) begin
+        cycles(1);
+        waited++;
+      end
+      if (!command.committed)
+        break;
+      capacity++;
+    end
+    model.tx_ready_percent[0] = 100;
+    foreach (held[index])
+      wait_xrdy(held[index]);
+    foreach (held[index])
+      held[index].cpl_hold = 0;
+    quiet();
+  endtask
+
+  // the boundary between the offsets at which the response is queued first and those at which the
+  // request is, with both sides of it run
+  task automatic place_search(input bit reply, input int fillers);
+    string kind;
+    string sweep;
+    int errors_before;
+    int low;
+    int high;
+    int middle;
+    int outcome;
+    kind = reply ? "BA_RJT" : "transfer-ready";
+    errors_before = model.errors;
+    low = 0;
+    high = 32;
+    place_trial(reply, low, fillers, outcome);
+    sweep = $sformatf(" %0d:%0d", low, outcome);
+    if (outcome != PLACE_RESPONSE_FIRST)
+      model.fail($sformatf("%s at offset %0d: the request left ahead of the response released with it", kind, low));
+    place_trial(reply, high, fillers, outcome);
+    sweep = {sweep, $sformatf(" %0d:%0d", high, outcome)};
+    if (outcome != PLACE_REQUEST_FIRST)
+      model.fail($sformatf("%s at offset %0d: the response left ahead of the request sent before it", kind, high));
+    while (high - low > 1 && model.errors == errors_before) begin
+      middle = (low + high) / 2;
+      place_trial(reply, middle, fillers, outcome);
+      sweep = {sweep, $sformatf(" %0d:%0d", middle, outcome)};
+      if (outcome == PLACE_RESPONSE_FIRST)
+        low = middle;
+      else
+        high = middle;
+    end
+    model.note($sformatf("%s against a response, offset:outcome (0 response first, 1 request first):%s", kind,
+                         sweep));
+  endtask
+
+  // A held read R of port 0, then held writes whose transfer-readies fill the partition and three places
+  // of the queue, then a write's command IU or an ABTS. R is completed offset core cycles after the
+  // request's first word. Port 0's clock keeps one phase to the core clock, so an offset repeats its cycles.
+  task automatic place_trial(input bit reply, input int offset, input int fillers, output int outcome);
+    tqe_command fill[$];
+    tqe_command completion;
+    tqe_command command;
+    tqe_command write;
+    tqe_abort abort;
+    realtime request_time;
+    completion = tqe_tb.u_host.read_command(0, 2, 512);
+    completion.cpl_hold = 1;
+    completion.cpl_delay = 0;
+    completion.cpl_dw0 = 32'h00000100 + 32'(offset);
+    tqe_tb.u_host.issue(completion);
+    wait_committed(completion);
+
+    model.tx_ready_percent[0] = 0;
+    for (int index = 0; index < fillers; index++) begin
+      command = held_write(0, 1, 512);
+      tqe_tb.u_host.issue(command);
+      fill.push_back(command);
+    end
+    foreach (fill[index])
+      wait_committed(fill[index]);
+    cycles(40);
+
+    write = null;
+    abort = null;
+    if (reply) begin
+      abort = tqe_tb.u_host.send_abort(0, completion.sid, completion.oxid, 16'hFFFF);
+      while (tqe_tb.u_rx0.item == null || tqe_tb.u_rx0.item.abort != abort)
+        cycles(1);
+    end
+    else begin
+      write = held_write(0, 1, 512);
+      tqe_tb.u_host.issue(write);
+      while (tqe_tb.u_rx0.item == null || tqe_tb.u_rx0.item.command != write)
+        cycles(1);
+    end
+    cycles(offset);
+    completion.cpl_hold = 0;
+    wait_completed(completion);
+    if (reply)
+      while (!abort.passed)
+        cycles(1);
+    else
+      wait_committed(write);
+    cycles(40);
+
+    // the MAC takes words again and the queue's order shows which came first
+    model.tx_ready_percent[0] = 100;
+    wait_responded(completion);
+    if (reply) begin
+      wait_reply(abort);
+      request_time = abort.reply_time;
+    end
+    else begin
+      wait_xrdy(write);
+      request_time = write.xrdy_time;
+    end
+    outcome = completion.responded_time < request_time ? PLACE_RESPONSE_FIRST : PLACE_REQUEST_FIRST;
+    foreach (fill[index])
+      if (fill[index].xrdy_seen && (fill[index].xrdy_time > request_time ||
+                                    fill[index].xrdy_time > completion.responded_time))
+        model.fail($sformatf("offset %0d: transfer-ready of %s, queued ahead, left after the %s or the response",
+                             offset, fill[index].describe(), reply ? "BA_RJT" : "transfer-ready"));
+    foreach (fill[index])
+      fill[index].cpl_hold = 0;
+    if (!reply)
+      write.cpl_hold = 0;
+    quiet();
+  endtask
+
+  // directed: port 2 goes down as the response builder sets its reject aside; the reject must count as
+  // both an arrival and a completion of its queue, or as neither
+  localparam int REJECT_ROUNDS = 6;
+
+  task automatic reject_down();
+    tqe_command held[$];
+    tqe_command later[$];
+    tqe_command command;
+    int ports[3] = '{0, 1, 3};
+    logic [31:0] row;
+    logic [31:0] rsn;
+    string counted;
+    prelude(160.0);
+    tqe_tb.configure_queue(0, 0, 8);
+    tqe_tb.configure_queue(1, 0, 0);
+    for (int round = 0; round < REJECT_ROUNDS; round++)
+      tqe_tb.configure_queue(16 + round, 0, 0);
+    cycles(300);
+
+    // every tag held by reads of ports 0, 1 and 3, and port 2's MAC stalled
+    model.tx_ready_percent[2] = 0;
+    for (int index = 0; index < 256; index++) begin
+      command = tqe_tb.u_host.read_command(ports[index % 3], 0, 512);
+      command.cpl_hold = 1;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      held.push_back(command);
+    end
+    foreach (held[index])
+      wait_committed(held[index]);
+
+    for (int round = 0; round < REJECT_ROUNDS; round++) begin
+      // twelve rejects fill port 2's transmit path and the later ones are set aside; after a reset they
+      // wait for the sweep
+      for (int index = 0; index < 12; index++) begin
+        command = tqe_tb.u_host.read_command(2, 1, 512);
+        tqe_tb.u_host.issue(command);
+      end
+      while (!tqe_tb.u_host.idle())
+        cycles(1);
+      cycles(60);
+
+      // one more reject, and the port's reset 1.5 to 4 core cycles after its last word
+      command = tqe_tb.u_host.read_command(2, 16 + round, 512);
+      tqe_tb.u_host.issue(command);
+      while (command.eop_time == 0) begin
+        port_cycles(2, 1);
+        #1ps;
+      end
+      #((0.5 * (round + 3) * model.core_period - (now_ns() - command.eop_time)) * 1ns);
+      tqe_tb.pulse_resets(6'b000100, 160.0);
+      model.queue_uncertain[1] = 1;
+      model.queue_uncertain[16 + round] = 1;
+    end
+
+    model.tx_ready_percent[2] = 100;
+    foreach (held[index])
+      held[index].cpl_hold = 0;
+    quiet();
+    model.settle();
+
+    // at rest every queue's tail and head agree, and the host's next command reports the head from its tail
+    counted = "";
+    for (int round = 0; round <= REJECT_ROUNDS; round++) begin
+      int queue;
+      queue = round < REJECT_ROUNDS ? 16 + round : 1;
+      tqe_tb.u_reg.read(reg_queue_ptr(queue), row);
+      tqe_tb.u_reg.read(reg_queue_rsn(queue), rsn);
+      if (row[9:0] != row[19:10])
+        model.fail($sformatf("queue %0d reads tail %0d and head %0d at rest after port 2's resets", queue, row[9:0],
+                             row[19:10]));
+      if (round < REJECT_ROUNDS)
+        counted = {counted, $sformatf(" %0d", row[9:0])};
+      model.queue_tail[queue] = row[9:0];
+      model.queue_head[queue] = row[9:0];
+      model.queue_phase[queue] = row[20];
+      model.queue_count[queue] = row[30:21];
+      model.queue_rsn[queue] = rsn;
+      model.queue_uncertain[queue] = 0;
+      model.snapshot(queue, 0);
+    end
+    model.note($sformatf("arrivals counted for the last reject of each round:%s", counted));
+    for (int round = 0; round < REJECT_ROUNDS; round++) begin
+      command = tqe_tb.u_host.read_command(0, 16 + round, 512);
+      tqe_tb.u_host.issue(command);
+      later.push_back(command);
+    end
+    foreach (later[index])
+      wait_responded(later[index]);
+    quiet();
+    check_tags(0);
+  endtask
+
+  // directed: an ABTS on port 3, whose MAC takes no transmit words, holds only port 3's own requests
+  task automatic abort_stall();
+    tqe_command stalled[$];
+    tqe_command others[$];
+    tqe_command command;
+    tqe_command write;
+    tqe_command first_late;
+    tqe_abort abort;
+    realtime issued_at[$];
+    longint stalls_before;
+    int late;
+    model.backend_overlap = 1;
+    model.backend_reorder = 1;
+    prelude();
+    for (int queue = 0; queue < 4; queue++)
+      tqe_tb.configure_queue(queue, 0, 4);
+    cycles(300);
+
+    // a write of port 3 gets its transfer-ready and data, then port 3's MAC stops
+    write = tqe_tb.u_host.write_command(3, 3, 512);
+    write.cpl_hold = 1;
+    tqe_tb.u_host.issue(write);
+    wait_xrdy(write);
+    cycles(model.rng.range(200, 600));
+    model.tx_ready_percent[3] = 0;
+
+    // the back-end completes 12 reads and commands without data of port 3, then the write
+    for (int index = 0; index < 12; index++) begin
+      if (index % 2 == 0)
+        command = tqe_tb.u_host.read_command(3, 3, 512);
+      else
+        command = tqe_tb.u_host.flush_command(3, 3);
+      command.cpl_delay = model.rng.range(5, 40);
+      tqe_tb.u_host.issue(command);
+      stalled.push_back(command);
+    end
+    foreach (stalled[index])
+      wait_completed(stalled[index]);
+    write.cpl_hold = 0;
+    wait_completed(write);
+    cycles(300);
+
+    // The host aborts the write, whose response has not arrived. A tag that the abort orphans after its
+    // completion is set aside is freed only once port 3's MAC takes words, so the lowest-free rule is not
+    // judged until then.
+    model.tag_strict = 0;
+    abort = tqe_tb.u_host.abort_exchange(write);
+    while (!abort.passed && !abort.cut && !abort.dropped)
+      cycles(1);
+    cycles(model.rng.range(20, 200));
+
+    // ports 0 to 2 at 60% of the word rate, one command every 30 core cycles
+    for (int port = 0; port < 3; port++)
+      model.rx_rate[port] = 60;
+    stalls_before = tqe_tb.u_rx0.stalls + tqe_tb.u_rx1.stalls + tqe_tb.u_rx2.stalls;
+    for (int index = 0; index < 18; index++) begin
+      case (index % 3)
+        0: command = tqe_tb.u_host.read_command(index % 3, index % 3, 4096);
+        1: command = tqe_tb.u_host.write_command(index % 3, index % 3, 1024);
+        default: command = tqe_tb.u_host.flush_command(index % 3, index % 3);
+      endcase
+      command.cpl_delay = model.rng.range(5, 40);
+      tqe_tb.u_host.issue(command);
+      others.push_back(command);
+      issued_at.push_back(now_ns());
+      cycles(30);
+    end
+
+    // each gets its response within 1,500 core cycles of being sent
+    late = 0;
+    first_late = null;
+    foreach (others[index]) begin
+      while (!others[index].responded && now_ns() < issued_at[index] + 1500.0 * model.core_period)
+        cycles(1);
+      if (!others[index].responded) begin
+        late++;
+        if (first_late == null)
+          first_late = others[index];
+      end
+    end
+    if (late != 0)
+      model.fail($sformatf("%s: %0d of %0d commands of ports 0 to 2 %s, the first %s (%s)", abort.describe(), late,
+                           others.size(), "without a response 1,500 core cycles after they were sent",
+                           first_late.describe(), first_late.committed ? "committed" : "not committed"));
+    if (tqe_tb.u_rx0.stalls + tqe_tb.u_rx1.stalls + tqe_tb.u_rx2.stalls != stalls_before)
+      model.fail($sformatf("%s waits: mac_rx_ready of ports 0 to 2 fell in %0d cycles at 60%% of the word rate",
+                           abort.describe(),
+                           tqe_tb.u_rx0.stalls + tqe_tb.u_rx1.stalls + tqe_tb.u_rx2.stalls - stalls_before));
+
+    // port 3's exchanges and the reply once its MAC takes words again
+    model.tx_ready_percent[3] = 100;
+    wait_reply(abort);
+    foreach (stalled[index])
+      wait_responded(stalled[index]);
+    if (abort.replied && !abort.accepted)
+      wait_responded(write);
+    foreach (others[index])
+      wait_responded(others[index]);
+    for (int port = 0; port < 3; port++)
+      model.rx_rate[port] = 100;
+    model.backend_overlap = 0;
+    model.backend_reorder = 0;
+    quiet();
+    model.tag_strict = 1;
+    check_queue(3);
+  endtask
+
   // the directed cases run in processes of their own, as the abort cases do
   int directed_case;
   int directed_done;
@@ -3736,6 +4104,27 @@ module tqe_tests;
     dma_held_completion();
     directed_done = 6;
     wait (directed_case != 6);
+  end
+
+  initial forever begin
+    wait (directed_case == 7);
+    last_place();
+    directed_done = 7;
+    wait (directed_case != 7);
+  end
+
+  initial forever begin
+    wait (directed_case == 8);
+    reject_down();
+    directed_done = 8;
+    wait (directed_case != 8);
+  end
+
+  initial forever begin
+    wait (directed_case == 9);
+    abort_stall();
+    directed_done = 9;
+    wait (directed_case != 9);
   end
 
   // Each abort case runs in a process of its own, started by its number, so that the simulator builds it
