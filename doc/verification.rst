@@ -64,14 +64,21 @@ Where the specification leaves an order free, the model accepts each allowed out
   move it across the threshold, the model takes the kind of response that the port shows and goes on
   from there.
 - A command that arrives as the last tag is being freed may be committed or rejected. Extended
-  responses of one queue on one port must then still leave with rising sequence numbers.
+  responses of one queue on one port must then still leave with rising sequence numbers. Such a write
+  need not send its transfer-ready, and its reject response is accepted also after a later command of
+  its port has been committed. A run can ask for the queue's pointers to go unchecked from then on
+  (``reject_loose``), since the reject's update can come ahead of completions already seen on
+  ``be_cq_``.
 - A register read of a pointer-table row during traffic must match a state that the queue passed
   through in the last 2,000 core cycles. A read in quiet traffic must match exactly.
 - A transmit frame that has started on ``mac_tx_`` when ``rst_core_n`` is asserted may end with an
   inverted CRC whenever the MAC takes its held word, however long after the reset that is. Other
   frames with an inverted CRC are accepted only within 80 core cycles of a reset.
 - After a reset of one domain, exchanges that were in flight may complete or be dropped. Their entries
-  and beats are accepted if correct, and missing ones are not counted. No transfer-ready or response of
+  and beats are accepted if correct, and missing ones are not counted. An abort closing beat is matched
+  to one that is owed before one that may come, and a closing beat that only an earlier exchange of a
+  tag may have had is no longer expected once the tag is committed again. A closing beat never ends a
+  frame that has not started on ``dma_``. No transfer-ready or response of
   an exchange that a port reset ended may leave the port after the reset. The run then lets traffic
   settle, sets the affected pointer rows again, reads the counters as a new base and continues with
   exact checks.

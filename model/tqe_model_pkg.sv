@@ -552,6 +552,9 @@ package tqe_model_pkg;
     realtime tag_free_at[TAG_COUNT];
     bit tag_strict;
     bit reject_race;
+    // a command that may be rejected leaves its queue's pointers unchecked, for runs whose stalled ports
+    // hold released tags for long
+    bit reject_loose;
     int rsn_step_exact;
 
     // queues
@@ -607,6 +610,9 @@ package tqe_model_pkg;
     // aborts: expected replies per port, exchanges that must send no response, tags closed on dma_
     tqe_abort abort_expect[PORT_COUNT][$];
     tqe_command silenced[PORT_COUNT][$];
+    // commands that may have been rejected as a tag was being freed, passed over by a later commit of
+    // their port; the reject's response may still come
+    tqe_command passed_over[PORT_COUNT][$];
     bit abort_closed[TAG_COUNT];
     tqe_command abort_closed_command[TAG_COUNT];
     realtime sweep_until[PORT_COUNT];
@@ -729,6 +735,7 @@ package tqe_model_pkg;
         rsp_seen[port].delete();
         abort_expect[port].delete();
         silenced[port].delete();
+        passed_over[port].delete();
         sweep_until[port] = 0;
         count_rx_frames[port] = 0;
         count_crc_errors[port] = 0;
@@ -1061,11 +1068,25 @@ package tqe_model_pkg;
       end
       if (available + releasing - pending_count() <= 0)
         queue_uncertain[command.queue] = 1;
-      if (available - pending_count() <= 0)
+      if (available - pending_count() <= 0) begin
         command.maybe_reject = 1;
+        if (reject_loose)
+          loosen_queue(command.queue);
+      end
       pending[port].push_back(command);
       if (command.write && command.length != 0)
         queue_transfer_ready(command);
+    endfunction
+
+    // A reject takes its place among the completions when the response builder takes it, also ahead of
+    // completions that the bench has already seen leave the back-end, so none of the queue's responses
+    // still to come can be judged by its pointers.
+    function void loosen_queue(int queue);
+      queue_uncertain[queue] = 1;
+      for (int port = 0; port < PORT_COUNT; port++)
+        foreach (rsp_expect[port][index])
+          if (rsp_expect[port][index].command.queue == queue)
+            rsp_expect[port][index].loose = 1;
     endfunction
 
     function void queue_transfer_ready(tqe_command command);
@@ -1079,7 +1100,8 @@ package tqe_model_pkg;
       expect_item.offset = 0;
       expect_item.burst = command.length;
       expect_item.command = command;
-      expect_item.optional = command.uncertain || link_down[command.port];
+      // a command that may be rejected sends no transfer-ready then
+      expect_item.optional = command.uncertain || link_down[command.port] || command.maybe_reject;
       xrdy_expect[command.port].push_back(expect_item);
       match_transfer_ready(command.port);
     endfunction
@@ -1448,6 +1470,8 @@ package tqe_model_pkg;
             fail($sformatf("%s committed before the earlier %s of its port", command.describe(),
                            pending[port][0].describe()));
           pending[port][0].dropped = 1;
+          if (pending[port][0].maybe_reject)
+            passed_over[port].push_back(pending[port][0]);
           void'(pending[port].pop_front());
         end
         void'(pending[port].pop_front());
@@ -1463,6 +1487,11 @@ package tqe_model_pkg;
       if (closing_pending(tag, command))
         fail($sformatf("%s: tag %0d given while its abort closing beat has not been taken on dma_", command.describe(),
                        tag));
+      // a closing beat that an earlier exchange of the tag only may have had can no longer come
+      for (int index = dma_expect[tag].size() - 1; index >= 0; index--)
+        if (dma_expect[tag][index].abort && dma_expect[tag][index].optional &&
+            (dma_expect[tag][index].owner == null || dma_expect[tag][index].owner.command != command))
+          dma_expect[tag].delete(index);
       // a frame of the earlier exchange that has not reached dma_ is dropped at its lookup, and counted
       for (int index = dma_expect[tag].size() - 1; index >= 0; index--)
         if (!dma_expect[tag][index].abort && dma_expect[tag][index].frame.delivered == 0 &&
@@ -1872,30 +1901,43 @@ package tqe_model_pkg;
       tqe_command command;
       if (frame.rx_id != 16'hFFFF)
         return 0;
-      foreach (pending[port][index]) begin
-        command = pending[port][index];
-        if (command.maybe_reject && command.sid == frame.d_id && command.oxid == frame.ox_id) begin
+      command = null;
+      foreach (pending[port][index])
+        if (pending[port][index].maybe_reject && pending[port][index].sid == frame.d_id &&
+            pending[port][index].oxid == frame.ox_id) begin
+          command = pending[port][index];
           pending[port].delete(index);
-          command.rejected = 1;
-          command.responded = 1;
-          command.responded_time = now_ns();
-          count_rejects++;
-          rejects_seen++;
-          queue_uncertain[command.queue] = 1;
-          foreach (xrdy_expect[port][position])
-            if (xrdy_expect[port][position].command == command) begin
-              xrdy_expect[port].delete(position);
-              break;
-            end
-          if (frame.bytes.size() != 60 || frame.payload_le(28, 4) >> 17 != 32'(STATUS_COMMAND_INTERRUPTED))
-            fail($sformatf("%s: reject response not as specified", command.describe()));
-          else
-            check_rsn_order(port, int'(command.queue), frame.payload_be(4, 4));
-          note($sformatf("%s was rejected as a tag was being freed", command.describe()));
-          return 1;
+          break;
         end
-      end
-      return 0;
+      if (command == null)
+        foreach (passed_over[port][index])
+          if (passed_over[port][index].sid == frame.d_id && passed_over[port][index].oxid == frame.ox_id) begin
+            command = passed_over[port][index];
+            passed_over[port].delete(index);
+            break;
+          end
+      if (command == null)
+        return 0;
+      command.rejected = 1;
+      command.responded = 1;
+      command.responded_time = now_ns();
+      count_rejects++;
+      rejects_seen++;
+      if (reject_loose)
+        loosen_queue(command.queue);
+      else
+        queue_uncertain[command.queue] = 1;
+      foreach (xrdy_expect[port][position])
+        if (xrdy_expect[port][position].command == command) begin
+          xrdy_expect[port].delete(position);
+          break;
+        end
+      if (frame.bytes.size() != 60 || frame.payload_le(28, 4) >> 17 != 32'(STATUS_COMMAND_INTERRUPTED))
+        fail($sformatf("%s: reject response not as specified", command.describe()));
+      else
+        check_rsn_order(port, int'(command.queue), frame.payload_be(4, 4));
+      note($sformatf("%s was rejected as a tag was being freed", command.describe()));
+      return 1;
     endfunction
 
     // a response for a command whose completion the model has not processed yet
@@ -1984,6 +2026,7 @@ package tqe_model_pkg;
       tqe_dma_item item;
       tqe_data_frame frame;
       int found;
+      int fallback;
       int remaining;
       logic [31:0] keep_expected;
       bit error_expected;
@@ -1992,18 +2035,23 @@ package tqe_model_pkg;
       else
         dma_tag_bytes[tid] += $countones(tkeep);
       found = -1;
+      fallback = -1;
       foreach (dma_expect[tid][index]) begin
         item = dma_expect[tid][index];
         if (item.abort) begin
-          if (tkeep == 0 && tlast && tuser[32]) begin
+          // a closing beat that is owed is matched before one that may come
+          if (tkeep == 0 && tlast && tuser[32] && item.optional && fallback < 0)
+            fallback = index;
+          else if (tkeep == 0 && tlast && tuser[32] && !item.optional) begin
             found = index;
             break;
           end
           continue;
         end
         frame = item.frame;
-        // a closing beat passes over the frames before it, which the abort branch then judges
-        if (tkeep == 0 && tlast && tuser[32] && !frame.cuttable)
+        // A closing beat passes over the frames before it, which the abort branch then judges. A frame
+        // that has not started on dma_ leaves at least one byte, so a beat without bytes never ends it.
+        if (tkeep == 0 && tlast && tuser[32] && (!frame.cuttable || frame.delivered == 0))
           continue;
         if (tuser[31:0] == frame.offset + 32'(frame.delivered)) begin
           found = index;
@@ -2012,6 +2060,8 @@ package tqe_model_pkg;
         if (!frame.maybe_absent && !frame.cuttable)
           break;
       end
+      if (found < 0 && fallback >= 0)
+        found = fallback;
       if (found < 0) begin
         foreach (stale_frames[tid][index])
           if (tuser[31:0] >= stale_frames[tid][index].offset &&
