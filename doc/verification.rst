@@ -311,10 +311,17 @@ reset (named in the rows below). A test that follows another in a run can also b
      - BA_RJT with 0x09, 0x00. No closing beat, the response leaves at the completion, TAGS_IN_USE
        unchanged
    * - ``+test=abort_commit_hold``
-     - A completion's response queued while a frame of the tag is stretched on ``dma_``, an ABTS
-       waiting for the response builder, then a command IU with the same S_ID and OX_ID released
-       within a cycle of the tag's free
-     - BA_RJT, and the new command completes normally with its response, whatever tag it is given
+     - A write W on port 0, and a write of port 1 aborted while a beat of a third tag holds the ``dma_``
+       output with ``dma_tready`` low, so that its closing beat waits. The back-end completes the
+       aborted write and then W, whose response waits in the response builder behind the held free. A
+       160-byte frame of W then enters the top. ``dma_tready`` returns until the closing beat has been
+       taken, so W's response is queued while the frame keeps W's tag. The host then sends an ABTS for W
+       and, 100 core cycles later, a command IU with W's S_ID and OX_ID. ``dma_tready`` returns 600 core
+       cycles after that
+     - W's response leaves only after the closing beat, with TAGS_IN_USE counting W's tag. Neither the
+       reply nor a submission entry comes while the frame holds the tag. Then BA_RJT with 0x03, 0x03,
+       the new command's transfer-ready after it, and the new command completes normally, whatever tag
+       it is given
    * - ``+test=abort_twice``
      - Two write aborts back to back with ``dma_tready`` low. A second ABTS for one exchange before and
        after the first is decided, and after the tag is freed

@@ -3060,14 +3060,15 @@ module tqe_tests;
 
   // an ABTS that waits on the builder's hold of its tag, and the host reusing the pair behind it
   task automatic abort_commit_hold();
-    tqe_command backlog[$];
     tqe_command write;
+    tqe_command blocker;
+    tqe_command closer;
     tqe_command reuse;
-    tqe_command command;
     tqe_data_frame frame;
+    tqe_data_frame blocker_frame;
     tqe_abort abort;
+    tqe_abort early;
     logic [31:0] value;
-    int room;
     int entries_before;
     int waited;
     prelude();
@@ -3075,56 +3076,64 @@ module tqe_tests;
     tqe_tb.configure_queue(52, 0, 8);
     cycles(300);
 
-    // responses that port 0's transmit path holds with p0_tx_ready low
-    model.tx_ready_percent[0] = 0;
-    for (int index = 0; index < 16; index++) begin
-      command = tqe_tb.u_host.read_command(0, 52, 512);
-      command.cpl_delay = 0;
-      tqe_tb.u_host.issue(command);
-      backlog.push_back(command);
-    end
-    foreach (backlog[index])
-      wait_completed(backlog[index]);
-    cycles(200);
-    tqe_tb.u_reg.read(REG_TAGS_IN_USE, value);
-    room = 16 - int'(value);
-    model.tx_ready_percent[0] = 100;
-    foreach (backlog[index])
-      wait_responded(backlog[index]);
-    quiet();
-    backlog.delete();
-
     write = held_write(0, 51, 8192);
+    write.known_tag = 0;
     tqe_tb.u_host.issue(write);
     wait_committed(write);
     wait_xrdy(write);
-    model.tx_ready_percent[0] = 0;
-    for (int index = 0; index < room; index++) begin
-      command = tqe_tb.u_host.read_command(0, 52, 512);
-      command.cpl_delay = 0;
-      tqe_tb.u_host.issue(command);
-      backlog.push_back(command);
-    end
-    foreach (backlog[index])
-      wait_completed(backlog[index]);
-    cycles(200);
-    check_tags(1);
-    // the builder reads the completion and holds the tag with the response it cannot queue
-    write.cpl_hold = 0;
-    wait_completed(write);
-    cycles(200);
-    tqe_tb.u_reg.read(REG_TAGS_IN_USE, value);
-    if (value != 1)
-      model.fail($sformatf("abort_commit_hold: %0d tags in use with the response held, the case needs 1", value));
-    write.builder_hold = 1;
+    closer = held_write(1, 52, 2048);
+    closer.known_tag = 1;
+    tqe_tb.u_host.issue(closer);
+    wait_committed(closer);
+    wait_xrdy(closer);
 
-    // a short frame of the tag enters the top during the hold and stays there, since dma_tready is low
+    // a beat of another tag holds the dma_ output register
+    blocker = held_write(3, 52, 2048);
+    blocker.known_tag = 2;
+    tqe_tb.u_host.issue(blocker);
+    wait_committed(blocker);
+    wait_xrdy(blocker);
+    blocker_frame = send_frame(blocker, 0, 2048);
+    waited = 0;
+    while (blocker_frame.delivered == 0 && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
     model.dma_ready_percent = 0;
     cycles(4);
+
+    // The closing beat of an aborted write cannot be loaded, so the free of its tag after its completion
+    // waits, and with it the response behind, which the builder then holds with its tag.
+    early = tqe_tb.u_host.abort_exchange(closer);
+    expect_reply(early, 1);
+    closer.cpl_hold = 0;
+    wait_completed(closer);
+    cycles(50);
+    write.cpl_hold = 0;
+    wait_completed(write);
+    cycles(50);
+
+    // a short frame of the tag enters the top during the hold and stays there while dma_tready is low
+    write.builder_hold = 1;
     frame = send_frame(write, 0, 160);
     while (!frame.started)
       cycles(1);
     cycles(100);
+    if (write.responded)
+      model.fail($sformatf("abort_commit_hold: %s responded before the earlier tag was freed", write.describe()));
+
+    // dma_tready falls again once the closing beat has been taken, so the response is queued while the
+    // frame keeps the tag
+    model.dma_stop_tag = closer.tag;
+    model.dma_ready_percent = 100;
+    wait_closing(early);
+    wait_responded(write);
+    cycles(50);
+    tqe_tb.u_reg.read(REG_TAGS_IN_USE, value);
+    if (value != 2)
+      model.fail($sformatf("abort_commit_hold: %0d tags in use after the response of %s, the case needs 2",
+                           value, write.describe()));
+
     abort = tqe_tb.u_host.abort_exchange(write);
     waited = 0;
     while (!abort.passed && waited < 4000) begin
@@ -3136,8 +3145,6 @@ module tqe_tests;
     abort.expected = REPLY_REJECT;
     abort.reason = REASON_INVALID;
     cycles(100);
-    model.tx_ready_percent[0] = 100;
-    wait_responded(write);
     reuse = tqe_tb.u_host.write_command(0, 51, 2048);
     reuse.sid = write.sid;
     reuse.oxid = write.oxid;
@@ -3159,9 +3166,12 @@ module tqe_tests;
     if (reuse.orphaned || reuse.aborted)
       model.fail($sformatf("%s: aborted by the earlier exchange's ABTS", reuse.describe()));
     $display("note: the reused pair got tag %0d, the aborted exchange had %0d", reuse.tag, write.tag);
+    blocker.cpl_hold = 0;
+    wait_responded(blocker);
     cycles(400);
     check_tags(0);
     check_queue(51);
+    check_queue(52);
   endtask
 
   // directed: a MAC that takes no transmit word on port 3 must not hold the commands and responses of the
