@@ -78,10 +78,9 @@ Where the specification leaves an order free, the model accepts each allowed out
   and beats are accepted if correct, and missing ones are not counted. An abort closing beat is matched
   to one that is owed before one that may come, and a closing beat that only an earlier exchange of a
   tag may have had is no longer expected once the tag is committed again. A closing beat never ends a
-  frame that has not started on ``dma_``. No transfer-ready or response of
-  an exchange that a port reset ended may leave the port after the reset. The run then lets traffic
-  settle, sets the affected pointer rows again, reads the counters as a new base and continues with
-  exact checks.
+  frame that has not started on ``dma_``. No transfer-ready or response of an exchange that a port
+  reset ended may leave the port after the reset. The run then lets traffic settle, sets the affected
+  pointer rows again, reads the counters as a new base and continues with exact checks.
 - The model admits a data frame at its first word on the MAC, before the top looks it up. When its tag
   is committed to a new command before the frame has reached ``dma_``, the frame must be dropped and
   counted in DATA_DROPS, and a beat of it on ``dma_`` fails.
@@ -175,6 +174,22 @@ reset (named in the rows below). A test that follows another in a run can also b
      - Random sizes, queues, frame lengths, ratios and pacing. Random back-pressure on every output.
        Completions out of order
      - All of the above
+   * - ``+test=stress +seed=N`` (not one of the twelve runs)
+     - Random traffic on all four ports, each on two queues of its own with random sizes and ratios:
+       writes of random length and frame size, some with a bad frame, reads and commands without data,
+       completions out of order, back-pressure on ``be_sq_`` and ``dma_``. Now and then the host sends
+       an ABTS for one of its open exchanges, with the RX_ID of its transfer-ready, 0xFFFF or 256 to
+       0xFFFE, and sends no further frame of it. Fourteen events, 2,000 to 5,000 core cycles apart: a
+       reset of one port for 160 to 380 ns, 250 held commands that keep every tag in use for 2,000 to
+       6,000 core cycles, or one or two MACs stalled for 1,500 to 5,000 core cycles, with an ABTS of
+       the stalled port half way. Then the traffic drains
+     - The model's checks, without the lowest-free rule and with the pointers of a queue unchecked once
+       a command of it may have been rejected. Outside the held stretches and the resets, a command
+       waiting on a port whose MAC takes words is committed within 3,000 core cycles. After each port
+       reset, once the port is at rest, its queues read with tail and head equal before they are set
+       again. At the end TAGS_IN_USE reads 0, every queue reads with tail and head equal, and every
+       command and every ABTS taken has been answered or ended by an abort or a reset. A hang ends at
+       the watchdog, which lists what is outstanding
    * - ``+test=tx_close`` (run after reset_core in the ``reset_core`` run)
      - Port 0's response frame with its first word taken and its second word held by ``p0_tx_ready``.
        ``rst_core_n`` for 200 ns, and ``p0_tx_ready`` returns several hundred core cycles after the
@@ -595,6 +610,11 @@ Test plan
        answered, and only that port's requests wait
      - Throughput and latency, Exchange abort
      - abort_stall
+   * - Random traffic with aborts, port resets, stalled MACs and every tag in use: rows at rest with
+       tail and head equal, every tag freed, every request answered, and the commands of ports whose
+       MAC takes words committed while another port's MAC is stalled
+     - Throughput and latency, Transmit request order, Exchange abort, Pointer table
+     - stress
    * - ABTS for a write in each of its stages, for a read and a command without data, for another
        exchange, with every RX_ID class, twice, around a completion, a port reset and tag exhaustion
      - Exchange abort, A-1 to A-8, R2-4
@@ -620,6 +640,15 @@ On the current RTL each of them fails, alone and in its run, and the three runs 
 below). Alone they take 0.76 s, 1.29 s and 0.50 s of the simulator, and last_place stops its searches at
 the first failing trial. With them the twelve runs took 46.9 s together, measured one after the other
 with a load average of about 3 from other jobs, so the figure is not comparable with the 34.4 s above.
+
+The stress run is not part of ``make sim``. It is run as ``make sim-one TEST=stress+seed=N``, and on the
+current RTL seeds 1 to 16 each ran for 67,000 to 87,000 core cycles, or 170,000 where the run did not
+settle. Seed 1 alone took 6.8 s of the simulator on a loaded machine, and the sixteen seeds run at once
+took 11 to 24 s each. Thirteen seeds pass. Seed 3 fails with extended responses of port 1 whose
+sequence numbers are one above the model's (``response sequence number 21, expected extended response
+port 1 ... rsn 20``), seed 15 with a short and an extended response of port 2 in swapped order, and
+seed 10 with a data frame of tag 17 that never reaches ``dma_`` (``traffic did not settle within 60000
+core cycles``). These three have not been traced to a cause in the RTL or in the bench.
 
 The shared command beat buses (e56942c) changed no test. On them ``make sim`` passes all twelve runs
 with ``latency_cycles`` 11, ``make sim-depth`` gives 100.0 in every phase at depths 6, 8 and 12, and

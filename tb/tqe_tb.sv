@@ -499,6 +499,7 @@ module tqe_tb;
       "reject_down": u_tests.directed(8);
       "abort_stall": u_tests.directed(9);
       "random": u_tests.random_mix();
+      "stress": u_tests.stress();
       "abort": begin
         u_tests.abort_cases(1, u_tests.ABORT_CASES);
         u_tests.directed(9);

@@ -4060,6 +4060,348 @@ module tqe_tests;
     check_queue(3);
   endtask
 
+  // stress: random traffic on all four ports with aborts, port resets, slow and stalled MACs and every tag
+  // in use for long stretches; each port has queues 2P and 2P + 1 of its own
+  tqe_command stress_commands[$];
+  tqe_abort stress_aborts[$];
+  tqe_command stress_held[$];
+  bit stress_paused[PORT_COUNT];
+  bit stress_sweeping[PORT_COUNT];
+  int stress_holding;
+  bit stress_resetting;
+  int stress_limit[PORT_COUNT];
+  int stress_tx_percent[PORT_COUNT];
+  int stress_stalls[PORT_COUNT];
+
+  task automatic stress();
+    tqe_command command;
+    int resets;
+    int holds;
+    int stalls;
+    prelude();
+    for (int queue = 0; queue < 8; queue++)
+      tqe_tb.configure_queue(queue, model.rng.chance(30) ? 0 : model.rng.range(300, 1023), model.rng.range(0, 9));
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      model.rx_rate[port] = model.rng.range(40, 100);
+      stress_tx_percent[port] = model.rng.range(30, 100);
+      model.tx_ready_percent[port] = stress_tx_percent[port];
+      stress_limit[port] = model.rng.range(4, 12);
+    end
+    model.dma_ready_percent = model.rng.range(60, 100);
+    model.sq_ready_percent = model.rng.range(60, 100);
+    model.backend_reorder = 1;
+    // with every tag in use and transmit paths stalled the bench cannot tell when a tag is freed
+    model.reject_race = 1;
+    model.reject_loose = 1;
+    model.tag_strict = 0;
+    generating = 1;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      automatic int index = port;
+      fork
+        stress_port(index);
+      join_none
+    end
+    fork
+      stress_progress();
+    join_none
+
+    // events
+    resets = 0;
+    holds = 0;
+    stalls = 0;
+    for (int step = 0; step < 14; step++) begin
+      cycles(model.rng.range(2000, 5000));
+      case (model.rng.below(5))
+        0, 1: begin
+          stress_reset(model.rng.below(PORT_COUNT));
+          resets++;
+        end
+        2: begin
+          stress_hold(model.rng.range(2000, 6000));
+          holds++;
+        end
+        default: begin
+          stress_stall(model.rng.below(PORT_COUNT), model.rng.range(1500, 5000));
+          if (model.rng.chance(50))
+            stress_stall(model.rng.below(PORT_COUNT), model.rng.range(1500, 5000));
+          stalls++;
+        end
+      endcase
+    end
+    $display("FIGURE stress_resets %0d", resets);
+    $display("FIGURE stress_holds %0d", holds);
+    $display("FIGURE stress_stalls %0d", stalls);
+    $display("FIGURE stress_aborts %0d", stress_aborts.size());
+
+    // drain
+    stop_traffic();
+    foreach (stress_held[index])
+      stress_held[index].cpl_hold = 0;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      stress_stalls[port] = 0;
+      model.tx_ready_percent[port] = 100;
+    end
+    quiet(60000);
+    model.settle();
+    stress_check();
+  endtask
+
+  // one port's commands, and now and then an ABTS for one of its open exchanges
+  task automatic stress_port(input int port);
+    tqe_command command;
+    int kind;
+    int length;
+    while (generating) begin
+      if (!stress_paused[port] && model.rx_queue[port].size() == 0 && open_count(port) < stress_limit[port]) begin
+        kind = model.rng.below(8);
+        length = model.rng.range(1, 12000);
+        if (kind < 4) begin
+          command = tqe_tb.u_host.write_command(port, 2 * port + model.rng.below(2), length);
+          command.frame_payload = 16 * model.rng.range(16, 132);
+          if (model.rng.chance(5))
+            command.bad_frame = model.rng.below(3);
+          command.frames_planned = (length + command.frame_payload - 1) / command.frame_payload;
+        end
+        else if (kind < 7) begin
+          command = tqe_tb.u_host.read_command(port, 2 * port + model.rng.below(2), length);
+        end
+        else begin
+          command = tqe_tb.u_host.flush_command(port, 2 * port + model.rng.below(2));
+          command.opcode = 8'h00;
+        end
+        command.cpl_delay = model.rng.range(0, 60);
+        if (model.rng.chance(8))
+          command.cpl_status = 15'(model.rng.next());
+        if (model.rng.chance(8))
+          command.cpl_dw0 = model.rng.next();
+        if (model.rng.chance(5))
+          command.fuse = 2'(model.rng.range(1, 3));
+        track(command);
+        stress_commands.push_back(command);
+        if (model.rng.chance(6))
+          stress_abort(port);
+      end
+      port_cycles(port, 1);
+    end
+  endtask
+
+  function automatic void stress_abort(int port);
+    tqe_command candidates[$];
+    tqe_command target;
+    tqe_abort abort;
+    foreach (open_commands[port][index]) begin
+      target = open_commands[port][index];
+      if (!target.responded && !target.abort_sent && !target.dropped && !target.orphaned && !target.uncertain &&
+          !target.rejected)
+        candidates.push_back(target);
+    end
+    if (candidates.size() == 0)
+      return;
+    target = candidates[model.rng.below(candidates.size())];
+    // The host sends no further frame of an exchange after its ABTS. The back-end still waits for the
+    // frames already sent, whose errors a BA_RJT leaves in the response.
+    for (int index = model.rx_data_queue[port].size() - 1; index >= 0; index--)
+      if (model.rx_data_queue[port][index].frame != null &&
+          model.rx_data_queue[port][index].frame.command == target) begin
+        model.rx_data_queue[port].delete(index);
+        target.frames_queued--;
+      end
+    target.frames_planned = target.frames_queued;
+    case (model.rng.below(4))
+      0: abort = tqe_tb.u_host.send_abort(port, target.sid, target.oxid, 16'hFFFF);
+      1: abort = tqe_tb.u_host.send_abort(port, target.sid, target.oxid, 16'(model.rng.range(256, 16'hFFFE)));
+      default: abort = tqe_tb.u_host.abort_exchange(target);
+    endcase
+    stress_aborts.push_back(abort);
+  endfunction
+
+  // A port reset in traffic. The port then stops sending, and once its exchanges have settled its
+  // queues' rows must show tail and head equal before they are set again.
+  task automatic stress_reset(input int port);
+    tqe_command waiting[$];
+    logic [31:0] row;
+    int waited;
+    stress_resetting = 1;
+    stress_paused[port] = 1;
+    // The port's completions wait until its sweep has ended, because a write whose completion the
+    // response builder reads before the sweep gets no abort closing beat.
+    stress_sweeping[port] = 1;
+    foreach (stress_commands[index])
+      if (stress_commands[index].port == port && !stress_commands[index].completed &&
+          !stress_commands[index].dropped) begin
+        stress_commands[index].cpl_hold = 1;
+        waiting.push_back(stress_commands[index]);
+      end
+    tqe_tb.pulse_resets(6'(1 << port), 160.0 + 20.0 * model.rng.below(12));
+    cycles(1100);
+    stress_sweeping[port] = 0;
+    foreach (waiting[index])
+      waiting[index].cpl_hold = 0;
+    stress_stalls[port] = 0;
+    model.tx_ready_percent[port] = stress_tx_percent[port];
+    waited = 0;
+    while (!stress_rest(port) && waited < 30000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 30000)
+      model.fail($sformatf("port %0d did not come to rest within 30,000 core cycles of its reset", port));
+    cycles(1500);
+    for (int queue = 2 * port; queue < 2 * port + 2; queue++) begin
+      tqe_tb.u_reg.read(reg_queue_ptr(queue), row);
+      if (row[9:0] != row[19:10])
+        model.fail($sformatf("queue %0d reads tail %0d and head %0d at rest after port %0d's reset", queue, row[9:0],
+                             row[19:10], port));
+      tqe_tb.u_reg.write(reg_queue_ptr(queue), 0);
+      tqe_tb.u_reg.write(reg_queue_rsn(queue), 0);
+    end
+    stress_paused[port] = 0;
+    stress_resetting = 0;
+  endtask
+
+  // nothing of the port is still on its way through the top or the agents
+  function automatic bit stress_rest(int port);
+    tqe_rx_item item;
+    int word;
+    item = receive_item(port, word);
+    if (item != null || model.rx_queue[port].size() != 0 || model.rx_data_queue[port].size() != 0 ||
+        tqe_tb.u_host.writes[port].size() != 0)
+      return 0;
+    foreach (model.backend_waiting[index])
+      if (model.backend_waiting[index].port == port)
+        return 0;
+    foreach (model.cq_queue[index])
+      if (model.cq_queue[index].command != null && model.cq_queue[index].command.port == port)
+        return 0;
+    foreach (model.completions[index])
+      if (model.completions[index].command.port == port)
+        return 0;
+    foreach (model.pending[port][index])
+      if (!model.pending[port][index].uncertain && !model.pending[port][index].maybe_reject)
+        return 0;
+    foreach (model.xrdy_expect[port][index])
+      if (!model.xrdy_expect[port][index].optional)
+        return 0;
+    foreach (model.rsp_expect[port][index])
+      if (!model.rsp_expect[port][index].optional)
+        return 0;
+    foreach (model.abort_expect[port][index])
+      if (!model.abort_expect[port][index].optional)
+        return 0;
+    return 1;
+  endfunction
+
+  // every tag in use for a while: held commands of all ports besides the traffic, which is then rejected
+  task automatic stress_hold(input int length);
+    tqe_command command;
+    int port;
+    for (int index = 0; index < 250; index++) begin
+      port = model.rng.below(PORT_COUNT);
+      if (stress_paused[port])
+        continue;
+      if (model.rng.chance(50))
+        command = tqe_tb.u_host.read_command(port, 2 * port + model.rng.below(2), model.rng.range(1, 8192));
+      else
+        command = tqe_tb.u_host.flush_command(port, 2 * port + model.rng.below(2));
+      command.cpl_hold = 1;
+      command.cpl_delay = model.rng.range(0, 20);
+      tqe_tb.u_host.issue(command);
+      stress_commands.push_back(command);
+      stress_held.push_back(command);
+    end
+    stress_holding++;
+    fork
+      begin
+        cycles(length);
+        stress_holding--;
+        foreach (stress_held[index])
+          if (!stress_sweeping[stress_held[index].port])
+            stress_held[index].cpl_hold = 0;
+      end
+    join_none
+  endtask
+
+  // a MAC that takes no transmit words for a while, and its host aborts an exchange whose response does
+  // not come
+  task automatic stress_stall(input int port, input int length);
+    stress_stalls[port]++;
+    model.tx_ready_percent[port] = 0;
+    fork
+      begin
+        cycles(length / 2);
+        if (!stress_paused[port])
+          stress_abort(port);
+        cycles(length - length / 2);
+        if (stress_stalls[port] > 0)
+          stress_stalls[port]--;
+        if (stress_stalls[port] == 0)
+          model.tx_ready_percent[port] = stress_tx_percent[port];
+      end
+    join_none
+  endtask
+
+  // Outside the hold phases and the resets, a command waiting on a port whose MAC takes words is committed
+  // within 3,000 core cycles, whatever the stalled ports do.
+  task automatic stress_progress();
+    string waiting;
+    string stalled;
+    int last_commits;
+    int idle;
+    last_commits = model.commits;
+    idle = 0;
+    while (generating) begin
+      cycles(1);
+      waiting = "";
+      stalled = "";
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        if (stress_stalls[port] != 0)
+          stalled = {stalled, $sformatf(" %0d", port)};
+        else if (!stress_paused[port])
+          foreach (model.pending[port][index])
+            if (!model.pending[port][index].uncertain && !model.pending[port][index].maybe_reject) begin
+              waiting = {waiting, $sformatf(" %0d", port)};
+              break;
+            end
+      end
+      if (model.commits != last_commits || stress_holding != 0 || stress_resetting || waiting == "") begin
+        last_commits = model.commits;
+        idle = 0;
+      end
+      else if (++idle == 3000) begin
+        model.fail($sformatf("no command committed for 3,000 core cycles while ports%s wait, MAC stalled on ports%s",
+                             waiting, stalled == "" ? " none" : stalled));
+      end
+    end
+  endtask
+
+  // at the end every tag is free, every queue's tail and head agree, and every command and ABTS was answered
+  // or ended by its port's reset
+  task automatic stress_check();
+    logic [31:0] row;
+    int unanswered;
+    check_tags(0);
+    for (int queue = 0; queue < 8; queue++) begin
+      tqe_tb.u_reg.read(reg_queue_ptr(queue), row);
+      if (row[9:0] != row[19:10])
+        model.fail($sformatf("queue %0d reads tail %0d and head %0d at the end", queue, row[9:0], row[19:10]));
+    end
+    unanswered = 0;
+    foreach (stress_commands[index]) begin
+      tqe_command command;
+      command = stress_commands[index];
+      if (!command.responded && !command.dropped && !command.aborted && !command.orphaned && !command.stale &&
+          !command.uncertain) begin
+        unanswered++;
+        if (unanswered <= 5)
+          model.fail($sformatf("%s: no response, and not ended by an abort or a reset", command.describe()));
+      end
+    end
+    foreach (stress_aborts[index])
+      if (stress_aborts[index].passed && !stress_aborts[index].replied && !stress_aborts[index].optional)
+        model.fail($sformatf("%s: no reply", stress_aborts[index].describe()));
+    $display("FIGURE stress_commands %0d", stress_commands.size());
+  endtask
+
   // the directed cases run in processes of their own, as the abort cases do
   int directed_case;
   int directed_done;
