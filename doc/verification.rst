@@ -50,9 +50,10 @@ number, which it carries in submission-entry bytes 40 to 43, so the back-end mod
 every entry and checks every byte but the command identifier, which must hold the tag. Transfer-ready
 and response frames are matched per port by D_ID and OX_ID (and RX_ID for responses). Transfer-readies
 of a port must come in commit order, which is the port's arrival order, and responses in the order in
-which the back-end returned the completions. Write data is checked per tag: every byte with its
-``dma_tkeep`` bit, ``dma_tkeep`` itself, the offset in ``dma_tuser``, ``dma_tlast`` and the error bit.
-Every output handshake is checked to hold its word until it is taken.
+which the back-end returned the completions. A write's response fails when its transfer-ready is still
+expected. Write data is checked per tag: every byte with its ``dma_tkeep`` bit, ``dma_tkeep`` itself,
+the offset in ``dma_tuser``, ``dma_tlast`` and the error bit. Every output handshake is checked to hold
+its word until it is taken.
 
 Where the specification leaves an order free, the model accepts each allowed outcome:
 
@@ -270,16 +271,19 @@ reset (named in the rows below). A test that follows another in a run can also b
    * - ``+test=last_place`` (run after dma_held_completion in the ``responses`` run)
      - Port 0 with ``p0_tx_ready`` low takes held writes one at a time until one is not committed. That
        count less two, ``FIGURE last_place_fillers`` (9 at depth 12), is the number of transfer-readies
-       that fill the partition and three of the four places of port 0's transmit request queue. Each
-       trial holds a read R, sends that many held writes with the MAC stalled, then a write's command
-       IU, and completes R 0 to 32 core cycles after the IU's first word. The MAC then takes words
-       again. A search by halves runs both offsets around the one where R's response stops taking the
-       last place first. The search is run again after a full reset with an ABTS carrying RX_ID 0xFFFF
-       in place of the write, so that a BA_RJT takes the register's turn
-     - R's extended response and every transfer-ready leave once, with their own fields, and the
-       fillers' transfer-readies leave before R's response and the request. Offset 0 sends the
-       response first and offset 32 the request first. Port 0's clock keeps one phase to ``clk_core``,
-       so each offset repeats its cycles
+       that fill the partition and three of the four places of port 0's transmit request queue. The last
+       write committed, whose transfer-ready waits in the request register, is then completed with Data
+       Transfer Error and a transferred length of 0 before any data, so its completion is set aside, and
+       the MAC takes words again 100 core cycles later. Each trial holds a read R, sends that many held
+       writes with the MAC stalled, then a write's command IU, and completes R 0 to 32 core cycles after
+       the IU's first word. The MAC then takes words again. A search by halves runs both offsets around
+       the one where R's response stops taking the last place first. The search is run again after a
+       full reset with an ABTS carrying RX_ID 0xFFFF in place of the write, so that a BA_RJT takes the
+       register's turn
+     - The failed write's transfer-ready leaves before its response. R's extended response and every
+       transfer-ready leave once, with their own fields, and the fillers' transfer-readies leave before
+       R's response and the request. Offset 0 sends the response first and offset 32 the request first.
+       Port 0's clock keeps one phase to ``clk_core``, so each offset repeats its cycles
    * - ``+test=reject_down`` (run after latency in the ``pointer`` run)
      - Every tag held by reads of ports 0, 1 and 3, and ``p2_tx_ready`` low. Six rounds: twelve command
        IUs on port 2 are rejected, their responses fill port 2's transmit path and the later ones are
@@ -290,15 +294,22 @@ reset (named in the rows below). A test that follows another in a run can also b
      - At rest every round's queue and the rejects' queue read with tail and head equal. Each later
        read's extended response carries the SQ head that follows the tail read back. TAGS_IN_USE 0
    * - ``+test=abort_stall`` (run after the abort cases in the ``abort`` run)
-     - A 512-byte write W on port 3 gets its transfer-ready and data, and ``p3_tx_ready`` is held low 200
-       to 600 core cycles later. The back-end completes 12 reads and commands without data of port 3,
-       5 to 40 core cycles after taking them, and then W. 300 core cycles later port 3's host sends an
-       ABTS with W's tag as RX_ID. 20 to 200 core cycles after it come 18 commands on ports 0 to 2, one
-       every 30 core cycles, at 60% of the word rate. Then ``p3_tx_ready`` returns
-     - Every command of ports 0 to 2 gets its response within 1,500 core cycles of being sent, and
-       ``mac_rx_ready`` of ports 0 to 2 never falls. The longest of them, a 1,024-byte write, needs
-       about 350 core cycles without contention. Port 3's exchanges complete once its MAC takes words,
-       and the ABTS gets either a BA_ACC and no response of W, or W's response and then a BA_RJT
+     - Port 3 first takes held writes with ``p3_tx_ready`` low, as in last_place, to count them, and its
+       MAC is then released. A 512-byte write W on port 3 gets its transfer-ready and data, and
+       ``p3_tx_ready`` is held low 200 to 600 core cycles later. One held write fewer than that count then
+       fills port 3's transmit path and queue with transfer-readies and leaves its request register
+       empty. The back-end completes 12 reads and commands without data of port 3, 5 to 40 core cycles
+       after taking them, and then W. 300 core cycles later port 3's host sends an ABTS with W's tag as
+       RX_ID. 20 to 200 core cycles after it come 18 commands on ports 0 to 2, one every 30 core cycles,
+       at 60% of the word rate, and after the ninth of them port 3's host sends an ABTS with RX_ID 0xFFFF
+       for the last held write. Then ``p3_tx_ready`` returns
+     - W's abort closing beat leaves while port 3's MAC is stopped, so the abort has been decided and
+       its reply, a BA_ACC, waits in the request register. Every command of ports 0 to 2 gets its
+       response within 1,500 core cycles of being sent, also the nine sent while the second ABTS waits at
+       port 3, and ``mac_rx_ready`` of ports 0 to 2 never falls. The longest of them, a 1,024-byte write,
+       needs about 350 core cycles without contention. Once port 3's MAC takes words, the queued
+       transfer-readies leave before the BA_ACC, which has no response of W, and the BA_RJT with 0x09,
+       0x00 follows. Port 3's exchanges complete
    * - ``+test=abort_queued``
      - A write and a read committed on one port with ``be_sq_ready`` held low, then an ABTS for the
        write and for the read, by RX_ID 0xFFFF and by its tag
@@ -318,9 +329,13 @@ reset (named in the rows below). A test that follows another in a run can also b
        commands take it
    * - ``+test=abort_free``
      - A write aborted with ``dma_tready`` low from the abort until after the back-end's completion,
-       with further commands arriving
-     - TAGS_IN_USE counts the tag until its closing beat has been taken. No command is given the tag
-       before that, and no closing beat of the tag follows a commit
+       with further commands arriving. The same with ``rst_p1_n`` pulsed in place of the ABTS. The same
+       on port 2, with the transfer-readies of 14 held writes filling its transmit path and queue behind
+       ``p2_tx_ready`` low, so that the write's completion, returned before ``rst_p2_n`` is pulsed for
+       160 ns, is set aside
+     - Exactly one abort closing beat for the tag each time. TAGS_IN_USE counts the tag until that beat
+       has been taken. No command is given the tag before that, and no closing beat of the tag follows a
+       commit
    * - ``+test=abort_read``
      - An ABTS with the tag as RX_ID for a read in progress, and for a command without data
      - BA_RJT with 0x09, 0x00. No closing beat, the response leaves at the completion, TAGS_IN_USE
@@ -615,6 +630,20 @@ Test plan
        MAC takes words committed while another port's MAC is stalled
      - Throughput and latency, Transmit request order, Exchange abort, Pointer table
      - stress
+   * - A port whose MAC takes no transmit words, with its transmit queue full of transfer-readies, and
+       an ABTS: the abort is decided and its reply waits in the port's request register, a second ABTS
+       waits at the port, and neither holds the other ports' commands
+     - Exchange abort, Transmit request order
+     - abort_stall, in the ``abort`` run
+   * - A write whose transfer-ready waits in its port's request register behind a full queue, and whose
+       completion, an error before any data, is set aside meanwhile: the transfer-ready leaves before
+       the response
+     - Transmit request order
+     - last_place, in the ``responses`` run (and abort_stall, in the ``abort`` run, on port 3)
+   * - A write whose completion is set aside behind its port's stopped MAC when the port is reset:
+       exactly one abort closing beat, and the tag freed only after that beat has been taken
+     - Resets of one domain
+     - abort_free, in the ``abort`` run
    * - ABTS for a write in each of its stages, for a read and a command without data, for another
        exchange, with every RX_ID class, twice, around a completion, a port reset and tag exhaustion
      - Exchange abort, A-1 to A-8, R2-4
@@ -624,45 +653,16 @@ Test plan
 Results
 -------
 
-The twelve runs of the bench were made on the current RTL in the simulator (Verilator 5.046) with
-``make sim``, at the partition's own FIFO depth of 12. ``make sim-depth``, run on the sources before
-reset_sweep and dma_held_completion were added (neither is in the workload run), gave
-``line_rate_pct`` 100.0 in every phase at depths 6, 8 and 12.
-The twelve runs hold every test of the table above and together take 34.4 s of the simulator, against
-35.2 s for the same runs before reset_sweep and dma_held_completion were added. Both figures were
-measured while a build of the bench shared the machine, so they are high and differ by less than their
-spread. The two new tests alone take 1.6 s and 0.1 s. In the sign-off command's bench check, which
-passes, the same twelve runs take 38.7 s together, with reset_min at 7.3 s, abort at 6.4 s and
-reset_port at 5.5 s the longest, so the bench is close to its 40 s limit.
-
-The tests last_place, reject_down and abort_stall were added to the responses, pointer and abort runs.
-On the current RTL each of them fails, alone and in its run, and the three runs fail with it (table
-below). Alone they take 0.76 s, 1.29 s and 0.50 s of the simulator, and last_place stops its searches at
-the first failing trial. With them the twelve runs took 46.9 s together, measured one after the other
-with a load average of about 3 from other jobs, so the figure is not comparable with the 34.4 s above.
-
-The stress run is not part of ``make sim``. It is run as ``make sim-one TEST=stress+seed=N``, and on the
-current RTL seeds 1 to 16 each ran for 67,000 to 87,000 core cycles, or 170,000 where the run did not
-settle. Seed 1 alone took 6.8 s of the simulator on a loaded machine, and the sixteen seeds run at once
-took 11 to 24 s each. Thirteen seeds pass. Seed 3 fails with extended responses of port 1 whose
-sequence numbers are one above the model's (``response sequence number 21, expected extended response
-port 1 ... rsn 20``), seed 15 with a short and an extended response of port 2 in swapped order, and
-seed 10 with a data frame of tag 17 that never reaches ``dma_`` (``traffic did not settle within 60000
-core cycles``). These three have not been traced to a cause in the RTL or in the bench.
-
-The shared command beat buses (e56942c) changed no test. On them ``make sim`` passes all twelve runs
-with ``latency_cycles`` 11, ``make sim-depth`` gives 100.0 in every phase at depths 6, 8 and 12, and
-the sign-off command's function checks at the top (S51) pass with 99.0% of lines and 97.6% of branches
-covered, no line or branch of the arbiter among the uncovered ones, and 27 of 30 mutants caught (18 of
-20 in control logic), the same five surviving as before. The bench took 42 s of the sign-off command's
-bench check in S51, while a layout ran on the same machine, over its 40 s note.
+``make sim`` was last run on the sources of this revision, at the partition's own FIFO depth of 12, and
+passes all twelve runs (table below). The tests last_place, reject_down and abort_stall, which failed on
+dec1984, pass on the current RTL, which has the changes of 9697813 and fcb756e.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Outcome
-     - Figures and failing checks
+     - Figures
    * - workload
      - pass
      - ``line_rate_pct`` 100.0 in each phase, with 86.1 DMA beats per 100 core cycles in the mixed phase
@@ -673,25 +673,87 @@ bench check in S51, while a layout ran on the same machine, over its 40 s note.
      - pass
      - turns, meeting part: committed at offsets 0 to 6, completion first at 7 to 14 and reject first
        at 15. Offset 14 run twice more gives the reject first and then the completion first
-   * - reset_port (with reset_rx and reset_sweep), reset_core (with tx_close), reset_reg (with
-       reset_held), reset_min, errors (with data_order), random (seeds 1 and 2)
+   * - responses (with tx_stall, dma_held_completion and last_place)
+     - pass
+     - ``last_place_fillers`` 9. The transfer-ready search ends between offsets 13 (response first)
+       and 14, the BA_RJT search between 2 and 3
+   * - pointer (with latency and reject_down), abort (with abort_stall), reset_port (with reset_rx and
+       reset_sweep), reset_core (with tx_close), reset_reg (with reset_held), reset_min, errors (with
+       data_order), random (seeds 1 and 2)
      - pass
      -
-   * - pointer (with latency and reject_down)
-     - fail
-     - reject_down only: ``queue 17 reads tail 0 and head 1 at rest after port 2's resets``, and the
-       same for queues 18 to 20, the rounds with the reset 2 to 3.5 core cycles after the last word.
-       The later reads on those queues carry SQ head 2 where 1 follows the tail
-   * - abort (with abort_stall)
-     - fail
-     - abort_stall only: ``18 of 18 commands of ports 0 to 2 without a response 1,500 core cycles
-       after they were sent``, the first not committed, and ``mac_rx_ready of ports 0 to 2 fell in 2551
-       cycles``
-   * - responses (with tx_stall, dma_held_completion and last_place)
-     - fail
-     - last_place only: at offset 14 of the transfer-ready search and offset 3 of the BA_RJT search,
-       R's response carries another command's completion entry (``completion SQ identifier 1,
-       expected 2``, command identifier, SQ head, DW0 and sequence number wrong), and the searches stop
+
+Each of the following checks was seen to fail once on a bad input: on a copy of the bench with the
+stimulus or the expectation changed for the trial, or on a copy of the RTL changed as shown. Neither
+copy is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test and check
+     - Bad input
+     - Failure
+   * - abort_commit_hold: TAGS_IN_USE after the response, no reply and no entry during the hold
+     - ``dma_tready`` not lowered again after the closing beat, so the frame leaves and the tag is freed
+     - ``1 tags in use after the response ..., the case needs 2``, ``a command was committed while the
+       abort waited on the builder's hold``, ``answered while the builder held its tag``
+   * - abort_commit_hold: the response held
+     - the write of port 1 not aborted, so nothing holds the response in the builder
+     - ``responded before the earlier tag was freed``
+   * - model: a write's response before its transfer-ready (last_place)
+     - the model told of the waiting write's transfer-ready twice
+     - ``command 10 ... tag 10: response left before the write's transfer-ready``
+   * - model: the same
+     - RTL whose transmit request queue lets the response builder reserve a freed place, and gives the
+       register's request a place only when two are free
+     - ``command 9 ... tag 9: response left before the write's transfer-ready``
+   * - abort_stall: W's closing beat while port 3's MAC is stopped
+     - one held write more, so that a transfer-ready fills the request register before the first ABTS
+     - ``no abort closing beat while port 3's MAC was stopped``
+   * - last_place: a write waiting for the request register
+     - ``p0_tx_ready`` left high while the held writes are counted
+     - ``port 0: no held write waited for the request register``
+   * - abort_stall: the other ports' commands and ``mac_rx_ready`` after the second ABTS
+     - RTL whose arbiter takes an ABTS whatever its port's request register holds
+     - ``12 of 18 commands of ports 0 to 2 without a response 1,500 core cycles after they were sent``,
+       ``mac_rx_ready of ports 0 to 2 fell in 1550 cycles``
+   * - abort_free, third part: the completion set aside, one closing beat
+     - ``p2_tx_ready`` left high
+     - ``port 2 committed all 14 held writes with its MAC stopped``, ``responded with port 2's MAC
+       stopped``, ``0 abort closing beats for tag 0, expected one``
+   * - abort_free, third part: the tag held until its closing beat has been taken
+     - RTL whose tracker does not hold a free while the tag's closing beat waits
+     - ``TAGS_IN_USE reads 12, expected 13``
+
+The reworked abort_commit_hold simulates 3,403 core cycles alone instead of 10,063, abort_free 14,505
+instead of 9,815, abort_stall 5,401 instead of 4,132 and last_place 9,792 instead of 9,684, so the abort
+run simulates 100,828 core cycles instead of 101,512 and the responses run 27,272 instead of 27,164. The
+other runs are unchanged. Measured one run after the other on the same machine with a load average of 5
+to 7 from other jobs, alternating with the sources of 85b02e1, the twelve runs took 46.4 s of wall time
+against 45.9 s, the abort run 8.7 s against 9.3 s and the responses run 2.4 s against 2.4 s. The same
+measurement a few minutes earlier, at a load average of 4 to 7, gave 44.0 s against 42.9 s. Unchanged
+runs varied by up to 0.85 s between the two sources, so the difference lies within the spread, and the
+bench stays as far over its 40 s note on a loaded machine as before.
+
+Earlier, before reset_sweep and dma_held_completion were added, the twelve runs took 35.2 s of the
+simulator, and 34.4 s with them. Both figures were measured while a build of the bench shared the
+machine. In the sign-off command's bench check, which passes, the same twelve runs took 38.7 s together,
+with reset_min at 7.3 s, abort at 6.4 s and reset_port at 5.5 s the longest, so the bench is close to its
+40 s limit. ``make sim-depth``, run on the sources before reset_sweep and dma_held_completion were added
+(neither is in the workload run), gave ``line_rate_pct`` 100.0 in every phase at depths 6, 8 and 12.
+On dec1984 last_place, reject_down and abort_stall failed, alone and in their runs. reject_down left
+queue 17 reading tail 0 and head 1 at rest after port 2's resets, and the same for queues 18 to 20.
+abort_stall left all 18 commands of ports 0 to 2 without a response 1,500 core cycles after they were
+sent, and ``mac_rx_ready`` of ports 0 to 2 fell in 2551 cycles. In last_place, R's response carried
+another command's completion entry at offset 14 of the transfer-ready search and offset 3 of the BA_RJT
+search.
+
+The shared command beat buses (e56942c) changed no test. On them ``make sim`` passes all twelve runs
+with ``latency_cycles`` 11, ``make sim-depth`` gives 100.0 in every phase at depths 6, 8 and 12, and
+the sign-off command's function checks at the top (S51) pass with 99.0% of lines and 97.6% of branches
+covered, no line or branch of the arbiter among the uncovered ones, and 27 of 30 mutants caught (18 of
+20 in control logic), the same five surviving as before. The bench took 42 s of the sign-off command's
+bench check in S51, while a layout ran on the same machine, over its 40 s note.
 
 Mutant check
 ------------

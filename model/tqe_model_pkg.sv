@@ -1961,6 +1961,14 @@ package tqe_model_pkg;
       last_rsn_valid[port][queue] = 1;
     endfunction
 
+    // a write's transfer-ready that has not left although it must
+    function bit transfer_ready_owed(tqe_command command);
+      foreach (xrdy_expect[command.port][index])
+        if (xrdy_expect[command.port][index].command == command && !xrdy_expect[command.port][index].optional)
+          return 1;
+      return 0;
+    endfunction
+
     function void check_response(tqe_tx_frame frame, tqe_tx_expect expect_item);
       tqe_command command;
       logic [31:0] dword3;
@@ -1976,6 +1984,8 @@ package tqe_model_pkg;
       if (command.tag >= 0 && command.tag < TAG_COUNT && tag_command[command.tag] == command &&
           tag_state[command.tag] == TAG_RELEASING && dma_expect[command.tag].size() == 0)
         tag_free_at[command.tag] = now_ns() + 40.0 * core_period;
+      if (transfer_ready_owed(command))
+        fail($sformatf("%s: response left before the write's transfer-ready", command.describe()));
       if (expect_item.loose)
         return;
       if (extended != expect_item.extended) begin

@@ -2887,23 +2887,28 @@ module tqe_tests;
     end
   endfunction
 
-  // a write's closing beat held by dma_tready across its completion, after an ABTS and after a port reset
+  // a write's closing beat held by dma_tready across its completion, after an ABTS, after a port reset, and
+  // after a port reset that finds the completion set aside behind the port's stopped MAC
   task automatic abort_free();
     tqe_command write;
     tqe_command other;
     tqe_data_frame other_frame;
     tqe_command later[$];
+    tqe_command backlog[$];
     tqe_command command;
     tqe_abort abort;
     real completed_at;
     int waited;
     int committed;
+    int held;
     prelude();
     tqe_tb.configure_queue(48, 0, 3);
     tqe_tb.configure_queue(49, 0, 3);
     cycles(300);
-    for (int variant = 0; variant < 2; variant++) begin
+    for (int variant = 0; variant < 3; variant++) begin
       check_tags(0);
+      backlog.delete();
+      held = 0;
       write = held_write(variant, 48, 4096);
       write.known_tag = 0;
       tqe_tb.u_host.issue(write);
@@ -2928,15 +2933,42 @@ module tqe_tests;
         abort = tqe_tb.u_host.abort_exchange(write);
         expect_reply(abort, 1);
       end
-      else begin
+      else if (variant == 1) begin
         tqe_tb.pulse_resets(6'b000010, 160.0);
         cycles(1500);
       end
-      write.cpl_hold = 0;
-      wait_completed(write);
-      completed_at = now_ns();
+      else begin
+        // Transfer-readies of held writes fill port 2's transmit path and queue, so the write's completion
+        // is set aside and keeps its tag in use when the sweep reads it. The writes that find the request
+        // register taken wait at the port and are lost in its reset.
+        model.tx_ready_percent[2] = 0;
+        for (int index = 0; index < 14; index++) begin
+          command = held_write(2, 48, 512);
+          tqe_tb.u_host.issue(command);
+          backlog.push_back(command);
+        end
+        cycles(400);
+        foreach (backlog[index])
+          held += backlog[index].committed;
+        if (held == backlog.size())
+          model.fail($sformatf("abort_free: port 2 committed all %0d held writes with its MAC stopped", held));
+        write.cpl_hold = 0;
+        wait_completed(write);
+        completed_at = now_ns();
+        cycles(200);
+        if (write.responded)
+          model.fail($sformatf("abort_free: %s responded with port 2's MAC stopped", write.describe()));
+        tqe_tb.pulse_resets(6'b000100, 160.0);
+        cycles(400);
+        model.tx_ready_percent[2] = 100;
+      end
+      if (variant != 2) begin
+        write.cpl_hold = 0;
+        wait_completed(write);
+        completed_at = now_ns();
+      end
       cycles(100);
-      check_tags(2);
+      check_tags(2 + held);
 
       // the lowest free tag is 1 while the closing beat of tag 0 waits
       later.delete();
@@ -2956,9 +2988,9 @@ module tqe_tests;
       committed = 0;
       foreach (later[index])
         committed += later[index].committed;
-      if (variant == 1)
+      if (variant != 0)
         $display("note: %0d of 3 commands committed while the sweep's closing beat waited", committed);
-      check_tags(2 + committed);
+      check_tags(2 + held + committed);
       if (watch_closings.size() != 0)
         model.fail("abort closing beat taken while dma_tready was low");
 
@@ -2978,11 +3010,17 @@ module tqe_tests;
         later[index].cpl_hold = 0;
       foreach (later[index])
         wait_responded(later[index]);
+      foreach (backlog[index])
+        backlog[index].cpl_hold = 0;
+      foreach (backlog[index])
+        if (backlog[index].committed)
+          wait_completed(backlog[index]);
       cycles(400);
-      check_watched(variant == 0 ? "abort_free after an ABTS" : "abort_free after a port reset", completed_at);
+      check_watched(variant == 0 ? "abort_free after an ABTS" : variant == 1 ? "abort_free after a port reset" :
+                    "abort_free after a port reset with the completion set aside", completed_at);
       watch(-1);
       check_tags(0);
-      if (variant == 1) begin
+      if (variant != 0) begin
         quiet();
         model.settle();
         tqe_tb.rebase_counters();
@@ -3704,7 +3742,7 @@ module tqe_tests;
     tqe_tb.configure_queue(1, 0, 8);
     tqe_tb.configure_queue(2, 0, 0);
     cycles(300);
-    place_capacity(capacity);
+    place_capacity(0, 1, capacity);
     // the partition takes capacity - 5 of them, the queue four and the register one
     fillers = capacity - 2;
     $display("FIGURE last_place_fillers %0d", fillers);
@@ -3722,16 +3760,17 @@ module tqe_tests;
     place_search(1, fillers);
   endtask
 
-  // held writes on port 0 with its MAC stalled, one at a time, until one is not committed because the
+  // held writes on one port with its MAC stalled, one at a time, until one is not committed because the
   // transfer-ready before it waits in the port's request register
-  task automatic place_capacity(output int capacity);
+  task automatic place_capacity(input int port, input int queue, output int capacity);
     tqe_command held[$];
     tqe_command command;
+    tqe_command waiting;
     int waited;
-    model.tx_ready_percent[0] = 0;
+    model.tx_ready_percent[port] = 0;
     capacity = 0;
     for (int index = 0; index < 40; index++) begin
-      command = held_write(0, 1, 512);
+      command = held_write(port, queue, 512);
       tqe_tb.u_host.issue(command);
       held.push_back(command);
       waited = 0;
@@ -3743,9 +3782,27 @@ module tqe_tests;
         break;
       capacity++;
     end
-    model.tx_ready_percent[0] = 100;
+
+    // The write whose transfer-ready waits in the register fails before its data. Its completion is set
+    // aside behind the full queue, and the transfer-ready must still leave first.
+    waiting = null;
+    if (capacity > 0 && capacity < held.size()) begin
+      waiting = held[capacity - 1];
+      waiting.cpl_status = STATUS_DATA_TRANSFER_ERROR;
+      waiting.cpl_xfer = 0;
+      waiting.cpl_hold = 0;
+      wait_completed(waiting);
+      cycles(100);
+    end
+    else begin
+      model.fail($sformatf("port %0d: no held write waited for the request register", port));
+    end
+
+    model.tx_ready_percent[port] = 100;
     foreach (held[index])
       wait_xrdy(held[index]);
+    if (waiting != null)
+      wait_responded(waiting);
     foreach (held[index])
       held[index].cpl_hold = 0;
     quiet();
@@ -3956,13 +4013,16 @@ module tqe_tests;
   // directed: an ABTS on port 3, whose MAC takes no transmit words, holds only port 3's own requests
   task automatic abort_stall();
     tqe_command stalled[$];
+    tqe_command fillers[$];
     tqe_command others[$];
     tqe_command command;
     tqe_command write;
     tqe_command first_late;
     tqe_abort abort;
+    tqe_abort second;
     realtime issued_at[$];
     longint stalls_before;
+    int capacity;
     int late;
     model.backend_overlap = 1;
     model.backend_reorder = 1;
@@ -3970,6 +4030,7 @@ module tqe_tests;
     for (int queue = 0; queue < 4; queue++)
       tqe_tb.configure_queue(queue, 0, 4);
     cycles(300);
+    place_capacity(3, 3, capacity);
 
     // a write of port 3 gets its transfer-ready and data, then port 3's MAC stops
     write = tqe_tb.u_host.write_command(3, 3, 512);
@@ -3978,6 +4039,17 @@ module tqe_tests;
     wait_xrdy(write);
     cycles(model.rng.range(200, 600));
     model.tx_ready_percent[3] = 0;
+
+    // transfer-readies of held writes fill port 3's transmit path and queue, and leave its request
+    // register empty
+    for (int index = 0; index < capacity - 1; index++) begin
+      command = held_write(3, 3, 512);
+      tqe_tb.u_host.issue(command);
+      fillers.push_back(command);
+    end
+    foreach (fillers[index])
+      wait_committed(fillers[index]);
+    cycles(40);
 
     // the back-end completes 12 reads and commands without data of port 3, then the write
     for (int index = 0; index < 12; index++) begin
@@ -3997,17 +4069,20 @@ module tqe_tests;
 
     // The host aborts the write, whose response has not arrived. A tag that the abort orphans after its
     // completion is set aside is freed only once port 3's MAC takes words, so the lowest-free rule is not
-    // judged until then.
+    // judged until then. The reply waits in the request register.
     model.tag_strict = 0;
     abort = tqe_tb.u_host.abort_exchange(write);
     while (!abort.passed && !abort.cut && !abort.dropped)
       cycles(1);
+    abort.expected = REPLY_ACCEPT;
     cycles(model.rng.range(20, 200));
 
-    // ports 0 to 2 at 60% of the word rate, one command every 30 core cycles
+    // ports 0 to 2 at 60% of the word rate, one command every 30 core cycles; halfway, port 3's host
+    // aborts a held write before its transfer-ready, and that ABTS waits for the register
     for (int port = 0; port < 3; port++)
       model.rx_rate[port] = 60;
     stalls_before = tqe_tb.u_rx0.stalls + tqe_tb.u_rx1.stalls + tqe_tb.u_rx2.stalls;
+    second = null;
     for (int index = 0; index < 18; index++) begin
       case (index % 3)
         0: command = tqe_tb.u_host.read_command(index % 3, index % 3, 4096);
@@ -4018,6 +4093,8 @@ module tqe_tests;
       tqe_tb.u_host.issue(command);
       others.push_back(command);
       issued_at.push_back(now_ns());
+      if (index == 8 && fillers.size() != 0)
+        second = tqe_tb.u_host.abort_exchange(fillers[fillers.size() - 1]);
       cycles(30);
     end
 
@@ -4041,14 +4118,26 @@ module tqe_tests;
       model.fail($sformatf("%s waits: mac_rx_ready of ports 0 to 2 fell in %0d cycles at 60%% of the word rate",
                            abort.describe(),
                            tqe_tb.u_rx0.stalls + tqe_tb.u_rx1.stalls + tqe_tb.u_rx2.stalls - stalls_before));
+    if (!abort.closing_seen)
+      model.fail($sformatf("%s: no abort closing beat while port 3's MAC was stopped", abort.describe()));
+    if (second == null)
+      model.fail("abort_stall: port 3 took no held write before its MAC stopped");
+    else if (!second.passed)
+      model.fail($sformatf("%s: never received whole by port 3", second.describe()));
 
-    // port 3's exchanges and the reply once its MAC takes words again
+    // port 3's exchanges and both replies once its MAC takes words again
     model.tx_ready_percent[3] = 100;
     wait_reply(abort);
+    if (second != null)
+      wait_reply(second);
     foreach (stalled[index])
       wait_responded(stalled[index]);
-    if (abort.replied && !abort.accepted)
-      wait_responded(write);
+    foreach (fillers[index]) begin
+      wait_xrdy(fillers[index]);
+      fillers[index].cpl_hold = 0;
+    end
+    foreach (fillers[index])
+      wait_responded(fillers[index]);
     foreach (others[index])
       wait_responded(others[index]);
     for (int port = 0; port < 3; port++)
