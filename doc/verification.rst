@@ -655,7 +655,23 @@ Results
 
 ``make sim`` was last run on the sources of this revision, at the partition's own FIFO depth of 12, and
 passes all twelve runs (table below). The tests last_place, reject_down and abort_stall, which failed on
-dec1984, pass on the current RTL, which has the changes of 9697813 and fcb756e.
+dec1984, pass on the current RTL, which has the changes of 9697813 and fcb756e. ``make sim-depth`` on the
+same RTL gives ``line_rate_pct`` 100.0 in every phase at depths 6, 8 and 12.
+
+The stress run is not part of ``make sim`` and is run as ``make sim-one TEST=stress+seed=N``. Each seed
+runs for 67,000 to 87,000 core cycles. On the current sources seeds 1 to 16 pass except 3 and 15, which
+fail in the model, not in the design. In both, the back-end's completion of a write reaches the model
+before the host's ABTS for that write, and the model takes the completion as a short response. In the
+design the abort reads the tracker first, orphans and fails the tag and replies BA_ACC, and the
+completion then updates the queue as an extended one (a failed tag with status 0 gets Data Transfer
+Error), so its sequence number advances and its ratio count clears without a response, as Order of an
+abort and Exchange abort allow. The model drops the response at the BA_ACC but keeps the update it
+computed, so the queue's later responses differ by their kind or sequence number (``response sequence
+number 21, expected extended response port 1 ... rsn 20``). The update can also be the short one, when
+the completion was set aside and read before the abort, and the model cannot tell the two from the
+reply alone. Both seeds stay failing in the stress run until the model follows both outcomes. On dec1984
+seed 10 failed as well, with a data frame of tag 17 that never reached ``dma_``, and it passes on the
+current RTL.
 
 .. list-table::
    :header-rows: 1
