@@ -223,3 +223,76 @@ specification and the RTL of release 1.6 follow the fixes below.
      - low
      - R2-4 names the abort handling of release 1.6 and its runs.
      - row R2-4
+
+Command path and response builder
+---------------------------------
+
+The mends of the top's defects changed the architecture of the command path (a staging register per
+port, beat buses shared by port pairs, a request register per port for transfer-readies and replies,
+the reject register) and of the response builder (two slots, the read of the next completion's row,
+the reservation in the transmit queue and the set-aside path). The plan and the specification of these
+parts were read again against the requirements, without the RTL, by a reader who had not written them,
+working cases of rate, port stalls, resets, aborts and tag exhaustion through them. The rows below are
+the faults that this reading showed. The cases worked without a fault were the four ports at line rate
+with command IUs alone (commit bound 45% used, each beat bus 56%, the response builder 89%), the
+transmit load at line rate, the latency of 20 core cycles, tag exhaustion, a full completion buffer
+behind a stalled MAC, a port reset in each phase of a command's and a reject's life, an abort against
+a set-aside completion, the builder's read of the next row and the sweep, and the order of responses
+and sequence numbers per port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C-1
+     - Port 2's MAC takes no transmit words and its queue holds four transfer-readies. An ABTS for one
+       of those writes finds port 2's request register empty, is taken, and its BA_ACC waits in the
+       register. Read as "undecided until the reply is queued", the abort stays undecided, no port's
+       last beat is taken, and the receive FIFOs of ports 0, 1 and 3 fill within 14 to 27 core cycles.
+     - high
+     - The abort is decided when its reply enters the port's request register, and the arbiter takes
+       an ABTS only while that register is empty, so the reply holds only its own port. The
+       specification (Exchange abort, Transmit request order) states both.
+     - bench run ``test=abort_stall`` (in the ``abort`` run): a second ABTS on the stalled port and
+       18 commands of the other ports answered within 1,500 core cycles
+   * - C-2
+     - A write W's transfer-ready waits in its port's request register behind a full queue, and the
+       back-end completes W at once with an error. When one place frees, the register and the
+       response builder, with W's completion taken up again, both want it, and W's response could be
+       queued ahead of its transfer-ready.
+     - medium
+     - The queue gives a freed place to the request in the register before the builder can reserve
+       it, since the builder's room counts a waiting request, so a transfer-ready always leaves ahead
+       of its response. The specification (Transmit request order) states it.
+     - bench runs ``test=last_place`` (in the ``responses`` run) and ``test=abort_stall``, with the
+       model failing a write's response that leaves before its transfer-ready
+   * - C-3
+     - Hosts on all four ports abort their exchanges back to back at line rate. The top decides one
+       abort at a time, at most one every two core cycles and in practice fewer, so the receive FIFOs
+       fill some 7 to 14 aborts into the burst and ``mac_rx_ready`` falls.
+     - low
+     - No fix: aborts are the host's error recovery, and deciding several at once would need a tracker
+       read per port. The specification (Throughput and latency) holds line rate for command IUs and
+       data frames and says that a burst of aborts can hold receive ready.
+     - not tested
+   * - C-4
+     - A host aborts many writes of one port back to back. Each 2-word ABTS gets a 3-word BA_ACC, so
+       the replies need 1.5 times the receive word rate, and ``mac_rx_ready`` falls a few tens of
+       aborts into the burst whatever the design.
+     - low
+     - No fix, for the reason of C-3, which the same sentence of the specification covers.
+     - not tested
+   * - C-5
+     - A write's completion is set aside behind its port's full queue when the port is reset. The
+       rule of the closing beat at a port reset and the rule that a set-aside completion holds no tag
+       against an abort gave no single outcome for the sweep's read of that write.
+     - low
+     - The specification (Resets of one domain) gives the closing beat to each write whose tag is still
+       in use when the sweep reads its row, which a set-aside completion's write is.
+     - bench run ``test=abort_free`` (in the ``abort`` run), its third part: one closing beat, and the
+       tag counted in use until the beat has been taken
