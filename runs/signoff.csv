@@ -7,6 +7,7 @@ tqe_port,bench_commits,1880
 tqe_port,bench_cycles,30878
 tqe_port,bench_dma_beats_per_100_cycles,86.1
 tqe_port,bench_dma_frames,248
+tqe_port,bench_last_place_fillers,9
 tqe_port,bench_latency_cycles,11
 tqe_port,bench_line_rate_pct,100
 tqe_port,bench_line_rate_pct_commands,100
@@ -77,6 +78,7 @@ tqe_top,bench_commits,1880
 tqe_top,bench_cycles,30878
 tqe_top,bench_dma_beats_per_100_cycles,86.1
 tqe_top,bench_dma_frames,248
+tqe_top,bench_last_place_fillers,9
 tqe_top,bench_latency_cycles,11
 tqe_top,bench_line_rate_pct,100
 tqe_top,bench_line_rate_pct_commands,100
@@ -94,19 +96,19 @@ tqe_top,bench_rx_stall_cycles_mixed,0
 tqe_top,bench_rx_stall_cycles_small_writes,0
 tqe_top,bench_window_end_ns,7097
 tqe_top,bench_window_start_ns,2609
-tqe_top,cell_area_um2,11447.8
+tqe_top,cell_area_um2,11412.5
 tqe_top,core_area_um2,59879.7
 tqe_top,die_area_um2,60956.8
 tqe_top,excepted_endpoints,368
 tqe_top,exceptions,22
-tqe_top,hold_slack_ns,0.004472
+tqe_top,hold_slack_ns,0.00416
 tqe_top,max_delays_ns,13.333
 tqe_top,period_ns,1.111
-tqe_top,power_mw,60.6489
-tqe_top,setup_slack_ns,0.066477
-tqe_top,synth_cells,46180
-tqe_top,timed_endpoints,86114
-tqe_top,wire_length_um,868380
+tqe_top,power_mw,60.4384
+tqe_top,setup_slack_ns,0.052917
+tqe_top,synth_cells,46132
+tqe_top,timed_endpoints,86374
+tqe_top,wire_length_um,880464
 tqe_top_eco,bench_abort_race_accepted,9
 tqe_top_eco,bench_abort_race_rejected,12
 tqe_top_eco,bench_aborts_accepted,280

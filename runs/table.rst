@@ -1223,6 +1223,116 @@ the global router's figure in tracks over its reserve, after the first route and
      - 56 tracks on 49 edges
      - 0
      - 11,448
+   * - T35
+     - ``tqe_top``, the mended sources
+     - 9697813
+     - finished
+     - +48.5
+     - 0
+     - +6.3
+     - 40 tracks on 37 edges
+     - 
+     - 11,396
+   * - S57
+     - ``tqe_top``, T35, ``--only slack,electrical``
+     - 9697813
+     - SIGNOFF FAIL: slack (hold -1.5 at FF on port 0's MAC inputs); electrical passed
+     - +52.9
+     - 0
+     - -1.5
+     - 
+     - 
+     - 
+   * - T36
+     - ``tqe_top``, T35 with slack spent on area (partition laid out again)
+     - 9697813 and the setting (not committed)
+     - finished
+     - +53.3
+     - 0
+     - +6.2
+     - 52 tracks on 45 edges
+     - 
+     - 11,416
+   * - T37
+     - ``tqe_top``, T35 with leaf-ordered shift chains (partition laid out again)
+     - 9697813 and the order (not committed)
+     - finished
+     - +35.2
+     - 0
+     - +6.1
+     - 32 tracks on 30 edges
+     - 
+     - 11,482
+   * - T38
+     - ``tqe_top``, T35 with the MAC clock pins' hold margin in the ECO
+     - 9697813 and the ECO as committed in c095126
+     - finished
+     - +48.5
+     - 0
+     - +6.3
+     - 40 tracks on 37 edges
+     - 
+     - 11,413
+   * - S58
+     - ``tqe_top``, T38, ``--only slack,electrical``
+     - as T38
+     - SIGNOFF PARTIAL: slack and electrical passed
+     - +52.9
+     - 0
+     - +4.2
+     - 
+     - 
+     - 
+   * - S59
+     - ``tqe_top``, T38, layout and logic checks (19)
+     - as T38
+     - SIGNOFF PARTIAL: 19 passed
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 11,412
+   * - T39
+     - ``tqe_top``, T35 with a 15 ps skew bound on the tree
+     - 9697813 and the bound (not committed)
+     - finished
+     - +48.5
+     - 0
+     - +6.3
+     - 40 tracks on 37 edges
+     - 
+     - 11,396
+   * - T40
+     - ``tqe_top``, T35 with the trees evened out after they are built
+     - 9697813 and the step (not committed)
+     - finished
+     - +37.1
+     - 0
+     - +6.1
+     - 75 tracks on 68 edges
+     - 
+     - 11,343
+   * - S60
+     - ``tqe_port``, P9, ``--record``, in ``make signoff``
+     - cceb300
+     - SIGNOFF PASS: 27 passed
+     - +327.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 3,059
+   * - S61
+     - ``tqe_top``, T38, ``--record``
+     - 261d548
+     - SIGNOFF PASS: 29 passed
+     - +52.9
+     - 0
+     - +4.2
+     - 40 tracks on 37 edges
+     - 0
+     - 11,412
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -1273,6 +1383,12 @@ database. The plan judges the final figure, 58% and 52% with two points either s
    * - T34 (``tqe_top``, floorplan check in M14)
      - 
      - 55.0% (20,156 of 36,668 um2)
+   * - T35 (``tqe_top``)
+     - 52.5%
+     - 54.8%
+   * - T38 (``tqe_top``, floorplan check in M15)
+     - 52.5%
+     - 54.9% (20,120 of 36,668 um2)
 
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
 ``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in ``port_signoff_2.rst``, P4 and S4 in
@@ -1285,4 +1401,5 @@ T11, S18 and M8 in ``top_overflow.rst``, the release run R4 with T11, S19, S20 a
 with T14, S25, S26 and M10 in ``release_5.rst``, T15b, T16, S27 to S29 and M11 in ``top_overflow.rst``, and
 the release runs R6 and R7 with P6, T16, S30 to S33 and M12 in ``release_6.rst``, and the ABTS ECO
 of release 1.6, E1 to E12, R8 and its sign-off runs S34 to S45, in ``abts_eco.rst``, and the new
-layout of the mended sources, P7 to P9, T17 to T34, S46 to S56, M13 and M14, in ``new_layout.rst``.
+layout of the mended sources, P7 to P9, T17 to T34, S46 to S56, M13 and M14, in ``new_layout.rst``,
+and the layout of the second mends, T35 to T40 and S57 on, in ``mended_layout.rst``.

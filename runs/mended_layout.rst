@@ -1,0 +1,133 @@
+Layout of the second mends (T35 to T40)
+=======================================
+
+Three more defects of the top were mended in the RTL: a transmit request queue that took a fifth
+request into its four places, a reject set aside in the cycle before its port went down that made a
+completion update without an arrival, and an abort on a port whose MAC takes no transmit words that
+held every port's commands (fcb756e, 9697813). The partition's sources did not change, so P9 stays its
+layout. Every top run below went from synthesis to the finished database at 6 to 8 threads in a build
+of its own, and the figures are the flow's own unless the run is a sign-off.
+
+The mended sources
+------------------
+
+T35 laid the mended sources out with the flow of 4e2f30b. The RTL adds 144 placed instances and 50 um2
+at placement (the stash register's reject fields among them). T35 finished at setup +48.5 ps and hold
++6.3 ps, 54.8% utilization and 37 edges (40 tracks) over the router's reserve, against T34's 49 edges,
+with the same settings.
+
+The sign-off command's slack check on T35 (S57, ``--only slack,electrical``) failed hold by 1.5 ps at
+FF in both modes, on five of port 0's MAC inputs, where the flow read +8.0 ps::
+
+   fail hold/shift/FF: -0.001518 ns (at least 0), p0_rx_valid to u_port0/mac_rx_valid; 5 of 41663 endpoints miss
+
+The data path reads the same in both (151.9 and 150.8 ps), but the clock arrives at port 0's
+``clk_mac`` pin at 94.9 ps in sign-off and at 87.1 ps in the flow, almost all of it on the long wire
+from the leaf buffer of ``clk_p0`` to the pin, which the two extractions read differently. Port 0 is
+the farthest partition from the clock pins on the north edge. T34 had passed the same check at +4.5
+ps. The top's ECO now repairs hold with 10 ps more uncertainty at the partitions' ``clk_mac`` pins and
+takes it off after (c095126). T38, T35 with that ECO, added 197 hold cells, read hold +16.4 to +19.1 ps
+on ``clk_p0`` to ``clk_p3`` in the flow, and passed the slack check (S58) at setup +52.9 ps and hold
++4.2 ps, the worst hold now on a shift link of ``clk_core``. S59 ran the rest of the layout and logic
+checks on T38 (size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir,
+drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions) and all 19 passed.
+
+Utilization
+-----------
+
+The top's utilization stays over the plan's 52% +- 2. Between placement (52.5% in T35) and the
+finished database (54.8%) the top gains about 850 um2, of which 548 um2 are 7,735 hold cells. Of the
+hold cells on T34's final netlist, 4,291 pad shift links (a flop's scan input), about 2,300 pad the
+MAC inputs into the partitions, whose budgets count from the ideal clock edge while the partitions'
+clocks come down from the north edge (169 ps of hold to make up at port 0 at FF), and 1,576 pad
+functional data inputs. A sample of padded shift links on T35's tree read 2.7 to 18.9 ps of hold
+slack at FF before repair: the links run between flops behind different clock gates, whose subtrees
+differ by up to about 40 ps at FF with the derates, against a link's 25 ps or so.
+
+Four changes were tried on T35, each to the finished database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Utilization
+     - Hold cells
+     - Setup, hold (ps)
+     - Overflow
+   * - T35
+     - none
+     - 54.8%
+     - 7,735
+     - +48.5, +6.3
+     - 37 edges, 40 tracks
+   * - T36
+     - setup repair and timed placement give slack beyond the margin for area
+     - 54.9%
+     - 7,818
+     - +53.3, +6.2
+     - 45 edges, 52 tracks
+   * - T37
+     - shift chains reordered with each leaf net's flops together and the leaves latest first
+     - 55.1%
+     - 8,437
+     - +35.2, +6.1
+     - 30 edges, 32 tracks
+   * - T39
+     - the tree's skew bound at 15 ps instead of 30
+     - 54.8%
+     - 7,735
+     - +48.5, +6.3
+     - 37 edges, 40 tracks
+   * - T40
+     - the standing trees evened out after they are built, bounded at 15 ps
+     - 54.7%
+     - 7,690
+     - +37.1, +6.1
+     - 68 edges, 75 tracks
+
+T36 and T37 changed files that the partition's flow reads too, so their partition was laid out again
+with the same change, and the top was timed with its new views. The slack for area (T36) left the top's
+area 20 um2 higher. Leaf-ordered chains (T37) padded more shift links than the arrival order, because a leaf change
+still crosses clock-gate subtrees and the order within a group no longer follows arrival. The tree
+builder reports the same 27.3 ps skew for ``clk_core`` under a 15 ps bound as under 30 (T39), and its
+tree is unchanged. Evening out the trees (T40) saved 45 hold cells and cost 11 ps of setup and 31
+edges of global route. None of these was kept. The flow stays as in T38.
+
+The sign-off of the mended sources (S60, S61, M15)
+--------------------------------------------------
+
+``make signoff SIGNOFF_RUN_FLAGS=--record`` at cceb300 rebuilt the top to the same final netlist as T38
+and ran the sign-off command on both levels and the project's checks. The partition passed (S60), and
+the top's run stopped before its checks::
+
+   SIGNOFF PASS tqe_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF ERROR: signoff/pending: tqe_top:floorplan:utilization must name one check of this configuration
+
+A pending row keyed by a configuration's name must name one of the command's own checks, so the rows of
+the project's floorplan and overflow checks are keyed ``floorplan:tqe_top`` and ``overflow:tqe_top``
+(261d548), and the top's whole run was made again on the same layout (S61)::
+
+   PASS  slack        36 of 36 items passed, 589 s
+   PASS  ir           2 of 2 items passed, 2009 s
+   PASS  drc          3 of 3 items passed, 2306 s
+   SIGNOFF PASS tqe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+S60 (P9) reads the same figures as S55: setup +327.4 ps and hold +10.6 ps, IR drop 0.19% and 0.21%,
+coverage 98.9% and 96.3%, mutants 28 of 30 (20 of 20 in control). S61 (T38) reads setup +52.9 ps and
+hold +4.2 ps, IR drop 1.60% (VDD) and 1.66% (VSS), 60.4 mW, coverage 99.0% of lines and 97.7% of
+branches, and mutants 27 of 30 (18 of 20 in control), with the same five survivors as S56. Both runs
+wrote their figures to ``runs/signoff.csv``. The bench in both is that of 808679d.
+
+The project's checks on the same layouts (M15) fail at the top on the two targets that stay open and
+pass otherwise::
+
+   FAIL  utilization            54.9% (20120 of 36668 um2), target 52% +- 2.0
+   FAIL  overflow  tqe_top: 40 tracks over the reserve on 37 edges
+
+Every other item passed: the partition's floorplan check, the feed points, the scan shift of the ten
+chains of the top (39,372 bits each) and of the partition's two (5,410 bits each) on the routed netlists
+with no bit wrong, the four-state reset check at both levels, ``measure-port``, ``measure-top`` (flat
+setup +52.0 ps at SS and hold +5.3 ps at FF, insertion delay 402.8 ps and skew 61.2 ps on
+``clk_core`` flat, offsets 81.8 to 93.4 ps at SS, hold cells 4.96% of the top's cell area, SLVT 1.00%
+of its instances) and ``measure-ir`` (1.79% on VDD and 1.87% on VSS summed over the levels).
