@@ -310,6 +310,16 @@ reset (named in the rows below). A test that follows another in a run can also b
        needs about 350 core cycles without contention. Once port 3's MAC takes words, the queued
        transfer-readies leave before the BA_ACC, which has no response of W, and the BA_RJT with 0x09,
        0x00 follows. Port 3's exchanges complete
+   * - ``+test=reject_stall`` (run after drop_free in the ``tags`` run)
+     - Port 0 and then port 1, each after a full reset. The port's held writes are counted with its MAC
+       stalled, as in last_place, and the MAC is released. With ``pN_tx_ready`` low again, one held write
+       fewer than that count fills the port's transmit path and queue with transfer-readies and leaves
+       its request register empty. Held reads of the other three ports take every other tag and send
+       nothing, so the transmit queue of port 2 (for port 0) or port 3 (for port 1) is empty. A read
+       command IU then arrives on the port, and its MAC takes words again 200 core cycles after the IU's
+       last word
+     - The command is rejected, and its response leaves once, with its own fields, after every
+       transfer-ready queued ahead of it. TAGS_IN_USE, REJECTS and the rejects' queue row
    * - ``+test=abort_queued``
      - A write and a read committed on one port with ``be_sq_ready`` held low, then an ABTS for the
        write and for the read, by RX_ID 0xFFFF and by its tag
@@ -685,10 +695,11 @@ current RTL.
    * - latency (in the ``pointer`` run)
      - pass
      - ``latency_cycles`` 11
-   * - tags, then turns, then drop_free
+   * - tags, then turns, drop_free and reject_stall
      - pass
      - turns, meeting part: committed at offsets 0 to 6, completion first at 7 to 14 and reject first
-       at 15. Offset 14 run twice more gives the reject first and then the completion first
+       at 15. Offset 14 run twice more gives the reject first and then the completion first.
+       reject_stall alone simulates 10,567 core cycles in 1.1 s of the simulator
    * - responses (with tx_stall, dma_held_completion and last_place)
      - pass
      - ``last_place_fillers`` 9. The transfer-ready search ends between offsets 13 (response first)
@@ -847,6 +858,14 @@ it while passing on the RTL.
        except those of the completion's own tag, so the read's response waits for the write's beat.
        The write's own response was not seen to leave before its beat, so only the read's check fails
    * - top
+     - ``tqe_rsp_builder``, bit 1 of ``rej_port`` inverted as the index of ``txr_room`` in
+       ``reject_serve``
+     - Killed by reject_stall. A new reject of port 0 is then served at once because port 2's transmit
+       queue has room, so the response builder reserves a place in port 0's queue while it is full of
+       transfer-readies. The reject's response leaves with another response's completion entry
+       (``response sequence number 2, expected extended response port 0 ... rsn 1 ... status 0021``),
+       and later responses of queue 1 differ in kind from the model's
+   * - top
      - ``tqe_round_robin`` of the command arbiter, the mask of ports after the last pick
      - Survives. It can repick port 3 only if port 3 holds a whole IU again at the next pick, which
        needs the picks held for at least the five beats of an IU (by a waiting reject, an undecided
@@ -860,4 +879,4 @@ mutant, two at the partition level and four at the top level. That turns case ki
 A later top-level check on the twelve runs without reset_sweep and dma_held_completion caught 25 of 30
 mutants. Its survivors were the ``port_open``, ``cpl_clear`` and round robin rows above and the
 ``settling`` and ``u_length`` rows, whose reasons still hold. The sign-off's mutant check has not been
-run with the two new tests.
+run with the two new tests, nor with reject_stall.

@@ -481,6 +481,7 @@ module tqe_tb;
         u_tests.tags();
         u_tests.turns();
         u_tests.directed(4);
+        u_tests.directed(10);
       end
       "turns": u_tests.turns();
       "responses": begin
@@ -498,6 +499,7 @@ module tqe_tb;
       "last_place": u_tests.directed(7);
       "reject_down": u_tests.directed(8);
       "abort_stall": u_tests.directed(9);
+      "reject_stall": u_tests.directed(10);
       "random": u_tests.random_mix();
       "stress": u_tests.stress();
       "abort": begin

@@ -4149,6 +4149,83 @@ module tqe_tests;
     check_queue(3);
   endtask
 
+  // directed: a command IU of port P rejected for lack of a tag while P's transmit queue is full of
+  // transfer-readies and the queue of port P ^ 2 is empty, for ports 0 and 1
+  task automatic reject_stall();
+    reject_stall_case(0);
+    reject_stall_case(1);
+  endtask
+
+  task automatic reject_stall_case(input int port);
+    tqe_command fillers[$];
+    tqe_command held[$];
+    tqe_command command;
+    tqe_command rejected;
+    int others[3];
+    int capacity;
+    int late;
+    others = '{port ^ 1, port ^ 2, port ^ 3};
+    prelude();
+    tqe_tb.configure_queue(1, 0, 8);
+    tqe_tb.configure_queue(2, 0, 0);
+    cycles(300);
+    place_capacity(port, 1, capacity);
+
+    // transfer-readies of held writes fill port P's transmit path and queue, and leave its request
+    // register empty
+    model.tx_ready_percent[port] = 0;
+    for (int index = 0; index < capacity - 1; index++) begin
+      command = held_write(port, 1, 512);
+      tqe_tb.u_host.issue(command);
+      fillers.push_back(command);
+    end
+    foreach (fillers[index])
+      wait_committed(fillers[index]);
+
+    // every other tag held by reads of the other ports, which send nothing while held
+    for (int index = 0; index < 256 - fillers.size(); index++) begin
+      command = tqe_tb.u_host.read_command(others[index % 3], 1, 512);
+      command.cpl_hold = 1;
+      command.cpl_delay = 0;
+      tqe_tb.u_host.issue(command);
+      held.push_back(command);
+    end
+    foreach (held[index])
+      wait_committed(held[index]);
+    cycles(40);
+    tqe_tb.u_reg.check(REG_TAGS_IN_USE);
+
+    // the reject must be set aside until port P's queue has room again
+    rejected = tqe_tb.u_host.read_command(port, 2, 512);
+    tqe_tb.u_host.issue(rejected);
+    while (rejected.eop_time == 0)
+      cycles(1);
+    cycles(200);
+    if (!rejected.rejected)
+      model.fail($sformatf("%s: not rejected with every tag in use", rejected.describe()));
+
+    model.tx_ready_percent[port] = 100;
+    foreach (fillers[index])
+      wait_xrdy(fillers[index]);
+    wait_responded(rejected);
+    late = 0;
+    foreach (fillers[index])
+      if (fillers[index].xrdy_seen && rejected.responded && fillers[index].xrdy_time > rejected.responded_time)
+        late++;
+    if (late != 0)
+      model.fail($sformatf("port %0d: %0d of %0d transfer-readies queued ahead of the reject left after its response",
+                           port, late, fillers.size()));
+
+    foreach (fillers[index])
+      fillers[index].cpl_hold = 0;
+    foreach (held[index])
+      held[index].cpl_hold = 0;
+    quiet();
+    tqe_tb.u_reg.check(REG_TAGS_IN_USE);
+    tqe_tb.u_reg.check(REG_REJECTS);
+    check_queue(2);
+  endtask
+
   // stress: random traffic on all four ports with aborts, port resets, slow and stalled MACs and every tag
   // in use for long stretches; each port has queues 2P and 2P + 1 of its own
   tqe_command stress_commands[$];
@@ -4566,6 +4643,13 @@ module tqe_tests;
     abort_stall();
     directed_done = 9;
     wait (directed_case != 9);
+  end
+
+  initial forever begin
+    wait (directed_case == 10);
+    reject_stall();
+    directed_done = 10;
+    wait (directed_case != 10);
   end
 
   // Each abort case runs in a process of its own, started by its number, so that the simulator builds it
