@@ -878,5 +878,11 @@ mutant, two at the partition level and four at the top level. That turns case ki
 
 A later top-level check on the twelve runs without reset_sweep and dma_held_completion caught 25 of 30
 mutants. Its survivors were the ``port_open``, ``cpl_clear`` and round robin rows above and the
-``settling`` and ``u_length`` rows, whose reasons still hold. The sign-off's mutant check has not been
-run with the two new tests, nor with reject_stall.
+``settling`` and ``u_length`` rows, whose reasons still hold.
+
+The sign-off of the mended sources (S61, with the bench of 808679d) caught 27 of 30 mutants at the top
+(18 of 20 in control logic). Its survivors were the ``settling``, round robin, ``u_length`` and
+``wr_peer_down`` rows above and the ``reject_serve`` mutant, which reject_stall was then written for. The
+sign-off command's function checks at the last commit (S62 at the top, S63 at the partition), with
+reject_stall in the ``tags`` run, caught 27 of 30 at the top and 19 of 20 in control logic, the
+``reject_serve`` mutant by ``test=tags``, and the four other survivors stayed.

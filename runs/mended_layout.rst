@@ -131,3 +131,10 @@ with no bit wrong, the four-state reset check at both levels, ``measure-port``, 
 setup +52.0 ps at SS and hold +5.3 ps at FF, insertion delay 402.8 ps and skew 61.2 ps on
 ``clk_core`` flat, offsets 81.8 to 93.4 ps at SS, hold cells 4.96% of the top's cell area, SLVT 1.00%
 of its instances) and ``measure-ir`` (1.79% on VDD and 1.87% on VSS summed over the levels).
+
+The bench of S60 and S61 is that of 808679d. The later commits add the stress run, three review cases to
+abort_stall, last_place and abort_free, and reject_stall, which kills the ``reject_serve`` mutant that S61
+left alive. The sign-off command's function checks on them at 0a2394f (S62, S63) passed, with coverage
+unchanged and 27 of 30 mutants caught at the top, 19 of 20 in control logic. ``make handoff`` collected
+the 68 hand-off items of these layouts and read them back with none failed, and ``make ci`` in a fresh
+clone with an empty HOME passed at 57d2642 in 2,767 s.

@@ -1333,6 +1333,26 @@ the global router's figure in tracks over its reserve, after the first route and
      - 40 tracks on 37 edges
      - 0
      - 11,412
+   * - S62
+     - ``tqe_top``, function checks (``--only lock,design,bench,coverage,mutants``)
+     - 0a2394f
+     - SIGNOFF PARTIAL: 5 passed; coverage 99.0% and 97.7%, mutants 27 of 30 and 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S63
+     - ``tqe_port``, function checks (``--only lock,design,bench,coverage,mutants``)
+     - 0a2394f
+     - SIGNOFF PARTIAL: 5 passed; coverage 98.9% and 96.3%, mutants 28 of 30 and 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
