@@ -137,4 +137,4 @@ abort_stall, last_place and abort_free, and reject_stall, which kills the ``reje
 left alive. The sign-off command's function checks on them at 0a2394f (S62, S63) passed, with coverage
 unchanged and 27 of 30 mutants caught at the top, 19 of 20 in control logic. ``make handoff`` collected
 the 68 hand-off items of these layouts and read them back with none failed, and ``make ci`` in a fresh
-clone with an empty HOME passed at 57d2642 in 2,767 s.
+clone with an empty HOME passed at 57d2642 in 2,767 s and at 22c85bd, with reject_stall, in 2,689 s.
