@@ -31,8 +31,9 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports_dir/global_route.congestion.rpt
 
 # The repair's incremental route makes a few passes around the congestion only, and left more
-# edges over the reserve than the first route (8 against 3 in T10). Further passes, while they
-# gain, take the route back toward the first route's figure.
+# edges over the reserve than the first route (8 against 3 in T10). Further passes take the route
+# back toward the first route's figure. The count of edges is not monotonic from pass to pass
+# (35, then 37, then 30 in T41), so the passes go on until four in a row bring no new low.
 proc congestion_edges {report} {
   set count 0
   set channel [open $report r]
@@ -47,13 +48,17 @@ proc congestion_edges {report} {
 
 set congestion_report $reports_dir/global_route.congestion.rpt
 set edges [congestion_edges $congestion_report]
+set fewest $edges
+set idle 0
 for {set pass 1} {$pass <= $reroute_passes && $edges > 0} {incr pass} {
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $congestion_report
-  set previous $edges
   set edges [congestion_edges $congestion_report]
   puts "reroute pass $pass: $edges edges over the reserve"
-  if {$edges >= $previous} {
+  if {$edges < $fewest} {
+    set fewest $edges
+    set idle 0
+  } elseif {[incr idle] >= $reroute_patience} {
     break
   }
 }

@@ -115,7 +115,8 @@ set hold_margin 4
 # routing
 set route_adjustment 0.25
 set route_least_slack -20
-set reroute_passes 5
+set reroute_passes 60
+set reroute_patience 4
 # relief of the last edges over the reserve: rounds, cells tried an edge, setup that a move may cost (ps)
 set relief_rounds 4
 set relief_cells 20
