@@ -64,6 +64,16 @@ Where the specification leaves an order free, the model accepts each allowed out
 - The 90% rule depends on the tail at the moment of the completion. Where arrivals still in flight could
   move it across the threshold, the model takes the kind of response that the port shows and goes on
   from there.
+- An ABTS can meet a write whose completion the model has already taken as a short response. The
+  update is then the short one when the response builder read the tag first or the completion was set
+  aside and read before the abort, and the extended one when the abort read the tag first, since a
+  failed tag with status 0 gets Data Transfer Error. From the ABTS on, the model keeps the ratio count
+  and sequence number of both updates and takes each later update of the queue under both. The write's
+  own response or a BA_RJT for it decides for the short update. Otherwise the first later response of
+  the queue whose kind or sequence number differs between the two decides, and so does an exact read of
+  the queue's row. A response that fits neither fails. When the 90% rule is open under the other update,
+  or a second such write meets its queue before the first is decided, the queue's pointers go unchecked
+  from then on.
 - A command that arrives as the last tag is being freed may be committed or rejected. Extended
   responses of one queue on one port must then still leave with rising sequence numbers. Such a write
   need not send its transfer-ready, and its reject response is accepted also after a later command of

@@ -487,6 +487,11 @@ package tqe_model_pkg;
     logic [14:0] status;
     bit optional;
     bit loose;
+    bit seen;
+    // the kind and sequence number that the other outcome of an update left open by an abort gives
+    bit other_valid;
+    bit other_extended;
+    logic [31:0] other_rsn;
     tqe_command command;
 
     function string describe();
@@ -519,6 +524,22 @@ package tqe_model_pkg;
     logic [8:0] ignored;
     tqe_command command;
     bit stray;
+  endclass
+
+  // one update of a queue's ratio count and sequence number, kept while an abort may reopen it
+  class tqe_update;
+    tqe_command command;
+    bit register_write;
+    bit rsn_written;
+    logic [31:0] rsn_value;
+    // extended for a reason other than the ratio, extended by the 90% rule or the kind followed, and the
+    // 90% rule left open
+    bit fixed;
+    bit full;
+    bit full_open;
+    bit extended;
+    logic [31:0] rsn;
+    tqe_tx_expect expect_item;
   endclass
 
   // pointer-table state seen by a register read
@@ -567,6 +588,13 @@ package tqe_model_pkg;
     logic [31:0] queue_rsn[QUEUE_COUNT];
     bit queue_uncertain[QUEUE_COUNT];
     tqe_snapshot queue_history[QUEUE_COUNT][$];
+    tqe_update queue_updates[QUEUE_COUNT][$];
+    // A write's completion that the model has taken as short may still be turned into an extended update
+    // by an ABTS that reads the tag first, and both outcomes stay open until a later response or read
+    // tells them apart. The other outcome's ratio count and sequence number are kept here.
+    tqe_command fork_command[QUEUE_COUNT];
+    logic [9:0] fork_count[QUEUE_COUNT];
+    logic [31:0] fork_rsn[QUEUE_COUNT];
 
     // ports
     logic [23:0] port_fcid[PORT_COUNT];
@@ -720,6 +748,8 @@ package tqe_model_pkg;
         queue_rsn[queue] = 0;
         queue_uncertain[queue] = 0;
         queue_history[queue].delete();
+        queue_updates[queue].delete();
+        fork_command[queue] = null;
         snapshot(queue, 0);
       end
       for (int port = 0; port < PORT_COUNT; port++) begin
@@ -1225,6 +1255,8 @@ package tqe_model_pkg;
               rsp_expect[port][index].optional = 1;
               rsp_expect[port][index].loose = 1;
             end
+          if (command.completed)
+            open_fork(command);
         end
       end
       command.aborts_open.push_back(abort);
@@ -1392,6 +1424,8 @@ package tqe_model_pkg;
         end
         if (command.write && !command.orphaned && !command.responded && !abort.optional && !command.uncertain)
           fail($sformatf("%s: BA_RJT before the response of %s", abort.describe(), command.describe()));
+        if (fork_command[command.queue] == command)
+          settle_fork(int'(command.queue), 0);
       end
       // a later ABTS of the same exchange follows this decision
       foreach (command.aborts_open[index])
@@ -1611,6 +1645,10 @@ package tqe_model_pkg;
       bit full_low;
       bit full_high;
       bit extended;
+      bit other_fixed;
+      bit followed;
+      int other_step;
+      tqe_update update;
       int occupancy;
       logic [9:0] tail_try;
       int port;
@@ -1628,8 +1666,9 @@ package tqe_model_pkg;
         status = completion.status;
         if (command.failed && status == 0)
           status = STATUS_DATA_TRANSFER_ERROR;
-        extended_fixed = (32'(queue_count[queue]) + 1 >= 32'(ratio)) || status != 0 || completion.dw0 != 0 ||
-                         completion.dw1 != 0 || command.extended_kind() || completion.xfer != command.length;
+        other_fixed = status != 0 || completion.dw0 != 0 || completion.dw1 != 0 || command.extended_kind() ||
+                      completion.xfer != command.length;
+        extended_fixed = (32'(queue_count[queue]) + 1 >= 32'(ratio)) || other_fixed;
         // the tail may still move by the arrivals in flight
         full_low = 0;
         full_high = 0;
@@ -1644,6 +1683,7 @@ package tqe_model_pkg;
         end
         // with an abort undecided the response and its pointer update may go either way
         loose = queue_uncertain[queue] || command.uncertain || command.aborts_open.size() != 0;
+        followed = 0;
         if (extended_fixed || !(full_low && full_high)) begin
           extended = extended_fixed || full_high;
         end
@@ -1657,16 +1697,26 @@ package tqe_model_pkg;
             break;
           seen = rsp_seen[port][0];
           extended = seen.bytes.size() == 60;
+          followed = 1;
           note($sformatf("%s: the 90%% rule depends on timing here, the response's kind is followed",
                          command.describe()));
         end
         void'(completions.pop_front());
+
+        update = new();
+        update.command = command;
+        update.fixed = other_fixed;
+        update.full = followed ? extended : full_high;
+        update.full_open = full_low && full_high && !followed;
+        update.extended = extended;
+        update.rsn = queue_rsn[queue];
 
         queue_head[queue] = head_next;
         if (head_next == 0)
           queue_phase[queue] = !queue_phase[queue];
         if ((command.orphaned && !command.aborted) || loose) begin
           queue_uncertain[queue] = 1;
+          fork_command[queue] = null;
         end
         else if (extended) begin
           queue_count[queue] = 0;
@@ -1676,6 +1726,19 @@ package tqe_model_pkg;
           queue_count[queue] = queue_count[queue] + 1;
         end
         snapshot(queue, 0);
+        log_update(queue, update);
+
+        // the other outcome
+        other_step = 0;
+        if (fork_command[queue] != null) begin
+          other_step = fork_step(queue, update);
+          if (other_step < 0) begin
+            note($sformatf("%s: the 90%% rule is open under the other outcome of %s, queue %0d goes unchecked",
+                           command.describe(), fork_command[queue].describe(), queue));
+            loosen_queue(queue);
+            fork_command[queue] = null;
+          end
+        end
 
         if (command.orphaned)
           continue;
@@ -1698,9 +1761,134 @@ package tqe_model_pkg;
         expect_item.command = command;
         expect_item.loose = loose;
         expect_item.optional = command.uncertain || link_down[port] || command.aborts_open.size() != 0;
+        update.expect_item = expect_item;
+        if (fork_command[queue] != null &&
+            (other_step[0] != extended || (extended && fork_rsn[queue] != queue_rsn[queue]))) begin
+          expect_item.other_valid = 1;
+          expect_item.other_extended = other_step[0];
+          expect_item.other_rsn = fork_rsn[queue];
+        end
         rsp_expect[port].push_back(expect_item);
         match_response(port);
       end
+    endfunction
+
+    function void log_update(int queue, tqe_update update);
+      queue_updates[queue].push_back(update);
+      if (queue_updates[queue].size() > 64)
+        void'(queue_updates[queue].pop_front());
+    endfunction
+
+    // one update under the other outcome: 1 extended, 0 short, -1 when the 90% rule decides it by timing
+    function int fork_step(int queue, tqe_update update);
+      bit fixed;
+      if (update.register_write) begin
+        fork_count[queue] = 0;
+        if (update.rsn_written)
+          fork_rsn[queue] = update.rsn_value;
+        return 0;
+      end
+      fixed = update.fixed || 32'(fork_count[queue]) + 1 >= 32'(ratio_of(queue));
+      if (!fixed && update.full_open)
+        return -1;
+      if (fixed || update.full) begin
+        fork_count[queue] = 0;
+        fork_rsn[queue] = fork_rsn[queue] + 1;
+        return 1;
+      end
+      fork_count[queue] = fork_count[queue] + 1;
+      return 0;
+    endfunction
+
+    // An ABTS meets a write whose completion the model has already taken as short. If the abort reads the
+    // tag first, the completion updates the queue as an extended one without a response, unless it was
+    // set aside and read before the abort. The updates of the queue since then are replayed for the
+    // extended outcome.
+    function void open_fork(tqe_command command);
+      tqe_update update;
+      tqe_tx_expect differing[$];
+      bit kinds[$];
+      logic [31:0] numbers[$];
+      int queue;
+      int first;
+      int step;
+      queue = command.queue;
+      if (queue_uncertain[queue])
+        return;
+      first = -1;
+      for (int index = queue_updates[queue].size() - 1; index >= 0; index--)
+        if (queue_updates[queue][index].command == command) begin
+          first = index;
+          break;
+        end
+      if (first < 0 || queue_updates[queue][first].extended)
+        return;
+      if (fork_command[queue] != null) begin
+        note($sformatf("%s: a second update of queue %0d left open by an abort, the queue goes unchecked",
+                       command.describe(), queue));
+        loosen_queue(queue);
+        fork_command[queue] = null;
+        return;
+      end
+
+      fork_count[queue] = 0;
+      fork_rsn[queue] = queue_updates[queue][first].rsn + 1;
+      for (int index = first + 1; index < queue_updates[queue].size(); index++) begin
+        update = queue_updates[queue][index];
+        step = fork_step(queue, update);
+        if (step < 0) begin
+          note($sformatf("%s: the 90%% rule is open under the other outcome, queue %0d goes unchecked",
+                         command.describe(), queue));
+          loosen_queue(queue);
+          return;
+        end
+        if (update.register_write || update.expect_item == null)
+          continue;
+        if (step[0] == update.expect_item.extended && (step == 0 || fork_rsn[queue] == update.expect_item.rsn))
+          continue;
+        // a response already seen as the model expected rules the other outcome out
+        if (update.expect_item.seen)
+          return;
+        differing.push_back(update.expect_item);
+        kinds.push_back(step[0]);
+        numbers.push_back(fork_rsn[queue]);
+      end
+
+      foreach (differing[index]) begin
+        differing[index].other_valid = 1;
+        differing[index].other_extended = kinds[index];
+        differing[index].other_rsn = numbers[index];
+      end
+      fork_command[queue] = command;
+      note($sformatf("%s: an ABTS met its completion, the update of queue %0d may be short or extended",
+                     command.describe(), queue));
+    endfunction
+
+    // an observation decides the open update; with other set the extended outcome stands
+    function void settle_fork(int queue, bit other);
+      tqe_tx_expect expect_item;
+      if (other) begin
+        queue_count[queue] = fork_count[queue];
+        queue_rsn[queue] = fork_rsn[queue];
+        snapshot(queue, 0);
+        queue_updates[queue].delete();
+      end
+      for (int port = 0; port < PORT_COUNT; port++)
+        foreach (rsp_expect[port][index]) begin
+          expect_item = rsp_expect[port][index];
+          if (expect_item.command.queue != queue || !expect_item.other_valid)
+            continue;
+          if (other) begin
+            expect_item.extended = expect_item.other_extended;
+            expect_item.rsn = expect_item.other_rsn;
+          end
+          expect_item.other_valid = 0;
+        end
+      if (other)
+        note($sformatf("queue %0d: the update of %s was extended", queue, fork_command[queue].describe()));
+      else
+        note($sformatf("queue %0d: the update of %s was the short one", queue, fork_command[queue].describe()));
+      fork_command[queue] = null;
     endfunction
 
     // transmit side
@@ -1978,9 +2166,33 @@ package tqe_model_pkg;
       command = expect_item.command;
       command.responded = 1;
       command.responded_time = now_ns();
+      expect_item.seen = 1;
       extended = frame.bytes.size() == 60;
       if (extended)
         check_rsn_order(frame.port, int'(command.queue), frame.payload_be(4, 4));
+      if (fork_command[command.queue] == command)
+        settle_fork(int'(command.queue), 0);
+      if (expect_item.other_valid && fork_command[command.queue] != null) begin
+        bit as_taken;
+        bit as_other;
+        as_taken = extended == expect_item.extended && (!extended || frame.payload_be(4, 4) == expect_item.rsn);
+        as_other = extended == expect_item.other_extended &&
+                   (!extended || frame.payload_be(4, 4) == expect_item.other_rsn);
+        if (!as_taken && !as_other)
+          fail($sformatf("%s fits neither outcome of %s: expected %s, or %s",
+                         extended ? $sformatf("extended response with sequence number %0d", frame.payload_be(4, 4)) :
+                         "short response", fork_command[command.queue].describe(), expect_item.describe(),
+                         expect_item.other_extended ? $sformatf("extended with rsn %0d", expect_item.other_rsn) :
+                         "short"));
+        if (as_other && !as_taken) begin
+          expect_item.extended = expect_item.other_extended;
+          expect_item.rsn = expect_item.other_rsn;
+        end
+        expect_item.other_valid = 0;
+        settle_fork(int'(command.queue), as_other && !as_taken);
+        if (!as_taken && !as_other)
+          return;
+      end
       if (command.tag >= 0 && command.tag < TAG_COUNT && tag_command[command.tag] == command &&
           tag_state[command.tag] == TAG_RELEASING && dma_expect[command.tag].size() == 0)
         tag_free_at[command.tag] = now_ns() + 40.0 * core_period;
@@ -2381,6 +2593,23 @@ package tqe_model_pkg;
       exact = register_expected(address, expected);
       if (!exact)
         return;
+      // a row read can decide an update left open by an abort
+      if (address >= 16'h2000 && address < 16'h2400 && fork_command[(int'(address) - 16'h2000) / 8] != null) begin
+        logic [31:0] other;
+        queue = (int'(address) - 16'h2000) / 8;
+        other = address[2] ? fork_rsn[queue] :
+                {1'b0, fork_count[queue], queue_phase[queue], queue_head[queue], queue_tail[queue]};
+        if (other != expected) begin
+          if (!window && value == other) begin
+            settle_fork(queue, 1);
+            return;
+          end
+          if (!window && value == expected)
+            settle_fork(queue, 0);
+          if (window && value == other)
+            return;
+        end
+      end
       if (!window || address < 16'h2000 || address >= 16'h2400) begin
         if (value != expected)
           fail($sformatf("register %04h read %h, expected %h", address, value, expected));
@@ -2428,6 +2657,7 @@ package tqe_model_pkg;
 
     function void register_written(logic [15:0] address, logic [31:0] value);
       int index;
+      tqe_update update;
       address[1:0] = 0;
       if (address >= 16'h0100 && address < 16'h0180 && (int'(address) - 16'h0100) % 32 == 0) begin
         index = (int'(address) - 16'h0100) / 32;
@@ -2442,6 +2672,13 @@ package tqe_model_pkg;
       end
       else if (address >= 16'h2000 && address < 16'h2400) begin
         index = (int'(address) - 16'h2000) / 8;
+        update = new();
+        update.register_write = 1;
+        update.rsn_written = address[2];
+        update.rsn_value = value;
+        log_update(index, update);
+        if (fork_command[index] != null)
+          void'(fork_step(index, update));
         if (address[2]) begin
           queue_rsn[index] = value;
           for (int port = 0; port < PORT_COUNT; port++)
