@@ -678,21 +678,6 @@ passes all twelve runs (table below). The tests last_place, reject_down and abor
 dec1984, pass on the current RTL, which has the changes of 9697813 and fcb756e. ``make sim-depth`` on the
 same RTL gives ``line_rate_pct`` 100.0 in every phase at depths 6, 8 and 12.
 
-The stress run is not part of ``make sim`` and is run as ``make sim-one TEST=stress+seed=N``. Each seed
-runs for 67,000 to 87,000 core cycles. On the current sources seeds 1 to 16 pass except 3 and 15, which
-fail in the model, not in the design. In both, the back-end's completion of a write reaches the model
-before the host's ABTS for that write, and the model takes the completion as a short response. In the
-design the abort reads the tracker first, orphans and fails the tag and replies BA_ACC, and the
-completion then updates the queue as an extended one (a failed tag with status 0 gets Data Transfer
-Error), so its sequence number advances and its ratio count clears without a response, as Order of an
-abort and Exchange abort allow. The model drops the response at the BA_ACC but keeps the update it
-computed, so the queue's later responses differ by their kind or sequence number (``response sequence
-number 21, expected extended response port 1 ... rsn 20``). The update can also be the short one, when
-the completion was set aside and read before the abort, and the model cannot tell the two from the
-reply alone. Both seeds stay failing in the stress run until the model follows both outcomes. On dec1984
-seed 10 failed as well, with a data frame of tag 17 that never reached ``dma_``, and it passes on the
-current RTL.
-
 .. list-table::
    :header-rows: 1
 
@@ -719,6 +704,50 @@ current RTL.
        data_order), random (seeds 1 and 2)
      - pass
      -
+
+The stress run is not part of ``make sim`` and is run as ``make sim-one TEST=stress+seed=N``. Each seed
+runs for 67,000 to 87,000 core cycles. On the current sources seeds 1 to 16 pass (table below). Seeds 3
+and 15 failed in the model, not in the design, before the model kept both updates of a completion met by
+an abort. In both, the back-end's completion of a write reached the model before the host's ABTS for that
+write, the abort read the tracker first, and the completion updated the queue as an extended one without
+a response, as Order of an abort and Exchange abort allow. The model had taken the update as short, so
+the queue's later responses differed by their kind or sequence number (``response sequence number 21,
+expected extended response port 1 ... rsn 20``). Over the sixteen seeds an ABTS met a taken completion 16
+times. The extended update was shown twice, in seed 3 by port 1's response on queue 2 with sequence
+number 21, and in seed 15 by a short response on queue 5 where the short update would have made the ratio
+due. The short update was shown 13 times, and once, on queue 4 in seed 16, nothing later told the two
+apart. No queue was left unchecked by the rule. On dec1984 seed 10 failed as well, with a data frame of
+tag 17 that never reached ``dma_``, and it passes on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds
+     - Outcome
+     - Wall time of each run, s
+     - Updates left open by an ABTS
+   * - 1, 4, 6, 13, 14
+     - pass
+     - 7.6, 8.5, 8.0, 6.2, 9.0
+     - none
+   * - 2, 5, 7, 8, 9, 10, 11, 12
+     - pass
+     - 8.0, 9.7, 7.8, 8.4, 8.8, 8.0, 7.0, 6.4
+     - 2, 1, 2, 1, 1, 1, 1, 1, all short
+   * - 3
+     - pass
+     - 7.9
+     - 2, one short (queue 4) and one extended (queue 2)
+   * - 15
+     - pass
+     - 10.2
+     - 2, one extended (queue 5) and one short (queue 4)
+   * - 16
+     - pass
+     - 9.8
+     - 2, one short (queue 7) and one not decided by the end (queue 4)
+
+The runs were made one after the other with a load average of about 4 from other jobs.
 
 Each of the following checks was seen to fail once on a bad input: on a copy of the bench with the
 stimulus or the expectation changed for the trial, or on a copy of the RTL changed as shown. Neither
@@ -761,6 +790,11 @@ copy is kept.
    * - abort_free, third part: the tag held until its closing beat has been taken
      - RTL whose tracker does not hold a free while the tag's closing beat waits
      - ``TAGS_IN_USE reads 12, expected 13``
+   * - stress, seed 3: a response of a queue whose update an ABTS left open
+     - the sequence number of port 1's response to OX_ID 0x02F8 raised by 2 before the model reads it, with
+       the CRC made good again
+     - ``extended response with sequence number 23 fits neither outcome of command 947 ... queue 2 tag 0:
+       expected extended response port 1 ... rsn 20 ..., or extended with rsn 21``
 
 The reworked abort_commit_hold simulates 3,403 core cycles alone instead of 10,063, abort_free 14,505
 instead of 9,815, abort_stall 5,401 instead of 4,132 and last_place 9,792 instead of 9,684, so the abort
