@@ -138,3 +138,95 @@ left alive. The sign-off command's function checks on them at 0a2394f (S62, S63)
 unchanged and 27 of 30 mutants caught at the top, 19 of 20 in control logic. ``make handoff`` collected
 the 68 hand-off items of these layouts and read them back with none failed, and ``make ci`` in a fresh
 clone with an empty HOME passed at 57d2642 in 2,767 s and at 22c85bd, with reject_stall, in 2,689 s.
+
+The open targets, third round (T41 to T47)
+-------------------------------------------
+
+This round read T38's global routes and hold cells again and tried one change at a time, each to
+the finished database, at 8 threads in a build of its own. Figures are the flow's own.
+
+**Where the hold cells stand.** Of T38's 7,932 hold cells, 4,057 pad 3,500 shift links, 2,142 the MAC
+inputs into the partitions, 1,394 other data inputs and 236 macro inputs. Every padded shift link runs
+between flops behind different clock gates: of the 19,532 links, the 10,586 between flops of one gate
+needed 2 cells in all, and 3,498 of the 8,946 between gates were padded. The capture clock of a padded
+link arrives within -10 to +10 ps of its launch at FF, so the links are padded for the derates on the
+two gates' own subtrees, not for skew. Most hold cells are single HB1 cells on small misses.
+
+**Where the overflow stands.** The edges over the reserve lie in three places: the partition's
+north-east corner at port 3 (x 114 to 118 um, y 212 to 227 um, horizontal), the interface strip east
+of port 2 where port 2's command and write-data pins meet (y 138 to 140 and 153 to 154 um, vertical),
+and three at the west column's channel edge. At the corner, the write-data slices of all four ports
+and part of the merge spill from the crowded strip into the north strip west of x 116 um (3,800 cells
+between x 60 and 116 um above port 3), so their wires turn round the partition's corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change (on T38 unless given)
+     - Utilization
+     - Hold cells
+     - Setup, hold (ps)
+     - Overflow
+   * - T41
+     - reroute passes go on until four in a row bring no new low (kept)
+     - 54.9%
+     - 7,932
+     - +51.5, +6.2
+     - 30 edges, 35 tracks
+   * - T42
+     - port 3 mirrored north to south, so that its write-data pins face port 2's
+     - 
+     - 
+     - 
+     - 88 edges, 103 tracks; routing stopped
+   * - T43
+     - hold repair with HB3 and HB4 alone, which give more delay per area
+     - 54.9%
+     - 6,993
+     - +50.5, +5.4
+     - 40 edges, 46 tracks
+   * - T44
+     - the partitions' east edges on a gcell boundary (west strip 5.178 um)
+     - 54.9%
+     - 8,479
+     - +9.0, +6.0
+     - 37 edges, 42 tracks
+   * - T45
+     - T41 with the shift chains' windows grouped by clock gate, latest first
+     - 54.9%
+     - 7,834
+     - +52.4, +6.4
+     - 41 edges, 46 tracks
+   * - T46
+     - as T45, each gate's flops earliest first and the gates latest first
+     - 54.8%
+     - 7,615
+     - +58.7, +6.2
+     - 58 edges, 65 tracks
+   * - T47
+     - T41 with the ECO's spare setup slack given to area
+     - 54.7%
+     - 7,935
+     - -3.2, +6.0
+     - 30 edges, 35 tracks
+
+In T38 the global route's passes stopped at the first pass that did not gain (35 edges, then 37),
+while the router was still gaining. T41 lets them go on until four passes in a row bring no new low,
+and they settle at 30 edges in ten passes of about 0.3 s each. T41 was kept (36ba3ce), and the sign-off
+slack check on it (S64, ``--only slack,electrical``) passed at setup +57.7 ps and hold +4.2 ps.
+
+T42 did not help the corner: with port 3 mirrored its command and transmit pins turn round the
+corner instead, and new edges came at the channel between ports 2 and 3. Its detailed routing stopped
+because the MAC pins on the west edge, on M4, fell off the M4 tracks once mirrored (``DRT-0073``, 272
+pins). T43's larger delay cells padded the many small misses with more area than HB1 cells. T44 gave the
+router whole gcells beside the partitions, but the moved outline drew a new global placement that
+lost 40 ps of setup. T45 and T46 cut the links between gates from 8,946 to about 6,700, but links at
+the windows' ends and between gates whose arrivals differ little still need a cell, so T46 saved 317
+hold cells (25 um2) and lost 28 edges of global route. T47's area recovery saved 50 um2 and left one
+path 3.2 ps short after routing. None of these reaches the targets, and only T41 was kept.
+
+Together the measures that saved area (T46, T47) would take about 75 um2 off the 320 um2 that stand
+between 54.9% and 54.0%. Moving the MAC inputs' padding into the partitions would take about 150 um2
+more off the top, since the partitions' own registers set that hold, but it was not tried: it moves
+area between the levels rather than saving it, and it would still leave the top over 54%.

@@ -1353,6 +1353,86 @@ the global router's figure in tracks over its reserve, after the first route and
      - 
      - 
      - 
+   * - T41
+     - ``tqe_top``, T38 with the reroute passes going on until four bring no new low
+     - 36ba3ce
+     - finished
+     - +51.5
+     - 0
+     - +6.2
+     - 35 tracks on 30 edges
+     - 
+     - 11,413
+   * - S64
+     - ``tqe_top``, T41, ``--only slack,electrical``
+     - 36ba3ce
+     - SIGNOFF PARTIAL: slack and electrical passed
+     - +57.7
+     - 0
+     - +4.2
+     - 
+     - 
+     - 
+   * - T42
+     - ``tqe_top``, T38 with port 3 mirrored north to south
+     - 7a88e08 and the floorplan (not committed)
+     - global route; detailed routing stopped (``DRT-0073``, 272 MAC pins off the M4 tracks)
+     - 
+     - 
+     - 
+     - 103 tracks on 88 edges
+     - 
+     - 
+   * - T43
+     - ``tqe_top``, T38 with hold repair by HB3 and HB4 alone
+     - 7a88e08 and the setting (not committed)
+     - finished
+     - +50.5
+     - 0
+     - +5.4
+     - 46 tracks on 40 edges
+     - 
+     - 11,433
+   * - T44
+     - ``tqe_top``, T38 with the partitions' east edges on a gcell boundary
+     - 7a88e08 and the setting (not committed)
+     - finished
+     - +9.0
+     - 0
+     - +6.0
+     - 42 tracks on 37 edges
+     - 
+     - 11,420
+   * - T45
+     - ``tqe_top``, T41 with the shift chains' windows grouped by clock gate, latest first
+     - 36ba3ce and the order (not committed)
+     - finished
+     - +52.4
+     - 0
+     - +6.4
+     - 46 tracks on 41 edges
+     - 
+     - 11,411
+   * - T46
+     - ``tqe_top``, T45 with each gate's flops earliest first
+     - 36ba3ce and the order (not committed)
+     - finished
+     - +58.7
+     - 0
+     - +6.2
+     - 65 tracks on 58 edges
+     - 
+     - 11,400
+   * - T47
+     - ``tqe_top``, T41 with the ECO's spare setup slack given to area
+     - 36ba3ce and the step (not committed)
+     - finished
+     - -3.2
+     - -3.2
+     - +6.0
+     - 35 tracks on 30 edges
+     - 
+     - 11,363
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -1422,4 +1502,4 @@ with T14, S25, S26 and M10 in ``release_5.rst``, T15b, T16, S27 to S29 and M11 i
 the release runs R6 and R7 with P6, T16, S30 to S33 and M12 in ``release_6.rst``, and the ABTS ECO
 of release 1.6, E1 to E12, R8 and its sign-off runs S34 to S45, in ``abts_eco.rst``, and the new
 layout of the mended sources, P7 to P9, T17 to T34, S46 to S56, M13 and M14, in ``new_layout.rst``,
-and the layout of the second mends, T35 to T40 and S57 on, in ``mended_layout.rst``.
+and the layout of the second mends, T35 to T47 and S57 on, in ``mended_layout.rst``.
