@@ -330,6 +330,15 @@ reset (named in the rows below). A test that follows another in a run can also b
        last word
      - The command is rejected, and its response leaves once, with its own fields, after every
        transfer-ready queued ahead of it. TAGS_IN_USE, REJECTS and the rejects' queue row
+   * - ``+test=arbiter_turn`` (run after tx_close in the ``reset_core`` run)
+     - Three writes of port 3 are committed with their completions held and aborted in turn with
+       ``dma_tready`` low. The first closing beat fills the ``dma_`` output and the second waits behind
+       it, so the third ABTS cannot read the tracker and stays undecided, and the arbiter makes no pick
+       after it. A read command IU of port 3 and then one of port 0 arrive whole, and ``dma_tready``
+       returns 100 core cycles after their last words
+     - Nothing is committed while the abort is undecided. Port 0's entry leaves ``be_sq_`` before port
+       3's, because port 3 was the last pick and port 0 has the next turn. A BA_ACC for each ABTS, no
+       response for the writes, TAGS_IN_USE 0 at the end
    * - ``+test=abort_queued``
      - A write and a read committed on one port with ``be_sq_ready`` held low, then an ABTS for the
        write and for the read, by RX_ID 0xFFFF and by its tag
@@ -645,6 +654,10 @@ Test plan
        answered, and only that port's requests wait
      - Throughput and latency, Exchange abort
      - abort_stall
+   * - Port 3 picked last, then whole command IUs of port 3 and port 0 waiting together when the
+       picks resume: port 0's is committed first
+     - Commands and tags
+     - arbiter_turn, in the ``reset_core`` run
    * - Random traffic with aborts, port resets, stalled MACs and every tag in use: rows at rest with
        tail and head equal, every tag freed, every request answered, and the commands of ports whose
        MAC takes words committed while another port's MAC is stalled
@@ -699,9 +712,13 @@ same RTL gives ``line_rate_pct`` 100.0 in every phase at depths 6, 8 and 12.
      - pass
      - ``last_place_fillers`` 9. The transfer-ready search ends between offsets 13 (response first)
        and 14, the BA_RJT search between 2 and 3
+   * - reset_core, then tx_close and arbiter_turn
+     - pass
+     - arbiter_turn alone simulates 1,521 core cycles in 0.2 s of the simulator, and the whole run takes
+       1.1 s
    * - pointer (with latency and reject_down), abort (with abort_stall), reset_port (with reset_rx and
-       reset_sweep), reset_core (with tx_close), reset_reg (with reset_held), reset_min, errors (with
-       data_order), random (seeds 1 and 2)
+       reset_sweep), reset_reg (with reset_held), reset_min, errors (with data_order), random (seeds 1
+       and 2)
      - pass
      -
 
@@ -911,9 +928,11 @@ it while passing on the RTL.
        and later responses of queue 1 differ in kind from the model's
    * - top
      - ``tqe_round_robin`` of the command arbiter, the mask of ports after the last pick
-     - Survives. It can repick port 3 only if port 3 holds a whole IU again at the next pick, which
-       needs the picks held for at least the five beats of an IU (by a waiting reject, an undecided
-       abort or a sweep) while another port's IU also waits. No test sets this up
+     - Killed by arbiter_turn. With bit 3 of ``(previous << 1) - 1`` stuck at 0, the mask after port 3's
+       ABTS still holds port 3, so when the abort is decided port 3's read is committed ahead of port
+       0's and its entry leaves ``be_sq_`` first (``command 3 port 3 ... tag 3 left be_sq_ before
+       command 4 port 0 ... tag 4, but port 3 was the last pick``). No earlier test held the picks for
+       the five beats of an IU while another port's IU also waited, which repicking port 3 needs
 
 The check was then run once more at both levels with the fifteen runs (``--only bench,mutants``),
 with the turns case that expected the stalled port's completion and reject to meet. The bench passed

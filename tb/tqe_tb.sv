@@ -465,6 +465,7 @@ module tqe_tb;
       "reset_core": begin
         u_tests.reset_core();
         u_tests.tx_close();
+        u_tests.directed(11);
       end
       "tx_close": u_tests.tx_close();
       "reset_rx": u_tests.reset_rx();
@@ -500,6 +501,7 @@ module tqe_tb;
       "reject_down": u_tests.directed(8);
       "abort_stall": u_tests.directed(9);
       "reject_stall": u_tests.directed(10);
+      "arbiter_turn": u_tests.directed(11);
       "random": u_tests.random_mix();
       "stress": u_tests.stress();
       "abort": begin

@@ -4226,6 +4226,82 @@ module tqe_tests;
     check_queue(2);
   endtask
 
+  // directed: port 3's ABTS is the arbiter's last pick and stays undecided while a command IU of port 3 and
+  // one of port 0 arrive whole, so that the next pick chooses between them
+  task automatic arbiter_turn();
+    tqe_command writes[3];
+    tqe_abort aborts[3];
+    tqe_command lower;
+    tqe_command again;
+    int waited;
+    prelude();
+    tqe_tb.configure_queue(0, 0, 4);
+    cycles(300);
+    foreach (writes[index]) begin
+      writes[index] = held_write(3, 0, 512);
+      tqe_tb.u_host.issue(writes[index]);
+    end
+    foreach (writes[index])
+      wait_xrdy(writes[index]);
+    cycles(50);
+
+    // With dma_tready low the first closing beat fills the dma_ output and the second waits behind it.
+    // The third ABTS cannot read the tracker while a closing beat waits, so it stays undecided and
+    // holds every pick.
+    model.dma_ready_percent = 0;
+    cycles(4);
+    foreach (writes[index])
+      aborts[index] = tqe_tb.u_host.abort_exchange(writes[index]);
+    wait_reply(aborts[0]);
+    wait_reply(aborts[1]);
+    waited = 0;
+    while (!aborts[2].passed && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(60);
+    if (!aborts[2].passed || aborts[2].replied)
+      model.fail($sformatf("%s: answered while a closing beat waits on dma_, the case needs it undecided",
+                           aborts[2].describe()));
+
+    // a command IU of port 3 and one of port 0 arrive whole during the hold
+    again = tqe_tb.u_host.read_command(3, 0, 512);
+    lower = tqe_tb.u_host.read_command(0, 0, 512);
+    tqe_tb.u_host.issue(again);
+    tqe_tb.u_host.issue(lower);
+    waited = 0;
+    while ((again.eop_time == 0 || lower.eop_time == 0) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(100);
+    if (lower.committed || again.committed || aborts[2].replied)
+      model.fail({$sformatf("%s committed %0d and %s committed %0d before the third ABTS was answered",
+                            again.describe(), again.committed, lower.describe(), lower.committed),
+                  ", the case needs both waiting when the picks resume"});
+
+    model.dma_ready_percent = 100;
+    wait_committed(lower);
+    wait_committed(again);
+    if (lower.committed && again.committed && again.sq_valid_time < lower.sq_valid_time)
+      model.fail({$sformatf("%s left be_sq_ before %s, but port 3 was the last pick", again.describe(),
+                            lower.describe()),
+                  " and the ports' IUs are committed in turn, round robin (Interface specification, Commands",
+                  " and tags)"});
+    foreach (aborts[index])
+      expect_reply(aborts[index], 1, 4000);
+
+    foreach (writes[index])
+      writes[index].cpl_hold = 0;
+    foreach (writes[index])
+      wait_completed(writes[index]);
+    wait_responded(lower);
+    wait_responded(again);
+    quiet();
+    check_tags(0);
+    check_queue(0);
+  endtask
+
   // stress: random traffic on all four ports with aborts, port resets, slow and stalled MACs and every tag
   // in use for long stretches; each port has queues 2P and 2P + 1 of its own
   tqe_command stress_commands[$];
@@ -4650,6 +4726,13 @@ module tqe_tests;
     reject_stall();
     directed_done = 10;
     wait (directed_case != 10);
+  end
+
+  initial forever begin
+    wait (directed_case == 11);
+    arbiter_turn();
+    directed_done = 11;
+    wait (directed_case != 11);
   end
 
   // Each abort case runs in a process of its own, started by its number, so that the simulator builds it
