@@ -949,3 +949,10 @@ The sign-off of the mended sources (S61, with the bench of 808679d) caught 27 of
 sign-off command's function checks at the last commit (S62 at the top, S63 at the partition), with
 reject_stall in the ``tags`` run, caught 27 of 30 at the top and 19 of 20 in control logic, the
 ``reject_serve`` mutant by ``test=tags``, and the four other survivors stayed.
+
+The sign-off of both levels in one ``make signoff`` at b72e035 (S65 at the partition, S66 at the top),
+with arbiter_turn in the ``reset_core`` run, caught 28 of 30 mutants at the top (19 of 20 in control
+logic) and 28 of 30 at the partition (20 of 20). The round robin mutant was caught by
+``test=reset_core``. The survivors are the ``settling``, ``u_length`` and ``wr_peer_down`` rows at the
+top and the two ``u_rx_fifo`` and ``u_tx_fifo`` rows at the partition, each free for the reason given
+above.

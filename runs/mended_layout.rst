@@ -230,3 +230,33 @@ Together the measures that saved area (T46, T47) would take about 75 um2 off the
 between 54.9% and 54.0%. Moving the MAC inputs' padding into the partitions would take about 150 um2
 more off the top, since the partitions' own registers set that hold, but it was not tried: it moves
 area between the levels rather than saving it, and it would still leave the top over 54%.
+
+One sign-off of both levels (S65, S66, M16)
+--------------------------------------------
+
+``make signoff SIGNOFF_RUN_FLAGS=--record`` at b72e035 took 101 minutes on the build of T41 and P9,
+with the model that follows both updates of a write's completion met by an abort and the arbiter_turn
+test in the bench. It rebuilt the top's GDS and ran the sign-off command on both levels and then the
+project's checks::
+
+   SIGNOFF PASS tqe_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tqe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  utilization            54.9% (20120 of 36668 um2), target 52% +- 2.0
+   FAIL  overflow  tqe_top: 35 tracks over the reserve on 30 edges
+
+S65 (P9) reads the same figures as S60: setup +327.4 ps and hold +10.6 ps, IR drop 0.19% and 0.21%,
+coverage 98.9% and 96.3%, mutants 28 of 30 (20 of 20 in control). S66 (T41) reads setup +57.7 ps and
+hold +4.2 ps, IR drop 1.60% (VDD) and 1.66% (VSS), 60.4 mW, coverage 99.0% of lines and 97.7% of
+branches, and mutants 28 of 30 (19 of 20 in control); arbiter_turn, in the ``reset_core`` run, caught
+the round robin mutant. Both runs wrote their figures to ``runs/signoff.csv``.
+
+The project's checks on the same layouts (M16) fail at the top on the two open targets and pass
+otherwise: the partition's floorplan check, the feed points, the scan shift of the ten chains of the
+top (39,372 bits each) and of the partition's two (5,410 bits each) with no bit wrong, the four-state
+reset check at both levels, ``measure-port``, ``measure-top`` (flat setup +54.5 ps at SS and hold +6.1
+ps at FF in both modes, insertion delay 405.9 ps on ``clk_core`` and skew up to 63.5 ps across the
+levels at SS, offsets 79.3 to 94.4 ps at SS, hold cells 4.96% of the top's cell area, SLVT 1.00% of its
+instances) and ``measure-ir`` (1.79% on VDD and 1.87% on VSS summed over the levels). The offsets and
+the flat figures moved by a few picoseconds from M15 because the ECO's routes differ after the longer
+reroute. ``make handoff`` then collected the 68 hand-off items of these layouts and read them back with
+none failed.

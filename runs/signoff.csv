@@ -96,19 +96,19 @@ tqe_top,bench_rx_stall_cycles_mixed,0
 tqe_top,bench_rx_stall_cycles_small_writes,0
 tqe_top,bench_window_end_ns,7097
 tqe_top,bench_window_start_ns,2609
-tqe_top,cell_area_um2,11412.5
+tqe_top,cell_area_um2,11412.7
 tqe_top,core_area_um2,59879.7
 tqe_top,die_area_um2,60956.8
 tqe_top,excepted_endpoints,368
 tqe_top,exceptions,22
-tqe_top,hold_slack_ns,0.00416
+tqe_top,hold_slack_ns,0.004228
 tqe_top,max_delays_ns,13.333
 tqe_top,period_ns,1.111
 tqe_top,power_mw,60.4384
-tqe_top,setup_slack_ns,0.052917
+tqe_top,setup_slack_ns,0.057732
 tqe_top,synth_cells,46132
 tqe_top,timed_endpoints,86374
-tqe_top,wire_length_um,880464
+tqe_top,wire_length_um,880583
 tqe_top_eco,bench_abort_race_accepted,9
 tqe_top_eco,bench_abort_race_rejected,12
 tqe_top_eco,bench_aborts_accepted,280

@@ -1433,6 +1433,26 @@ the global router's figure in tracks over its reserve, after the first route and
      - 35 tracks on 30 edges
      - 
      - 11,363
+   * - S65
+     - ``tqe_port``, P9, ``--record``, in ``make signoff``
+     - b72e035
+     - SIGNOFF PASS: 27 passed
+     - +327.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 3,059
+   * - S66
+     - ``tqe_top``, T41, ``--record``, in the same ``make signoff``
+     - b72e035
+     - SIGNOFF PASS: 29 passed
+     - +57.7
+     - 0
+     - +4.2
+     - 35 tracks on 30 edges
+     - 0
+     - 11,413
 
 Utilization by the plan's definition (standard cells without tap, fill and decap cells, and at the top
 the macros, over the level's own core area), from the floorplan check at placement and on the final
@@ -1489,6 +1509,9 @@ database. The plan judges the final figure, 58% and 52% with two points either s
    * - T38 (``tqe_top``, floorplan check in M15)
      - 52.5%
      - 54.9% (20,120 of 36,668 um2)
+   * - T41 (``tqe_top``, floorplan check in M16)
+     - 52.5%
+     - 54.9% (20,120 of 36,668 um2)
 
 Records: P1 and T1 in ``first_placement.rst``, P2 and T2 in ``first_layout.rst``, S1 in
 ``port_signoff_1.rst``, S2 in ``top_signoff_1.rst``, S3 in ``port_signoff_2.rst``, P4 and S4 in
@@ -1502,4 +1525,4 @@ with T14, S25, S26 and M10 in ``release_5.rst``, T15b, T16, S27 to S29 and M11 i
 the release runs R6 and R7 with P6, T16, S30 to S33 and M12 in ``release_6.rst``, and the ABTS ECO
 of release 1.6, E1 to E12, R8 and its sign-off runs S34 to S45, in ``abts_eco.rst``, and the new
 layout of the mended sources, P7 to P9, T17 to T34, S46 to S56, M13 and M14, in ``new_layout.rst``,
-and the layout of the second mends, T35 to T47 and S57 on, in ``mended_layout.rst``.
+and the layout of the second mends, T35 to T47, S57 to S66, M15 and M16, in ``mended_layout.rst``.
