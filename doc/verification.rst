@@ -955,4 +955,5 @@ with arbiter_turn in the ``reset_core`` run, caught 28 of 30 mutants at the top 
 logic) and 28 of 30 at the partition (20 of 20). The round robin mutant was caught by
 ``test=reset_core``. The survivors are the ``settling``, ``u_length`` and ``wr_peer_down`` rows at the
 top and the two ``u_rx_fifo`` and ``u_tx_fifo`` rows at the partition, each free for the reason given
-above.
+above. The twelve runs took 46 s together in S65's bench check and 51 s in S66's, over the sign-off
+command's 40 s note, which slows its gate-level and mutant checks and fails nothing.
